@@ -1,0 +1,384 @@
+Mullano-PNC design specification
+================================
+
+Mullano-PNC corrects phase noise and detects two MIMO layers for four
+100 MHz FR2 carriers (120 kHz subcarrier spacing, 792 subcarriers, 66
+resource blocks, two layers on two receive antennas). It is built in ASAP7
+with a 1.125 GHz main clock (888.9 ps period).
+
+The design has three levels.
+
+=============== ============================ ==========================================
+Level           Instances                    Contents
+=============== ============================ ==========================================
+``pnc_lane``    ``u_lane0`` to ``u_lane3``   one carrier: input, symbol buffer, phase
+                                             correction, 2x2 MMSE detector, output
+``pnc_est``     ``u_est``                    phase-error estimator shared by the four
+                                             carriers
+``mullano_pnc`` top                          gather and broadcast stations, channel
+                                             stream ingress, AHB-Lite register block,
+                                             resets, pass-through bus edge stages
+=============== ============================ ==========================================
+
+Every port, register and conflict rule is given in the interface
+specification (``doc/interface.rst``). This document gives the function,
+the arithmetic with every word width, and the physical plan.
+
+
+Data flow
+---------
+
+A lane accepts one subcarrier every ``FOLD`` cycles. ``FOLD`` is set in
+``rtl/pnc_params.vh`` and is 4, so a symbol of 792 subcarriers takes 3,168
+cycles. A slot holds 14 symbols.
+
+For each symbol the lane writes the samples into its symbol buffer and sends
+the samples around each PT-RS element to the estimator on its gather port.
+After the last subcarrier the lane sends an end-of-symbol word. The
+estimator correlates the PT-RS samples with the known PT-RS channel, solves
+for three correction taps and returns them on the broadcast bus with the
+symbol's buffer-half tag. The lane then reads the symbol out of the buffer,
+applies the three-tap filter on both antennas, and detects both layers with
+per-RB MMSE weights computed from the channel of the slot.
+
+The next symbol is received while the previous one waits for its taps and is
+read out, so the symbol buffer holds two symbols, one in each half. A
+symbol's readout may start while the previous symbol is still in the
+filter and detector pipeline, so the lane holds two tap sets, one for each
+half.
+
+
+Number formats
+--------------
+
+All values are two's complement integers unless marked unsigned. The
+following operations are used below.
+
+============== ===============================================================
+Operation      Meaning
+============== ===============================================================
+``rnd(x, n)``  ``floor((x + 2^(n-1)) / 2^n)``, round half up, for n >= 1
+``x >> n``     ``floor(x / 2^n)`` (arithmetic shift)
+``sat(x, b)``  clamp to ``[-2^(b-1), 2^(b-1) - 1]``
+``usat(x, b)`` clamp to ``[0, 2^b - 1]``
+``a * b``      exact complex product ``(ar br - ai bi) + j (ar bi + ai br)``
+``conj(a)``    ``ar - j ai``
+``|a|^2``      ``ar^2 + ai^2``, exact
+============== ===============================================================
+
+Operations on a complex value apply to the real and imaginary part
+separately. Every intermediate result below is exact in the stated width, so
+the order of additions does not change the result.
+
+================= ====== ============= =========================================
+Quantity          Bits   Scale         Meaning
+================= ====== ============= =========================================
+sample ``y``      12+12  integer       received subcarrier, one antenna
+channel ``h``     16+16  2^12 = 1.0    one layer on one antenna, for one RB
+PT-RS channel     16+16  sample units  PT-RS port channel times the known PT-RS
+``g``                                  value, one antenna, one element
+tap ``w``         16+16  2^13 = 1.0    correction tap
+corrected ``z``   12+12  integer       filter output, one antenna
+weight ``W``      16+16  2^11 = 1.0    MMSE weight, one layer and antenna
+noise variance    16     2^16 = 1.0    unsigned, per slot, same scale as
+``nv``                                 ``|h|^2``
+noise scale       8      2^8 = 1.0     unsigned, MMSE error of one layer
+detected ``x``    12+12  integer       one layer's symbol
+================= ====== ============= =========================================
+
+
+Framing and slots
+-----------------
+
+A carrier's input beat carries one subcarrier on both antennas. ``tlast``
+marks subcarrier 791 and ``tuser`` marks subcarrier 0 of the first symbol of
+a slot. ``tuser`` is examined only at subcarrier 0.
+
+* A ``tlast`` before subcarrier 791 is a framing error. The symbol is closed
+  by padding subcarriers up to 791 with zero samples, one every ``FOLD``
+  cycles, while ``cin_tready`` is held at 0.
+* A missing ``tlast`` at subcarrier 791 is a framing error. The symbol still
+  ends at subcarrier 791.
+* A slot holds 14 symbols. A ``tuser`` at another symbol of a slot is a
+  framing error, closes the open slot early and starts a new slot.
+* After reset, after enable, and after the 14th symbol of a slot, beats are
+  discarded until a beat with ``tuser`` at subcarrier 0. A discarded symbol
+  that follows a full slot counts one framing error.
+
+Slot parities alternate, starting with parity 0 at the first slot after
+reset or after the lane is enabled. The parity selects the channel-memory
+half in the lane and the channel SRAM in the estimator.
+
+
+PT-RS elements and the gather port
+----------------------------------
+
+The PT-RS elements of a symbol lie at subcarriers ``k_m = 12 D m + offset``
+with ``D = 2`` (density 0, 33 elements) or ``D = 4`` (density 1, 17
+elements) and ``offset`` from 0 to 11. For each element the lane sends three
+gather words, each carrying both antennas' samples, in this order.
+
+===== ============ ==========================================================
+pos   Sample       Note
+===== ============ ==========================================================
+0     ``y(k-1)``   not sent when ``k_m = 0``
+1     ``y(k)``
+2     ``y(k+1)``   always exists, because ``k_m <= 779``
+3     none         end-of-symbol word, after subcarrier 791
+===== ============ ==========================================================
+
+Every gather word carries the slot parity and the buffer-half tag of its
+symbol, and a flag on the words of the symbol's last element. The
+end-of-symbol word also says whether the symbol is the slot's last (14th),
+whether the word only closes a slot (sent when ``tuser`` ends a slot early,
+with no symbol), and whether the lane has been disabled. The gather word
+layout is in the interface specification.
+
+
+Phase correction
+----------------
+
+The lane applies, for each antenna ``a`` and subcarrier ``k``::
+
+    acc  = w(-1) * y(a, k+1) + w(0) * y(a, k) + w(+1) * y(a, k-1)
+    z(a, k) = sat(rnd(acc, 13), 12)
+
+with ``y(a, -1) = y(a, 792) = 0``. ``acc`` needs 31 bits. Unity taps are
+``w(0) = 8192``, ``w(+-1) = 0``, which give ``z = y``.
+
+The tap set of a symbol is the one that the broadcast returned for its
+buffer half. Unity taps are used instead when the carrier is in bypass, or
+when no taps have arrived ``wait`` cycles after the symbol's subcarrier 791
+was accepted. In the second case the timeout counter is incremented.
+
+Taps that arrive for a half whose symbol has already started readout, or
+whose half holds no symbol that waits for taps, are dropped and counted as
+late. In bypass, arriving taps are ignored and not counted.
+
+
+MMSE detection
+--------------
+
+For each RB ``r`` of a symbol of slot parity ``p`` the lane reads both
+layers' channel words at address ``128 p + r`` and the noise variance ``nv``
+of parity ``p``. ``h(a, l)`` is the channel of layer ``l`` on antenna ``a``.
+The weight unit computes, in this order::
+
+    g00 = (|h(0,0)|^2 + |h(1,0)|^2 + nv * 2^8) >> 12          21 bits unsigned
+    g11 = (|h(0,1)|^2 + |h(1,1)|^2 + nv * 2^8) >> 12          21 bits unsigned
+    g01 = (conj(h(0,0)) * h(0,1) + conj(h(1,0)) * h(1,1)) >> 12   22+22 bits
+
+    det = g00 g11 - |g01|^2                                   44 bits
+    if det <= 0: det = 1
+
+    s     = 43 - floor(log2(det))          so that det << s has bit 43 set
+    d16   = (det << s) >> 28               16 bits, 2^15 <= d16 < 2^16
+    recip = floor(2^31 / d16)              17 bits unsigned
+
+    A(0, a) = g11 * conj(h(a,0)) - g01 * conj(h(a,1))         40+40 bits
+    A(1, a) = g00 * conj(h(a,1)) - conj(g01) * conj(h(a,0))   40+40 bits
+
+    W(l, a) = sat(rnd(A(l, a) * recip, 48 - s), 16)
+    ns(0)   = usat((nv * g11 * recip) >> (55 - s), 8)
+    ns(1)   = usat((nv * g00 * recip) >> (55 - s), 8)
+
+``A`` is the adjugate of ``G = H^H H + nv I`` times ``H^H``, so
+``W = G^-1 H^H``, and ``ns(l)`` is the MMSE error ``nv [G^-1]_ll``. The
+reciprocal is the only division. The shifts ``48 - s`` and ``55 - s`` are at
+least 5.
+
+The apply stage computes, for each subcarrier ``k`` in RB ``r = k / 12``::
+
+    x(l) = sat(rnd(W(l,0) * z(0, k) + W(l,1) * z(1, k), 11), 12)
+
+The weight unit has a budget of ``11 FOLD`` cycles for an RB, less than the
+``12 FOLD`` cycles that the RB's subcarriers take, so the apply stage never
+waits in steady state. It works one RB ahead of the apply stage into a
+two-entry buffer, and continues across symbol boundaries. It starts a
+symbol's RB 0 only when that symbol's slot parity is known.
+
+
+Channel memory and slot life cycle
+----------------------------------
+
+A lane holds each slot's channel in two ``sram_256x64`` wrappers, one for
+each layer. Words 0 to 65 hold parity 0, words 128 to 193 parity 1. The
+noise variance of each parity is held in a register. The estimator holds the
+PT-RS channel of all four carriers in two ``sram_256x64`` wrappers, one for
+each parity, at address ``64 c + m`` for carrier ``c`` and element ``m``.
+
+Each destination keeps a ``loaded`` flag for each parity (for each carrier
+and parity in the estimator). A parity is free while its flag is 0.
+
+1. The channel stream writes a parity only while it is free. The word with
+   ``chs_tlast`` is the last word of that destination and parity. Writing it
+   sets ``loaded``, and the parity stops being free.
+2. A lane starts a slot only when both its own ``loaded`` flag and the
+   estimator's flag for its carrier are set for the slot's parity. Until
+   then it holds the slot's first beat in its input register with
+   ``cin_tready`` at 0.
+3. A slot is closed after its 14th symbol, or when ``tuser`` starts a new
+   slot. The lane clears ``loaded`` once the slot is closed and the detector
+   has finished every symbol of it. The estimator clears its flag once it
+   has broadcast the taps of the slot's last symbol, or on a close word.
+4. When a carrier is disabled, the lane waits until its pipeline is empty,
+   clears both of its ``loaded`` flags once, and sends an end-of-symbol word
+   with the disable flag, on which the estimator clears both of that
+   carrier's flags once. A channel loaded later, while the carrier is still
+   disabled, stays loaded for the first slot after enable, which uses parity
+   0.
+
+``top_chs`` accepts at most one channel-stream word every 8 cycles. Both
+memories put a read ahead of a write that meets it. A write waits in a
+one-word holding register, which is always empty again within 8 cycles,
+because a lane SRAM is read once per RB and each estimator SRAM at most four
+times in a row. A slot's channel of about 660 words then takes about 5,300
+of the slot's 44,352 cycles.
+
+
+Phase-error estimation
+----------------------
+
+For each carrier and symbol the estimator accumulates, for every gather word
+of element ``m`` at position ``pos`` (``l = pos - 1``)::
+
+    r(l) += conj(g(0, m)) * y(0) + conj(g(1, m)) * y(1)       40+40 bits
+    E    += |g(0, m)|^2 + |g(1, m)|^2      once, at the pos 1 word   40 bits
+
+``g`` is read from the SRAM of the word's parity. Each carrier's next
+element is read ahead from both SRAMs into a register pair while the
+previous element is in progress, and the pair is selected by the parity
+that arrives with the element's words. The next element is ``m + 1``, or
+element 0 after the words flagged as the last element.
+
+At the end-of-symbol word the sums are handed to the shared solver and
+cleared. The solver computes::
+
+    if r(0) = 0: w(0) = 8192, w(+-1) = 0
+    t   = smallest t >= 0 with both parts of r(0) >> t in 16 bits
+    a   = r(0) >> t                                16+16 bits
+    b   = sat(r(+-1) >> t, 18)                     18+18 bits
+    e   = usat(E >> t, 18)
+    q   = |a|^2                                    32 bits unsigned, > 0
+    u   = 31 - floor(log2(q))
+    d16 = (q << u) >> 16
+    rq  = floor(2^31 / d16)                        17 bits unsigned
+    w(0)   = sat(rnd(e * conj(a) * rq, 34 - u), 16)
+    v(+-1) = sat(rnd(b(+-1) * conj(a) * rq, 34 - u), 18)
+    w(+-1) = sat(rnd(-(v(+-1) * w(0)), 13), 16)
+
+This is ``w(0) = E D conj(r(0))`` and ``w(+-1) = -r(+-1) conj(r(0)) D w(0)``
+with ``D = 1 / |r(0)|^2``. Carriers whose end-of-symbol words arrive in the
+same cycle are solved in carrier order. The taps go out on the broadcast bus
+with the carrier's valid bit and the symbol's buffer-half tag.
+
+
+Symbol buffer
+-------------
+
+The buffer is four ``sram_256x128`` wrappers. Half 0 is SRAMs 0 and 1, half
+1 is SRAMs 2 and 3, and consecutive symbols alternate between the halves.
+Each 128-bit word holds subcarriers ``2i`` (bits 63:0) and ``2i+1`` (bits
+127:64), each as 48 sample bits in the input's order with 16 zero bits
+above. Word ``i`` lies in the half's first SRAM for ``i < 256`` and in the
+second at address ``i - 256`` otherwise. A word is written once both of its
+subcarriers are in.
+
+A symbol may be written into a half while the previous symbol in that half
+is still being read, provided that word ``i`` is written only after word
+``i`` of the old symbol has been read. ``cin_tready`` falls when the writer
+would pass the reader. It also falls when the output FIFO and the buffer are
+full.
+
+
+Output
+------
+
+The detected stream carries both layers and their noise scales for each
+subcarrier, in subcarrier order, with ``tlast`` at subcarrier 791 and
+``tuser`` at subcarrier 0 of a slot's first symbol. An output FIFO of 16
+entries absorbs ``dout_tready`` stalls, and readout issues a subcarrier only
+when the FIFO has room for it and every subcarrier ahead of it.
+
+
+Clocks, resets and modes
+------------------------
+
+======== ======== ============= ============== ================================
+Clock    Port     Period, func  Period, shift  Reaches
+======== ======== ============= ============== ================================
+``clk``  ``clk``  888.9 ps      10 ns          every partition and the top's
+                                               main-clock logic
+``hclk`` ``hclk`` 2.0 ns        10 ns          the AHB-Lite register block
+======== ======== ============= ============== ================================
+
+The clocks are asynchronous. Only ``top_cdc`` crosses between them, with
+four-phase request and acknowledge handshakes through ``sync`` wrappers, one
+for configuration (``hclk`` to ``clk``) and one for status snapshots. In
+mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz.
+
+Main-domain reset
+~~~~~~~~~~~~~~~~~
+
+``rst_n`` passes through a two-flop synchronizer on ``clk`` for both edges.
+A register after it drives the port gates, and a second register drives each
+partition's ``rst_n`` and the top's own main-clock logic, one cycle later.
+Every flop uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. In ``test_mode`` the synchronizer is bypassed and the
+reset follows the port.
+
+``cin*_tready``, ``chs_tready`` and ``dout*_tvalid`` are 0 from the edge
+after the port-gate register asserts until the register block's transfer
+after reset has arrived. Because the gate asserts one cycle before the
+partitions' resets and releases after them, no port completes a handshake
+at an edge where any reset copy is asserted, and all port outputs change
+only after a ``clk`` edge.
+
+While the main domain is in reset, the register block keeps its values and
+keeps answering, and status registers read 0. When the main domain leaves
+reset it requests the whole register file, and the carrier and channel
+ports open once it has arrived.
+
+Fabric-domain reset
+~~~~~~~~~~~~~~~~~~~
+
+``ahb_hresetn`` is released synchronously to ``hclk`` by the AHB system, so
+it is the fabric domain's synchronous reset, timed as an AHB input. The
+slave leaves reset in the same cycle as the master. While it is asserted,
+transfers are ignored and carrier traffic continues with the configuration
+last transferred. After release the register file holds its reset values
+and transfers them, so both domains agree again.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+A lane applies enable, PT-RS density and PT-RS offset at the first beat of a
+slot, or at once while no slot is open. Bypass and the wait limit apply at
+the next subcarrier 0.
+
+
+Latencies
+---------
+
+Counting both port registers, the top's buses have these fixed latencies.
+
+==================== ================================================== ========= =====
+Bus                  Stages                                             Latency   Bound
+==================== ================================================== ========= =====
+gather               lane output register, station, estimator input     3         4
+broadcast            estimator output register, station, lane input     3         4
+                     register, the same cycle at all four lanes
+pass-through         west edge, ``u_lane0`` to ``u_lane3``, east edge   6         7
+==================== ================================================== ========= =====
+
+
+Test
+----
+
+Scan is full. Flip-flops are swapped to SDFH scan flops after the floorplan
+and stitched by location after global placement into chains of at most 800
+flops. The chains are ports of each level's RTL (12 in a lane, 10 in the
+estimator, 8 of the top's own) and the top exposes all 66. Clock gates are
+``ICGx1`` cells behind the ``clock_gate`` wrapper, with the test enable on
+``scan_en``.

@@ -1,0 +1,8 @@
+// Lane sizing
+localparam integer FOLD = 4;
+localparam integer SUBCARRIERS = 792;
+localparam integer RBS = 66;
+localparam integer SYMBOLS_PER_SLOT = 14;
+localparam integer LANE_CHAINS = 12;
+localparam integer EST_CHAINS = 10;
+localparam integer TOP_CHAINS = 8;
