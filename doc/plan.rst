@@ -105,6 +105,14 @@ a slot. ``tuser`` is examined only at subcarrier 0.
   discarded until a beat with ``tuser`` at subcarrier 0. A discarded symbol
   that follows a full slot counts one framing error.
 
+The subcarrier counter runs on every accepted beat, discarded or not, and
+follows the same ``tlast`` rules. It starts at 0 with the first beat after
+reset or enable. A ``tlast`` error in a discarded symbol counts while the
+carrier is enabled. Of the symbols discarded after a full slot only the
+first counts an error, and discarding after reset or enable counts none.
+When ``tuser`` ends a slot early, the symbols already received are still
+detected, and the ``tuser`` beat becomes symbol 0 of the new slot.
+
 Slot parities alternate, starting with parity 0 at the first slot after
 reset or after the lane is enabled. The parity selects the channel-memory
 half in the lane and the channel SRAM in the estimator.
@@ -226,7 +234,10 @@ and parity in the estimator). A parity is free while its flag is 0.
    with the disable flag, on which the estimator clears both of that
    carrier's flags once. A channel loaded later, while the carrier is still
    disabled, stays loaded for the first slot after enable, which uses parity
-   0.
+   0. The one-time clear can come as late as the end of the open slot, so
+   software must wait one slot (44,352 ``clk`` cycles) after clearing
+   enable before it preloads that carrier's channel, or the clear wipes the
+   preload and the carrier waits for its channel after enable.
 
 ``top_chs`` accepts at most one channel-stream word every 8 cycles. Both
 memories put a read ahead of a write that meets it. A write waits in a
@@ -251,6 +262,7 @@ previous element is in progress, and the pair is selected by the parity
 that arrives with the element's words. The next element is ``m + 1``, or
 element 0 after the words flagged as the last element.
 
+``E`` is added at the pos 1 word even where ``k_m = 0`` has no pos 0 word.
 At the end-of-symbol word the sums are handed to the shared solver and
 cleared. The solver computes::
 
@@ -267,7 +279,9 @@ cleared. The solver computes::
     v(+-1) = sat(rnd(b(+-1) * conj(a) * rq, 34 - u), 18)
     w(+-1) = sat(rnd(-(v(+-1) * w(0)), 13), 16)
 
-This is ``w(0) = E D conj(r(0))`` and ``w(+-1) = -r(+-1) conj(r(0)) D w(0)``
+"In 16 bits" is the signed range, so -32768 fits. In ``w(+-1)`` the product
+is negated before rounding, and real and imaginary parts are rounded and
+saturated separately. This is ``w(0) = E D conj(r(0))`` and ``w(+-1) = -r(+-1) conj(r(0)) D w(0)``
 with ``D = 1 / |r(0)|^2``. Carriers whose end-of-symbol words arrive in the
 same cycle are solved in carrier order. The taps go out on the broadcast bus
 with the carrier's valid bit and the symbol's buffer-half tag.
@@ -354,8 +368,14 @@ Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
 A lane applies enable, PT-RS density and PT-RS offset at the first beat of a
-slot, or at once while no slot is open. Bypass and the wait limit apply at
-the next subcarrier 0.
+slot, or at once while no slot is open (including the cycle in which the
+14th symbol ends). Bypass and the wait limit are taken at each accepted
+subcarrier 0 of the input and stay with that symbol, so a write during the
+input of symbol n applies from symbol n+1. Symbols in bypass still send
+their gather words and are solved, and their unity taps pass through the
+same filter arithmetic. Padded subcarriers are zero in the buffer, in the
+gather words and in the filter. The buffer half alternates with every
+received symbol and is not reset by a slot start or an enable.
 
 
 Latencies

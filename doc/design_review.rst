@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and worked concrete cases through it. A second set of cases came from a later
+reading of the plan and the requirements. Each row gives the failing case,
+its severity, the fix that is now in the specification (or the reason for
+none), and the run that covers it. Bench runs are the ``+test=`` runs of the
+top-level testbench (``tb/README.rst``).
+
+First review
+------------
+
+===== ======== ============================================ ============================================ =================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ =================================
+DR-1  serious  With one tap register, the taps of symbol    The end-of-symbol gather word carries the    bench ``workload`` (z(790) and
+               n+1 arrive before z(791) of symbol n has     buffer-half tag, the broadcast returns it,   z(791) compared,
+               left the multipliers. The last subcarrier    and the lane holds one tap set per half.     ``symbol_cycles`` = 792 FOLD);
+               gets the wrong taps, or the symbol period    Taps for a symbol already read out are       bench ``late_taps``
+               grows to 3,171 cycles, and a late tap set    dropped and counted.
+               shifts every later symbol by one.
+DR-2  serious  The kit's SRAM models OR each write into     The project simulates both SRAMs with its    every bench run (symbol 2 and
+               the old word and give X while idle, so       own model (whole-word write, read data in    slot 2 reuse both halves and
+               symbol 2 reads as y(0) OR y(2).              the next cycle), named as the macro model.   both parities)
+DR-3  serious  While both channel parities are live, a      Each lane and the estimator keep a loaded    bench ``stalls`` and
+               slot s+2 word overwrites a slot still in     flag per parity and free it only after the   ``workload`` (slot 2's channel
+               use.                                         slot's last symbol. ``top_chs`` holds        offered during slot 1)
+                                                            ``chs_tready`` at 0 for a parity not free.
+DR-4  serious  Four aligned carriers need four PT-RS        Each carrier's next element is read ahead    bench ``workload`` (aligned
+               channel words in one FOLD period from one    into its own registers, and channel writes   carriers, equal offsets); the
+               SRAM port, so gather words are lost.         wait in a holding register.                  FOLD = 2 run is not built
+DR-5  serious  After ``rst_n`` alone the main domain's      The main domain requests the whole register  bench ``rst_main``
+               configuration is at reset values while the   file when it leaves reset, and the carrier
+               registers read back the programmed ones.     and channel ports stay closed until it has
+                                                            arrived.
+DR-6  serious  A density or offset change in mid-slot       Density, offset and enable apply at a        bench ``cfg_midslot`` and
+               pairs elements with the wrong channel        slot's first beat, or at once while no slot  ``rst_ahb``
+               words for the rest of the slot.              is open.
+DR-7  serious  With ``ahb_hresetn`` through a synchronizer  ``ahb_hresetn`` is used directly as the      bench ``rst_ahb``
+               the slave leaves reset two cycles after the  fabric domain's synchronous reset.
+               master and drops the first write.
+DR-8  serious  With synchronous resets, ready and valid     The port gates close one cycle before the    bench ``rst_phase``; assertion in
+               stay 1 for up to two edges after ``rst_n``   partitions' resets assert and open only      ``mullano_pnc``
+               falls, so transfers complete into logic in   after the register file has arrived.
+               reset.
+DR-9  minor    Equal-length broadcast branches add about    Removed. Each branch is timed flat and the   flat timing of the broadcast
+               20 mm of wire and gain nothing.              lane's ``bc_`` budget comes from the         hops (not run yet)
+                                                            longest branch.
+DR-10 minor    96 x 144 and 42 x 144 um give 47.7% and      Sizes are recomputed from the first          floorplan check's utilization
+               48.5% start utilization, not 52%.            synthesis.                                   figure
+DR-11 minor    Equal 11 um strips put the top's logic at    The strips are 16 um west and 6 um east.     per-region cell area after the
+               66% in the west strip.                                                                    top's placement (not run yet)
+===== ======== ============================================ ============================================ =================================
+
+Second review
+-------------
+
+===== ======== ============================================ ============================================ =================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ =================================
+SR-1  serious  With no phase noise, unit channels and       None yet. A least-squares fit of the three   ``model/evm_check.py``, which
+               random data, r(+-1) is dominated by data on  taps over the PT-RS elements would lower     fails and stays listed
+               the neighbouring subcarriers, so the side    the added error but needs a 3x3 complex
+               taps add about -12 dB of interference to a   solve per carrier and symbol.
+               clean symbol.
+SR-2  serious  The estimator learned the slot parity only   Every gather word carries the slot parity.   bench ``workload`` (channel and
+               at the end-of-symbol word, so the first      The first element is read ahead from both    PT-RS values change per slot)
+               symbol of every slot was correlated with     parities and selected when its words
+               the previous slot's channel.                 arrive.
+SR-3  serious  Several read-aheads in a row fill the        ``top_chs`` accepts at most one word every   bench ``chs_collide``
+               estimator's one-word holding register, and   8 cycles, and the lane's channel memory has
+               the next channel word is lost.               the same holding register.
+SR-4  serious  A disabled carrier never frees its parity,   When a disabled carrier's pipeline is        bench ``disable``
+               so a preloaded channel word for it blocks    empty, the lane and the estimator free both
+               the channel stream of every carrier.         its parities once. The first slot after
+                                                            enable or reset uses parity 0.
+SR-5  serious  A slot starts before its channel is loaded   A parity is loaded by its ``chs_tlast``      bench ``late_channel``
+               and silently uses the old channel.           word, which also ends its free state. The
+                                                            lane holds the slot's first beat until its
+                                                            own and the estimator's flags are set.
+SR-6  serious  The asynchronously asserted reset gate       The reset is synchronized to ``clk`` on      bench ``rst_phase``
+               changes ready and valid inside the           both edges, and the port gates are driven
+               neighbours' setup window.                    from a register, so port outputs change
+                                                            only after a clock edge.
+===== ======== ============================================ ============================================ =================================
+
+Changes to the plan
+-------------------
+
+The estimator has no ``cfg_`` port. It needs no configuration, because the
+gather words carry the parity, the half tag, the last element and the slot
+and disable events.

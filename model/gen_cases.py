@@ -1,0 +1,687 @@
+#!/usr/bin/env python3
+# Mullano-PNC test case generator
+
+import argparse
+import os
+import sys
+import textwrap
+import time
+
+import numpy as np
+
+import pnc_model as pm
+
+AMPLITUDE = 640
+SYMBOL = pm.SUBCARRIERS
+DEFAULT = {"enable": 1, "bypass": 0, "density": 0, "offset": 3}
+HERE = os.path.dirname(os.path.abspath(__file__))
+OUTPUT = os.path.join(os.path.dirname(HERE), "tests", "cases")
+
+QPSK = np.array([1, -1]) / np.sqrt(2)
+QAM16 = np.array([-3, -1, 1, 3]) / np.sqrt(10)
+
+
+class Case:
+
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.summary = summary
+        self.rng = np.random.default_rng(seed)
+        self.config = {c: dict(DEFAULT) for c in range(4)}
+        self.wait = {c: 0x400 for c in range(4)}
+        self.cin = {c: [] for c in range(4)}
+        self.truth = {c: [] for c in range(4)}
+        self.events = {c: [] for c in range(4)}
+        self.chs = []
+        self.alternative = set()
+        self.marks = {}
+        self.steps = []
+        self.phase = {c: self.rng.uniform(-np.pi, np.pi) for c in range(4)}
+        self.clipped = 0
+        self.samples = 0
+        self.peak = 0
+
+    # setup
+
+    def setup(self, carrier, **fields):
+        wait = fields.pop("wait", None)
+        if wait is not None:
+            self.wait[carrier] = wait
+        self.config[carrier].update(fields)
+
+    def step(self, text):
+        self.steps.append(text)
+
+    def mark(self, key):
+        self.marks[key] = {"cin": [len(self.cin[c]) for c in range(4)],
+                           "chs": len(self.chs)}
+
+    def _event(self, carrier, kind, payload, line=None):
+        if line is None:
+            line = len(self.cin[carrier])
+        self.events[carrier].append((line, len(self.events[carrier]), kind, payload))
+
+    def configure(self, carrier, line=None, **fields):
+        self._event(carrier, "config", fields, line)
+
+    def reset(self, carrier):
+        self._event(carrier, "reset", None)
+
+    # channel synthesis
+
+    def channel(self, carrier, modulation=None, density=None, offset=None):
+        rng = self.rng
+        density = self.config[carrier]["density"] if density is None else density
+        offset = self.config[carrier]["offset"] if offset is None else offset
+        if modulation is None:
+            modulation = "qam16" if rng.random() < 0.5 else "qpsk"
+
+        # per-RB channel near unit gain
+        gain = rng.uniform(0.8, 1.2, size=2)
+        angle = rng.uniform(-np.pi, np.pi, size=2)
+        base = np.diag(gain * np.exp(1j * angle))
+        base = base + 0.2 * complex_normal(rng, (2, 2))
+        ripple = 0.12 * complex_normal(rng, (2, 2))
+        rate = rng.uniform(0.5, 3.0) / pm.RBS
+        rb = np.arange(pm.RBS)
+        turn = np.exp(2j * np.pi * rate * rb)[:, None, None]
+        true = base[None, :, :] + ripple[None, :, :] * turn
+        quantized = np.round(true * 4096)
+        h_int = np.clip(quantized.real, -32768, 32767).astype(int), \
+            np.clip(quantized.imag, -32768, 32767).astype(int)
+        h = [[((int(h_int[0][r, 0, l]), int(h_int[1][r, 0, l])),
+               (int(h_int[0][r, 1, l]), int(h_int[1][r, 1, l])))
+              for l in (0, 1)] for r in range(pm.RBS)]
+        h_true = (h_int[0] + 1j * h_int[1]) / 4096.0
+
+        # noise variance of the slot
+        snr_db = rng.uniform(18.0, 28.0)
+        nv = int(round(65536 * 10 ** (-snr_db / 10)))
+
+        # PT-RS channel of layer 0
+        positions = pm.ptrs_positions(density, offset)
+        ptrs = np.exp(1j * (np.pi / 4 + np.pi / 2 * rng.integers(0, 4, len(positions))))
+        g = []
+        for m, k in enumerate(positions):
+            value = h_true[k // 12, :, 0] * ptrs[m] * AMPLITUDE
+            g.append(tuple((int(round(v.real)), int(round(v.imag))) for v in value))
+
+        slot = pm.SlotChannel(h, nv, g)
+        slot.h_true = h_true
+        slot.ptrs = ptrs
+        slot.positions = positions
+        slot.modulation = modulation
+        slot.noise = nv / 65536.0
+        return slot
+
+    def offer(self, parity, channels):
+        for carrier in sorted(channels):
+            self.chs.extend(channels[carrier].lane_words(carrier, parity))
+        for carrier in sorted(channels):
+            self.chs.extend(channels[carrier].estimator_words(carrier, parity))
+            self._event(carrier, "load", (parity, channels[carrier]))
+
+    # symbol synthesis
+
+    def symbols(self, carrier, slot, count, first=True, phase_noise=True):
+        rng = self.rng
+        k = np.arange(SYMBOL)
+        h = slot.h_true[k // 12]
+        levels = QAM16 if slot.modulation == "qam16" else QPSK
+        for n in range(count):
+            data = (rng.choice(levels, size=(2, SYMBOL))
+                    + 1j * rng.choice(levels, size=(2, SYMBOL)))
+            data[0, slot.positions] = slot.ptrs
+            data[1, slot.positions] = 0
+            clean = np.einsum("kal,lk->ak", h, data) * AMPLITUDE
+
+            # common phase error and ICI
+            self.phase[carrier] += rng.normal(0.0, 0.15)
+            rotation = np.exp(1j * self.phase[carrier])
+            theta = 0.03 * complex_normal(rng, ())
+            if not phase_noise:
+                rotation, theta = 1.0, 0.0
+            c_zero = rotation * (1.0 - 0.5 * abs(theta) ** 2)
+            c_plus = rotation * 1j * theta
+            c_minus = rotation * 1j * np.conj(theta)
+            impaired = c_zero * clean
+            impaired[:, 1:] += c_plus * clean[:, :-1]
+            impaired[:, :-1] += c_minus * clean[:, 1:]
+
+            noise = complex_normal(rng, (2, SYMBOL)) * np.sqrt(slot.noise) * AMPLITUDE
+            received = impaired + noise
+            real = np.round(received.real)
+            imag = np.round(received.imag)
+            self.clipped += int(np.sum(np.abs(real) > 2047) + np.sum(np.abs(imag) > 2047))
+            self.samples += 4 * SYMBOL
+            self.peak = max(self.peak, int(np.max(np.abs(real))), int(np.max(np.abs(imag))))
+            real = np.clip(real, -2048, 2047).astype(np.int64)
+            imag = np.clip(imag, -2048, 2047).astype(np.int64)
+
+            # pack beats
+            words = (real[0] & 0xFFF) | (imag[0] & 0xFFF) << 12 \
+                | (real[1] & 0xFFF) << 24 | (imag[1] & 0xFFF) << 36
+            for index in range(SYMBOL):
+                tuser = 1 if (first and n == 0 and index == 0) else 0
+                tlast = 1 if index == SYMBOL - 1 else 0
+                self.cin[carrier].append((tuser, tlast, int(words[index])))
+            self.truth[carrier].append(data * AMPLITUDE)
+
+    # model run
+
+    def run(self):
+        results = {}
+        for carrier in range(4):
+            lane = self._lane(carrier)
+            events = sorted(self.events[carrier], key=lambda item: (item[0], item[1]))
+            cursor = 0
+            beats = self.cin[carrier]
+            for line in range(len(beats) + 1):
+                while cursor < len(events) and events[cursor][0] == line:
+                    _, _, kind, payload = events[cursor]
+                    cursor += 1
+                    if kind == "config":
+                        lane.configure(**payload)
+                    elif kind == "load":
+                        lane.load(*payload)
+                    else:
+                        lane = self._lane(carrier)
+                if line < len(beats):
+                    lane.push(*beats[line])
+            results[carrier] = lane
+        return results
+
+    def _lane(self, carrier):
+        alternative = carrier in self.alternative
+        return pm.Lane(alternative=alternative, **self.config[carrier])
+
+
+def complex_normal(rng, shape):
+    return (rng.normal(size=shape) + 1j * rng.normal(size=shape)) / np.sqrt(2)
+
+
+def full_slots(case, carriers, slots, symbols):
+    """Offer the channels of `slots` slots and send `symbols` symbols of each."""
+    channels = [{c: case.channel(c) for c in carriers} for _ in range(slots)]
+    for index in range(min(2, slots)):
+        case.offer(index % 2, channels[index])
+    remaining = symbols
+    for index in range(slots):
+        count = min(pm.SYMBOLS_PER_SLOT, remaining)
+        if count <= 0:
+            break
+        for c in carriers:
+            case.symbols(c, channels[index][c], count)
+        remaining -= count
+        if index + 2 < slots:
+            case.offer(index % 2, channels[index + 2])
+    return channels
+
+
+# Cases
+
+def case_workload():
+    case = Case("workload", 101, "Four carriers at full rate with default configuration.")
+    full_slots(case, range(4), 3, 16)
+    case.step("Program every carrier with the default configuration and offer all "
+              "four carriers at full rate from the first cycle.")
+    case.step("Offer chs.hex from the first cycle. Slot 2's words follow slot 1's "
+              "and wait until each destination frees parity 0.")
+    case.step("Compare every output beat and check that every channel word has been "
+              "accepted by the end of the run.")
+    return case
+
+
+def case_stalls():
+    case = Case("stalls", 202, "The workload traffic with output and input stalls.")
+    full_slots(case, range(4), 3, 16)
+    case.step("Run as the workload case.")
+    case.step("Hold dout0_tready at 0 for 5,000 cycles, starting when dout0 has "
+              "delivered line 10,296 (symbol 13, so the stall spans the slot change).")
+    case.step("Insert random gaps into cin1 to cin3 tvalid and dout1 to dout3 tready.")
+    return case
+
+
+def case_rst_main():
+    case = Case("rst_main", 303, "rst_n alone in mid-traffic with non-default configuration.")
+    case.setup(0, density=1, offset=0)
+    case.setup(1, offset=11)
+    case.setup(2, bypass=1)
+    case.setup(3, density=1, offset=6, wait=0x300)
+    before = {c: case.channel(c) for c in range(4)}
+    case.offer(0, before)
+    for c in range(4):
+        case.symbols(c, before[c], 3)
+    case.mark("restart")
+    for c in range(4):
+        case.reset(c)
+    after = {c: case.channel(c) for c in range(4)}
+    case.offer(0, after)
+    for c in range(4):
+        case.symbols(c, after[c], 3)
+    restart = case.marks["restart"]
+    case.step("Program the configuration below, then offer cin and chs from line 0.")
+    case.step("Assert rst_n alone when cin0 has accepted line 1,900 (in symbol 2), and "
+              "stop offering the rest of the first segment.")
+    case.step("After release, offer every cin<c> from line %s and chs from line %s, "
+              "with the first beat offered in the first cycle after release."
+              % (fmt(restart["cin"][0]), fmt(restart["chs"])))
+    case.step("Compare only the output after the reset with dout<c>.hex, which holds "
+              "the second segment alone. Read the configuration registers back.")
+    return case
+
+
+def case_rst_ahb():
+    case = Case("rst_ahb", 404, "ahb_hresetn alone in mid-slot on two active carriers.")
+    case.setup(0, density=1, offset=5)
+    case.setup(1, offset=10)
+    case.setup(2, enable=0, offset=0)
+    case.setup(3, enable=0, offset=0)
+    full_slots(case, (0, 1), 2, 15)
+    case.step("Program the configuration below. Carriers 2 and 3 stay disabled and "
+              "get no traffic.")
+    case.step("Assert ahb_hresetn alone when cin0 has accepted line 5,052 (symbol 6 "
+              "of slot 0).")
+    case.step("In the first hclk cycle after release, write every CARRIER_CFG and "
+              "CARRIER_WAIT again with the values below, then read them back.")
+    case.step("Compare every output beat. Slot 1 must still use the programmed density "
+              "and offset.")
+    return case
+
+
+def case_cfg_midslot():
+    case = Case("cfg_midslot", 505, "Density, offset and bypass written in mid-slot.")
+    case.setup(2, enable=0, offset=0)
+    case.setup(3, enable=0, offset=0)
+    first = {c: case.channel(c) for c in (0, 1)}
+    second = {0: case.channel(0, density=1), 1: case.channel(1, offset=8)}
+    case.offer(0, first)
+    case.offer(1, second)
+    write = 6 * SYMBOL + 200
+    release = 10 * SYMBOL + 200
+    case.configure(0, line=write, density=1)
+    case.configure(1, line=write, offset=8, bypass=1)
+    case.configure(1, line=release, bypass=0)
+    for c in (0, 1):
+        case.symbols(c, first[c], 14)
+        case.symbols(c, second[c], 1)
+    case.step("Start with the default configuration on carriers 0 and 1. Carriers 2 "
+              "and 3 stay disabled and get no traffic.")
+    case.step("When cin0 has accepted line %s, write CARRIER_CFG0 = 0x35 (density 1 "
+              "from slot 1)." % fmt(write))
+    case.step("When cin1 has accepted line %s, write CARRIER_CFG1 = 0x83 (offset 8 from "
+              "slot 1, bypass from symbol 7)." % fmt(write))
+    case.step("When cin1 has accepted line %s, write CARRIER_CFG1 = 0x81 (bypass off "
+              "from symbol 11)." % fmt(release))
+    case.step("Each write must reach the lane before the next subcarrier 0, which is "
+              "at least 2,300 cycles later.")
+    return case
+
+
+def case_late_taps():
+    case = Case("late_taps", 606, "Carrier 3 times out on one symbol's taps.")
+    full_slots(case, range(4), 1, 5)
+    case.alternative.add(3)
+    case.step("Offer all four carriers aligned at full rate with the default "
+              "configuration, so carrier 3 is solved last.")
+    case.step("When cin3 has accepted line 1,000, write CARRIER_WAIT3 just below "
+              "carrier 3's solve delay. It applies from symbol 2.")
+    case.step("When cin3 has accepted line 1,800, write CARRIER_WAIT3 = 0x400 again. "
+              "It applies from symbol 3.")
+    case.step("Symbol 2 of carrier 3 (lines 1,584 to 2,375) must match unity3.hex, "
+              "every other symbol dout3.hex, with CARRIER_TOUT3 and CARRIER_LATE3 "
+              "equal to 1.")
+    return case
+
+
+def case_rst_phase():
+    case = Case("rst_phase", 707, "rst_n at three phases within a clk cycle.")
+    full_slots(case, range(4), 1, 2)
+    case.step("Offer all four carriers at full rate with the default configuration.")
+    case.step("Assert rst_n three times during traffic, each at a different phase "
+              "within a clk cycle. After each release offer cin and chs again from "
+              "line 0.")
+    case.step("Check the port handshakes around every reset. Compare the output of "
+              "the run after the last reset in full. The counters below are those "
+              "of that run.")
+    return case
+
+
+def case_disable():
+    case = Case("disable", 808, "Carrier 3 disabled after slot 0 and enabled again.")
+    case.setup(1, enable=0, offset=0)
+    case.setup(2, enable=0, offset=0)
+    zero = {c: case.channel(c) for c in (0, 3)}
+    one = {c: case.channel(c) for c in (0, 3)}
+    case.offer(0, zero)
+    case.offer(1, one)
+    for c in (0, 3):
+        case.symbols(c, zero[c], 14)
+    case.configure(3, enable=0)
+    case.mark("disabled")
+    preload = case.channel(3)
+    case.offer(0, {3: preload})
+    spare = case.channel(3)
+    case.offer(1, {3: spare})
+    case.mark("preloaded")
+    case.configure(3, enable=1)
+    case.symbols(3, preload, 2)
+    later = case.channel(0)
+    case.offer(0, {0: later})
+    case.symbols(0, one[0], 1)
+    disabled = case.marks["disabled"]
+    preloaded = case.marks["preloaded"]
+    case.step("Start carriers 0 and 3 with the default configuration. Carriers 1 and "
+              "2 stay disabled and get no traffic.")
+    case.step("Offer cin3 up to line %s (slot 0) and stop. Once dout3 has delivered "
+              "its line %s, write CARRIER_CFG3 = 0x30 (disable)."
+              % (fmt(disabled["cin"][3] - 1), fmt(disabled["cin"][3] - 1)))
+    case.step("Hold the channel stream at chs line %s until 1,000 cycles after that "
+              "write, so the preload cannot be taken before the disable has cleared "
+              "the flags." % fmt(disabled["chs"]))
+    case.step("Once chs line %s has been accepted, write CARRIER_CFG3 = 0x31 and "
+              "offer cin3 from line %s." % (fmt(preloaded["chs"] - 1),
+                                             fmt(disabled["cin"][3])))
+    case.step("Compare every output beat and check that every channel word has been "
+              "accepted by the end of the run. Carrier 3's slot 1 words offered "
+              "before the disable are discarded by it, and its second parity 1 load "
+              "must not block carrier 0's words behind it.")
+    return case
+
+
+def case_chs_collide():
+    case = Case("chs_collide", 909,
+                "Carrier 0 closes slots early while carriers 1 to 3 stay in slot 0.")
+    zero = {c: case.channel(c) for c in range(4)}
+    case.offer(0, zero)
+    one = case.channel(0)
+    case.offer(1, {0: one})
+    case.symbols(0, zero[0], 2)
+    case.symbols(0, one, 2)
+    case.mark("slot2")
+    two = case.channel(0)
+    case.offer(0, {0: two})
+    case.symbols(0, two, 3)
+    for c in (1, 2, 3):
+        case.symbols(c, zero[c], 7)
+    mark = case.marks["slot2"]
+    case.step("Offer all four carriers aligned at full rate with the default "
+              "configuration and chs.hex from the first cycle.")
+    case.step("Carrier 0's tuser at symbols 2 and 4 closes its slots early (two "
+              "framing errors). Its slot 2 words (chs lines %s on) wait until lane 0 "
+              "and the estimator free carrier 0's parity 0 and are then taken back to "
+              "back while carriers 1 to 3 read the same estimator SRAM."
+              % fmt(mark["chs"]))
+    case.step("Compare every output beat.")
+    return case
+
+
+def case_late_channel():
+    case = Case("late_channel", 1010, "The channel arrives after the slot's first beat.")
+    full_slots(case, range(4), 1, 2)
+    case.step("Offer all four carriers from the first cycle, and the channel stream "
+              "only from cycle 4,000.")
+    case.step("Check that no carrier beat is accepted before the lane's and the "
+              "estimator's loads of that carrier (the words with chs_tlast) have been "
+              "accepted, then compare every output beat.")
+    return case
+
+
+CASES = [case_workload, case_stalls, case_rst_main, case_rst_ahb, case_cfg_midslot,
+         case_late_taps, case_rst_phase, case_disable, case_chs_collide,
+         case_late_channel]
+
+
+# Output
+
+def fmt(value):
+    return "{:,}".format(value)
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        for line in lines:
+            handle.write(line + "\n")
+    return os.path.getsize(path)
+
+
+def detected_evm(case, lane, carrier):
+    """Error of the detected layers against the sent symbols, in dB."""
+    error = 0.0
+    power = 0.0
+    records = lane.trace
+    for record, truth in zip(records, case.truth[carrier][-len(records):]):
+        start = record["symbol"] * SYMBOL
+        words = lane.beats[start:start + SYMBOL]
+        for layer in (0, 1):
+            shift = 24 * layer
+            real = np.array([pm.signed(w >> shift, 12) for w in words])
+            imag = np.array([pm.signed(w >> (shift + 12), 12) for w in words])
+            sent = truth[layer]
+            used = sent != 0
+            error += np.sum(np.abs(real + 1j * imag - sent)[used] ** 2)
+            power += np.sum(np.abs(sent[used]) ** 2)
+    return 10 * np.log10(error / power) if power else float("nan")
+
+
+def write_case(case, root):
+    folder = os.path.join(root, case.name)
+    os.makedirs(folder, exist_ok=True)
+    lanes = case.run()
+    counts = []
+    size = 0
+    for c in range(4):
+        lines = [pm.cin_line(*beat) for beat in case.cin[c]]
+        size += write_lines(os.path.join(folder, "cin%d.hex" % c), lines)
+        counts.append(len(lines))
+    chs = [pm.chs_line(*word) for word in case.chs]
+    size += write_lines(os.path.join(folder, "chs.hex"), chs)
+    counts.append(len(chs))
+    for c in range(4):
+        lines = [pm.dout_line(word) for word in lanes[c].beats]
+        size += write_lines(os.path.join(folder, "dout%d.hex" % c), lines)
+        counts.append(len(lines))
+        if c in case.alternative:
+            unity = [pm.dout_line(word) for word in lanes[c].unity_beats]
+            size += write_lines(os.path.join(folder, "unity%d.hex" % c), unity)
+        size += write_trace(os.path.join(folder, "taps%d.txt" % c), lanes[c])
+    size += write_lines(os.path.join(folder, "counts.hex"), ["%08x" % n for n in counts])
+    for name in os.listdir(folder):
+        if name.startswith("unity") and int(name[5]) not in case.alternative:
+            os.remove(os.path.join(folder, name))
+    return lanes, counts, size
+
+
+def write_trace(path, lane):
+    lines = ["# symbol slot index parity half bypass unity padded "
+             "r(-1) r(0) r(+1) E w(-1) w(0) w(+1)"]
+    for t in lane.trace:
+        r = " ".join("%d %d" % part for part in t["r"])
+        w = " ".join("%d %d" % tap for tap in t["taps"])
+        lines.append("%d %d %d %d %d %d %d %d %s %d %s" % (
+            t["symbol"], t["slot"], t["index"], t["parity"], t["half"], t["bypass"],
+            int(t["unity"]), t["padded"], r, t["energy"], w))
+    return write_lines(path, lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Mullano-PNC test cases.")
+    parser.add_argument("--out", default=OUTPUT, help="case folder root")
+    parser.add_argument("--only", nargs="*", help="case names to write")
+    args = parser.parse_args()
+
+    start = time.time()
+    os.makedirs(args.out, exist_ok=True)
+    summary = []
+    total = 0
+    for build in CASES:
+        case = build()
+        if args.only and case.name not in args.only:
+            continue
+        began = time.time()
+        lanes, counts, size = write_case(case, args.out)
+        total += size
+        active = [c for c in range(4) if lanes[c].trace]
+        evm = {c: detected_evm(case, lanes[c], c) for c in active}
+        clip = 100.0 * case.clipped / max(case.samples, 1)
+        print("%-12s lines cin %s chs %d dout %s  %.2f MB  %.1f s  clipped %.3f%%  "
+              "EVM %s" % (case.name, "/".join(str(n) for n in counts[:4]), counts[4],
+                          "/".join(str(n) for n in counts[5:]), size / 1e6,
+                          time.time() - began, clip,
+                          " ".join("c%d %.1f dB" % (c, evm[c]) for c in active)),
+              flush=True)
+        summary.append((case, lanes, counts))
+    seconds = time.time() - start
+    if not args.only:
+        write_readme(os.path.join(args.out, "README.rst"), summary)
+    print("total %.2f MB in %.1f s" % (total / 1e6, seconds))
+
+
+def cfg_word(config):
+    return (config["enable"] | config["bypass"] << 1 | config["density"] << 2
+            | config["offset"] << 4)
+
+
+def table(header, rows):
+    widths = [max(len(str(item)) for item in column) for column in zip(header, *rows)]
+    rule = " ".join("=" * width for width in widths)
+
+    def line(row):
+        return " ".join(str(item).ljust(width) for item, width in zip(row, widths)).rstrip()
+
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
+
+
+def write_readme(path, summary):
+    out = []
+    add = out.append
+    clipped = sum(case.clipped for case, _, _ in summary)
+    samples = sum(case.samples for case, _, _ in summary)
+    peak = max(case.peak for case, _, _ in summary)
+    add(README_HEAD.format(clipped=fmt(clipped), samples=fmt(samples),
+                           peak=fmt(peak)))
+
+    rows = []
+    for case, lanes, counts in summary:
+        rows.append((case.name, " ".join(fmt(n) for n in counts[:4]), fmt(counts[4]),
+                     " ".join(fmt(n) for n in counts[5:]), case.summary))
+    add(table(("Case", "cin0 to cin3", "chs", "dout0 to dout3", "Contents"), rows))
+    add("")
+    add(README_MIDDLE)
+
+    for case, lanes, counts in summary:
+        add(case.name)
+        add("~" * len(case.name))
+        add("")
+        rows = []
+        for c in range(4):
+            config = case.config[c]
+            rows.append(("%d" % c, "0x%02X" % cfg_word(config), "0x%03X" % case.wait[c],
+                         fmt(lanes[c].symbols), fmt(lanes[c].framing),
+                         fmt(lanes[c].solved)))
+        for number, text in enumerate(case.steps, 1):
+            add(textwrap.fill("%d. %s" % (number, text), 76, subsequent_indent="   "))
+        add("")
+        add(table(("Carrier", "CARRIER_CFG", "CARRIER_WAIT", "SYMS", "FRAME",
+                   "SOLVED"), rows))
+        add("")
+    with open(path, "w") as handle:
+        handle.write("\n".join(out))
+
+
+README_HEAD = """Test cases
+==========
+
+Each folder holds the stimulus and the expected output of one run of the
+top-level testbench, and the folder name is the run name (``+test=NAME``).
+Every file in these folders, and this document, is generated by
+``model/gen_cases.py`` with fixed seeds and is committed with the generator
+and the reference model ``model/pnc_model.py``. Do not edit them by hand.
+To regenerate them, run this from the repository root::
+
+    python3 model/gen_cases.py
+
+The expected outputs are bit-exact results of the reference model, which
+models one carrier's lane together with the estimator's work for that
+carrier. The model cannot predict timing, so a case whose outcome depends on
+timing gives the alternatives, and the steps below say which applies.
+
+
+Signals
+-------
+
+Each carrier sends two layers of QPSK or 16-QAM (chosen per slot) at an
+amplitude of 640 sample units. The channel of each slot is drawn per RB near
+unit gain, with cross-coupling between the layers and a ripple across the
+RBs, and is quantized to the channel word (2^12 = 1.0). The noise variance
+is drawn per slot for a signal-to-noise ratio of 18 dB to 28 dB. Phase noise
+is applied per symbol as a common phase error, which moves as a random walk
+from symbol to symbol, and as a three-tap convolution across the subcarriers
+with side taps of about 0.03. At the PT-RS subcarriers layer 0 carries a
+known QPSK value of unit modulus and layer 1 carries zero. The estimator's
+PT-RS channel word is the quantized layer 0 channel of the element's RB
+times that value times 640, so ``y(k_m)`` is close to ``g``. Samples are
+rounded and clipped to 12 bits. In the run that wrote these files, {clipped}
+of {samples} sample parts were clipped and the largest magnitude before
+clipping was {peak}.
+
+
+Files
+-----
+
+The hex files are read with ``$readmemh``. They hold one value a line with
+no comments, and a carrier that gets no traffic has empty files.
+
+================ ========== =================================================
+File             Hex digits Contents
+================ ========== =================================================
+``cin<c>.hex``   13         carrier c input beats in order, as
+                            ``{{tuser, tlast, tdata[47:0]}}``
+``chs.hex``      20         channel-stream words in the order offered, as
+                            ``{{tlast, tdest[2:0], tuser[8:0], tdata[63:0]}}``
+``dout<c>.hex``  17         expected output beats of carrier c in order, as
+                            ``{{tuser, tlast, tdata[63:0]}}``
+``unity<c>.hex`` 17         where present, the expected output of the same
+                            symbols corrected with unity taps, line for line
+                            with ``dout<c>.hex``
+``counts.hex``   8          lines of cin0 to cin3, chs, and dout0 to dout3
+``taps<c>.txt``  text       one line per detected symbol: symbol, slot,
+                            symbol in slot, parity, buffer half, bypass,
+                            unity, padded subcarriers, ``r(-1)``, ``r(0)``,
+                            ``r(+1)``, ``E`` and ``w(-1)``, ``w(0)``,
+                            ``w(+1)`` (I and Q), in decimal, for debugging
+================ ========== =================================================
+
+The testbench does not compare ``taps<c>.txt``. Its buffer half assumes that
+the halves alternate with every received symbol from reset, across slots and
+enable changes.
+
+Each load of a destination and parity ends with ``chs_tlast``. A lane's load
+is the 66 RBs of layer 0, then of layer 1, then the noise variance (RB 127,
+layer 0). The estimator's load of a carrier is its PT-RS elements in order
+(33 at density 0, 17 at density 1). A slot's loads are offered for lanes 0
+to 3 first and then for the estimator, and a case offers the slots in the
+order in which they are used.
+
+
+Cases
+-----
+
+The table gives the lines of each file.
+
+"""
+
+README_MIDDLE = """Unless a case says otherwise, every carrier is enabled with the default
+configuration (``CARRIER_CFG`` = 0x31, enable with density 0 and offset 3,
+and ``CARRIER_WAIT`` = 0x400), and the testbench offers every file from the
+first cycle. A line number below counts from 0. A register write "when cin
+has accepted line n" is started in the cycle after that beat's handshake.
+The tables give the register values that the testbench programs first and
+the counter values that the model expects at the end of the run (``SYMS``
+symbols detected, ``FRAME`` framing errors, ``SOLVED`` symbols solved).
+
+"""
+
+
+if __name__ == "__main__":
+    sys.exit(main())
