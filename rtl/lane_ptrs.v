@@ -1,0 +1,126 @@
+// PT-RS gather words
+module lane_ptrs (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        beat_valid,
+    input  wire [9:0]  beat_index,
+    input  wire [47:0] beat_data,
+    input  wire        beat_half,
+    input  wire        beat_parity,
+    input  wire        beat_first,
+    input  wire        beat_last,
+    input  wire        beat_slot_last,
+
+    input  wire        density,
+    input  wire [3:0]  offset,
+
+    input  wire        close_valid,
+    input  wire        close_word,
+    input  wire        close_parity,
+    input  wire        disable_valid,
+    input  wire        word_half,
+    input  wire        word_parity,
+
+    output reg         gth_valid,
+    output reg  [1:0]  gth_pos,
+    output reg         gth_parity,
+    output reg         gth_half,
+    output reg         gth_final,
+    output reg  [47:0] gth_data
+);
+
+    // Element state of the symbol in progress
+    reg [5:0] element;
+    reg [9:0] element_index;
+
+    wire [5:0] last_element = density ? 6'd16 : 6'd32;
+    wire [9:0] spacing = density ? 10'd48 : 10'd24;
+
+    wire [5:0] element_now = beat_first ? 6'd0 : element;
+    wire [9:0] element_index_now = beat_first ? {6'd0, offset} : element_index;
+
+    // Locate the beat against the next element
+    wire [10:0] distance = {1'b0, beat_index} + 11'd1 - {1'b0, element_index_now};
+    wire in_range = (element_now <= last_element);
+    wire hit = beat_valid & in_range & (distance <= 11'd2);
+    wire element_done = hit & (distance == 11'd2);
+    wire end_word = beat_valid & beat_last;
+    wire close_only = close_valid & close_word;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            element <= 6'd0;
+            element_index <= 10'd0;
+        end else if (beat_valid) begin
+            if (element_done) begin
+                element <= element_now + 6'd1;
+                element_index <= element_index_now + spacing;
+            end else begin
+                element <= element_now;
+                element_index <= element_index_now;
+            end
+        end
+    end
+
+    // Drive the gather port register
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            gth_valid <= 1'b0;
+        end else begin
+            gth_valid <= hit | end_word | close_only | disable_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            gth_pos <= 2'd0;
+            gth_parity <= 1'b0;
+            gth_half <= 1'b0;
+            gth_final <= 1'b0;
+        end else if (hit) begin
+            gth_pos <= distance[1:0];
+            gth_parity <= beat_parity;
+            gth_half <= beat_half;
+            gth_final <= (element_now == last_element);
+        end else if (end_word) begin
+            gth_pos <= 2'd3;
+            gth_parity <= beat_parity;
+            gth_half <= beat_half;
+            gth_final <= 1'b0;
+        end else if (close_only) begin
+            gth_pos <= 2'd3;
+            gth_parity <= close_parity;
+            gth_half <= word_half;
+            gth_final <= 1'b0;
+        end else if (disable_valid) begin
+            gth_pos <= 2'd3;
+            gth_parity <= word_parity;
+            gth_half <= word_half;
+            gth_final <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (hit) begin
+            gth_data <= beat_data;
+        end else if (end_word) begin
+            gth_data <= {47'd0, beat_slot_last};
+        end else if (close_only) begin
+            gth_data <= {46'd0, 2'b10};
+        end else if (disable_valid) begin
+            gth_data <= {45'd0, 3'b100};
+        end
+    end
+
+`ifndef SYNTHESIS
+    // One gather word per cycle
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert ((hit + end_word + close_only + disable_valid) <= 1)
+                else $error("lane_ptrs: two gather words in one cycle");
+        end
+    end
+`endif
+
+endmodule
