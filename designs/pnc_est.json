@@ -53,6 +53,7 @@
       "rtl/mullano_pnc.v",
       "tb/tb_stream_source.sv",
       "tb/tb_stream_sink.sv",
+      "tb/tb_stream_monitor.sv",
       "tb/mullano_pnc_tb.sv"
     ],
     "inc": [
@@ -73,7 +74,8 @@
       "+test=rst_phase",
       "+test=disable",
       "+test=chs_collide",
-      "+test=late_channel"
+      "+test=late_channel",
+      "+test=framing"
     ]
   },
   "spec": "doc/plan.rst",

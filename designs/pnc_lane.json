@@ -54,6 +54,7 @@
       "rtl/mullano_pnc.v",
       "tb/tb_stream_source.sv",
       "tb/tb_stream_sink.sv",
+      "tb/tb_stream_monitor.sv",
       "tb/mullano_pnc_tb.sv"
     ],
     "inc": [
@@ -74,7 +75,8 @@
       "+test=rst_phase",
       "+test=disable",
       "+test=chs_collide",
-      "+test=late_channel"
+      "+test=late_channel",
+      "+test=framing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -91,9 +91,9 @@ Channel stream
                        Q, in sample units.
 ====================== ============================================================
 
-A word is accepted at most once every 8 cycles. ``chs_tready`` is 0 while
-the word at the input is for a destination and parity that is not free, and
-while the port gate is closed. Words behind it wait, whatever their
+A word is accepted at most once every 8 cycles. The ingress register takes
+one word, and ``chs_tready`` then stays 0 while that word is for a
+destination and parity that is not free, and while the port gate is closed. Words behind it wait, whatever their
 destination. The word with ``chs_tlast`` completes the load of its
 destination and parity.
 

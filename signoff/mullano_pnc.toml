@@ -1,0 +1,29 @@
+include = "signoff/mullano_pnc.limits.toml"
+design = "designs/mullano_pnc.json"
+
+[files]
+synth = "build/mullano_pnc/synth/mullano_pnc.v"
+def = "build/mullano_pnc/layout/final.def"
+gds = "build/mullano_pnc/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mullano_pnc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mullano_pnc.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
