@@ -108,7 +108,7 @@ Addresses not listed read 0 and ignore writes. Per-carrier registers lie at
 Offset   Name              Type Reset      Fields
 ======== ================= ==== ========== =========================================
 0x000    ``ID``            RO   0x504E4301 constant
-0x004    ``STATUS``        RO   0x1        0: main domain in reset; 1: configuration
+0x004    ``STATUS``        RO   0x3        0: main domain in reset; 1: configuration
                                            transfer pending or in flight
 0x100    ``CARRIER_CFG``   RW   0x0        0: enable; 1: bypass; 2: density (0: every
                                            2 RBs, 1: every 4 RBs); 7:4: offset (a
@@ -121,8 +121,9 @@ Offset   Name              Type Reset      Fields
 0x118    ``CARRIER_SOLVED``RO   0x0        15:0: symbols solved by the estimator
 ======== ================= ==== ========== =========================================
 
-The counters count in the main domain, wrap at 2^16 and are cleared by the
-main-domain reset. The status registers show a snapshot that is refreshed
+``STATUS`` reads 0x3 after either reset until the main domain is out of
+reset and the register file has arrived, then 0x0. The counters count in the
+main domain, wrap at 2^16 and are cleared by the main-domain reset. The status registers show a snapshot that is refreshed
 continuously and is never more than about 40 ``hclk`` cycles old.
 
 A write takes effect in the register at the end of its data phase, and a
