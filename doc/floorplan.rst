@@ -1,0 +1,327 @@
+Floorplan
+=========
+
+Mullano-PNC is laid out as one row of hardened partitions between two
+horizontal channels. From west to east the row holds a strip of the top's own
+logic, ``u_lane0``, ``u_lane1``, ``u_est``, ``u_lane2``, ``u_lane3`` and a
+narrow east strip. The estimator sits in the middle, so that no gather or
+broadcast hop spans more than two lanes. Every lane is the same placed layout,
+so its pass-through bus pins lie at the same height in all four places.
+
+A picture of each placed level is written to ``build/LEVEL/layout/LEVEL.png``
+by ``make place-LEVEL``.
+
+All sizes below come from the netlists of the synthesis that run place-4
+read. The scripts recompute them from whatever netlist they are given, so a
+new synthesis moves the partition widths and the die width, never the row's
+order, the heights or the margins.
+
+
+Outline
+-------
+
+======================= ================== =========================================
+Region                  Size (um)          How it is set
+======================= ================== =========================================
+Lane ``pnc_lane``       101.520 x 150.120  width from cell area, height from the band
+Estimator ``pnc_est``   53.568 x 150.120   width from cell area, height of the lane
+West strip              16.416 wide        top's register block, ingress, resets
+Gaps between partitions 4.320              bus, power and halo only
+East strip              6.048 wide         east bus stage
+South channel           10.048             gather stations, carrier inputs
+North channel           10.202             broadcast, channel writes, status
+Die                     499.392 x 170.370  aspect 2.93
+======================= ================== =========================================
+
+The lane height decides the die height. The plan started from a lane of
+about 96 x 140 um. A lane must hold, from south to north, the input stage,
+the band of four 256x128 SRAMs and the two 256x64 SRAMs of the channel memory.
+With 1 um halos the band takes 86 um and a 256x64 SRAM takes 44 um. In 140 um
+that leaves exactly 10 um for the input stage and no row at all between the
+band and the channel memories, so the filter, the detector and the output
+stage would be squeezed into the space beside the two small SRAMs. The lane
+is therefore 556 rows (150.12 um) tall. The extra 10 um become a full-width
+strip of rows between the band and the channel memories. With the die
+20 um taller, the partitions' widths give an aspect of 2.93, close to the
+planned 3:1, because the real cell area per lane is larger than the plan's
+estimate.
+
+Every partition is placed at a multiple of 0.432 um in x, which keeps its M5
+pins on the top's M5 tracks and its rows on the sites. The row starts at
+y = 10.048 um, a multiple of the 0.064 um M6 pitch, which keeps the
+partitions' M6 bus pins on the top's M6 tracks.
+
+
+Partition sizing
+----------------
+
+Each partition's core is sized so that its standard cells fill 52% of the
+area that its macros and their halos leave free::
+
+   width = (cell area / 0.52 + sum of (macro + halo) areas) / height
+
+The width is rounded up to the next 0.432 um, so the start utilization lands
+just under 52%. The cell area is that of the synthesized netlist, before the
+scan swap. The scan flops add 11% (0.073 um2 a flop) and placement and its
+repairs about 7% more, so the placed lane fills 62% of its free area (table
+below).
+
+=========== =========== ============= ============ ============== ==============
+Partition   Cells       Cell area     Free area    Start          Placed
+                        (um2)         (um2)        utilization    cell area
+=========== =========== ============= ============ ============== ==============
+pnc_lane    23,731      3,494.2       6,722.2      52.0%          4,136.0 um2
+pnc_est     21,287      3,246.3       6,306.6      51.5%          3,745.2 um2
+=========== =========== ============= ============ ============== ==============
+
+The free area is the core less each macro's box grown by its halo. The
+placement rows cover a little less (6,504 um2 in the lane), because rows are
+cut in whole rows and sites and every row piece gets two end caps.
+
+
+Halos
+-----
+
+Every SRAM gets a 2 um halo on the edge that holds its pins and 1 um on the
+other three edges. The floorplan script finds the pin edge from the pins'
+placed shapes, so a mirrored SRAM gets its wide halo on the correct side. The
+rows are cut around each macro and its halo, so no cell, tap or end cap is
+placed there, and the halo is also written into the DEF for the check.
+
+At the top, each partition gets a halo of 2.432 um towards a neighbouring
+partition, which closes the 4.32 um gaps to cells, and 1 um elsewhere.
+
+
+Lane
+----
+
+The four buffer SRAMs form one band across the lane, 10.992 um above the
+south edge, as two pairs whose pins face each other across a logic channel.
+SRAMs 0 and 1 (buffer half 0) are the west pair, SRAMs 2 and 3 (half 1) the
+east pair. The pass-through register stage sits in the 6 um gap between the
+pairs.
+
+=========================== ======= ================ =========== ==========
+Instance                    SRAM    Origin (um)      Orientation Pins face
+=========================== ======= ================ =========== ==========
+``u_symbuf.g_bank[0]``      256x128 1.026, 10.992    MY          east
+``u_symbuf.g_bank[1]``      256x128 30.024, 10.992   R0          west
+``u_symbuf.g_bank[2]``      256x128 54.756, 10.992   MY          east
+``u_symbuf.g_bank[3]``      256x128 83.808, 10.992   R0          west
+``u_chmem.g_layer[0]``      256x64  1.026, 107.088   MY          east
+``u_chmem.g_layer[1]``      256x64  83.808, 107.088  R0          west
+=========================== ======= ================ =========== ==========
+
+Each pair's channel is 8.3 um wide between the two pin halos. The channel
+memories stand in the north corners with their pins facing each other
+across a region 62 um wide and 44 um tall, above a 10 um strip of rows north
+of the band. A 10 um strip south of the band takes the input stage.
+
+Apart from the bus stage, the placer is free to choose where each unit goes.
+In run place-4 it put the weight unit north of the band as planned (5,578 of
+its 8,839 cells in the north region), the output stage in the north region,
+and the symbol buffer's interface cells in the two channels (363 cells) and
+the south strip (186). The correction filter went mostly into the south strip
+(3,270 of its 5,752 cells) and the east channel (1,316), not north of the
+band. This costs no timing at placement, but a region for the filter is the
+first thing to try if the lane's south strip or the band's channels congest.
+
+The bus register stage and its output inverters are held in the gap between
+the pairs by a placement region. When the inverters were left free, they
+moved away from the flops and the stage lost 30 ps towards the east edge
+(run record *Lane bus stage placement*).
+
+
+Estimator
+---------
+
+The estimator has the lanes' height, so that the row and the pass-through bus
+line up. Its two channel SRAMs (``u_chmem.g_sram[0]`` in MY at 1.026, 107.088
+and ``u_chmem.g_sram[1]`` in R0 at 35.856, 107.088) stand in the north
+corners with their pins facing the 14 um channel between them. The
+correlators and the solver take the rest of the partition. The bus passes
+through it as buffers only, under the 300 ps bound of its constraints.
+
+
+Pins
+----
+
+Pin sides follow the interface specification (sections Lane partition,
+Estimator partition and Top level). North and south pins are on M5, west and
+east pins on M6 in the partitions and on M4 or M6 at the top. The pin placer
+keeps every pin clear of the supply straps.
+
+========================= =========================================================
+Pins                      Placement
+========================= =========================================================
+``clk``                   middle of the south edge at every level
+``rsb_in``, ``rsb_out``   272 M6 tracks around the middle of the buffer band, every
+                          second free track from 32.9 to 73.0 um, the same in the
+                          lane and the estimator; at the top, level with
+                          ``u_lane0``'s inputs and ``u_lane3``'s outputs
+``scan_in``, ``scan_out`` partitions: chain *i* at the *i*-th of equal steps along
+                          the south and north edges; top: west edge
+``cin<c>_*``              top: south edge, within lane *c*'s width
+``dout<c>_*``             top: north edge, within lane *c*'s width
+other ports               on their edge by the pin placer, which shortens the wires
+                          to their cells
+========================= =========================================================
+
+
+Power grid
+----------
+
+Each partition has its own grid and presents its supply on M6 pins only. The
+top joins the partitions from its M7 straps and feeds its own rows in the
+strips and channels.
+
+=========== ======= ============ ============ ============ =========================
+Level       Layer   Width (um)   Pitch (um)   Direction    Use
+=========== ======= ============ ============ ============ =========================
+partition   M1, M2  0.018        row          horizontal   cell rails
+partition   M5      0.12         4.32         vertical     straps; also cross the
+                                                           SRAMs' M4 rails
+partition   M6      0.288        5.76         horizontal   straps and supply pins
+top         M1, M2  0.018        row          horizontal   rails of the top's cells
+top         M7      0.544        10.8         vertical     straps, also over the
+                                                           partitions
+top         M8      1.6          16.0         horizontal   straps
+top         M9      1.6          50.0         vertical     straps and supply pins,
+                                                           one rail every 25 um
+=========== ======= ============ ============ ============ =========================
+
+The pitch is that of a VDD and VSS pair. The M9 straps sit under the bump
+columns, which are 50 um apart for each rail. The M6 to M7 cuts are spaced at
+0.078 um and the M8 to M9 cuts at 0.114 um to keep the cut spacing rules.
+The grid builder also pins the rails where they meet the die edge, so the
+scripts remove every supply pin shape that is not on the level's pin layer.
+No drop analysis has been run yet.
+
+
+Routing layers
+--------------
+
+The partitions route signals on M2 to M6 (M1 only inside the cells). The top
+routes signals on M2 to M7. Over the partitions only its vertical M7 tracks
+are free, because each partition's abstract blocks M1 to M6 over its whole
+outline. M8 and M9 carry power only.
+
+
+Scan
+----
+
+After the floorplan every ``DFFHQN`` flop is replaced by the ``SDFH`` flop
+of the same drive and threshold flavour, with ``SE`` on ``scan_en``. Any
+other register type stops the flow. ``SDFHx1`` has only ``QN``, so each chain
+inverts from one flop to the next.
+
+After global placement the flops are stitched by location. Flops are grouped
+by the clock port that reaches them, and each clock gets chains in
+proportion to its flops. A partition's chains run north in columns, from
+``scan_in[i]`` on the south edge to ``scan_out[i]`` on the north edge. The
+top's chains start and end on the west edge: the flops of a clock are sorted
+by distance from that edge and dealt out to that clock's chains in turn, and
+each chain runs east through the south half of the die and comes back west
+through the north half. A chain never ends on a synchronizer's first
+stage (a register named ``stage1``).
+
+=========== ======== ============= ==========================================
+Level       Chains   Flops a chain Clocks
+=========== ======== ============= ==========================================
+pnc_lane    12       432 to 433    ``clk``
+pnc_est     10       513 to 514    ``clk``
+mullano_pnc 8        244 to 274    ``hclk`` (2 chains), ``clk`` (6 chains)
+=========== ======== ============= ==========================================
+
+These counts are from runs place-4 (partitions) and place-5 (top). The repair steps may buffer a scan net,
+so the check follows chains through buffers and inverters.
+
+
+Running the flow
+----------------
+
+``make place-LEVEL`` runs the stages below for one level into
+``build/LEVEL/layout``. Each stage writes a database, and is redone only when
+the contents of its inputs or its settings change. The top reads the
+partitions' LEF abstracts, which ``make abstract-LEVEL`` writes from the
+placed partitions.
+
+============================= ================================================
+Stage                         Result
+============================= ================================================
+``flow/floorplan.tcl``        die, rows, tracks, macros, halos, taps
+                              (``1_floorplan.odb`` and ``.def``)
+``flow/scan_swap.tcl``        scan flops (``2_scan_swap.odb``)
+``flow/power.tcl``            grid and supply pins (``3_power.odb``; the top
+                              runs ``flow/mullano_pnc/power.tcl``)
+``flow/pins.tcl``             pins (``4_pins.odb``)
+``flow/global_place.tcl``     timing-driven global placement
+                              (``5_global_place.odb``)
+``flow/scan_stitch.tcl``      chains, design repair, legal placement, setup
+                              repair (``6_placed.odb`` and ``6_placed.def``)
+``flow/timing.tcl``           slow-corner reports in ``reports/``, in the
+                              ``layout`` and ``func`` constraint modes
+``flow/picture.tcl``          ``LEVEL.png``
+``flow/abstract.tcl``         ``LEVEL.lef`` of a partition
+============================= ================================================
+
+The placement stage stops on a supply pin that is on no net, on a grid that
+is not connected and on a macro that is not fixed inside the core. The timing
+stage stops on gaps in the constraints (unconstrained endpoints, ports
+without delays), except at the top, whose paths into the partitions stay open
+until the partitions have timing views.
+
+The per-level parts sit in ``flow/LEVEL/``: the outline and macro placement
+(``floorplan.tcl``), the pin plan (``pins.tcl``), the lane's bus region
+(``place.tcl``) and the top's grid (``power.tcl``).
+
+``make check-floorplan-LEVEL`` holds the placed level to the targets of this
+guide: start utilization, halos, pin sides, the clock pin, the bus pins,
+macro orientation, scan chains, routing layers, supply pins, channel widths
+and the SLVT share. It exits with 1 on any failure, and also when it cannot
+read a file it needs. ``make check-floorplan-bad`` turns one buffer SRAM of a
+copy of the placed lane round and shows that the check fails on it.
+
+
+Results
+-------
+
+Timing is at SS (0.63 V, 100 C) with the scan flops and clock gates in
+place, ideal clocks, wires estimated from the placement, the 5% derate and
+27 ps of setup uncertainty of the constraints. The ``func`` figures hold
+``scan_en`` at 0. The ``layout`` mode leaves it free and times the scan ports
+at the functional period.
+
+=========== ============= ============= ============ =========== ========
+Level       Worst slack   Worst slack   TNS, func    Cells       SLVT
+            func (ps)     layout (ps)   (ps)
+=========== ============= ============= ============ =========== ========
+pnc_lane    -19.2         -19.2         -366.3       27,186      9.4%
+pnc_est     +24.2         +24.2         0            22,672      9.8%
+mullano_pnc +13.4         +11.4         0            6,607       6.9%
+=========== ============= ============= ============ =========== ========
+
+The partitions' figures are from run place-4, the top's from run place-5,
+which placed the top again on a netlist with 10 more cells. Every level is
+within 44 ps of the period, the margin that placement is held to. The worst lane paths are in
+the correction filter's three-tap sum (``u_pnc.operand_b`` to
+``u_pnc.high_b``, ``u_pnc.low_a`` to ``u_pnc.total_a``) and in the apply
+stage's products (``u_mmse_apply.z_op`` to ``product``). The top's worst
+functional path runs from the port-gate register ``u_rst.port_open`` to
+``cin3_tready``, 400 um away. The top's timing leaves out every path into and
+out of the partitions, which have no timing views yet.
+
+A trial global route of the placed lane and top ended without overflow; the
+tightest spots were at the south end of the lane's east buffer channel (119%)
+and in the top's north channel above ``u_lane1`` (121%), where 2% of the top
+is above what detailed routing can fill (run record *Setup repair after
+placement*).
+
+
+Not yet done
+------------
+
+Clock trees, hold repair, routing, the drop analysis and the partitions'
+timing views are not part of this flow yet. Hold at SS with ideal clocks
+reads -8.7 ps in the lane and is not repaired here. The partitions' abstracts
+come from placed, unrouted partitions.

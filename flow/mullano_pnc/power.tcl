@@ -1,0 +1,36 @@
+# Top power grid
+
+read_db $::env(IN_DB)
+
+# Join the cells' and the partitions' supply pins to the two rails
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Lay rails in the strips and channels, vertical M7 straps over everything, M8 across
+# and M9 straps under the bumps, which stand 50 um apart for each rail
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Space the M8 to M9 cuts wider than the default to keep the cut rules
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Drop onto the partitions' M6 pins from the M7 straps, with cuts spaced for the V6 rules
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {pnc_lane pnc_est}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# Keep the supply pins on M9 alone, where the bumps land
+source $::env(FLOW_DIR)/supply_pins.tcl
+keep_supply_pins M9
+
+write_db $::env(OUT_DB)
