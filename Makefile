@@ -1,0 +1,54 @@
+# Mullano-PNC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+.SUFFIXES:
+
+LEVELS := pnc_lane pnc_est mullano_pnc
+BUILD := build
+THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Design sources of a level, from designs/LEVEL.json once it exists
+design_json = designs/$(1).json
+design_field = $(shell python3 -c 'import json, sys, functools; v = functools.reduce(lambda d, k: (d or {}).get(k), sys.argv[2:], json.load(open(sys.argv[1]))); print(" ".join(v) if isinstance(v, list) else (v or ""))' $(call design_json,$(1)) $(2))
+shared_rtl := rtl/clock_gate.v rtl/sram_256x128.v rtl/sram_256x64.v rtl/sync.v
+default_files.pnc_lane = $(shared_rtl) $(wildcard rtl/lane_*.v rtl/pnc_lane.v)
+default_files.pnc_est = $(shared_rtl) $(wildcard rtl/est_*.v rtl/pnc_est.v)
+default_files.mullano_pnc = $(sort $(wildcard rtl/*.v rtl/*.sv))
+design_files = $(if $(wildcard $(call design_json,$(1))),$(call design_field,$(1),files),$(default_files.$(1)))
+design_includes = rtl $(if $(wildcard $(call design_json,$(1))),$(call design_field,$(1),inc))
+include_files = $(wildcard $(addsuffix /*.vh,$(call design_includes,$(1))) $(addsuffix /*.svh,$(call design_includes,$(1))))
+check_level = $(if $(filter $(1),$(LEVELS)),,$(error unknown level '$(1)', choose one of $(LEVELS)))
+
+# Run a stage unless its stamp holds the hash of its inputs' contents and settings.
+# $(1) stamp, $(2) input files, $(3) settings, $(4) command
+stage = mkdir -p $(dir $(1)) && \
+	hash=$$( { sha256sum $(2) && echo '$(3)'; } | sha256sum | cut -d' ' -f1 ) && \
+	if [ "$$(cat $(1) 2>/dev/null)" = "$$hash" ]; then \
+	    echo "$(1): inputs unchanged, not redone"; \
+	else \
+	    rm -f $(1) && ( $(4) ) && echo $$hash > $(1); \
+	fi
+
+include tools/synth.mk
+include tools/equiv.mk
+include tools/sim.mk
+-include tools/layout.mk
+
+.PHONY: help synth equiv
+help:
+	@echo "Targets:"
+	@echo "  synth-LEVEL      synthesize one level into $(BUILD)/LEVEL/synth"
+	@echo "  equiv-LEVEL    prove the synthesized netlist of a level equal to its RTL"
+	@echo "  equiv-bad-LEVEL  show that the proof fails on a netlist with one output inverted"
+	@echo "  synth, equiv     all levels"
+	@echo "  sim              unit testbenches under tb/unit and the top testbench"
+	@echo "  sim-unit, sim-top  either half"
+	@$(if $(LAYOUT_HELP),printf '%s\n' $(LAYOUT_HELP))
+	@echo "Levels: $(LEVELS). Every stage is redone only when the contents of its inputs change."
+
+synth: $(addprefix synth-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
