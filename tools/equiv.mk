@@ -1,4 +1,4 @@
-# Equivalence of each synthesized netlist with its RTL, by eqcheck
+# Equivalence of each synthesized and placed netlist with its RTL, by eqcheck
 
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQCHECK_BUDGET_S := 3600
@@ -18,9 +18,21 @@ eqcheck_reset_cycles.mullano_pnc := 8
 # Two clocks need the control rule off, so glitches and crossings are left to the crossing check.
 eqcheck_keys.mullano_pnc := control_rule: off
 
-eqcheck_inputs = $(BUILD)/$(1)/synth/$(1).v $(shell find $(BUILD)/$(1)/synth/stages -type f 2>/dev/null | sort) \
-	$(call design_files,$(1)) $(call include_files,$(1)) $(SYNTH_LIBS) \
-	tools/eqcheck.mk tools/eqcheck.job.in
+# Placed netlists hold repair cells of all three threshold flavours
+EQCHECK_PLACED_LIBS := $(foreach vt,R L SL,$(foreach group,$(SYNTH_GROUPS),\
+	$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*))) \
+	$(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib
+
+# The chains drive the scan outputs, which the RTL ties off, so these are compared on neither side.
+# Scan enable is held at 0, where every scan flop takes its functional input.
+EQCHECK_SCAN_OUTPUTS := scan_out
+EQCHECK_SCAN_KEYS := constants: {scan_en: 0}
+
+eqcheck_common_inputs = $(call design_files,$(1)) $(call include_files,$(1)) \
+	$(shell find $(BUILD)/$(1)/synth/stages -type f 2>/dev/null | sort) \
+	tools/equiv.mk tools/eqcheck.job.in scripts/edit_netlist.py
+eqcheck_inputs = $(BUILD)/$(1)/synth/$(1).v $(call eqcheck_common_inputs,$(1)) $(SYNTH_LIBS)
+eqcheck_placed_inputs = $(BUILD)/$(1)/layout/6_placed.v $(call eqcheck_common_inputs,$(1)) $(EQCHECK_PLACED_LIBS)
 eqcheck_settings = $(EQCHECK_VERSION) $(SYNTH_VERSION) $(EQCHECK_BUDGET_S) $(THREADS)
 
 comma := ,
@@ -29,49 +41,54 @@ quote_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
 # Set up a job in a real folder, with its inputs one folder below: eqcheck refuses links and inputs beside the job.
 # Where the reference holds x, undriven nets or case pragmas, an x of the RTL may take any value that serves.
-# $(1) level, $(2) folder name
+# $(1) level, $(2) folder name, $(3) netlist, $(4) libraries, $(5) outputs taken off both sides, $(6) further keys
 eqcheck_setup = dir=$$(realpath -m $(BUILD))/eqcheck/$(2) && rm -rf $$dir && mkdir -p $$dir/in && \
 	echo "$(2): reference from the RTL" && \
-	gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -I ,$(call design_includes,$(1))) \
-	    $(addprefix --blackbox ,$(synth_blackboxes.$(1))) --threads $(THREADS) \
-	    -o $$dir/in/ref.v --findings $$dir/in/ref.findings $(call design_files,$(1)) > $$dir/ref.log 2>&1 && \
-	cp $(BUILD)/$(1)/synth/$(1).v $$dir/in/net.v && \
+	{ gatesyn ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix -I ,$(call design_includes,$(1))) \
+	    $(addprefix --blackbox ,$(synth_blackboxes.$(1))) $(addprefix --remove-port ,$(5)) --threads $(THREADS) \
+	    -o $$dir/in/ref.v --findings $$dir/in/ref.findings $(call design_files,$(1)) > $$dir/ref.log 2>&1 || \
+	    { echo "$(2): FAIL, no reference, see $$dir/ref.log"; exit 1; }; } && \
+	cp $(3) $$dir/in/net.v && \
+	$(if $(strip $(5)),python3 scripts/edit_netlist.py $$dir/in/net.v $(addprefix --drop-output ,$(5)) &&) \
 	cp -r $(BUILD)/$(1)/synth/stages $$dir/in/stages && \
 	golden_x=free && \
 	if grep -E '^(x|undriven|full_case|parallel_case) ' $$dir/in/ref.findings; then \
 	    golden_x=dont_care; grep -h '^warning' $$dir/in/ref.findings; \
 	    echo "$(2): the reference has the findings above, so its x may take any value"; fi && \
 	if grep -E '^(z|stop) ' $$dir/in/ref.findings; then echo "$(2): FAIL, the reference has z or stopped"; exit 1; fi && \
-	sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call quote_list,$(SYNTH_LIBS))|" \
+	sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call quote_list,$(4))|" \
 	    -e "s|@CLOCKS@|$(call quote_list,$(eqcheck_clocks.$(1)))|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e "s|@RESET@|$(eqcheck_reset.$(1))|" -e "s|@RESET_CYCLES@|$(eqcheck_reset_cycles.$(1))|" \
 	    -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" tools/eqcheck.job.in > $$dir/job.yaml \
-	$(if $(eqcheck_keys.$(1)),&& echo '$(eqcheck_keys.$(1))' >> $$dir/job.yaml)
+	$(if $(eqcheck_keys.$(1)),&& echo '$(eqcheck_keys.$(1))' >> $$dir/job.yaml) \
+	$(if $(strip $(6)),&& echo '$(strip $(6))' >> $$dir/job.yaml)
 
 # Only exit 0 passes. Exit 1 is a difference, 2 no answer, and 3 to 5 a refused input or a crash.
-eqcheck_command = $(call eqcheck_setup,$(1),$(1)) && \
-	echo "equiv-$(1): proving, at most $(EQCHECK_BUDGET_S) s" && \
+# $(1) target name
+eqcheck_prove = echo "$(1): proving, at most $(EQCHECK_BUDGET_S) s" && \
 	cd $$dir && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; } && \
 	grep -h 'Verdict' run.log; \
-	if [ $$status -ne 0 ]; then echo "equiv-$(1): FAIL, exit $$status"; exit 1; fi; \
-	echo "equiv-$(1): PASS"
+	if [ $$status -ne 0 ]; then echo "$(1): FAIL, exit $$status"; exit 1; fi; \
+	echo "$(1): PASS"
 
-# Invert one output port of a copy of the netlist by swapping its driving inverter or buffer.
+# Invert one output port of the netlist's copy by swapping its driving inverter or buffer.
 # The proof must then end in exit 1.
-eqcheck_bad_command = $(call eqcheck_setup,$(1),$(1)-bad) && \
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    outputs = set(re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", text, re.M)); \
-	    cells = re.finditer(r"\b(INV|BUF)x(\w+?)_ASAP7_75t_([RL])(\s+\S+\s*\()([^;]*?\.Y\(\s*(\w+)[^)]*\)[^;]*;)", text); \
-	    found = next((cell for cell in cells if cell.group(6) in outputs), None); \
-	    found or sys.exit("no inverter or buffer drives an output"); \
-	    swap = ("BUFx2" if found.group(1) == "INV" else "INVx2") + "_ASAP7_75t_" + found.group(3); \
-	    print("%sx%s drives %s and becomes %s" % (found.group(1), found.group(2), found.group(6), swap)); \
-	    open(sys.argv[1], "w").write(text[:found.start()] + swap + found.group(4) + found.group(5) + text[found.end():])' \
-	    $$dir/in/net.v && \
+eqcheck_prove_bad = python3 scripts/edit_netlist.py $$dir/in/net.v --invert-output && \
 	cd $$dir && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; } && \
 	grep -h 'Verdict' run.log; \
-	if [ $$status -ne 1 ]; then echo "equiv-bad-$(1): FAIL, the changed netlist gave exit $$status, not 1"; exit 1; fi; \
-	echo "equiv-bad-$(1): PASS, the changed netlist was found different"
+	if [ $$status -ne 1 ]; then echo "$(1): FAIL, the changed netlist gave exit $$status, not 1"; exit 1; fi; \
+	echo "$(1): PASS, the changed netlist was found different"
+
+eqcheck_command = $(call eqcheck_setup,$(1),$(1),$(BUILD)/$(1)/synth/$(1).v,$(SYNTH_LIBS)) && \
+	$(call eqcheck_prove,equiv-$(1))
+eqcheck_bad_command = $(call eqcheck_setup,$(1),$(1)-bad,$(BUILD)/$(1)/synth/$(1).v,$(SYNTH_LIBS)) && \
+	$(call eqcheck_prove_bad,equiv-bad-$(1))
+eqcheck_placed_command = $(call eqcheck_setup,$(1),placed_$(1),$(BUILD)/$(1)/layout/6_placed.v,$(EQCHECK_PLACED_LIBS),\
+	$(EQCHECK_SCAN_OUTPUTS),$(EQCHECK_SCAN_KEYS)) && \
+	$(call eqcheck_prove,equiv-placed-$(1))
+eqcheck_placed_bad_command = $(call eqcheck_setup,$(1),placed_$(1)-bad,$(BUILD)/$(1)/layout/6_placed.v,$(EQCHECK_PLACED_LIBS),\
+	$(EQCHECK_SCAN_OUTPUTS),$(EQCHECK_SCAN_KEYS)) && \
+	$(call eqcheck_prove_bad,equiv-placed-bad-$(1))
 
 equiv-bad-%: synth-%
 	$(call check_level,$*)
@@ -80,3 +97,14 @@ equiv-bad-%: synth-%
 equiv-%: synth-%
 	$(call check_level,$*)
 	@$(call stage,$(BUILD)/eqcheck/$*/stamp,$(call eqcheck_inputs,$*),$(call eqcheck_settings,$*),$(call eqcheck_command,$*))
+
+# The last netlist of the layout: scan flops, stitched chains and repair cells, written from the placed database
+equiv-placed-bad-%: $(BUILD)/%/layout/6_placed.v
+	$(call check_level,$*)
+	@$(call stage,$(BUILD)/eqcheck/placed_$*-bad/stamp,$(call eqcheck_placed_inputs,$*),$(call eqcheck_settings,$*),\
+	  $(call eqcheck_placed_bad_command,$*))
+
+equiv-placed-%: $(BUILD)/%/layout/6_placed.v
+	$(call check_level,$*)
+	@$(call stage,$(BUILD)/eqcheck/placed_$*/stamp,$(call eqcheck_placed_inputs,$*),$(call eqcheck_settings,$*),\
+	  $(call eqcheck_placed_command,$*))

@@ -1,4 +1,4 @@
-# Layout through global placement with laypnr
+# Layout with laypnr, from the floorplan to the routed partition and its views
 
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 LAYOUT_THREADS := 4
@@ -17,8 +17,21 @@ PICTURE_WIDTH.mullano_pnc := 3200
 # Partitions whose abstracts the top reads
 LAYOUT_BLOCKS := pnc_lane pnc_est
 
+# Clock tree and repair, in ps; the tree's skew bound includes a reserve for routing
+CTS_MAX_SKEW := 30
+CTS_MAX_SLEW := 45
+SETUP_MARGIN := 5
+HOLD_MARGIN := 10
+
+# Corners of the partitions' timing views
+VIEW_CORNERS := SS TT FF
+
 LAYOUT_HELP := "  place-LEVEL      floorplan, scan, grid, pins and placement into $(BUILD)/LEVEL/layout" \
 	"  abstract-LEVEL   LEF abstract of a placed partition" \
+	"  route-LEVEL      clock tree, repair, routing, fill and GDS of a partition, with timing after each stage" \
+	"  views-LEVEL      LEF, Liberty per corner, netlist, SPEF and GDS of a routed partition" \
+	"  figures-LEVEL    utilization, clock skew, insertion delay and SLVT share of a routed partition" \
+	"  figures-bad      show that the figures script fails on a partition without a clock tree" \
 	"  check-floorplan-LEVEL  hold the placed level to the floorplan and scan targets" \
 	"  check-floorplan-bad  show that the floorplan check fails on a lane with a memory turned round"
 
@@ -42,21 +55,26 @@ layout_env = LEVEL=$(1) \
 	IN_DB=$(call layout_dir,$(1))/$(2) \
 	OUT_DB=$(call layout_dir,$(1))/$(3) \
 	OUT_DEF=$(call layout_dir,$(1))/$(basename $(3)).def \
-	OUT_LEF=$(call layout_dir,$(1))/$(1).lef
+	OUT_NETLIST=$(call layout_dir,$(1))/$(basename $(3)).v \
+	OUT_LEF=$(call layout_dir,$(1))/$(1).lef \
+	CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+	CTS_MAX_SLEW=$(CTS_MAX_SLEW) \
+	SETUP_MARGIN=$(SETUP_MARGIN) \
+	HOLD_MARGIN=$(HOLD_MARGIN)
 
 # Run one stage script; $(2) script, $(3) input database, $(4) output file, $(5) stage name,
-# $(6) constraint mode
+# $(6) constraint mode, $(7) more of the environment
 layout_run = dir=$(call layout_dir,$(1)) && mkdir -p $$dir/logs && \
 	echo "layout-$(1): $(5), log in $$dir/logs/$(5).log" && rm -f $$dir/$(4) && \
-	{ $(call layout_env,$(1),$(3),$(4),$(6)) \
+	{ $(call layout_env,$(1),$(3),$(4),$(6)) $(7) \
 	  laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $$dir/logs/$(5).log $(2) > /dev/null || \
 	  { tail -20 $$dir/logs/$(5).log; false; }; } && \
-	{ grep -E '^(floorplan|scan swap|power|pins|place|scan stitch|timing|abstract):' $$dir/logs/$(5).log || true; } && \
+	{ grep -E '^(floorplan|scan swap|power|pins|place|scan stitch|timing|abstract|clock tree|route|finish|view):' $$dir/logs/$(5).log || true; } && \
 	test -s $$dir/$(4)
 
 # Stage inputs: the scripts that it runs and the files before it
 layout_common = flow/kit.tcl tools/layout.mk
-layout_timed = flow/corner.tcl constraints/$(1).sdc
+layout_timed = flow/corner.tcl flow/constraints.tcl constraints/$(1).sdc
 layout_inputs.1_floorplan = $(call layout_netlist,$(1)) flow/floorplan.tcl $(call layout_level_files,$(1)) \
 	$(call layout_block_lefs,$(1))
 layout_inputs.2_scan_swap = $(call layout_dir,$(1))/1_floorplan.odb flow/scan_swap.tcl
@@ -69,8 +87,21 @@ layout_inputs.timing = $(call layout_dir,$(1))/6_placed.odb flow/timing.tcl $(ca
 layout_inputs.timing_func = $(layout_inputs.timing)
 layout_inputs.abstract = $(call layout_dir,$(1))/6_placed.odb flow/abstract.tcl
 layout_inputs.picture = $(call layout_dir,$(1))/6_placed.def flow/picture.tcl $(call layout_block_lefs,$(1))
+layout_repair = flow/corners.tcl flow/libraries.tcl flow/constraints.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl
+layout_inputs.7_cts = $(call layout_dir,$(1))/6_placed.odb flow/clock_tree.tcl $(layout_repair)
+layout_inputs.8_grt = $(call layout_dir,$(1))/7_cts.odb flow/global_route.tcl $(layout_repair)
+layout_inputs.9_route = $(call layout_dir,$(1))/8_grt.odb flow/detail_route.tcl $(layout_repair)
+layout_inputs.10_final = $(call layout_dir,$(1))/9_route.odb flow/finish.tcl $(layout_repair)
+layout_inputs.timing_cts = $(call layout_dir,$(1))/7_cts.odb flow/stage_timing.tcl $(layout_repair)
+layout_inputs.timing_grt = $(call layout_dir,$(1))/8_grt.odb flow/stage_timing.tcl $(layout_repair)
+layout_inputs.timing_final = $(call layout_dir,$(1))/final.odb $(call layout_dir,$(1))/final_SS.spef \
+	$(call layout_dir,$(1))/final_FF.spef flow/stage_timing.tcl $(layout_repair)
+layout_inputs.view_abstract = $(call layout_dir,$(1))/final.odb flow/abstract.tcl
+layout_inputs.view = $(call layout_dir,$(1))/final.odb $(call layout_dir,$(1))/final_$(2).spef flow/timing_view.tcl \
+	flow/libraries.tcl flow/constraints.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl
 
 layout_settings = $(LAYOUT_VERSION) $(LAYOUT_THREADS) $(PLACE_DENSITY.$(1))
+layout_route_settings = $(layout_settings) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 # Every stage's recipe runs; the stamp's hash decides whether the tool does
 .PHONY: layout-always
@@ -81,6 +112,23 @@ define layout_stage_rule
 $(call layout_dir,$(1))/$(5): $(filter %.odb %.def %.v %.lef,$(call layout_inputs.$(2),$(1))) layout-always
 	@$$(call stage,$(call layout_dir,$(1))/stamps/$(2),$$(call layout_inputs.$(2),$(1)) $(layout_common),\
 	  $$(call layout_settings,$(1)),$$(call layout_run,$(1),$(3),$(4),$(5),$(2),$(6)))
+endef
+
+# A stage after placement; $(7) more of its environment
+define layout_route_rule
+$(call layout_dir,$(1))/$(5): $(filter %.odb %.def %.spef,$(call layout_inputs.$(2),$(1))) layout-always
+	@$$(call stage,$(call layout_dir,$(1))/stamps/$(2),$$(call layout_inputs.$(2),$(1)) $(layout_common),\
+	  $$(call layout_route_settings,$(1)) $(7),$$(call layout_run,$(1),$(3),$(4),$(5),$(2),$(6),$(7)))
+endef
+
+# Timing view of one corner, in a session of its own; $(2) corner
+define layout_view_rule
+$(call layout_dir,$(1))/$(1)_$(2).lib: $(filter %.odb %.spef,$(call layout_inputs.view,$(1),$(2))) layout-always
+	@$$(call stage,$(call layout_dir,$(1))/stamps/view_$(2),$$(call layout_inputs.view,$(1),$(2)) $(layout_common),\
+	  $$(call layout_route_settings,$(1)),\
+	  $$(call layout_run,$(1),flow/timing_view.tcl,final.odb,$(1)_$(2).lib,view_$(2),layout,\
+	    VIEW_CORNER=$(2) TIMING_VIEW=1 SPEF=$(call layout_dir,$(1))/final_$(2).spef \
+	    OUT_LIB=$(call layout_dir,$(1))/$(1)_$(2).lib))
 endef
 
 define layout_level_rules
@@ -97,6 +145,8 @@ $(call layout_stage_rule,$(1),abstract,flow/abstract.tcl,6_placed.odb,$(1).lef)
 $(call layout_netlist,$(1)): synth-$(1)
 
 $(call layout_dir,$(1))/6_placed.def: $(call layout_dir,$(1))/6_placed.odb
+
+$(call layout_dir,$(1))/6_placed.v: $(call layout_dir,$(1))/6_placed.odb
 
 $(call layout_dir,$(1))/$(1).png: $(call layout_dir,$(1))/6_placed.def $(call layout_block_lefs,$(1)) layout-always
 	@$$(call stage,$(call layout_dir,$(1))/stamps/picture,$$(call layout_inputs.picture,$(1)) $(layout_common),\
@@ -134,4 +184,203 @@ check-floorplan-bad: place-pnc_lane
 	  echo "check-floorplan-bad: the check passed a turned memory"; false; \
 	else \
 	  echo "check-floorplan-bad: the check failed on the turned memory, as it must"; \
+	fi
+
+
+# Top back end: clock trees, repair, routing and final views
+
+# Partition views that the top reads; each is a partition's routed result
+TOP_VIEWS_SS ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/$(block)_SS.lib)
+TOP_VIEWS_FF ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/$(block)_FF.lib)
+TOP_BLOCK_GDS ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/final.gds)
+
+top_dir := $(call layout_dir,mullano_pnc)
+top_env = $(call layout_env,mullano_pnc,$(1),$(2),$(3)) \
+	BLOCK_LIBS_SS="$(TOP_VIEWS_SS)" \
+	BLOCK_LIBS_FF="$(TOP_VIEWS_FF)" \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+# Run one top stage; $(1) script, $(2) input database, $(3) output file, $(4) stage name, $(5) mode
+top_run = mkdir -p $(top_dir)/logs && \
+	echo "layout-mullano_pnc: $(4), log in $(top_dir)/logs/$(4).log" && rm -f $(top_dir)/$(3) && \
+	{ $(call top_env,$(2),$(3),$(5)) \
+	  laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(top_dir)/logs/$(4).log $(1) > /dev/null || \
+	  { tail -20 $(top_dir)/logs/$(4).log; false; }; } && \
+	{ grep -E '^(clock|repair|route|final|timing):' $(top_dir)/logs/$(4).log || true; } && \
+	test -s $(top_dir)/$(3)
+
+top_timed = flow/mullano_pnc/corners.tcl constraints/mullano_pnc.sdc $(TOP_VIEWS_SS) $(TOP_VIEWS_FF)
+top_inputs.7_clock = $(top_dir)/6_placed.odb flow/mullano_pnc/clock.tcl $(top_timed)
+top_inputs.8_repaired = $(top_dir)/7_clock.odb flow/mullano_pnc/repair.tcl $(top_timed)
+top_inputs.9_routed = $(top_dir)/8_repaired.odb flow/mullano_pnc/route.tcl $(top_timed)
+top_inputs.final = $(top_dir)/9_routed.odb flow/mullano_pnc/final.tcl $(top_timed)
+top_inputs.final_func = $(top_dir)/final.odb $(top_dir)/final.spef flow/mullano_pnc/final_timing.tcl $(top_timed)
+top_inputs.final_shift = $(top_inputs.final_func)
+
+# $(1) stage, $(2) script, $(3) input database, $(4) output file, $(5) mode
+define top_stage_rule
+$(top_dir)/$(4): $(filter %.odb %.spef,$(top_inputs.$(1))) layout-always
+	@$$(call stage,$(top_dir)/stamps/$(1),$(top_inputs.$(1)) flow/kit.tcl,\
+	  $(call layout_settings,mullano_pnc),$$(call top_run,$(2),$(3),$(4),$(1),$(5)))
+endef
+
+$(eval $(call top_stage_rule,7_clock,flow/mullano_pnc/clock.tcl,6_placed.odb,7_clock.odb,layout))
+$(eval $(call top_stage_rule,8_repaired,flow/mullano_pnc/repair.tcl,7_clock.odb,8_repaired.odb,layout))
+$(eval $(call top_stage_rule,9_routed,flow/mullano_pnc/route.tcl,8_repaired.odb,9_routed.odb,layout))
+$(eval $(call top_stage_rule,final,flow/mullano_pnc/final.tcl,9_routed.odb,final.odb,layout))
+$(eval $(call top_stage_rule,final_func,flow/mullano_pnc/final_timing.tcl,final.odb,reports/final_func.txt,func))
+$(eval $(call top_stage_rule,final_shift,flow/mullano_pnc/final_timing.tcl,final.odb,reports/final_shift.txt,shift))
+
+$(top_dir)/final.def $(top_dir)/final.v $(top_dir)/final.spef: $(top_dir)/final.odb
+
+# Merge the partitions' and the cells' layouts into the top's GDS
+$(top_dir)/final.gds: $(top_dir)/final.def flow/merge_gds.py $(TOP_BLOCK_GDS) layout-always
+	@$(call stage,$(top_dir)/stamps/gds,$(top_dir)/final.def flow/merge_gds.py $(TOP_BLOCK_GDS) tools/layout.mk,\
+	  $(TOP_BLOCK_GDS),\
+	  echo "layout-mullano_pnc: GDS, log in $(top_dir)/logs/gds.log" && rm -f $@ && \
+	  $(PYTHON_EXE) flow/merge_gds.py --def $(top_dir)/final.def --out $@ \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	      $(call layout_block_lefs,mullano_pnc) \
+	    --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_BLOCK_GDS) \
+	    --blocks $(LAYOUT_BLOCKS) > $(top_dir)/logs/gds.log 2>&1 || { tail -20 $(top_dir)/logs/gds.log; false; } ; \
+	  grep -E '^gds:' $(top_dir)/logs/gds.log; test -s $@)
+
+$(top_dir)/final.png: $(top_dir)/final.def flow/picture.tcl layout-always
+	@$(call stage,$(top_dir)/stamps/final_picture,$(top_dir)/final.def flow/picture.tcl $(layout_common),\
+	  $(LAYOUT_VERSION) $(PICTURE_WIDTH.mullano_pnc),\
+	  echo "layout-mullano_pnc: final picture" && \
+	  LEVEL=mullano_pnc FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(call layout_block_lefs,mullano_pnc)" \
+	  IN_DEF=$(top_dir)/final.def OUT_IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH.mullano_pnc) QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $(top_dir)/logs/final_picture.log flow/picture.tcl > /dev/null && \
+	  test -s $@)
+
+LAYOUT_HELP += "  route-mullano_pnc  clock trees, repair at SS and FF, routing and final views of the top" \
+	"  gds-mullano_pnc  the top's GDS with the partitions' and the cells' layouts merged in"
+
+.PHONY: route-mullano_pnc gds-mullano_pnc
+route-mullano_pnc: $(top_dir)/reports/final_func.txt $(top_dir)/reports/final_shift.txt $(top_dir)/final.png
+	@for mode in func shift; do sed "s/^/route-mullano_pnc: $$mode mode: /" $(top_dir)/reports/final_$$mode.txt; done
+
+gds-mullano_pnc: $(top_dir)/final.gds
+
+# Stages after placement, for the partitions
+define layout_block_rules
+$(call layout_route_rule,$(1),7_cts,flow/clock_tree.tcl,6_placed.odb,7_cts.odb,func)
+$(call layout_route_rule,$(1),8_grt,flow/global_route.tcl,7_cts.odb,8_grt.odb,func)
+$(call layout_route_rule,$(1),9_route,flow/detail_route.tcl,8_grt.odb,9_route.odb,func)
+$(call layout_route_rule,$(1),10_final,flow/finish.tcl,9_route.odb,final.odb,func)
+$(call layout_route_rule,$(1),timing_cts,flow/stage_timing.tcl,7_cts.odb,reports/summary_cts.txt,func,\
+  STAGE=cts PARASITICS=placement)
+$(call layout_route_rule,$(1),timing_grt,flow/stage_timing.tcl,8_grt.odb,reports/summary_grt.txt,func,\
+  STAGE=grt PARASITICS=global_routing)
+$(call layout_route_rule,$(1),timing_final,flow/stage_timing.tcl,final.odb,reports/summary_final.txt,func,\
+  STAGE=final PARASITICS=extracted SPEF_SS=$(call layout_dir,$(1))/final_SS.spef SPEF_FF=$(call layout_dir,$(1))/final_FF.spef)
+$(call layout_route_rule,$(1),view_abstract,flow/abstract.tcl,final.odb,$(1)_final.lef,func,\
+  OUT_LEF=$(call layout_dir,$(1))/$(1)_final.lef)
+$(foreach corner,$(VIEW_CORNERS),$(call layout_view_rule,$(1),$(corner))
+)
+
+$(foreach file,final.def final.v $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef),$(call layout_dir,$(1))/$(file)): \
+  $(call layout_dir,$(1))/final.odb
+
+# Stream the GDS from the final DEF with the kit's cells
+$(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def flow/stream.py layout-always
+	@$$(call stage,$(call layout_dir,$(1))/stamps/gds,$(call layout_dir,$(1))/final.def flow/stream.py $(layout_common),\
+	  $$(shell klayout -v 2>/dev/null),\
+	  echo "layout-$(1): gds, log in $(call layout_dir,$(1))/logs/gds.log" && rm -f $$@ && \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/stream.py $(call layout_dir,$(1))/final.def $$@ $(1) \
+	    > $(call layout_dir,$(1))/logs/gds.log 2>&1 && grep '^stream:' $(call layout_dir,$(1))/logs/gds.log && test -s $$@)
+
+# Draw the routed partition
+$(call layout_dir,$(1))/$(1)_final.png: $(call layout_dir,$(1))/final.def layout-always
+	@$$(call stage,$(call layout_dir,$(1))/stamps/picture_final,$(call layout_dir,$(1))/final.def flow/picture.tcl $(layout_common),\
+	  $(LAYOUT_VERSION) $(PICTURE_WIDTH.$(1)),\
+	  echo "layout-$(1): picture of the routed partition" && \
+	  LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS= \
+	  IN_DEF=$(call layout_dir,$(1))/final.def OUT_IMAGE=$$@ IMAGE_WIDTH=$(PICTURE_WIDTH.$(1)) QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $(call layout_dir,$(1))/logs/picture_final.log flow/picture.tcl > /dev/null && \
+	  test -s $$@)
+
+# Report the partition's own figures from the DEF and the slow and fast parasitics
+$(call layout_dir,$(1))/reports/figures.txt: $(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final_SS.spef \
+  $(call layout_dir,$(1))/final_FF.spef scripts/partition_figures.tcl layout-always
+	@$$(call stage,$(call layout_dir,$(1))/stamps/figures,$$(filter-out layout-always,$$^) $(layout_repair) $(layout_common),,\
+	  echo "layout-$(1): figures" && rm -f $$@ && \
+	  LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(1).sdc \
+	  IN_DEF=$(call layout_dir,$(1))/final.def SPEF_SS=$(call layout_dir,$(1))/final_SS.spef \
+	  SPEF_FF=$(call layout_dir,$(1))/final_FF.spef OUT=$$@ \
+	  openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $(call layout_dir,$(1))/logs/figures.log \
+	    scripts/partition_figures.tcl > /dev/null || { tail -5 $(call layout_dir,$(1))/logs/figures.log; false; })
+
+.PHONY: route-$(1) views-$(1) figures-$(1)
+route-$(1): $(foreach stage,cts grt final,$(call layout_dir,$(1))/reports/summary_$(stage).txt) \
+  $(call layout_dir,$(1))/final.gds $(call layout_dir,$(1))/$(1)_final.png
+	@for stage in cts grt final; do \
+	  sed "s/^/route-$(1): $$$$stage: /" $(call layout_dir,$(1))/reports/summary_$$$$stage.txt | grep -v ': stage '; done
+
+views-$(1): $(call layout_dir,$(1))/$(1)_final.lef $(foreach corner,$(VIEW_CORNERS),$(call layout_dir,$(1))/$(1)_$(corner).lib) \
+  $(call layout_dir,$(1))/final.gds $(call layout_dir,$(1))/final.v \
+  $(foreach corner,$(VIEW_CORNERS),$(call layout_dir,$(1))/final_$(corner).spef)
+	@ls -1 $$^ | sed 's/^/views-$(1): /'
+
+figures-$(1): $(call layout_dir,$(1))/reports/figures.txt
+	@sed 's/^/figures-$(1): /' $$<
+endef
+
+$(foreach level,$(LAYOUT_BLOCKS),$(eval $(call layout_block_rules,$(level))))
+
+# Flat timing of the top with both partitions, on each level's final netlist and parasitics
+
+FLAT_DIR := $(BUILD)/flat
+FLAT_LANE := $(call layout_dir,pnc_lane)
+FLAT_EST := $(call layout_dir,pnc_est)
+flat_inputs = $(top_dir)/final.v $(top_dir)/final.spef $(FLAT_LANE)/final.v $(FLAT_EST)/final.v \
+	$(FLAT_LANE)/final_ss.spef $(FLAT_LANE)/final_ff.spef $(FLAT_EST)/final_ss.spef $(FLAT_EST)/final_ff.spef \
+	scripts/flat_timing.tcl constraints/mullano_pnc.sdc
+flat_env = SIGNOFF_MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/mullano_pnc.sdc \
+	TOP_NETLIST=$(top_dir)/final.v TOP_SPEF=$(top_dir)/final.spef \
+	LANE_NETLIST=$(FLAT_LANE)/final.v EST_NETLIST=$(FLAT_EST)/final.v \
+	LANE_SPEF_SS=$(FLAT_LANE)/final_ss.spef LANE_SPEF_FF=$(FLAT_LANE)/final_ff.spef \
+	EST_SPEF_SS=$(FLAT_EST)/final_ss.spef EST_SPEF_FF=$(FLAT_EST)/final_ff.spef \
+	OUT_REPORT=$(2)
+
+# $(1) mode, $(2) report, $(3) log, $(4) more of the environment
+flat_run = mkdir -p $(dir $(2)) && echo "flat-timing: $(1) mode, log in $(3)" && \
+	$(call flat_env,$(1),$(2)) $(4) laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(3) scripts/flat_timing.tcl > /dev/null
+
+$(FLAT_DIR)/flat_func.txt $(FLAT_DIR)/flat_shift.txt: $(FLAT_DIR)/flat_%.txt: $(flat_inputs) layout-always
+	@$(call stage,$(FLAT_DIR)/stamps/flat_$*,$(flat_inputs) tools/layout.mk,$(LAYOUT_VERSION),\
+	  rm -f $@ && { $(call flat_run,$*,$@,$(FLAT_DIR)/flat_$*.log) || { tail -5 $(FLAT_DIR)/flat_$*.log; false; }; } && \
+	  grep '^flat timing:' $(FLAT_DIR)/flat_$*.log)
+
+LAYOUT_HELP += "  flat-timing      timing of the top and its partitions flat, in func and shift at SS and FF" \
+	"  flat-timing-bad  show that flat timing fails when a partition's parasitics are missing"
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(FLAT_DIR)/flat_func.txt $(FLAT_DIR)/flat_shift.txt
+	@for mode in func shift; do grep -E '^(ss|ff) wns' $(FLAT_DIR)/flat_$$mode.txt | sed "s/^/flat-timing: $$mode /"; done
+
+# The lane's slow parasitics are swapped for an empty file, which must stop the run
+flat-timing-bad: $(flat_inputs)
+	@bad=$(FLAT_DIR)/bad && rm -rf $$bad && mkdir -p $$bad && : > $$bad/empty.spef && \
+	if $(call flat_run,func,$$bad/flat_func.txt,$$bad/flat_func.log,LANE_SPEF_SS=$$bad/empty.spef); then \
+	  echo "flat-timing-bad: the run passed without the lane's parasitics"; false; \
+	else \
+	  grep -h 'flat timing:' $$bad/flat_func.log | tail -1; \
+	  echo "flat-timing-bad: the run stopped on the missing parasitics, as it must"; \
+	fi
+
+# Show that the figures script fails on the lane without a clock tree
+.PHONY: figures-bad
+figures-bad: $(call layout_dir,pnc_lane)/6_placed.def $(call layout_dir,pnc_lane)/final_SS.spef \
+  $(call layout_dir,pnc_lane)/final_FF.spef
+	@log=$(call layout_dir,pnc_lane)/logs/figures_bad.log && \
+	if LEVEL=pnc_lane FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/pnc_lane.sdc \
+	  IN_DEF=$(call layout_dir,pnc_lane)/6_placed.def SPEF_SS=$(call layout_dir,pnc_lane)/final_SS.spef \
+	  SPEF_FF=$(call layout_dir,pnc_lane)/final_FF.spef OUT=$(call layout_dir,pnc_lane)/reports/figures_bad.txt \
+	  openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $$log scripts/partition_figures.tcl > /dev/null; then \
+	  echo "figures-bad: the script passed a lane without a clock tree"; false; \
+	else \
+	  grep '^figures: FAIL: no clock tree' $$log && echo "figures-bad: the script failed on the lane without a clock tree, as it must"; \
 	fi
