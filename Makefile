@@ -47,8 +47,49 @@ help:
 	@echo "  synth, equiv     all levels"
 	@echo "  sim              unit testbenches under tb/unit and the top testbench"
 	@echo "  sim-unit, sim-top  either half"
+	@echo "  equiv-placed-LEVEL  prove the placed netlist of a level equal to its RTL"
+	@echo "  equiv-placed-bad-LEVEL  the same proof on a placed netlist with one output inverted, which must fail"
+	@echo "  ci               what CI runs: model, testbench, mutants, the lane's flow and its proof, early sign-off"
 	@$(if $(LAYOUT_HELP),printf '%s\n' $(LAYOUT_HELP))
 	@echo "Levels: $(LEVELS). Every stage is redone only when the contents of its inputs change."
 
 synth: $(addprefix synth-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
+
+# Continuous integration
+# Sign-off reads its inputs from build/, so CI runs there. Steps run three at a time, each with 4 threads.
+CI_STEPS := mutants place-pnc_lane function-pnc_lane place-pnc_est function-pnc_est function-mullano_pnc model \
+	equiv-placed-pnc_lane floorplan-pnc_lane early-pnc_lane early-pnc_est early-mullano_pnc
+ci_step = @scripts/ci_step.sh $(BUILD)/ci $(patsubst ci-%,%,$@)
+signoff_early = signoff run signoff/$(1).toml --early $(2) -j $(THREADS) --out $(BUILD)/signoff/ci_early_$(1)
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@test "$(BUILD)" = build || { echo "ci: sign-off reads build/, so CI runs only there"; exit 1; }
+	@scripts/ci.sh $(CI_STEPS)
+
+ci-model:
+	$(ci_step) 'python3 model/test_model.py'
+
+ci-mutants:
+	$(ci_step) 'signoff run signoff/mullano_pnc.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/ci_mutants'
+
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	$(ci_step) 'signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_$*'
+
+ci-place-pnc_lane ci-place-pnc_est: ci-place-%:
+	$(ci_step) '$(MAKE) --no-print-directory place-$*'
+
+ci-equiv-placed-pnc_lane: ci-place-pnc_lane
+	$(ci_step) '$(MAKE) --no-print-directory equiv-placed-pnc_lane'
+
+ci-floorplan-pnc_lane: ci-place-pnc_lane
+	$(ci_step) '$(MAKE) --no-print-directory check-floorplan-pnc_lane check-floorplan-bad'
+
+ci-early-pnc_lane ci-early-pnc_est: ci-early-%: ci-place-%
+	$(ci_step) '$(call signoff_early,$*,$(BUILD)/$*/layout/6_placed.def)'
+
+# The top is judged on its synthesized netlist, with the partitions' abstracts
+ci-early-mullano_pnc: ci-place-pnc_lane ci-place-pnc_est
+	$(ci_step) '$(MAKE) --no-print-directory abstract-pnc_lane abstract-pnc_est synth-mullano_pnc && \
+	  $(call signoff_early,mullano_pnc,$(BUILD)/mullano_pnc/synth/mullano_pnc.v)'

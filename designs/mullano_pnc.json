@@ -84,7 +84,9 @@
   "model": "model/pnc_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "pnc_lane",
+    "pnc_est"
   ],
   "platform": "asap7",
   "flow": {

@@ -15,7 +15,8 @@ foreach memory {fakeram_256x128 fakeram_256x64} {
 }
 
 # Read the constraints, which carry the 5% derate
-read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/constraints.tcl
+read_constraints $::env(SDC)
 
 # Set wire parasitics of the kit
 source $platform/setRC.tcl

@@ -321,3 +321,4 @@ report_design_area
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
+write_verilog $::env(OUT_NETLIST)

@@ -16,3 +16,5 @@ place-4,2026-12-20,pnc_lane,placed,-19.2,-366.3,,0,,4136.0,27186,func mode with 
 place-4,2026-12-20,pnc_est,placed,0.0,0.0,,,,3745.2,22672,func mode with setup repair (worst slack +24.2)
 place-4,2026-12-20,mullano_pnc,placed,0.0,0.0,,0,,1071.3,6571,func mode with setup repair (worst slack +47.8 and +19.6 in layout mode)
 place-5,2026-12-20,mullano_pnc,placed,0.0,0.0,,,,1083.7,6607,func mode on a new top netlist (worst slack +13.4 and +11.4 in layout mode)
+ci-1,2026-12-20,pnc_lane,placed,-19.2,-366.3,-8.7,,,4136.0,27186,func mode at SS with ideal clocks in the first timed CI run (same netlist as place-4)
+ci-1,2026-12-20,pnc_est,placed,0.0,0.0,-9.7,,,3745.2,22672,func mode at SS with ideal clocks in the first timed CI run (worst slack +24.2)

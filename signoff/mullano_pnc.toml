@@ -51,3 +51,17 @@ modes = ["func"]
 input_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Asynchronous reset into the synchronizer, bounded by a maximum delay
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

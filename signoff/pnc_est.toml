@@ -14,6 +14,11 @@ sdc = ["constraints/pnc_est.sdc"]
 name = "shift"
 sdc = ["constraints/pnc_est.sdc"]
 
+# The bench builds the lanes too, so it needs the buffer SRAM model
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

@@ -1,0 +1,21 @@
+# Detailed route
+
+read_db $::env(IN_DB)
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+constrain_mode func
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# Route on the layers of the global routes, up to the supply pins' layer
+set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+detailed_route -top_routing_layer $max_layer -output_drc $reports/route_drc.rpt -verbose 1
+
+# Stop on any violation that the router left
+set violations [detailed_route -check_only]
+puts "route: $violations violations"
+
+write_db $::env(OUT_DB)

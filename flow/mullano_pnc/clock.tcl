@@ -1,0 +1,249 @@
+# Top clock trees
+
+read_db $::env(IN_DB)
+source $::env(FLOW_DIR)/mullano_pnc/corners.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+set partitions {u_lane0 u_lane1 u_est u_lane2 u_lane3}
+
+# Take each partition's own insertion delay from its view at each corner
+set insertion [dict create]
+foreach {corner variable} {ss BLOCK_LIBS_SS ff BLOCK_LIBS_FF} {
+  foreach name $partitions {
+    set master [[[$block findInst $name] getMaster] getName]
+    set views [lsearch -all -inline -glob $::env($variable) */${master}*]
+    if {[llength $views] != 1} {
+      error "clock: expected one view of $master in $variable, found [llength $views]"
+    }
+    dict set insertion $corner $name [partition_insertion [lindex $views 0]]
+    puts [format "clock: %s %s insertion delay %.1f ps" $corner $name [dict get $insertion $corner $name]]
+  }
+}
+
+# Place a buffer with its centre at x, y (um) between two nets
+proc add_buffer {name master_name x y input output} {
+  global db block dbu
+  set master [$db findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc add_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc pin_x {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+
+# Take the partitions off the port's net, so that the tree builder sees only the top's
+# own registers and clock gates
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set partition_pins [dict create]
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict set partition_pins [$inst getName] $iterm
+    $iterm disconnect
+  }
+}
+if {[lsort [dict keys $partition_pins]] ne [lsort $partitions]} {
+  error "clock: clk reaches partitions [dict keys $partition_pins], expected $partitions"
+}
+
+# Build the trees of the top's own registers on both clocks, gated branches balanced
+# against the rest
+set trunk_cell BUFx12f_ASAP7_75t_L
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $trunk_cell \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 20 -apply_ndr none
+set_propagated_clock [all_clocks]
+set own_roots [lmap iterm [$port_net getITerms] {$iterm getInst}]
+
+# Build the trunk along the south channel. The root at the port splits into the top's own
+# tree and a partition trunk, which feeds one buffer for each pair of lanes and one for the
+# estimator, and from these a driver at each partition's clock pin. Delay that all
+# partitions need goes on the partition trunk, where it is common to every path between
+# two partitions and costs no derate.
+set trunk_y 4.32
+set trunk_net [add_net clk_trunk]
+set partition_net [add_net clk_trunk_partitions]
+set west_net [add_net clk_trunk_west]
+set east_net [add_net clk_trunk_east]
+set middle_net [add_net clk_trunk_middle]
+set lane_x [dict create]
+foreach name $partitions {
+  dict set lane_x $name [pin_x [dict get $partition_pins $name]]
+}
+set west_x [expr {([dict get $lane_x u_lane0] + [dict get $lane_x u_lane1]) / 2}]
+set east_x [expr {([dict get $lane_x u_lane2] + [dict get $lane_x u_lane3]) / 2}]
+set top_net [add_net clk_top]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $top_net
+}
+set trunk_cells {}
+set branch_input [dict create]
+lappend trunk_cells [add_buffer clk_trunk_root $trunk_cell $port_x $trunk_y $port_net $trunk_net]
+set partition_driver [add_buffer clk_trunk_partitions $trunk_cell [expr {$port_x + 4.32}] $trunk_y \
+  $trunk_net $partition_net]
+lappend trunk_cells $partition_driver
+dict set branch_input partitions $partition_driver
+lappend trunk_cells [add_buffer clk_trunk_west $trunk_cell $west_x $trunk_y $partition_net $west_net]
+lappend trunk_cells [add_buffer clk_trunk_east $trunk_cell $east_x $trunk_y $partition_net $east_net]
+lappend trunk_cells [add_buffer clk_trunk_middle $trunk_cell [dict get $lane_x u_est] [expr {$trunk_y + 1.08}] \
+  $partition_net $middle_net]
+foreach {name feed} {u_lane0 west u_lane1 west u_est middle u_lane2 east u_lane3 east} {
+  set leaf [add_net clk_$name]
+  set driver [add_buffer clk_drive_$name $trunk_cell [dict get $lane_x $name] [expr {$trunk_y + 2.16}] \
+    [set ${feed}_net] $leaf]
+  lappend trunk_cells $driver
+  [dict get $partition_pins $name] connect $leaf
+  dict set branch_input $name $driver
+}
+set top_driver [add_buffer clk_drive_top $trunk_cell [expr {$port_x - 4.32}] [expr {$trunk_y + 2.16}] \
+  $trunk_net $top_net]
+lappend trunk_cells $top_driver
+dict set branch_input top $top_driver
+puts "clock: trunk of [llength $trunk_cells] buffers, the top's tree from [llength $own_roots] roots on clk_top"
+
+# Rise arrival at a pin at one corner, in ps
+proc arrival_at {pin corner side} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "clock: no clk arrival at $pin"
+  }
+  return [expr {$side eq "early" ? $early : $late}]
+}
+
+# Mean rise arrival at the top's own clk registers at one corner, in ps
+proc own_latency {corner} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set total [expr {$total + [arrival_at [get_full_name $pin] $corner late]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Pad the early branches until every partition's registers and the top's own meet within
+# half a pad at the slow corner. A partition's registers see the trunk's arrival at its pin
+# plus its own insertion delay. The pads are LVT like the tree, so the branches track
+# from corner to corner.
+proc effective_latencies {} {
+  global partitions insertion
+  estimate_parasitics -placement
+  set effective [dict create top [own_latency ss]]
+  foreach name $partitions {
+    dict set effective $name [expr {[arrival_at $name/clk ss late] + [dict get $insertion ss $name]}]
+  }
+  return $effective
+}
+
+proc add_pads {branch count} {
+  global branch_input trunk_cells dbu padding
+  set driver [dict get $branch_input $branch]
+  lassign [$driver getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set input [[$driver findITerm A] getNet]
+    set name clk_pad_${branch}_$padding
+    set pad_net [add_net $name]
+    set pad [add_buffer $name BUFx2_ASAP7_75t_L [expr {double($x) / $dbu - 3.0 + ($padding % 12) * 0.54}] \
+      [expr {double($y) / $dbu + 0.27 * (1 + ($padding / 12) % 4)}] $input $pad_net]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $pad_net
+    lappend trunk_cells $pad
+    incr padding
+  }
+}
+
+# Measure one pad, then pad the partition trunk or the top's tree by the common gap, and
+# each partition's branch by what is left
+set padding 0
+set effective [effective_latencies]
+set top_latency [dict get $effective top]
+set latest [tcl::mathfunc::max {*}[lmap name $partitions {dict get $effective $name}]]
+set common [expr {$top_latency > $latest ? "partitions" : "top"}]
+add_pads $common 1
+set before $effective
+set effective [effective_latencies]
+set pad_delay [expr {max(5.0, [dict get $effective [expr {$common eq "top" ? "top" : "u_est"}]] - \
+  [dict get $before [expr {$common eq "top" ? "top" : "u_est"}]])}]
+puts [format "clock: one pad adds %.1f ps at the slow corner" $pad_delay]
+set latest [tcl::mathfunc::max {*}[lmap name $partitions {dict get $effective $name}]]
+set gap [expr {abs([dict get $effective top] - $latest)}]
+if {$gap > $pad_delay / 2} {
+  add_pads $common [expr {round($gap / $pad_delay)}]
+  set effective [effective_latencies]
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set target [tcl::mathfunc::max {*}[dict values $effective]]
+  set added 0
+  dict for {branch latency} $effective {
+    set gap [expr {$target - $latency}]
+    if {$gap > $pad_delay / 2} {
+      add_pads $branch [expr {max(1, round($gap / $pad_delay))}]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  set effective [effective_latencies]
+}
+puts "clock: $padding pads, the common ones on the $common branch"
+
+# Keep the trunk as balanced through the repairs that follow
+set_dont_touch $trunk_cells
+
+# Legalize the new cells and join their supplies
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# Report each branch at both corners
+set summary [open $reports/clock_tree.txt w]
+foreach corner {ss ff} {
+  set own [own_latency $corner]
+  puts $summary [format "%s top_registers_ps %.1f" $corner $own]
+  foreach name $partitions {
+    set at_pin [arrival_at $name/clk $corner late]
+    set inner [dict get $insertion $corner $name]
+    puts $summary [format "%s %s pin_ps %.1f inside_ps %.1f registers_ps %.1f skew_to_top_ps %.1f" \
+      $corner $name $at_pin $inner [expr {$at_pin + $inner}] [expr {$at_pin + $inner - $own}]]
+  }
+}
+close $summary
+set handle [open $reports/clock_tree.txt]
+foreach line [split [string trim [read $handle]] \n] {
+  puts "clock: $line"
+}
+close $handle
+report_clock_skew -digits 1 > $reports/clock_skew.rpt
+report_clock_latency -include_internal_latency -digits 1 >> $reports/clock_skew.rpt
+
+write_db $::env(OUT_DB)

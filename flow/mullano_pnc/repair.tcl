@@ -1,0 +1,30 @@
+# Timing repair behind the clock trees
+
+read_db $::env(IN_DB)
+source $::env(FLOW_DIR)/mullano_pnc/corners.tcl
+
+# Count port budgets from the trees' mean arrival
+set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+
+# Repair slew and load, then setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin 10
+read_mode layout
+repair_timing -hold -hold_margin 5
+read_mode func
+
+# Legalize and join the new cells' supplies
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  set figures [corner_timing $corner]
+  puts [format "repair: %s setup %.1f ps, total %.1f ps, hold %.1f ps" $corner \
+    [dict get $figures setup] [dict get $figures tns] [dict get $figures hold]]
+}
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,88 @@
+# Top routing
+
+read_db $::env(IN_DB)
+source $::env(FLOW_DIR)/mullano_pnc/corners.tcl
+set ::clock_tree_built 1
+read_mode func
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# Route signals on M2 to M7 and clocks from M4. The partitions' abstracts block M1 to M6 over
+# their outlines, so wires cross a partition on vertical M7 alone and run horizontally only in
+# the channels and strips. M8 and M9 carry the supplies.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Keep vias off the partitions' edge pins. The pins sit on every second M5 track, too close
+# for a via stack from M7 on each, so every pin is reached by an M5 stub from the channel.
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set pin_depth [expr {round(0.3 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach cut {V5 V6} {
+    set layer [$tech findLayer $cut]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $pin_depth}]
+    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMax] - $pin_depth}] [$box xMax] [$box yMax]
+  }
+}
+
+# Accept a little overflow in the north channel, where the broadcast, channel-write, configuration
+# and status buses run side by side; the detailed router closes it or the count below shows it
+tee -variable messages [list global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion]
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  set figures [corner_timing $corner]
+  puts [format "route: global routes, %s setup %.1f ps, total %.1f ps, hold %.1f ps" $corner \
+    [dict get $figures setup] [dict get $figures tns] [dict get $figures hold]]
+}
+
+# Repair on the global routes and route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+read_mode layout
+repair_timing -hold -hold_margin 5
+read_mode func
+detailed_placement
+check_placement
+global_connect
+tee -variable repaired [list global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt]
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  set figures [corner_timing $corner]
+  puts [format "route: repaired, %s setup %.1f ps, total %.1f ps, hold %.1f ps" $corner \
+    [dict get $figures setup] [dict get $figures tns] [dict get $figures hold]]
+}
+
+# Record the overflow of the first route and of the repaired one
+set overflow {}
+foreach text [list $messages $repaired] {
+  set total 0
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[-0-9.%]+\s+(\d+)\s*/\s*(\d+)} $line -> horizontal vertical]} {
+      set total [expr {$horizontal + $vertical}]
+    } elseif {[regexp -nocase {total overflow\D*(\d+)} $line -> value]} {
+      set total $value
+    }
+  }
+  lappend overflow $total
+}
+puts "route: overflow [lindex $overflow 0] at the first route, [lindex $overflow 1] after repair"
+
+# Route in detail and count what the router left
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set violations [detailed_route -check_only]
+puts "route: $violations violations after detailed routing"
+
+set summary [open $reports/route.txt w]
+puts $summary "overflow_first [lindex $overflow 0]"
+puts $summary "overflow_repaired [lindex $overflow 1]"
+puts $summary "drc_violations $violations"
+close $summary
+
+write_db $::env(OUT_DB)
