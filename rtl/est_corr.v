@@ -235,12 +235,18 @@ module est_corr (
     assign next_imag = base_imag + term_imag;
     assign next_energy = base_energy + {7'd0, term_energy};
 
-    // Mark sums empty at the end of the symbol instead of clearing them
+    // Mark sums empty at the end of the symbol instead of clearing them.
+    // The carrier's four flags are set through a decoded mask, because a
+    // part-select write at a variable base flattens to a negative shift that
+    // the netlist simulation reads as carrier 0.
+    wire [15:0] carrier_flags = {{4{term_carrier == 2'd3}}, {4{term_carrier == 2'd2}},
+                                 {4{term_carrier == 2'd1}}, {4{term_carrier == 2'd0}}};
+
     always @(posedge clk) begin
         if (!rst_n) begin
             sum_empty <= 16'hffff;
         end else if (term_end) begin
-            sum_empty[4*term_carrier +: 4] <= 4'b1111;
+            sum_empty <= sum_empty | carrier_flags;
         end else if (term_valid) begin
             sum_empty[term_select] <= 1'b0;
             if (term_pos == 2'd1) begin
