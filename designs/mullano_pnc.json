@@ -77,7 +77,8 @@
       "+test=disable",
       "+test=chs_collide",
       "+test=late_channel",
-      "+test=framing"
+      "+test=framing",
+      "+test=corners"
     ]
   },
   "spec": "doc/plan.rst",

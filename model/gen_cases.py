@@ -69,7 +69,7 @@ class Case:
 
     # channel synthesis
 
-    def channel(self, carrier, modulation=None, density=None, offset=None):
+    def channel(self, carrier, modulation=None, density=None, offset=None, gains=None):
         rng = self.rng
         density = self.config[carrier]["density"] if density is None else density
         offset = self.config[carrier]["offset"] if offset is None else offset
@@ -86,6 +86,8 @@ class Case:
         rb = np.arange(pm.RBS)
         turn = np.exp(2j * np.pi * rate * rb)[:, None, None]
         true = base[None, :, :] + ripple[None, :, :] * turn
+        if gains is not None:
+            true = true * np.asarray(gains)[:, None, None]
         quantized = np.round(true * 4096)
         h_int = np.clip(quantized.real, -32768, 32767).astype(int), \
             np.clip(quantized.imag, -32768, 32767).astype(int)
@@ -114,8 +116,8 @@ class Case:
         slot.noise = nv / 65536.0
         return slot
 
-    def offer(self, parity, channels):
-        for carrier in sorted(channels):
+    def offer(self, parity, channels, order=None):
+        for carrier in (sorted(channels) if order is None else order):
             self.chs.extend(channels[carrier].lane_words(carrier, parity))
         for carrier in sorted(channels):
             self.chs.extend(channels[carrier].estimator_words(carrier, parity))
@@ -123,7 +125,7 @@ class Case:
 
     # symbol synthesis
 
-    def symbols(self, carrier, slot, count, first=True, phase_noise=True):
+    def symbols(self, carrier, slot, count, first=True, phase_noise=True, tlast_at=None):
         rng = self.rng
         k = np.arange(SYMBOL)
         h = slot.h_true[k // 12]
@@ -158,12 +160,16 @@ class Case:
             real = np.clip(real, -2048, 2047).astype(np.int64)
             imag = np.clip(imag, -2048, 2047).astype(np.int64)
 
-            # pack beats
+            # pack beats, ending the last symbol early if asked
             words = (real[0] & 0xFFF) | (imag[0] & 0xFFF) << 12 \
                 | (real[1] & 0xFFF) << 24 | (imag[1] & 0xFFF) << 36
-            for index in range(SYMBOL):
+            end = SYMBOL - 1
+            if tlast_at is not None and n == count - 1:
+                end = tlast_at
+                data[:, end + 1:] = 0
+            for index in range(end + 1):
                 tuser = 1 if (first and n == 0 and index == 0) else 0
-                tlast = 1 if index == SYMBOL - 1 else 0
+                tlast = 1 if index == end else 0
                 self.cin[carrier].append((tuser, tlast, int(words[index])))
             self.truth[carrier].append(data * AMPLITUDE)
 
@@ -427,9 +433,86 @@ def case_late_channel():
     return case
 
 
+def gain_sweep(rng):
+    """Per-RB channel gains from 1/16 to 8, spaced evenly in log2, in random RB order."""
+    return rng.permutation(np.exp2(np.linspace(-4.0, 3.0, pm.RBS)))
+
+
+def det_bits(slot):
+    """floor(log2(det)) of the weight unit for each RB of a slot's channel."""
+    bits = []
+    for (h00, h10), (h01, h11) in slot.h:
+        g00 = (h00[0] ** 2 + h00[1] ** 2 + h10[0] ** 2 + h10[1] ** 2 + (slot.nv << 8)) >> 12
+        g11 = (h01[0] ** 2 + h01[1] ** 2 + h11[0] ** 2 + h11[1] ** 2 + (slot.nv << 8)) >> 12
+        pr = h00[0] * h01[0] + h00[1] * h01[1] + h10[0] * h11[0] + h10[1] * h11[1]
+        pi = h00[0] * h01[1] - h00[1] * h01[0] + h10[0] * h11[1] - h10[1] * h11[0]
+        det = g00 * g11 - ((pr >> 12) ** 2 + (pi >> 12) ** 2)
+        bits.append(pm.log2_floor(max(det, 1)))
+    return bits
+
+
+def case_corners():
+    case = Case("corners", 1111, "Full output FIFO, timeouts, short symbols, wide channel gains.")
+    case.alternative.update(range(4))
+    zero = {c: case.channel(c) for c in range(4)}
+    sweep = {c: case.channel(c, gains=gain_sweep(case.rng)) for c in range(4)}
+    for c in range(4):
+        missing = sorted(set(range(DET_BITS[0], DET_BITS[1] + 1)) - set(det_bits(sweep[c])))
+        pm.check(not missing, "carrier %d gain sweep misses det bits %s" % (c, missing))
+    case.offer(0, zero)
+    case.offer(1, sweep)
+    change = 300
+    undo = SYMBOL + 300
+    restore = 3 * SYMBOL + 300
+    for c in range(4):
+        case.configure(c, line=change, density=1, offset=9)
+        case.configure(c, line=undo, density=0, offset=3)
+        case.symbols(c, zero[c], 5)
+    two = {c: case.channel(c) for c in range(4)}
+    case.offer(0, two, order=(3, 2, 1, 0))
+    for c in range(4):
+        case.symbols(c, sweep[c], 2)
+        case.symbols(c, sweep[c], 1, first=False, tlast_at=SHORT_END[c])
+        case.symbols(c, sweep[c], 1, first=False)
+        case.symbols(c, two[c], 2)
+    case.step("Offer all four carriers aligned at full rate with the default "
+              "configuration and chs.hex from the first cycle.")
+    case.step("Hold every dout<c>_tready at 0 for 150 cycles each time dout<c> has "
+              "delivered a multiple of 211 lines. 211 is 1 more than a multiple of 14, so "
+              "the output FIFO fills up with its write pointer at each of its 14 entries "
+              "in turn.")
+    case.step("When every cin<c> has accepted line %s, write CARRIER_CFG<c> = 0x95 "
+              "(density 1, offset 9). When every cin<c> has accepted line %s, write "
+              "CARRIER_CFG<c> = 0x31 and CARRIER_WAIT<c> = 40, and when it has accepted "
+              "line %s, CARRIER_WAIT<c> = 0x400 again. Slot 0 keeps density 0 and offset "
+              "3 throughout."
+              % (fmt(change), fmt(undo), fmt(restore)))
+    case.step("Symbols 2 and 3 (lines %s to %s), one in each buffer half, time out, "
+              "because no carrier is solved within 40 cycles, so they must match "
+              "unity<c>.hex, with CARRIER_TOUT<c> and CARRIER_LATE<c> equal to 2. Every "
+              "other symbol must match dout<c>.hex."
+              % (fmt(2 * SYMBOL), fmt(4 * SYMBOL - 1)))
+    case.step("Tuser at symbols 5 and 9 closes slots 0 and 1 early (two framing "
+              "errors), so slot 1 starts in buffer half 1. Slot 1's channel gains run from 1/16 to 8 across the RBs, so "
+              "floor(log2(det)) takes every value from %d to %d in every lane."
+              % DET_BITS)
+    case.step("Symbol 7 ends with tlast at subcarrier %s on carriers 0 to 3 and is "
+              "padded to 792 subcarriers (one framing error each)."
+              % ", ".join(str(n) for n in SHORT_END))
+    case.step("Slot 2's loads are offered for lane 3 first, so lane 3's parity 0 load "
+              "waits at the head of the channel stream until lane 3 has detected the last "
+              "symbol of slot 0.")
+    return case
+
+
+# Slot 1's det range and the short symbol's last subcarrier per carrier
+DET_BITS = (12, 36)
+SHORT_END = (400, 1, 790, 611)
+
+
 CASES = [case_workload, case_stalls, case_rst_main, case_rst_ahb, case_cfg_midslot,
          case_late_taps, case_rst_phase, case_disable, case_chs_collide,
-         case_late_channel]
+         case_late_channel, case_corners]
 
 
 # Output

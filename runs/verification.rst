@@ -1,0 +1,180 @@
+Mutants, scan shift and unknown values
+======================================
+
+These runs were made on commit dfdaeb3 with the working tree that adds the
+``corners`` case, the bench changes and the three checks below. The RTL is
+that of the commit. The machine was shared with other work at a load of
+about 12 to 15.
+
+
+Mutation run
+------------
+
+You repeat the run with::
+
+    signoff run signoff/mullano_pnc.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mut2
+
+Run dbg_mutants, on the eleven runs then listed, left nine survivors.
+Run mut2 adds the twelfth run, ``corners``, and draws the same 50 mutants.
+
+=========== ================== ================== ====
+Run         All (bar 26 of 30) Control (bar 14 of Runs
+                               20)
+=========== ================== ================== ====
+dbg_mutants 27 of 30           14 of 20           11
+mut2        30 of 30           18 of 20           12
+=========== ================== ================== ====
+
+Sign-off reported for mut2::
+
+    PASS  mutants      2 of 2 items passed
+    100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Each survivor of dbg_mutants, what it changes at the ports, and the run that
+catches it in mut2:
+
+====== ====================== ============================================== ====================================
+Mutant Place                  Change at the ports                            Caught by
+====== ====================== ============================================== ====================================
+0      ``u_lane0`` wait       The counter of buffer half 1 wraps from 31 to  corners: symbol 3 of carrier 0 uses
+       counter, bit 5 of the  0, so at a wait limit of 32 or more a symbol   its own taps at a limit of 40, and
+       increment stuck at 0   in half 1 never times out and its late taps    ``CARRIER_TOUT0`` reads 1, not 2
+                              are used.
+25     ``u_lane3`` channel    The lane frees a parity as soon as its slot is corners: lane 3's next load waits
+       memory, symbol         closed, before the last symbols are detected,  first in the channel stream and is
+       completion stuck at 1  so the next slot's channel overwrites their    written while symbols 3 and 4 are
+                              weights.                                       still being detected
+29     ``u_lane3`` weight     A det with its leading one at bit 36 is        corners: slot 1's gains from 1/16 to
+       unit, leading-zero     shifted by 5 instead of 7, and the RB's        8 reach det bits 12 to 36
+       constant 7 read as 5   weights and noise scales are wrong. Channels
+                              near unit gain keep det near 2^26.
+91     ``u_lane2`` output     Entry 2 is rewritten with the held output in   corners: each output is held for 150
+       FIFO, entry 2 written  every cycle that the write pointer rests on    cycles after every 211 lines, so the
+       without ``x_valid``    it, which loses a beat only when the FIFO is   FIFO fills at each of its entries
+                              full with both pointers at entry 2.
+98     ``u_lane0`` input, pad A padded symbol counts a second framing error  corners: symbol 7 ends early, and
+       flag ignored in the    at its subcarrier 791.                         ``CARRIER_FRAME0`` reads 4, not 3
+       missing-tlast error
+107    ``u_lane3`` filter,    The reset write of half 1's slot-first flag    corners: slot 1 starts at symbol 5,
+       enable of the reset    acts in every cycle out of reset, so a slot    in half 1, and its first beat on
+       write of the slot-     that starts in half 1 loses ``tuser``.         dout3 comes without ``tuser``
+       first flag inverted
+108    ``u_lane3`` input,     The PT-RS offset follows the register in every corners: the offset is written in
+       offset taken while a   cycle, so a write in mid-slot moves the PT-RS  symbol 0 and undone in symbol 1, and
+       slot is open           elements of the next symbol.                   symbol 1 of carrier 3 differs
+====== ====================== ============================================== ====================================
+
+Mutant 107 was first taken for an equivalent one, because the RTL sets the
+slot-first flag at every symbol's first beat before any read. The mutant as
+drawn inverts the enable of the reset write rather than its value, which
+does change the output, and no earlier case started a slot in half 1. The
+first version of ``corners`` timed out symbol 2 alone and changed the offset
+in symbols 1 and 2. It left 0 (whose counter is half 1's) and 108 (whose
+changed symbol then used unity taps) alive, and the case was changed to the
+form above.
+
+Two survivors remain, both upper counter bits:
+
+* 101, bit 8 of ``u_lane2``'s detected-symbol counter stuck at 0, shows
+  only after 256 symbols, 811,008 cycles or about 32 s of simulation. The
+  bench allows 40 s for all runs, and the twelve took 25.5 s in mut2.
+* 102, bit 7 of ``u_lane3``'s framing counter stuck at 0, shows after 128
+  framing errors. Through kept symbols each error costs a symbol of 3,168
+  cycles, about 405,000 cycles for 128. The specification also counts a
+  ``tlast`` error in a discarded symbol, which takes one beat, and the
+  bench's ``discard_tlast`` run sends 130 of them, but the RTL does not count
+  them (below).
+
+
+RTL fault found
+---------------
+
+The lane counts no ``tlast`` error in a discarded symbol. The design
+specification (section *Framing and slots*) counts one while the carrier is
+enabled, and the reference model does. ``discard_tlast`` offers 130 beats
+with ``tlast`` and without ``tuser`` on every carrier before the first slot
+and fails with the Verilator bench and with the four-state simulator alike::
+
+    carrier 3 counters: symbols 2 framing 0 timeouts 0 late 0 solved 2
+    ERROR: run discard_tlast cycle 15623: carrier 3 framing errors 0, expected 130
+    run discard_tlast: 4 errors, 15623 cycles, rsb checked over 15602 cycles
+
+The cause is in ``lane_rx``: ``error_tlast_early`` and ``error_tlast_missing``
+both require ``emit``. The run is not in the sign-off list, which is full at
+twelve, and it stays in the bench as a known failure until the RTL is
+changed.
+
+
+Bench fault found and fixed
+---------------------------
+
+The top testbench did not run in the four-state simulator. The stream
+source and sink cleared their ``count`` and ``loaded`` flags in an initial
+block, and the bench loads the files at time 0, so the simulator could run
+the clear after the load. The late_channel run then took no beat and failed
+on every counter. The flags now get their start values where they are
+declared. In run bench-4s, each run of the top testbench was then started
+by hand in the four-state simulator with the options that ``make sim-top``
+gives it. All twelve passed with the same cycle counts as in Verilator, in 3
+to 5 s each, and ``discard_tlast`` failed as above.
+
+
+Scan shift
+----------
+
+``make scan-sim-LEVEL`` shifts through every chain of the placed netlist
+with ``scan_en`` and ``test_mode`` at 1 at 10 ns, and ``make
+scan-sim-bad-LEVEL`` does the same with one flop's scan input tied to 0.
+Run scan-1 read the lane and estimator netlists of 16:54 and the top's of
+17:21. The expected lengths are those of the placement log.
+
+=========== ====== ============================ ====== ======== ==============================
+Level       Chains Lengths (flops)              Result Time (s) Cut copy
+=========== ====== ============================ ====== ======== ==============================
+pnc_lane    12     432 (10), 433 (2)            pass   4        chain 6 fails, as it must
+pnc_est     10     513 (6), 514 (4)             pass   6        chain 4 fails, as it must
+mullano_pnc 66     lanes and estimator as       pass   16       chain 60 fails, as it must
+                   above, own 244, 245, 273,
+                   274 (5)
+=========== ====== ============================ ====== ======== ==============================
+
+Each chain's walking one arrived after exactly its length in cycles, and
+every later output bit equalled the input bit of that many cycles before,
+inverted once per flop. At the top, all 66 chains were shifted from its own
+ports through the partitions' placed netlists, so the top's connections of
+the partition chains are checked too. A lane line reads::
+
+    chain  5:  433 flops, walking one after  433 cycles, 1038 bits compared, pass
+
+The simulation has no delays. Shift timing, the capture cycle and the
+routed netlists were not simulated.
+
+
+Unknown values
+--------------
+
+``make xcheck`` runs the top RTL in four states for 14,000 ``clk`` cycles of
+the ``rst_phase`` traffic, with a 20-cycle ``rst_n`` pulse at cycle 11,000.
+In run xcheck-1 no control output was unknown at any of the 13,992 ``clk``
+edges checked, from the eighth edge of ``rst_n``, and 797 beats left dout0::
+
+    xcheck: 13992 clk edges checked, 1584 beats taken on cin0 and 797 given on dout0, 664 channel words
+    PASS
+
+``make xcheck-bad`` deletes the reset of ``dout_tvalid`` in a copy of
+``lane_tx.v``, and the run fails from cycle 64 on::
+
+    ERROR: cycle 64: cin tready 0000, chs_tready 1, dout tvalid xxxx tlast 0000 tuser 0000
+
+Each run took about 3 s. Only one case and one reset pulse are covered, and
+``ahb_hrdata`` and the data buses are not checked.
+
+
+Not run
+-------
+
+Coverage, gate-level simulation and the rest of sign-off were not run.
+``make sim-top`` and ``make ci`` were not run as targets, because they write
+outside the folders of these runs. Run bench-4s stands in for the first.
+None of the three new targets is part of ``make ci``.
