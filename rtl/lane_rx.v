@@ -100,9 +100,10 @@ module lane_rx (
     wire [3:0] symbol_now = start_go ? 4'd0 : (next_symbol ? symbol + 4'd1 : symbol);
     wire full_close = emit & at_end & (symbol == LAST_SYMBOL);
 
-    // Count framing errors
-    wire error_tlast_early = emit & ~in_pad & in_last & ~at_end;
-    wire error_tlast_missing = emit & ~in_pad & ~in_last & at_end;
+    // Count framing errors, in discarded symbols too while enabled
+    wire counted = emit | (discard & enable_now);
+    wire error_tlast_early = counted & ~in_pad & in_last & ~at_end;
+    wire error_tlast_missing = counted & ~in_pad & ~in_last & at_end;
     wire error_after_slot = discard & at_boundary & error_armed & enable_now;
     wire framing_error = early_close | error_tlast_early | error_tlast_missing | error_after_slot;
 
