@@ -379,12 +379,17 @@ def case_disable():
     preloaded = case.marks["preloaded"]
     case.step("Start carriers 0 and 3 with the default configuration. Carriers 1 and "
               "2 stay disabled and get no traffic.")
-    case.step("Offer cin3 up to line %s (slot 0) and stop. Once dout3 has delivered "
-              "its line %s, write CARRIER_CFG3 = 0x30 (disable)."
-              % (fmt(disabled["cin"][3] - 1), fmt(disabled["cin"][3] - 1)))
-    case.step("Hold the channel stream at chs line %s until 1,000 cycles after that "
-              "write, so the preload cannot be taken before the disable has cleared "
-              "the flags." % fmt(disabled["chs"]))
+    last = disabled["cin"][3] - 1
+    case.step("Offer cin3 up to line %s (slot 0) and stop. When cin3 has accepted "
+              "line %s (symbol 13), write CARRIER_CFG3 = 0x30 (disable), which takes "
+              "effect when slot 0 closes." % (fmt(last), fmt(13 * SYMBOL)))
+    case.step("Hold dout3_tready at 0 for 5,000 cycles once dout3 has delivered line "
+              "%s, so that the detector still holds symbols 12 and 13 when slot 0 "
+              "closes." % fmt(12 * SYMBOL + 100))
+    case.step("Hold the channel stream at chs line %s until cin3 has accepted line %s "
+              "and the dout3 stall has ended. The lane must not take the preload before "
+              "it has detected the last symbol of slot 0, and the disable clears its "
+              "flags only then." % (fmt(disabled["chs"]), fmt(last)))
     case.step("Once chs line %s has been accepted, write CARRIER_CFG3 = 0x31 and "
               "offer cin3 from line %s." % (fmt(preloaded["chs"] - 1),
                                              fmt(disabled["cin"][3])))
@@ -474,7 +479,11 @@ def case_corners():
         case.symbols(c, sweep[c], 2)
         case.symbols(c, sweep[c], 1, first=False, tlast_at=SHORT_END[c])
         case.symbols(c, sweep[c], 1, first=False)
-        case.symbols(c, two[c], 2)
+        if c == ONE_BEAT_CARRIER:
+            case.symbols(c, two[c], 1, tlast_at=0)
+            case.symbols(c, two[c], 1, first=False)
+        else:
+            case.symbols(c, two[c], 2)
     case.step("Offer all four carriers aligned at full rate with the default "
               "configuration and chs.hex from the first cycle.")
     case.step("Hold every dout<c>_tready at 0 for 150 cycles each time dout<c> has "
@@ -499,6 +508,9 @@ def case_corners():
     case.step("Symbol 7 ends with tlast at subcarrier %s on carriers 0 to 3 and is "
               "padded to 792 subcarriers (one framing error each)."
               % ", ".join(str(n) for n in SHORT_END))
+    case.step("On carrier %d, symbol 9 is a single beat with both tuser and tlast. It "
+              "waits in the lane's input register while slot 1 closes, and is then padded "
+              "to 792 subcarriers (one more framing error)." % ONE_BEAT_CARRIER)
     case.step("Slot 2's loads are offered for lane 3 first, so lane 3's parity 0 load "
               "waits at the head of the channel stream until lane 3 has detected the last "
               "symbol of slot 0.")
@@ -508,6 +520,7 @@ def case_corners():
 # Slot 1's det range and the short symbol's last subcarrier per carrier
 DET_BITS = (12, 36)
 SHORT_END = (400, 1, 790, 611)
+ONE_BEAT_CARRIER = 0
 
 
 CASES = [case_workload, case_stalls, case_rst_main, case_rst_ahb, case_cfg_midslot,

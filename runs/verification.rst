@@ -178,3 +178,118 @@ Coverage, gate-level simulation and the rest of sign-off were not run.
 ``make sim-top`` and ``make ci`` were not run as targets, because they write
 outside the folders of these runs. Run bench-4s stands in for the first.
 None of the three new targets is part of ``make ci``.
+
+
+Lane mutation run
+-----------------
+
+The lane partition's own sign-off draws its mutants in the lane's modules
+and runs them through the top testbench. A mutant of ``pnc_lane`` replaces
+the module, so it is present in all four lanes at once. You repeat the run
+with::
+
+    signoff run signoff/pnc_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/lane_mut3
+
+Run full_pnc_lane caught 21 of the 30 mutants of the main draw, below the
+bar of 26. Run lane_mut3 adds two bench changes:
+
+* ``corners`` is regenerated so that carrier 0's symbol 9 is a single beat
+  with both ``tuser`` and ``tlast``. The beat closes slot 1 early and waits
+  in the lane's input register for a cycle before it starts slot 2, and is
+  then padded to 792 subcarriers. ``CARRIER_FRAME0`` now reads 4. The other
+  ten cases were regenerated and are byte-identical.
+* ``disable`` writes the disable in symbol 13 of slot 0 instead of after its
+  output, and holds ``dout3_tready`` at 0 for 5,000 cycles across the
+  slot's close. The detector then still holds symbols 12 and 13 of parity 0
+  when the disable takes effect, and the parity 0 preload is offered when
+  the hold ends. The run takes 68,185 cycles instead of 64,236.
+
+=============== ================== ================== ====
+Run             All (bar 26 of 30) Control (bar 14 of Runs
+                                   20)
+=============== ================== ================== ====
+full_pnc_lane   21 of 30           19 of 20           12
+lane_mut3       23 of 30           18 of 20           12
+=============== ================== ================== ====
+
+The main draw is the same 30 mutants in both runs. ``lane_rx`` changed
+between them (framing errors in discarded symbols), which moved one mutant of
+the control draw. Sign-off reported for lane_mut3::
+
+    FAIL  mutants      1 of 2 items passed, 400 s
+    fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    note: survivors were not tried for equivalence: the design has a loop or a cell that the prover cannot model
+    note: survivors were not tried for differences that no output uses: the design has a cell that cannot be modelled, $mem_v2
+
+The twelve runs took 20.8 s together in the bench check of lane_mut3, and
+all passed.
+
+Each survivor of full_pnc_lane, what it changes at the ports, and the
+verdict:
+
+====== ======================= ============================================== ==================================
+Mutant Place                   Change at the ports                            Verdict
+====== ======================= ============================================== ==================================
+3      ``u_rx.near_end``,      The lane may take subcarrier 790 while the     Survives. The output is the same,
+       limit 790 read as 791   reader still holds that buffer half, because   and the bench has no timing model
+                               the write of the pair 790/791 still waits for  that fixes the cycle of a
+                               subcarrier 791. Only the cycle of one          ``cin_tready``.
+                               ``cin_tready`` moves.
+7      ``u_symbuf`` bank 1,    The SRAM reads while idle. The read register   No change. Only the RAM's pins
+       chip enable stuck at 1  takes a bank's data only in the cycle after a  while idle, the class that
+                               read that selected the bank.                   sign-off sets aside.
+11     ``u_rsb``, bit 158 of   The bus passes through the four lanes in       No change at the top. The lane
+       the output inverted     series, so the bit is inverted four times and  cannot be driven alone from the
+                               reaches ``rsb_out`` unchanged.                 top testbench.
+12     ``u_symbuf`` bank 2,    Address bit 1 is inverted at the macro for     No change. One address bit
+       address bit 1 inverted  every read and write, so the words are only    inverted at every access, the
+                               stored at other addresses.                     class that sign-off sets aside.
+13     ``u_pnc.record_wait``,  The reset writes half 1's wait limit twice     No change. Equivalent.
+       address of the reset    and half 0's not at all. Every half records
+       write inverted          its limit at its symbol's first beat, before
+                               it can wait.
+18     ``u_mmse_w`` lane 1,    ``op_shift`` is not reset. The issue table is  No change at the top. Equivalent.
+       reset of ``op_shift``   idle from the first reset edge, so a reset of
+       lost                    two cycles clears it. After a one-cycle reset
+                               the stale value reaches only the accumulator,
+                               which the next RB starts from zero or the
+                               noise variance.
+20     ``u_mmse_w.ns_byte``,   Bit 13 forced to 1 cannot move a value across  No change. Equivalent.
+       bit 13 of ``halved``    65535 in either direction, and it leaves the
+       stuck at 1 in the       sign unchanged.
+       saturation compare
+21     ``u_rx.in_last`` held   A beat that waits in the input register loses corners: carrier 0's symbol 9
+       only one cycle          its ``tlast`` after one cycle, so a one-beat   is not padded, the output differs
+                               symbol that starts a slot is not padded.       from subcarrier 0, and
+                                                                              ``CARRIER_FRAME0`` reads 5
+24     ``u_chmem.pipe_empty``  The disable completes as soon as the slot      disable: dout3 symbol 12 differs
+       sees parity 1 alone     closes, while parity 0 is still detected, so   from subcarrier 156, and the run
+                               its flags are cleared and the preload          hangs until the watchdog
+                               overwrites the channel of symbols 12 and 13.
+====== ======================= ============================================== ==================================
+
+Both kills were first seen on a bench built by hand in build/lane_mut3 from
+the mutated netlist of run full_pnc_lane, with and without ``+signoff_mutant``, and
+then in run lane_mut3.
+
+Mutants 7, 11, 12, 13, 18 and 20 cannot be caught at the ports of the top.
+Sign-off replaces a mutant only when a proof shows that it is equivalent or
+when it falls in a set-aside class. On the lane neither analysis was tried,
+because the RTL holds memories (``$mem_v2``) that the prover cannot model.
+Mutants 7 and 12 are of the set-aside classes (reads that no output uses,
+and one address bit inverted at every access), and 13, 18 and 20 are
+equivalent by the reasoning in the table, which no proof has confirmed.
+Mutant 11 is equivalent only because the top places four lanes in series.
+Mutant 3 is the only one that changes a port in function,
+and it stays as a listed weakness of the bench. A wait limit equal to an odd
+tap delay (13), a noise-scale product above 65535 (20) or a reset that
+lands while the weight unit is busy (18) would not change the output, so no
+test was added for them.
+
+The lane therefore stays below the bar at 23 of 30 and does not sign off
+the mutants check. The second draw (control logic) passes and was not worked
+on. Its survivors in lane_mut3 are open: 90 (``u_rx.enable_now`` stuck at 1
+in the rearming of the framing check) and 99 (``tlast`` errors in discarded
+symbols never counted). None of the twelve runs makes the count of 99
+differ. ``discard_tlast`` would, but it is an extra run of the top's sign-off
+and not of the lane's.
