@@ -26,6 +26,9 @@ HOLD_MARGIN := 10
 # Corners of the partitions' timing views
 VIEW_CORNERS := SS TT FF
 
+# Width of the small pictures in the documents, which keeps them near 200 KB
+DOC_PICTURE_WIDTH := 420
+
 LAYOUT_HELP := "  place-LEVEL      floorplan, scan, grid, pins and placement into $(BUILD)/LEVEL/layout" \
 	"  abstract-LEVEL   LEF abstract of a placed partition" \
 	"  route-LEVEL      clock tree, repair, routing, fill and GDS of a partition, with timing after each stage" \
@@ -37,7 +40,9 @@ LAYOUT_HELP := "  place-LEVEL      floorplan, scan, grid, pins and placement int
 
 layout_dir = $(BUILD)/$(1)/layout
 layout_netlist = $(BUILD)/$(1)/synth/$(1).v
-layout_block_lefs = $(if $(filter mullano_pnc,$(1)),$(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/$(block).lef))
+# The top is laid out with the abstracts of the routed partitions
+TOP_BLOCK_LEFS ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/$(block)_final.lef)
+layout_block_lefs = $(if $(filter mullano_pnc,$(1)),$(TOP_BLOCK_LEFS))
 layout_level_files = $(sort $(wildcard flow/$(1)/*.tcl))
 layout_power = $(or $(wildcard flow/$(1)/power.tcl),flow/power.tcl)
 
@@ -237,7 +242,7 @@ $(top_dir)/final.def $(top_dir)/final.v $(top_dir)/final.spef: $(top_dir)/final.
 $(top_dir)/final.gds: $(top_dir)/final.def flow/merge_gds.py $(TOP_BLOCK_GDS) layout-always
 	@$(call stage,$(top_dir)/stamps/gds,$(top_dir)/final.def flow/merge_gds.py $(TOP_BLOCK_GDS) tools/layout.mk,\
 	  $(TOP_BLOCK_GDS),\
-	  echo "layout-mullano_pnc: GDS, log in $(top_dir)/logs/gds.log" && rm -f $@ && \
+	  echo "layout-mullano_pnc: GDS with the partitions merged in" && rm -f $@ && \
 	  $(PYTHON_EXE) flow/merge_gds.py --def $(top_dir)/final.def --out $@ \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -288,7 +293,7 @@ $(foreach file,final.def final.v $(foreach corner,$(VIEW_CORNERS),final_$(corner
 $(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def flow/stream.py layout-always
 	@$$(call stage,$(call layout_dir,$(1))/stamps/gds,$(call layout_dir,$(1))/final.def flow/stream.py $(layout_common),\
 	  $$(shell klayout -v 2>/dev/null),\
-	  echo "layout-$(1): gds, log in $(call layout_dir,$(1))/logs/gds.log" && rm -f $$@ && \
+	  echo "layout-$(1): gds from final.def" && rm -f $$@ && \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/stream.py $(call layout_dir,$(1))/final.def $$@ $(1) \
 	    > $(call layout_dir,$(1))/logs/gds.log 2>&1 && grep '^stream:' $(call layout_dir,$(1))/logs/gds.log && test -s $$@)
 
@@ -300,6 +305,16 @@ $(call layout_dir,$(1))/$(1)_final.png: $(call layout_dir,$(1))/final.def layout
 	  LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS= \
 	  IN_DEF=$(call layout_dir,$(1))/final.def OUT_IMAGE=$$@ IMAGE_WIDTH=$(PICTURE_WIDTH.$(1)) QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $(call layout_dir,$(1))/logs/picture_final.log flow/picture.tcl > /dev/null && \
+	  test -s $$@)
+
+# Draw the routed partition's cells and macros alone, small enough for the documents
+$(call layout_dir,$(1))/$(1)_cells.png: $(call layout_dir,$(1))/final.def layout-always
+	@$$(call stage,$(call layout_dir,$(1))/stamps/picture_cells,$(call layout_dir,$(1))/final.def flow/picture.tcl $(layout_common),\
+	  $(LAYOUT_VERSION) $(DOC_PICTURE_WIDTH),\
+	  echo "layout-$(1): picture of the routed partition's cells" && \
+	  LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS= CELLS_ONLY=1 \
+	  IN_DEF=$(call layout_dir,$(1))/final.def OUT_IMAGE=$$@ IMAGE_WIDTH=$(DOC_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $(call layout_dir,$(1))/logs/picture_cells.log flow/picture.tcl > /dev/null && \
 	  test -s $$@)
 
 # Report the partition's own figures from the DEF and the slow and fast parasitics
@@ -315,7 +330,7 @@ $(call layout_dir,$(1))/reports/figures.txt: $(call layout_dir,$(1))/final.def $
 
 .PHONY: route-$(1) views-$(1) figures-$(1)
 route-$(1): $(foreach stage,cts grt final,$(call layout_dir,$(1))/reports/summary_$(stage).txt) \
-  $(call layout_dir,$(1))/final.gds $(call layout_dir,$(1))/$(1)_final.png
+  $(call layout_dir,$(1))/final.gds $(call layout_dir,$(1))/$(1)_final.png $(call layout_dir,$(1))/$(1)_cells.png
 	@for stage in cts grt final; do \
 	  sed "s/^/route-$(1): $$$$stage: /" $(call layout_dir,$(1))/reports/summary_$$$$stage.txt | grep -v ': stage '; done
 
@@ -336,13 +351,13 @@ FLAT_DIR := $(BUILD)/flat
 FLAT_LANE := $(call layout_dir,pnc_lane)
 FLAT_EST := $(call layout_dir,pnc_est)
 flat_inputs = $(top_dir)/final.v $(top_dir)/final.spef $(FLAT_LANE)/final.v $(FLAT_EST)/final.v \
-	$(FLAT_LANE)/final_ss.spef $(FLAT_LANE)/final_ff.spef $(FLAT_EST)/final_ss.spef $(FLAT_EST)/final_ff.spef \
+	$(FLAT_LANE)/final_SS.spef $(FLAT_LANE)/final_FF.spef $(FLAT_EST)/final_SS.spef $(FLAT_EST)/final_FF.spef \
 	scripts/flat_timing.tcl constraints/mullano_pnc.sdc
 flat_env = SIGNOFF_MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/mullano_pnc.sdc \
 	TOP_NETLIST=$(top_dir)/final.v TOP_SPEF=$(top_dir)/final.spef \
 	LANE_NETLIST=$(FLAT_LANE)/final.v EST_NETLIST=$(FLAT_EST)/final.v \
-	LANE_SPEF_SS=$(FLAT_LANE)/final_ss.spef LANE_SPEF_FF=$(FLAT_LANE)/final_ff.spef \
-	EST_SPEF_SS=$(FLAT_EST)/final_ss.spef EST_SPEF_FF=$(FLAT_EST)/final_ff.spef \
+	LANE_SPEF_SS=$(FLAT_LANE)/final_SS.spef LANE_SPEF_FF=$(FLAT_LANE)/final_FF.spef \
+	EST_SPEF_SS=$(FLAT_EST)/final_SS.spef EST_SPEF_FF=$(FLAT_EST)/final_FF.spef \
 	OUT_REPORT=$(2)
 
 # $(1) mode, $(2) report, $(3) log, $(4) more of the environment
