@@ -49,6 +49,10 @@ help:
 	@echo "  sim-unit, sim-top  either half"
 	@echo "  equiv-placed-LEVEL  prove the placed netlist of a level equal to its RTL"
 	@echo "  equiv-placed-bad-LEVEL  the same proof on a placed netlist with one output inverted, which must fail"
+	@echo "  scan-sim-LEVEL   shift a pattern through every scan chain of a placed netlist"
+	@echo "  scan-sim-bad-LEVEL  the same with one scan connection cut, which must fail"
+	@echo "  xcheck           four-state run of the top RTL: no control output unknown after reset"
+	@echo "  xcheck-bad       the same on RTL with one register left without reset, which must fail"
 	@echo "  ci               what CI runs: model, testbench, mutants, the lane's flow and its proof, early sign-off"
 	@$(if $(LAYOUT_HELP),printf '%s\n' $(LAYOUT_HELP))
 	@echo "Levels: $(LEVELS). Every stage is redone only when the contents of its inputs change."

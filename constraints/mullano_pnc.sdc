@@ -114,4 +114,13 @@ if {$mode eq "shift"} {
     set_max_delay 888.9 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+    # Scan inputs of the hclk chains
+    # The top's hclk chains start at scan_in ports, which are timed on clk. With scan_en held at 0
+    # these ports reach only SI pins that the registers ignore. The input delay counts from the
+    # registers' mean clock arrival, which the one-period bound above does not leave out, so this
+    # crossing is bounded to two clk periods instead.
+    if {$mode eq "func"} {
+        set_max_delay 1777.8 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks hclk]
+    }
 }

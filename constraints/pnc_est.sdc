@@ -88,7 +88,8 @@ if {$mode eq "shift"} {
 
 # Pass-through feedthrough
 # The bus only passes the estimator between two lane registers, so its ports are timed at the clock edge
-# and the 300 ps bound below replaces the clocked check.
-set_input_delay {*}$outside 0 [get_ports rsb_in]
-set_output_delay {*}$outside 0 [get_ports rsb_out]
+# and the 300 ps bound below replaces the clocked check. They take the edge at the port, not the mean
+# arrival of the tree, which would add the tree's latency to the bound's input side alone.
+set_input_delay -clock clk 0 [get_ports rsb_in]
+set_output_delay -clock clk 0 [get_ports rsb_out]
 set_max_delay 300 -from [get_ports rsb_in] -to [get_ports rsb_out]

@@ -146,7 +146,11 @@ Ports                          Dir   Other end and top's share               Bud
 
 The feedthrough ports carry a delay of 0 on ``clk``, and ``set_max_delay``
 bounds the path from ``rsb_in`` to ``rsb_out`` to 300 ps in every mode. In
-``shift`` the other estimator ports have 5500 ps.
+``shift`` the other estimator ports have 5500 ps. The feedthrough delays count
+from the clock edge at the port, not from the mean arrival at the registers.
+Counted from the mean, the input side takes on the tree's latency and the
+bound's side does not, so about 240 ps of the 300 ps went to the tree and
+every bit of the routed estimator missed by 80 ps (run *block-route-1*).
 
 
 Checks

@@ -27,10 +27,10 @@ Lane ``pnc_lane``       101.520 x 150.120  width from cell area, height from the
 Estimator ``pnc_est``   53.568 x 150.120   width from cell area, height of the lane
 West strip              16.416 wide        top's register block, ingress, resets
 Gaps between partitions 4.320              bus, power and halo only
-East strip              6.048 wide         east bus stage
+East strip              10.044 wide        east bus stage
 South channel           10.048             gather stations, carrier inputs
-North channel           10.202             broadcast, channel writes, status
-Die                     499.392 x 170.370  aspect 2.93
+North channel           11.822             broadcast, channel writes, status
+Die                     502.956 x 171.990  aspect 2.92
 ======================= ================== =========================================
 
 The lane height decides the die height. The plan started from a lane of
@@ -42,9 +42,19 @@ band and the channel memories, so the filter, the detector and the output
 stage would be squeezed into the space beside the two small SRAMs. The lane
 is therefore 556 rows (150.12 um) tall. The extra 10 um become a full-width
 strip of rows between the band and the channel memories. With the die
-20 um taller, the partitions' widths give an aspect of 2.93, close to the
+20 um taller, the partitions' widths give an aspect of 2.92, close to the
 planned 3:1, because the real cell area per lane is larger than the plan's
 estimate.
+
+The east strip and the north channel were widened for routing in run
+route-2. At 6 um the east strip ran out of vertical tracks between
+``u_lane3``'s outputs, the east bus stage and the ports, and at 10 um the
+north channel overflowed above ``u_est`` and ``u_lane1``, where the
+broadcast, channel-write, configuration and status buses run side by side
+(*Top-level bus plan*, section Routing). The north channel now takes the
+12 um that the floorplan check allows, less the rounding to whole rows. The
+die of route-2 is laid out with the routed estimator, which is 53.136 um
+wide.
 
 Every partition is placed at a multiple of 0.432 um in x, which keeps its M5
 pins on the top's M5 tracks and its rows on the sites. The row starts at
@@ -275,6 +285,33 @@ The per-level parts sit in ``flow/LEVEL/``: the outline and macro placement
 (``floorplan.tcl``), the pin plan (``pins.tcl``), the lane's bus region
 (``place.tcl``) and the top's grid (``power.tcl``).
 
+``make route-mullano_pnc`` takes the placed top on to its final views. The
+top is floorplanned and placed with the routed partitions' abstracts, and its
+back end times them with their views at SS and FF.
+
+============================================ ================================================
+Stage                                        Result
+============================================ ================================================
+``flow/mullano_pnc/clock.tcl``               trees of the top's own registers, the ``clk``
+                                             trunk to the partitions, pads that balance
+                                             both (``7_clock.odb``)
+``flow/mullano_pnc/repair.tcl``              slew, setup and hold repair at both corners
+                                             (``8_repaired.odb``)
+``flow/mullano_pnc/route.tcl``               global route, repair on its wires, detailed
+                                             route (``9_routed.odb``, ``reports/route.txt``)
+``flow/mullano_pnc/final.tcl``               fill, ``final.odb``, ``final.def``,
+                                             ``final.v`` and ``final.spef``
+``flow/mullano_pnc/final_timing.tcl``        ``reports/final_func.txt`` and
+                                             ``final_shift.txt`` on the extracted wires
+``flow/merge_gds.py``                        ``final.gds`` with the partitions' and the
+                                             cells' layouts (``make gds-mullano_pnc``)
+============================================ ================================================
+
+``make flat-timing`` times the top and both partitions flat into
+``build/flat/``, and ``make flat-timing-bad`` shows that a missing set of
+partition parasitics stops it. The *Top-level bus plan* gives the clock trunk,
+the routing rules and the results.
+
 ``make check-floorplan-LEVEL`` holds the placed level to the targets of this
 guide: start utilization, halos, pin sides, the clock pin, the bus pins,
 macro orientation, scan chains, routing layers, supply pins, channel widths
@@ -321,7 +358,5 @@ placement*).
 Not yet done
 ------------
 
-Clock trees, hold repair, routing, the drop analysis and the partitions'
-timing views are not part of this flow yet. Hold at SS with ideal clocks
-reads -8.7 ps in the lane and is not repaired here. The partitions' abstracts
-come from placed, unrouted partitions.
+The placement stage does not repair hold. Hold at SS with ideal clocks reads
+-8.7 ps in the lane at placement.

@@ -21,8 +21,8 @@ Level           Instances                    Contents
 =============== ============================ ==========================================
 
 Every port, register and conflict rule is given in the interface
-specification (``doc/interface.rst``). This document gives the function,
-the arithmetic with every word width, and the physical plan.
+specification. This document gives the function, the arithmetic with every
+word width, the clocking and the physical plan.
 
 
 Data flow
@@ -402,3 +402,44 @@ flops. The chains are ports of each level's RTL (12 in a lane, 10 in the
 estimator, 8 of the top's own) and the top exposes all 66. Clock gates are
 ``ICGx1`` cells behind the ``clock_gate`` wrapper, with the test enable on
 ``scan_en``.
+
+
+Floorplan
+---------
+
+The die is one row of partitions between a north and a south channel. From
+west to east it holds the top's west strip (register block, channel-stream
+ingress, west bus stage, reset chain), ``u_lane0``, ``u_lane1``, ``u_est``,
+``u_lane2``, ``u_lane3`` and the east strip (east bus stage). The estimator
+sits in the middle, so that no gather or broadcast hop spans more than two
+lanes. Carrier inputs enter on the south edge below their lanes, detected
+outputs leave on the north edge, and the channel stream, the AHB port and
+the test ports are on the west edge.
+
+=================== ======================= ===================================
+Region              Size (um)               Derivation
+=================== ======================= ===================================
+Lane                101.520 x 150.120       52% of the area left by the six
+                                            SRAMs and halos; the height holds
+                                            the SRAM band, a row strip and the
+                                            channel memories
+Estimator           53.568 x 150.120        52% of the free area, the lane's
+                                            height
+Gaps                4.320                   pass-through bus, power and halo
+West, east strip    16.416, 6.048
+North, south        10.202, 10.048          at most 12 um
+channel
+Die                 499.392 x 170.370       aspect 2.93
+=================== ======================= ===================================
+
+The sizes come from the netlists of the runs in the floorplan document,
+which also gives the SRAM placement, halos, pin plan and power grid.
+Partitions route on M1 to M6 with their supply pins on M6. The top routes
+signals up to M7 and carries power alone on M8 and M9, fed from bumps at a
+50 um pitch on M9. The static IR-drop limit of 3% is split as 2.0% for the
+top and 1.0% for each partition.
+
+The ``clk`` port is at the midpoint of the south edge. The top's tree runs
+along the south channel to each partition's clock pin, in the middle of its
+south edge, and to the top's own registers, and allows for the insertion
+delay of each partition's timing view. Each partition builds its own tree.

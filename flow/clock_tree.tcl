@@ -26,45 +26,85 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -no_timing -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# Return the output net of the tree's leaf buffer nearest to a point that can take
-# one more load within the fanout limit
-proc nearest_leaf_net {x y max_fanout} {
+# Collect the clock nets that reach the clock pin through buffers alone. A net behind a clock
+# gate stops while its gate is off, so no memory may hang on it.
+proc ungated_clock_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Return the ungated leaf buffer nearest to a point, which drives registers and whose input
+# net can take one more load within the fanout limit
+proc nearest_leaf_buffer {x y max_fanout} {
   set best NULL
   set best_distance 1e30
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [ungated_clock_nets] {
     set driver NULL
     set registers 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver $iterm
+        set driver [$iterm getInst]
       } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
         incr registers
       }
     }
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$driver eq "NULL" || $registers == 0 || $loads >= $max_fanout
-        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || $registers == 0} {
       continue
     }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set feed [[$driver findITerm A] getNet]
+    if {[llength [$feed getITerms]] - 1 >= $max_fanout} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   return $best
 }
 
-# Hang each memory on the register tree, at the leaf buffer nearest its clock pin
+# Give each memory a clock buffer of its own at its clock pin, fed from the net that feeds the
+# nearest ungated leaf buffer. A memory's clock pin loads as much as fifty register clock pins,
+# and two memories on one leaf net gave 88 ps of clock slew at TT.
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach pin $memory_clocks {
+  set inst [$pin getInst]
   set box [$pin getBBox]
-  set net [nearest_leaf_net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 32]
-  if {$net eq "NULL"} {
-    error "clock tree: no leaf buffer for [[$pin getInst] getName]"
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set leaf [nearest_leaf_buffer $x $y 32]
+  if {$leaf eq "NULL"} {
+    error "clock tree: no leaf buffer for [$inst getName]"
   }
+  set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$name]
+  set net [odb::dbNet_create $block clknet_memory_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts "clock tree: [[$pin getInst] getName] on [$net getName]"
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: [$inst getName] on a buffer of its own beside [$leaf getName]"
 }
 detailed_placement
 estimate_parasitics -placement

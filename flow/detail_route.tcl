@@ -14,8 +14,10 @@ file mkdir $reports
 set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 detailed_route -top_routing_layer $max_layer -output_drc $reports/route_drc.rpt -verbose 1
 
-# Stop on any violation that the router left
-set violations [detailed_route -check_only]
-puts "route: $violations violations"
+# Count the violations that the router left
+set handle [open $reports/route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+puts "route: $violations violations left, see $reports/route_drc.rpt"
 
 write_db $::env(OUT_DB)

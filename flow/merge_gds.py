@@ -1,6 +1,7 @@
 # GDS of the top with the partitions merged in
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -18,16 +19,16 @@ def main():
     args = parser.parse_args()
 
     # Take the layer map and reader settings from the platform's technology, and name every
-    # LEF by its full path, because the technology's paths count from the DEF's folder
+    # LEF and GDS by its absolute path, because the reader counts paths from the DEF's folder
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
     lefdef = options.lefdef_config
-    lefdef.lef_files = args.lef
+    lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
     lefdef.read_lef_with_def = False
 
     # Take each cell's and each partition's layout from its GDS, by the LEF's FOREIGN name
-    lefdef.macro_layout_files = args.gds
+    lefdef.macro_layout_files = [os.path.abspath(path) for path in args.gds]
     lefdef.macro_resolution_mode = 0
 
     layout = db.Layout()

@@ -18,3 +18,28 @@ place-4,2026-12-20,mullano_pnc,placed,0.0,0.0,,0,,1071.3,6571,func mode with set
 place-5,2026-12-20,mullano_pnc,placed,0.0,0.0,,,,1083.7,6607,func mode on a new top netlist (worst slack +13.4 and +11.4 in layout mode)
 ci-1,2026-12-20,pnc_lane,placed,-19.2,-366.3,-8.7,,,4136.0,27186,func mode at SS with ideal clocks in the first timed CI run (same netlist as place-4)
 ci-1,2026-12-20,pnc_est,placed,0.0,0.0,-9.7,,,3745.2,22672,func mode at SS with ideal clocks in the first timed CI run (worst slack +24.2)
+route-2,2026-12-20,mullano_pnc,routed,-355.7,-4178.4,0.3,0,0,,20896,func mode at SS on extracted wires with the partitions' views; trunk balanced with each view's latest register
+flat-1,2026-12-20,mullano_pnc,flat,-355.7,-5179.1,-27.3,,,,,func mode at SS flat with both partitions on route-2; partitions' registers 31 to 53 ps before the top's
+route-3,2026-12-20,mullano_pnc,routed,-144.3,-1333.0,3.8,0,0,2080.0,18172,func mode at SS on extracted wires with the partitions' views; 13.0% SLVT; 8401 hold buffers
+flat-2,2026-12-20,mullano_pnc,flat,-123.1,-387.0,2.5,,,,,func mode at SS flat with both partitions on route-3 (15 failing endpoints); shift hold -7.3 at FF
+route-4,2026-12-20,mullano_pnc,routed,,,,65,11225,,,stopped in detailed routing with u_bcast held in a region west of the estimator (north channel at 256%)
+route-5,2026-12-20,mullano_pnc,routed,-182.0,-5598.2,6.1,0,0,2166.8,19894,func mode at SS on extracted wires with the partitions' views; ports buffered; 9.5% SLVT; shift hold -20.6
+flat-3,2026-12-20,mullano_pnc,flat,-154.0,-3491.5,-4.3,,,,,func mode at SS flat with both partitions on route-5 (50 failing endpoints); shift hold -13.4 at SS
+cts-1,2026-12-20,pnc_lane,cts,-70.5,-75246.3,5.3,,,,,trial of the clock-tree stage on the place-4 lane: timing-driven tree (skew 92.5 ps) and all repair in layout mode; worst path scan_en to a clock gate
+cts-2,2026-12-20,pnc_lane,cts,0.0,0.0,10.0,,,,,trial on the same placement: balanced tree (skew 27.1 ps) and setup repaired in func (worst slack +18.3)
+block-route-1,2026-12-20,pnc_lane,routed,0.0,0.0,9.1,0,,4381.5,29253,two memories hung on leaf nets behind clock gates (worst slack +15.9); rerun
+block-route-1,2026-12-20,pnc_est,routed,-78.5,-14620.5,5.6,0,,4079.9,25914,feedthrough ports counted from the mean arrival of the tree lost 240 ps of the 300 ps bound
+block-route-2,2026-12-20,pnc_lane,cts,0.0,0.0,10.0,,,4298.4,28473,memories on ungated leaf nets (worst slack +24.3)
+block-route-2,2026-12-20,pnc_lane,grt,0.0,0.0,11.2,0,,4372.8,29416,worst slack +14.7
+block-route-2,2026-12-20,pnc_lane,routed,0.0,0.0,3.8,0,0,4372.8,29416,worst slack +14.2; two memories on one leaf net
+block-route-2,2026-12-20,pnc_est,cts,0.0,0.0,9.9,,,3994.1,25333,feedthrough counted from the port's edge (worst slack +27.8)
+block-route-2,2026-12-20,pnc_est,grt,0.0,0.0,10.8,0,,4036.9,25920,worst slack +14.7
+block-route-2,2026-12-20,pnc_est,routed,0.0,0.0,9.1,0,0,4036.9,25920,worst slack +25.0
+block-route-3,2026-12-20,pnc_lane,cts,0.0,0.0,9.9,,,4252.7,27909,each memory on a clock buffer of its own; lane netlist of the framing-count fix (worst slack +13.1)
+block-route-3,2026-12-20,pnc_lane,grt,0.0,0.0,10.1,0,,4329.5,28852,worst slack +2.1
+block-route-3,2026-12-20,pnc_lane,routed,0.0,0.0,10.1,0,0,4329.5,28852,worst slack +5.9; skew 29.6 ps and insertion 250.7 ps at SS; SLVT 6.0%
+block-route-3,2026-12-20,pnc_est,cts,0.0,0.0,10.0,,,3984.5,25146,each memory on a clock buffer of its own (worst slack +22.2)
+block-route-3,2026-12-20,pnc_est,grt,0.0,0.0,9.9,0,,4028.8,25705,worst slack +16.4
+block-route-3,2026-12-20,pnc_est,routed,0.0,0.0,9.2,0,0,4028.8,25705,worst slack +31.2; skew 27.0 ps and insertion 250.8 ps at SS; SLVT 7.0%
+route-6,2026-12-20,mullano_pnc,routed,-70.8,-505.0,-3.1,0,0,2000.9,17172,func mode at SS on extracted wires with the lane's second routed views; 11.4% SLVT; shift hold -25.0 at FF
+flat-4,2026-12-20,mullano_pnc,flat,-38.2,-170.2,-3.1,,,,,func mode at SS flat with both partitions on route-6 (12 failing endpoints); shift hold -25.0 at FF

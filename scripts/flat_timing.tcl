@@ -201,6 +201,23 @@ foreach {corner process} $corners {
       $mean $low $high [expr {$mean - $top_mean}]]
   }
 }
+# List the worst endpoints of each corner
+puts $report "\[worst\]"
+foreach {corner process} $corners {
+  foreach side {max min} {
+    with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format end \
+      -group_path_count 8 -endpoint_path_count 1 -digits 1]
+    set ends {}
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+).*\s(-?[0-9]+\.[0-9]+) \((MET|VIOLATED)\)$} $line -> endpoint slack]} {
+        lappend ends [list $endpoint $slack]
+      }
+    }
+    foreach entry [lrange [lsort -real -index 1 $ends] 0 7] {
+      puts $report "$corner $side [lindex $entry 0] [lindex $entry 1]"
+    }
+  }
+}
 puts $report "\[end\]"
 close $report
 
@@ -208,7 +225,7 @@ close $report
 set handle [open $::env(OUT_REPORT)]
 set text [read $handle]
 close $handle
-foreach section {totals hops clock end} {
+foreach section {totals hops clock worst end} {
   if {[string first "\[$section\]" $text] < 0} {
     error "flat timing: section $section missing from $::env(OUT_REPORT)"
   }

@@ -106,13 +106,7 @@ load_ff = 10
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous for both edges and enters only u_rst.u_sync, a two-flop synchronizer on clk"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses u_rst.u_sync in shift, where the tester drives rst_n in step with clk"
+reason = "rst_n is asynchronous for both edges and enters u_rst.u_sync, a two-flop synchronizer on clk; test_mode bypasses it only in shift"
 
 # Configuration handshake, hclk to clk and back
 [[crossing]]
@@ -164,3 +158,11 @@ top = "mullano_pnc_tb"
 files = ["tb/tb_stream_source.sv", "tb/tb_stream_sink.sv", "tb/tb_stream_monitor.sv", "tb/mullano_pnc_tb.sv"]
 inc = ["rtl"]
 plusargs = ["+test=discard_tlast"]
+
+# Ends of the scan chains
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.address[9]", "u_cdc.status_file[37]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "last registers of the two hclk scan chains, which end at scan_out ports timed on clk; in func the ports carry no function"

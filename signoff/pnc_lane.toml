@@ -6,6 +6,12 @@ synth = "build/pnc_lane/synth/pnc_lane.v"
 def = "build/pnc_lane/layout/final.def"
 gds = "build/pnc_lane/layout/final.gds"
 
+# Power on the testbench's workload run in the functional mode, at the typical corner. The supply
+# enters over the M6 block pins, and the memories count with the powers of the limits.
+[power]
+mode = "func"
+workload = "test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pnc_lane.sdc"]

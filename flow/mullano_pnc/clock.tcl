@@ -2,6 +2,7 @@
 
 read_db $::env(IN_DB)
 source $::env(FLOW_DIR)/mullano_pnc/corners.tcl
+read_mode layout
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -10,18 +11,27 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 set partitions {u_lane0 u_lane1 u_est u_lane2 u_lane3}
 
-# Take each partition's own insertion delay from its view at each corner
-set insertion [dict create]
+# Find each partition's timing view at each corner, which gives its own insertion delay
+set views [dict create]
 foreach {corner variable} {ss BLOCK_LIBS_SS ff BLOCK_LIBS_FF} {
   foreach name $partitions {
     set master [[[$block findInst $name] getMaster] getName]
-    set views [lsearch -all -inline -glob $::env($variable) */${master}*]
-    if {[llength $views] != 1} {
-      error "clock: expected one view of $master in $variable, found [llength $views]"
+    set found [lsearch -all -inline -glob $::env($variable) */${master}*]
+    if {[llength $found] != 1} {
+      error "clock: expected one view of $master in $variable, found [llength $found]"
     }
-    dict set insertion $corner $name [partition_insertion [lindex $views 0]]
-    puts [format "clock: %s %s insertion delay %.1f ps" $corner $name [dict get $insertion $corner $name]]
+    dict set views $corner $name [lindex $found 0]
   }
+}
+
+# Return a partition's insertion delay at one corner, for the slew that reaches its clock pin.
+# The view gives only the earliest and the latest register, far apart in the lane (130 and
+# 255 ps at SS), so the middle of the two stands for the partition's registers.
+proc inside_delay {name corner} {
+  global views
+  set slew [get_property [get_pins $name/clk] slew_max_rise]
+  set view [dict get $views $corner $name]
+  return [expr {([partition_insertion $view min $slew] + [partition_insertion $view max $slew]) / 2}]
 }
 
 # Place a buffer with its centre at x, y (um) between two nets
@@ -100,50 +110,51 @@ foreach iterm [$port_net getITerms] {
 }
 set trunk_cells {}
 set branch_input [dict create]
-lappend trunk_cells [add_buffer clk_trunk_root $trunk_cell $port_x $trunk_y $port_net $trunk_net]
-set partition_driver [add_buffer clk_trunk_partitions $trunk_cell [expr {$port_x + 4.32}] $trunk_y \
+lappend trunk_cells [add_buffer clk_buf_root $trunk_cell $port_x $trunk_y $port_net $trunk_net]
+set partition_driver [add_buffer clk_buf_partitions $trunk_cell [expr {$port_x + 4.32}] $trunk_y \
   $trunk_net $partition_net]
 lappend trunk_cells $partition_driver
 dict set branch_input partitions $partition_driver
-lappend trunk_cells [add_buffer clk_trunk_west $trunk_cell $west_x $trunk_y $partition_net $west_net]
-lappend trunk_cells [add_buffer clk_trunk_east $trunk_cell $east_x $trunk_y $partition_net $east_net]
-lappend trunk_cells [add_buffer clk_trunk_middle $trunk_cell [dict get $lane_x u_est] [expr {$trunk_y + 1.08}] \
+lappend trunk_cells [add_buffer clk_buf_west $trunk_cell $west_x $trunk_y $partition_net $west_net]
+lappend trunk_cells [add_buffer clk_buf_east $trunk_cell $east_x $trunk_y $partition_net $east_net]
+lappend trunk_cells [add_buffer clk_buf_middle $trunk_cell [dict get $lane_x u_est] [expr {$trunk_y + 1.08}] \
   $partition_net $middle_net]
 foreach {name feed} {u_lane0 west u_lane1 west u_est middle u_lane2 east u_lane3 east} {
   set leaf [add_net clk_$name]
-  set driver [add_buffer clk_drive_$name $trunk_cell [dict get $lane_x $name] [expr {$trunk_y + 2.16}] \
+  set driver [add_buffer clk_buf_$name $trunk_cell [dict get $lane_x $name] [expr {$trunk_y + 2.16}] \
     [set ${feed}_net] $leaf]
   lappend trunk_cells $driver
   [dict get $partition_pins $name] connect $leaf
   dict set branch_input $name $driver
 }
-set top_driver [add_buffer clk_drive_top $trunk_cell [expr {$port_x - 4.32}] [expr {$trunk_y + 2.16}] \
+set top_driver [add_buffer clk_buf_top $trunk_cell [expr {$port_x - 4.32}] [expr {$trunk_y + 2.16}] \
   $trunk_net $top_net]
 lappend trunk_cells $top_driver
 dict set branch_input top $top_driver
 puts "clock: trunk of [llength $trunk_cells] buffers, the top's tree from [llength $own_roots] roots on clk_top"
 
-# Rise arrival at a pin at one corner, in ps
-proc arrival_at {pin corner side} {
+# Rise arrival of a clock at a pin at one corner, early, late or midway between them, in ps
+proc arrival_at {pin corner side {clock clk}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
-  set head "(clk ^) r "
+  set head "($clock ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "clock: no clk arrival at $pin"
+    error "clock: no $clock arrival at $pin"
   }
-  return [expr {$side eq "early" ? $early : $late}]
+  return [expr {$side eq "early" ? $early : ($side eq "late" ? $late : ($early + $late) / 2)}]
 }
 
-# Mean rise arrival at the top's own clk registers at one corner, in ps
-proc own_latency {corner} {
+# Mean rise arrival at the top's own registers of a clock at one corner, midway between early
+# and late, in ps
+proc own_latency {corner {clock clk}} {
   set total 0.0
   set count 0
-  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [$pin instance]
     if {[get_property $cell is_macro]} {
       continue
     }
-    set total [expr {$total + [arrival_at [get_full_name $pin] $corner late]}]
+    set total [expr {$total + [arrival_at [get_full_name $pin] $corner middle $clock]}]
     incr count
   }
   return [expr {$total / $count}]
@@ -154,11 +165,11 @@ proc own_latency {corner} {
 # plus its own insertion delay. The pads are LVT like the tree, so the branches track
 # from corner to corner.
 proc effective_latencies {} {
-  global partitions insertion
+  global partitions
   estimate_parasitics -placement
   set effective [dict create top [own_latency ss]]
   foreach name $partitions {
-    dict set effective $name [expr {[arrival_at $name/clk ss late] + [dict get $insertion ss $name]}]
+    dict set effective $name [expr {[arrival_at $name/clk ss middle] + [inside_delay $name ss]}]
   }
   return $effective
 }
@@ -170,7 +181,7 @@ proc add_pads {branch count} {
   for {set index 0} {$index < $count} {incr index} {
     set input [[$driver findITerm A] getNet]
     set name clk_pad_${branch}_$padding
-    set pad_net [add_net $name]
+    set pad_net [add_net clk_padded_${branch}_$padding]
     set pad [add_buffer $name BUFx2_ASAP7_75t_L [expr {double($x) / $dbu - 3.0 + ($padding % 12) * 0.54}] \
       [expr {double($y) / $dbu + 0.27 * (1 + ($padding / 12) % 4)}] $input $pad_net]
     [$driver findITerm A] disconnect
@@ -216,6 +227,25 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "clock: $padding pads, the common ones on the $common branch"
 
+# Delay the fabric clock to the main clock's mean arrival. In shift both clocks run from the
+# tester at one rate and their crossings are timed as synchronous, so equal trees save hold
+# buffers there.
+set fabric_roots [lmap iterm [[[$block findBTerm hclk] getNet] getITerms] {$iterm getInst}]
+if {[llength $fabric_roots] != 1} {
+  error "clock: hclk drives [llength $fabric_roots] cells, expected the root of its tree"
+}
+dict set branch_input hclk [lindex $fabric_roots 0]
+set before $padding
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set gap [expr {[own_latency ss] - [own_latency ss hclk]}]
+  if {$gap <= $pad_delay / 2} {
+    break
+  }
+  add_pads hclk [expr {max(1, round($gap / $pad_delay))}]
+}
+puts [format "clock: %d pads on hclk" [expr {$padding - $before}]]
+
 # Keep the trunk as balanced through the repairs that follow
 set_dont_touch $trunk_cells
 
@@ -229,10 +259,10 @@ estimate_parasitics -placement
 set summary [open $reports/clock_tree.txt w]
 foreach corner {ss ff} {
   set own [own_latency $corner]
-  puts $summary [format "%s top_registers_ps %.1f" $corner $own]
+  puts $summary [format "%s top_registers_ps %.1f hclk_registers_ps %.1f" $corner $own [own_latency $corner hclk]]
   foreach name $partitions {
-    set at_pin [arrival_at $name/clk $corner late]
-    set inner [dict get $insertion $corner $name]
+    set at_pin [arrival_at $name/clk $corner middle]
+    set inner [inside_delay $name $corner]
     puts $summary [format "%s %s pin_ps %.1f inside_ps %.1f registers_ps %.1f skew_to_top_ps %.1f" \
       $corner $name $at_pin $inner [expr {$at_pin + $inner}] [expr {$at_pin + $inner - $own}]]
   }

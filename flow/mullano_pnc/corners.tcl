@@ -23,19 +23,38 @@ foreach {corner variable} {ss BLOCK_LIBS_SS ff BLOCK_LIBS_FF} {
   }
 }
 
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
-# Return the clock tree delay inside a partition from its timing view
-proc partition_insertion {view_file} {
+# Return the clock tree delay inside a partition from its timing view (side min or max), for a
+# rising edge with the given slew at its clock pin, in ps
+proc partition_insertion {view_file side slew} {
   set handle [open $view_file]
   set text [read $handle]
   close $handle
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> delay]} {
-    error "corners: no clock tree delay in $view_file"
+  set arc [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([-0-9.,]+)"\)} $side]
+  if {![regexp $arc $text -> template values]} {
+    error "corners: no $side clock tree delay in $view_file"
   }
-  return $delay
+  set values [split $values ,]
+  if {$template eq "scalar"} {
+    return [lindex $values 0]
+  }
+  set table [format {lu_table_template\(%s\) \{[^\}]*index_1\("([-0-9.,]+)"\)} $template]
+  if {![regexp $table $text -> index]} {
+    error "corners: no index for $template in $view_file"
+  }
+  set index [split $index ,]
+  if {[llength $index] != [llength $values]} {
+    error "corners: clock tree delay in $view_file does not match its index"
+  }
+
+  # Interpolate between the two nearest points, or beyond the last two
+  set last [expr {[llength $index] - 2}]
+  for {set point 0} {$point < $last && $slew > [lindex $index [expr {$point + 1}]]} {incr point} {}
+  lassign [lrange $index $point [expr {$point + 1}]] x0 x1
+  lassign [lrange $values $point [expr {$point + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
 # Return the worst slack, the total negative slack and the worst hold slack at one corner, in ps
@@ -66,16 +85,27 @@ proc corner_timing {corner} {
   return $result
 }
 
-# Read the constraints again in another mode. Setup is repaired in func, because the layout
-# mode times scan_en at the functional period, which no sign-off mode does. Hold is repaired
-# in layout, which covers the shift paths as well.
+# Read the constraints in one mode. Setup is repaired in func, because the layout mode times
+# scan_en at the functional period, which no sign-off mode does. Hold is repaired in shift,
+# where the crossings between clk and hclk are timed as synchronous, and then in layout. A
+# later read keeps the exceptions of an earlier one, so shift must come first in a session.
 proc read_mode {mode} {
-  set ::env(SIGNOFF_MODE) $mode
-  foreach port {scan_en test_mode} {
-    unset_case_analysis [get_ports $port]
+  if {[info exists ::constraint_mode] && $::constraint_mode in {func shift}} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
   }
+  set ::env(SIGNOFF_MODE) $mode
+  set ::constraint_mode $mode
   read_sdc $::env(SDC)
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+}
+
+# Free the test controls for the design repair. Shift and func hold scan_en and test_mode
+# constant, which would leave their trees and the ports that they feed unrepaired.
+proc free_test_controls {} {
+  if {[info exists ::constraint_mode] && $::constraint_mode in {func shift}} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set ::constraint_mode free
 }

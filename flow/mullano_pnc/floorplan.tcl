@@ -23,9 +23,17 @@ if {[dict size $partitions] != [llength $row_order]} {
 # Steps of 0.432 um keep every partition on the M5 tracks and the sites, and the row's
 # offset of 10.048 um keeps the partitions' M6 pins on the top's M6 tracks.
 set west_strip 16.0
-set east_strip 6.0
 set gap 4.0
-set channel 10.0
+
+# Widen the east strip, which holds the east bus stage between u_lane3's 272 outputs and the
+# ports. At 6 um its vertical tracks ran out and detailed routing left shorts there.
+set east_strip 10.0
+
+# Widen the north channel, which carries the broadcast, channel-write, configuration and status
+# buses side by side. At 10 um it did not route clean above u_est and u_lane1, so it takes the
+# 12 um that the floorplan allows, less the rounding to whole rows.
+set channel 11.8
+
 set step 0.432
 set row_y 10.048
 set x [expr {ceil($west_strip / $step) * $step}]

@@ -5,11 +5,18 @@ source $::env(FLOW_DIR)/mullano_pnc/corners.tcl
 
 # Count port budgets from the trees' mean arrival
 set ::clock_tree_built 1
-read_mode func
+read_mode shift
 estimate_parasitics -placement
 
-# Repair slew and load, then setup and hold at both corners
+# Buffer the ports and repair slew and load with the test controls free
+free_test_controls
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 repair_design
+read_mode shift
+
+# Repair hold of the synchronous shift paths, then setup and the other hold at both corners
+repair_timing -hold -hold_margin 10
+read_mode func
 repair_timing -setup -setup_margin 10
 read_mode layout
 repair_timing -hold -hold_margin 5

@@ -3,7 +3,7 @@
 read_db $::env(IN_DB)
 source $::env(FLOW_DIR)/mullano_pnc/corners.tcl
 set ::clock_tree_built 1
-read_mode func
+read_mode shift
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -35,15 +35,15 @@ foreach inst [$block getInsts] {
 # and status buses run side by side; the detailed router closes it or the count below shows it
 tee -variable messages [list global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion]
 estimate_parasitics -global_routing
-foreach corner {ss ff} {
-  set figures [corner_timing $corner]
-  puts [format "route: global routes, %s setup %.1f ps, total %.1f ps, hold %.1f ps" $corner \
-    [dict get $figures setup] [dict get $figures tns] [dict get $figures hold]]
-}
 
-# Repair on the global routes and route the changed nets again
+# Repair on the global routes and route the changed nets again, with the test controls free
+# for the design repair
 global_route -start_incremental
+free_test_controls
 repair_design
+read_mode shift
+repair_timing -hold -hold_margin 10
+read_mode func
 repair_timing -setup -setup_margin 5
 read_mode layout
 repair_timing -hold -hold_margin 5
@@ -64,9 +64,7 @@ set overflow {}
 foreach text [list $messages $repaired] {
   set total 0
   foreach line [split $text \n] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[-0-9.%]+\s+(\d+)\s*/\s*(\d+)} $line -> horizontal vertical]} {
-      set total [expr {$horizontal + $vertical}]
-    } elseif {[regexp -nocase {total overflow\D*(\d+)} $line -> value]} {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> value]} {
       set total $value
     }
   }
@@ -74,9 +72,17 @@ foreach text [list $messages $repaired] {
 }
 puts "route: overflow [lindex $overflow 0] at the first route, [lindex $overflow 1] after repair"
 
-# Route in detail and count what the router left
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-set violations [detailed_route -check_only]
+# Route in detail, with the iterations capped: where a spot does not close, more of them
+# only take time
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 12 -verbose 1
+
+# Count what the router left
+tee -variable checked {detailed_route -check_only}
+set counts [regexp -all -inline {Number of violations = (\d+)} $checked]
+if {[llength $counts] == 0} {
+  error "route: the router's check printed no count of violations"
+}
+set violations [lindex $counts end]
 puts "route: $violations violations after detailed routing"
 
 set summary [open $reports/route.txt w]

@@ -1,0 +1,188 @@
+Partition back end
+==================
+
+The lane ``pnc_lane`` and the estimator ``pnc_est`` are each taken from
+their placed database to a routed layout, a GDS and the views that the top
+reads. Each partition builds its own clock tree from its ``clk`` pin at the
+middle of its south edge, is repaired at the slow and the fast corner, and
+routes its signals on M2 to M6, with M1 used only to reach cell pins. The
+supply stays on the M6 pins of the partition's grid.
+
+Run ``make route-LEVEL`` for the layout, ``make views-LEVEL`` for the files
+that the top reads and ``make figures-LEVEL`` for the partition's own
+figures. Every stage writes a database into ``build/LEVEL/layout`` and is
+redone only when the contents of its inputs or its settings change.
+
+
+Stages
+------
+
+========================== ===================================================
+Stage                      Result
+========================== ===================================================
+``flow/clock_tree.tcl``    port buffers, clock tree, memory clock buffers,
+                           setup and hold repair (``7_cts.odb``)
+``flow/global_route.tcl``  global route, repair on the routed wires
+                           (``8_grt.odb``, ``reports/congestion_grt*.rpt``)
+``flow/detail_route.tcl``  detailed route (``9_route.odb``,
+                           ``reports/route_drc.rpt``)
+``flow/finish.tcl``        fill, ``final.odb``, ``final.def``, ``final.v``,
+                           ``final_SS.spef``, ``final_TT.spef``,
+                           ``final_FF.spef``
+``flow/stream.py``         ``final.gds``
+``flow/stage_timing.tcl``  ``reports/summary_cts.txt``, ``summary_grt.txt``
+                           and ``summary_final.txt`` with the path reports
+``flow/abstract.tcl``      ``LEVEL_final.lef``
+``flow/timing_view.tcl``   ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+========================== ===================================================
+
+The stages read both corners through ``flow/corners.tcl``: the SS and FF
+views of all three threshold flavours, with the memories' single typical view
+in both. The global route stops on any overflow, so a database that reaches
+detailed routing has none.
+
+
+Clock tree
+----------
+
+Before the tree is built, every data port gets a ``BUFx4`` so that no port
+meets logic directly, and the memories' clock pins are taken off the clock
+net. Left on it, the tree builder puts the memories on a tree of their own,
+clocked well apart from the registers that feed them.
+
+The tree is built from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12f`` cells, with
+clock wires estimated on M5, a skew bound of 30 ps and a slew aim of 45 ps at
+the register pins. It is balanced without regard to the data paths. For the
+lane, the tree builder reported 92.5 ps of skew for a timing-driven tree
+(run cts-1) and 27.1 ps for the balanced one (run cts-2).
+
+After the tree, each memory gets a ``BUFx8`` of its own at its clock pin. The
+buffer is fed from the net that feeds the nearest leaf buffer, and only from
+the part of the tree that no clock gate follows, because a gated branch stops
+while its gate is off. A memory's clock pin loads 25 fF, as much as fifty
+register pins. In run block-route-2 two memories shared one leaf net, and
+sign-off read 88.3 ps of clock slew at TT there, against the 60 ps that it
+allows (run signoff-lane-1).
+
+
+Repair
+------
+
+Once the tree stands, the constraints are read again with
+``clock_tree_built`` set, so that every port budget counts from the mean
+arrival at the registers. Setup is repaired in the ``func`` mode with 5 ps
+to spare. The ``layout`` mode would also time ``scan_en`` at the functional
+period, which no sign-off mode does, and the repair, which goes by the worst
+end, then spent itself on those paths. Hold is repaired in the ``layout``
+mode, which adds the shift paths, with 10 ps to spare at both corners as a
+margin for the flat timing of the top. The same repair runs again on the
+global routes.
+
+================= ============ ============
+Setting           Value        Where
+================= ============ ============
+Skew bound        30 ps        ``CTS_MAX_SKEW``
+Slew aim          45 ps        ``CTS_MAX_SLEW``
+Setup margin      5 ps         ``SETUP_MARGIN``
+Hold margin       10 ps        ``HOLD_MARGIN``
+================= ============ ============
+
+The settings are made in the layout make include, so a change reruns the
+stages that read them.
+
+
+Route, fill and files
+---------------------
+
+Detailed routing runs on the global routes up to M6 and writes what it
+leaves unsolved to ``reports/route_drc.rpt``. Fill uses the plain
+``FILLER`` cells of each threshold flavour. Decap cells could break spacing
+to wires that are already routed. The final stage writes the database and
+its DEF before the extraction, which drops the router's patches. The kit has
+one set of extraction rules, so the three SPEF files hold the same
+parasitics.
+
+``flow/stream.py`` streams the GDS with KLayout from the final DEF and the
+kit's cell layouts, with every LEF named by its full path. The platform
+ships no layout for ``fakeram_256x128`` and ``fakeram_256x64``, so they stay
+empty cells, and sign-off takes them as black boxes with their LEF pins.
+
+
+Views for the top
+-----------------
+
+Each Liberty view is written in a session of its own with only that corner's
+libraries loaded. With several corners loaded, the fast view takes the slow
+clock-to-output and hides hold at the top. The views are written with
+``TIMING_VIEW=1``, which leaves out the port drivers, and in the ``layout``
+mode, so that the scan ports keep their arcs.
+
+======================= ================================================
+File                    Content
+======================= ================================================
+``LEVEL_final.lef``     abstract of the routed partition, M1 to M6
+                        claimed over the whole outline
+``LEVEL_SS.lib``,       timing view at each corner, library
+``LEVEL_TT.lib``,       ``LEVEL_ss``, ``LEVEL_tt`` or ``LEVEL_ff``
+``LEVEL_FF.lib``
+``final.gds``           layout with the kit's cells, memories empty
+``final.v``             netlist without taps and fill
+``final_SS.spef`` and   parasitics of ``final.v``
+the like
+======================= ================================================
+
+All lie in ``build/LEVEL/layout``.
+
+
+Figures
+-------
+
+``make figures-LEVEL`` reads the final DEF and the SS and FF parasitics into
+OpenROAD and writes ``reports/figures.txt``: the utilization (logic cells,
+without taps and fill, over the area that macros and halos leave free), the
+mean and largest clock insertion delay and the skew at each corner (each
+flop's latency taken midway between its early and late arrival) and the
+SLVT share. The script fails when it cannot read a file, when no flop is
+clocked, when the tree is missing and when a latency cannot be read. It also
+fails when the SLVT share is over 28%. ``make figures-bad`` runs it on the
+placed lane, which has no tree, and shows that it fails there.
+
+
+Results
+-------
+
+Timing is at SS for setup and at SS and FF for hold, in the ``func`` mode
+for setup and in the ``layout`` mode for hold, with the constraints' derates
+and uncertainty. The figures are from run block-route-3.
+
+=================================== ============ ============
+Figure                              ``pnc_lane`` ``pnc_est``
+=================================== ============ ============
+Setup slack after the tree          +13.1 ps     +22.2 ps
+Setup slack on global routes        +2.1 ps      +16.4 ps
+Setup slack, routed and extracted   +5.9 ps      +31.2 ps
+Hold slack, routed, SS              +24.9 ps     +27.3 ps
+Hold slack, routed, FF              +10.1 ps     +9.2 ps
+Global route overflow               0            0
+Router violations                   0            0
+Cells (no taps, no fill)            28,852       25,705
+Cell area                           4,329.5 um2  4,028.8 um2
+Utilization                         63.2%        64.1%
+SLVT share                          6.0%         7.0%
+Insertion delay, mean, SS / FF      250.7 /      250.8 /
+                                    144.7 ps     139.1 ps
+Skew, SS / FF                       29.6 /       27.0 /
+                                    25.0 ps      15.9 ps
+=================================== ============ ============
+
+The run record *Partition sign-off* gives the sign-off results.
+
+
+Not yet done
+------------
+
+No ECO stage exists yet. The scan enable is timed at the functional period
+in no mode, so its paths in the ``layout`` mode stay unrepaired for setup.
+The memories' views are typical only, so every path through a memory rests
+on an estimate. No drop analysis of the flow's own has been run, and the
+partitions' GDS holds no layout of the memories.

@@ -1,0 +1,119 @@
+Top routing
+===========
+
+Runs route-1 to route-6 took the top from its placement to a routed,
+extracted layout with the partitions' routed abstracts and timing views, and
+flat-1 to flat-4 timed routes 2, 3, 5 and 6 flat with both partitions.
+Route-1 and route-4 were stopped in detailed routing, once their violations
+were placed. Route-6 is route-5's flow on the lane as it was routed again,
+and it is the layout that sign-off judges.
+
+Cause
+-----
+
+Four faults stood between the placed top and a clean route.
+
+* The partitions' abstracts were written with every obstruction grown 23 nm
+  past the outline. A trial route on them counted each M5 stub into an edge
+  pin as a short with the partition::
+
+     Short  net:scan_out[0] inst:u_lane0  (20.592, 160.084) - (20.616, 160.191) M5
+
+  These were 2,327 of the trial's 4,357 violations. Written without growth,
+  the abstract lost the outline's obstruction on M4, and the top's wires
+  then crossed the lane on M4 (17,026 violations in the router's report of
+  its first iterations, after which the run was stopped).
+* In route-1 the detailed router left 2,909 violations, 1,551 of them in
+  the 6 um east strip, where the east bus stage meets 272 pins on each side,
+  and 1,276 in the north channel above ``u_est`` and ``u_lane1``.
+* The tree builder, given the top's own clock nets with ``-clk_nets``,
+  balanced no gated branch, so the registers behind the clock gates sat
+  550 ps from the others.
+* In route-2 the trunk was balanced with the latest register's insertion
+  delay from each partition's view. Flat timing (flat-1) found the partitions'
+  registers 49 to 53 ps earlier than the top's own at SS.
+* Sign-off's timing of route-3 (``--only timing``) found 159 pins over the
+  250 ps slew limit at SS, most on the ``scan_en`` tree, and 21 ports with no
+  buffer. The repair stages had run ``repair_design`` with ``scan_en`` and
+  ``test_mode`` held constant by the ``shift`` constraints, and never
+  buffered the ports.
+
+Fix
+---
+
+``flow/abstract.tcl`` writes the shapes as they are and adds the outline on
+every claimed layer to the file. The floorplan widens the east strip to
+10 um and the north channel to the 12 um that the floorplan check allows
+(11.822 um after rounding). The clock stage builds the top's own trees from
+the clock ports first and then puts the trunk in front. The trunk is balanced
+with the middle of the earliest and the latest clock-tree delay of each view,
+against the registers' arrival midway between early and late. The clock
+buffers and pads also got names that no net has, because sign-off's netlist
+reader stopped on ``clk_pad_top_0`` as both. The repair stages now buffer
+the ports and repair slew and load with the test controls free, and repair
+``shift`` hold with a 10 ps margin. Route-4 also held ``u_bcast`` in a
+region west of the estimator, which crowded the north channel to 256% of its
+usable tracks and left over 11,000 violations, so the region was dropped.
+
+======= ============ ========= ========== ========= ======== ============
+Run     Violations   Overflow  Setup SS   Hold FF   Cells    Partitions'
+        after route            func (ps)  func (ps)          skew SS (ps)
+======= ============ ========= ========== ========= ======== ============
+route-1 2,909 (cut)  0         not run    not run   not run  not run
+route-2 0            0         -355.7     +0.3      20,896   -53 to -31
+route-3 0            0         -144.3     +3.8      18,172   -4 to +16
+route-4 11,225 (cut) 65        not run    not run   not run  not run
+route-5 0            0         -182.0     +6.1      19,894   +9 to +15
+route-6 0            0         -70.8      -3.1      17,172   +2 to +12
+======= ============ ========= ========== ========= ======== ============
+
+The skew column is from flat-1 (route-2), flat-2 (route-3), flat-3
+(route-5) and flat-4 (route-6). Route-4's overflow is that of its first
+global route. Route-2's worst path was ``ahb_hrdata[3]``, whose route took two detours of 243 and
+282 ps in the north channel. In route-3 that port has 59.8 ps to spare, and
+the worst path is ``scan_out[57]``, where the estimator's scan output drives
+50 fF of wire before the first buffer::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        1   49.6  171.7  455.4  708.2 v u_est/scan_out[9] (pnc_est)
+                   74.0    8.8 1136.1 v scan_out[57] (out)
+                               991.8   data required time
+                              -144.3   slack (VIOLATED)
+
+Flat timing of route-3 (flat-2) read -123.1 ps for the same port and 15
+failing endpoints at SS in ``func``. Route-5, with port buffers and the
+repaired ``scan_en`` tree, reads -182.0 ps on its own (``scan_out[56]``) and
+-154.0 ps flat (flat-3), with 50 failing endpoints, most of them
+``scan_out`` and ``dout<c>`` ports. Sign-off's timing of route-5 (``--only
+timing``) still found two pins over the slew limit (``_4940_/B``, 530 ps at
+SS), on nets that the router led round the north channel. Route-6 reads
+-70.8 ps on its own (``scan_out[32]``) and -38.2 ps flat (flat-4), with 12
+failing endpoints: seven ``scan_out`` ports and five bits of the
+pass-through bus into ``u_rsb_west``.
+
+Checks of the scripts
+---------------------
+
+``make flat-timing-bad`` gives the flat timing script an empty file for the
+lane's slow parasitics, and the run stops as it must::
+
+   Error: flat_timing.tcl, 12 flat timing: LANE_SPEF_SS names no readable file
+
+The GDS merge stopped on its first try, because the reader counted the
+partitions' LEF paths from the DEF's folder and found no abstract::
+
+   gds: partition pnc_lane has no layout
+
+It now passes absolute paths, and on route-5 it reports each partition with
+its child cells and only the memories inside them without shapes.
+
+What is left
+------------
+
+Route-6 has 17,172 cells, and route-3 had 8,401 hold buffers among its
+18,172. Most pad input ports and partition inputs, whose budgets count from
+the registers' mean arrival. The count was not examined further. ``shift``
+misses hold by up to 25.0 ps on the ``cfg_hold`` to ``cfg_main`` crossing at
+FF (route-6's own timing), because the flow repairs hold on global routes and
+not after detailed routing, and ``hclk`` is balanced to ``clk`` at SS alone.
+The estimator's registers are 21 ps early at FF (flat-4).

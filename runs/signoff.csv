@@ -1,0 +1,33 @@
+name,figure,value
+pnc_est,bench_fold,4
+pnc_est,bench_rsb_latency,6
+pnc_est,bench_symbol_cycles,3168
+pnc_est,cell_area_um2,4028.85
+pnc_est,core_area_um2,7976.78
+pnc_est,die_area_um2,7976.78
+pnc_est,excepted_endpoints,544
+pnc_est,exceptions,3
+pnc_est,hold_slack_ns,0.00838
+pnc_est,max_delays_ns,0.3
+pnc_est,period_ns,0.8889
+pnc_est,power_mw,14.426
+pnc_est,setup_slack_ns,0.038897
+pnc_est,synth_cells,21216
+pnc_est,timed_endpoints,21826
+pnc_est,wire_length_um,138063
+pnc_lane,bench_fold,4
+pnc_lane,bench_rsb_latency,6
+pnc_lane,bench_symbol_cycles,3168
+pnc_lane,cell_area_um2,4372.83
+pnc_lane,core_area_um2,15240.2
+pnc_lane,die_area_um2,15240.2
+pnc_lane,excepted_endpoints,0
+pnc_lane,exceptions,2
+pnc_lane,hold_slack_ns,0.004338
+pnc_lane,period_ns,0.8889
+pnc_lane,power_mw,52.6126
+pnc_lane,setup_slack_ns,0.017747
+pnc_lane,symbol_cycles_per_fold,792
+pnc_lane,synth_cells,23731
+pnc_lane,timed_endpoints,22892
+pnc_lane,wire_length_um,199494
