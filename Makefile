@@ -46,6 +46,7 @@ help:
 	@echo "  equiv-bad-LEVEL  show that the proof fails on a netlist with one output inverted"
 	@echo "  synth, equiv     all levels"
 	@echo "  sim              unit testbenches under tb/unit and the top testbench"
+	@echo "  signoff          rebuild every level to GDS, run the full sign-off and the own checks"
 	@echo "  sim-unit, sim-top  either half"
 	@echo "  equiv-placed-LEVEL  prove the placed netlist of a level equal to its RTL"
 	@echo "  equiv-placed-bad-LEVEL  the same proof on a placed netlist with one output inverted, which must fail"
@@ -97,3 +98,20 @@ ci-early-pnc_lane ci-early-pnc_est: ci-early-%: ci-place-%
 ci-early-mullano_pnc: ci-place-pnc_lane ci-place-pnc_est
 	$(ci_step) '$(MAKE) --no-print-directory abstract-pnc_lane abstract-pnc_est synth-mullano_pnc && \
 	  $(call signoff_early,mullano_pnc,$(BUILD)/mullano_pnc/synth/mullano_pnc.v)'
+
+# Rebuild every level to GDS and run the full sign-off and the own checks, outside CI
+.PHONY: signoff
+signoff:
+	$(MAKE) route-pnc_lane views-pnc_lane route-pnc_est views-pnc_est
+	$(MAKE) route-mullano_pnc gds-mullano_pnc flat-timing
+	failed=0; \
+	for level in $(LEVELS); do \
+	    echo "signoff: $$level"; \
+	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/full_$$level || failed=$$((failed + 1)); \
+	done; \
+	for target in scan-sim xcheck $(addprefix check-floorplan-,$(LEVELS)); do \
+	    $(MAKE) $$target || failed=$$((failed + 1)); \
+	done; \
+	python3 model/evm_check.py || failed=$$((failed + 1)); \
+	echo "signoff: $$failed failed"; \
+	test $$failed -eq 0
