@@ -6,7 +6,7 @@ and worked concrete cases through it. A second set of cases came from a later
 reading of the plan and the requirements. Each row gives the failing case,
 its severity, the fix that is now in the specification (or the reason for
 none), and the run that covers it. Bench runs are the ``+test=`` runs of the
-top-level testbench (``tb/README.rst``).
+top-level testbench, which its README describes.
 
 First review
 ------------
@@ -45,7 +45,7 @@ DR-8  serious  With synchronous resets, ready and valid     The port gates close
                falls, so transfers complete into logic in   after the register file has arrived.
                reset.
 DR-9  minor    Equal-length broadcast branches add about    Removed. Each branch is timed flat and the   flat timing of the broadcast
-               20 mm of wire and gain nothing.              lane's ``bc_`` budget comes from the         hops (not run yet)
+               20 mm of wire and gain nothing.              lane's ``bc_`` budget comes from the         hops (flat-4; the bus plan)
                                                             longest branch.
 DR-10 minor    96 x 144 and 42 x 144 um give 47.7% and      Sizes are recomputed from the first          floorplan check's utilization
                48.5% start utilization, not 52%.            synthesis.                                   figure

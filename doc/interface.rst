@@ -104,27 +104,27 @@ Word accesses only. Byte and halfword accesses are taken as word accesses.
 Addresses not listed read 0 and ignore writes. Per-carrier registers lie at
 ``0x100 + 0x20 c``.
 
-======== ================= ==== ========== =========================================
-Offset   Name              Type Reset      Fields
-======== ================= ==== ========== =========================================
-0x000    ``ID``            RO   0x504E4301 constant
-0x004    ``STATUS``        RO   0x3        0: main domain in reset; 1: configuration
-                                           transfer pending or in flight
-0x100    ``CARRIER_CFG``   RW   0x0        0: enable; 1: bypass; 2: density (0: every
-                                           2 RBs, 1: every 4 RBs); 7:4: offset (a
-                                           write above 11 stores 11)
-0x104    ``CARRIER_WAIT``  RW   0x400      10:0: tap wait limit in ``clk`` cycles
-0x108    ``CARRIER_SYMS``  RO   0x0        15:0: symbols detected
-0x10C    ``CARRIER_FRAME`` RO   0x0        15:0: framing errors
-0x110    ``CARRIER_TOUT``  RO   0x0        15:0: tap timeouts
-0x114    ``CARRIER_LATE``  RO   0x0        15:0: late taps dropped
-0x118    ``CARRIER_SOLVED``RO   0x0        15:0: symbols solved by the estimator
-======== ================= ==== ========== =========================================
+======== ================== ==== ========== =========================================
+Offset   Name               Type Reset      Fields
+======== ================== ==== ========== =========================================
+0x000    ``ID``             RO   0x504E4301 constant
+0x004    ``STATUS``         RO   0x3        0: main domain in reset; 1: configuration
+                                            transfer pending or in flight
+0x100    ``CARRIER_CFG``    RW   0x0        0: enable; 1: bypass; 2: density (0: every
+                                            2 RBs, 1: every 4 RBs); 7:4: offset (a
+                                            write above 11 stores 11)
+0x104    ``CARRIER_WAIT``   RW   0x400      10:0: tap wait limit in ``clk`` cycles
+0x108    ``CARRIER_SYMS``   RO   0x0        15:0: symbols detected
+0x10C    ``CARRIER_FRAME``  RO   0x0        15:0: framing errors
+0x110    ``CARRIER_TOUT``   RO   0x0        15:0: tap timeouts
+0x114    ``CARRIER_LATE``   RO   0x0        15:0: late taps dropped
+0x118    ``CARRIER_SOLVED`` RO   0x0        15:0: symbols solved by the estimator
+======== ================== ==== ========== =========================================
 
 ``STATUS`` reads 0x3 after either reset until the main domain is out of
 reset and the register file has arrived, then 0x0. The counters count in the
-main domain, wrap at 2^16 and are cleared by the main-domain reset. The status registers show a snapshot that is refreshed
-continuously and is never more than about 40 ``hclk`` cycles old.
+main domain, wrap at 2^16 and are cleared by the main-domain reset. The
+status registers show a snapshot that is refreshed continuously and is never more than about 40 ``hclk`` cycles old.
 
 A write takes effect in the register at the end of its data phase, and a
 read in the next cycle returns it. Every write to a ``CARRIER_CFG`` or

@@ -258,7 +258,7 @@ Mutant Place                   Change at the ports                            Ve
        bit 13 of ``halved``    65535 in either direction, and it leaves the
        stuck at 1 in the       sign unchanged.
        saturation compare
-21     ``u_rx.in_last`` held   A beat that waits in the input register loses corners: carrier 0's symbol 9
+21     ``u_rx.in_last`` held   A beat that waits in the input register loses  corners: carrier 0's symbol 9
        only one cycle          its ``tlast`` after one cycle, so a one-beat   is not padded, the output differs
                                symbol that starts a slot is not padded.       from subcarrier 0, and
                                                                               ``CARRIER_FRAME0`` reads 5
