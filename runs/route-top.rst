@@ -1,12 +1,13 @@
 Top routing
 ===========
 
-Runs route-1 to route-6 took the top from its placement to a routed,
+Runs route-1 to route-7 took the top from its placement to a routed,
 extracted layout with the partitions' routed abstracts and timing views, and
-flat-1 to flat-4 timed routes 2, 3, 5 and 6 flat with both partitions.
+flat-1 to flat-5 timed routes 2, 3, 5, 6 and 7 flat with both partitions.
 Route-1 and route-4 were stopped in detailed routing, once their violations
-were placed. Route-6 is route-5's flow on the lane as it was routed again,
-and it is the layout that sign-off judges.
+were placed. Route-6 is route-5's flow on the lane as it was routed again.
+Route-7 balances ``hclk`` at FF and repairs hold on global routes with a
+10 ps margin in every mode, and it is the layout that sign-off judges.
 
 Cause
 -----
@@ -65,10 +66,11 @@ route-3 0            0         -144.3     +3.8      18,172   -4 to +16
 route-4 11,225 (cut) 65        not run    not run   not run  not run
 route-5 0            0         -182.0     +6.1      19,894   +9 to +15
 route-6 0            0         -70.8      -3.1      17,172   +2 to +12
+route-7 0            0         -13.6      +4.3      18,668   0 to +8
 ======= ============ ========= ========== ========= ======== ============
 
 The skew column is from flat-1 (route-2), flat-2 (route-3), flat-3
-(route-5) and flat-4 (route-6). Route-4's overflow is that of its first
+(route-5), flat-4 (route-6) and flat-5 (route-7). Route-4's overflow is that of its first
 global route. Route-2's worst path was ``ahb_hrdata[3]``, whose route took two detours of 243 and
 282 ps in the north channel. In route-3 that port has 59.8 ps to spare, and
 the worst path is ``scan_out[57]``, where the estimator's scan output drives
@@ -89,7 +91,12 @@ timing``) still found two pins over the slew limit (``_4940_/B``, 530 ps at
 SS), on nets that the router led round the north channel. Route-6 reads
 -70.8 ps on its own (``scan_out[32]``) and -38.2 ps flat (flat-4), with 12
 failing endpoints: seven ``scan_out`` ports and five bits of the
-pass-through bus into ``u_rsb_west``.
+pass-through bus into ``u_rsb_west``. Its worst hold was the ``cfg_hold`` to
+``cfg_main`` crossing in ``shift`` (-25.0 ps at FF), with ``hclk`` 20 ps
+ahead of ``clk`` there. Route-7, with ``hclk`` balanced at FF, meets hold in
+both modes at both corners and misses setup at SS by 13.6 ps on its own
+(``scan_out[36]``) and by 40.0 ps flat (flat-5, ``dout3_tvalid``), with 4
+failing endpoints.
 
 Checks of the scripts
 ---------------------
@@ -110,10 +117,9 @@ its child cells and only the memories inside them without shapes.
 What is left
 ------------
 
-Route-6 has 17,172 cells, and route-3 had 8,401 hold buffers among its
+Route-7 has 18,668 cells, and route-3 had 8,401 hold buffers among its
 18,172. Most pad input ports and partition inputs, whose budgets count from
-the registers' mean arrival. The count was not examined further. ``shift``
-misses hold by up to 25.0 ps on the ``cfg_hold`` to ``cfg_main`` crossing at
-FF (route-6's own timing), because the flow repairs hold on global routes and
-not after detailed routing, and ``hclk`` is balanced to ``clk`` at SS alone.
-The estimator's registers are 21 ps early at FF (flat-4).
+the registers' mean arrival. The count was not examined further. The flow
+repairs timing on global routes and not after detailed routing. The ``clk``
+trunk is balanced at SS and ``hclk`` at FF, and the estimator's registers are
+22 ps early at FF (flat-5).

@@ -43,3 +43,5 @@ block-route-3,2026-12-20,pnc_est,grt,0.0,0.0,9.9,0,,4028.8,25705,worst slack +16
 block-route-3,2026-12-20,pnc_est,routed,0.0,0.0,9.2,0,0,4028.8,25705,worst slack +31.2; skew 27.0 ps and insertion 250.8 ps at SS; SLVT 7.0%
 route-6,2026-12-20,mullano_pnc,routed,-70.8,-505.0,-3.1,0,0,2000.9,17172,func mode at SS on extracted wires with the lane's second routed views; 11.4% SLVT; shift hold -25.0 at FF
 flat-4,2026-12-20,mullano_pnc,flat,-38.2,-170.2,-3.1,,,,,func mode at SS flat with both partitions on route-6 (12 failing endpoints); shift hold -25.0 at FF
+route-7,2026-12-20,mullano_pnc,routed,-13.6,-23.7,4.3,0,0,2129.3,18668,func mode at SS on extracted wires; hclk balanced at FF; 10.6% SLVT; shift hold +4.3
+flat-5,2026-12-20,mullano_pnc,flat,-40.0,-48.3,4.3,,,,,func mode at SS flat with both partitions on route-7 (4 failing endpoints); shift hold +4.3

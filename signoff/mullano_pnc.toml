@@ -162,7 +162,7 @@ plusargs = ["+test=discard_tlast"]
 # Ends of the scan chains
 [[crossing]]
 scheme = "other"
-from = ["u_ahb.address[9]", "u_cdc.status_file[37]"]
+from = ["u_ahb.*", "u_cdc.status_file*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "last registers of the two hclk scan chains, which end at scan_out ports timed on clk; in func the ports carry no function"
+reason = "last registers of the two hclk scan chains, which the stitch picks by place and which end at scan_out ports timed on clk; in func the ports carry no function"

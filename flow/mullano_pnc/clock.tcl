@@ -227,22 +227,29 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "clock: $padding pads, the common ones on the $common branch"
 
-# Delay the fabric clock to the main clock's mean arrival. In shift both clocks run from the
-# tester at one rate and their crossings are timed as synchronous, so equal trees save hold
-# buffers there.
+# Delay the fabric clock to the main clock's mean arrival at FF. In shift both clocks run from
+# the tester at one rate and their crossings are timed as synchronous, so the fast corner,
+# where hold binds, decides. The func crossings are bounded without clock latency.
 set fabric_roots [lmap iterm [[[$block findBTerm hclk] getNet] getITerms] {$iterm getInst}]
 if {[llength $fabric_roots] != 1} {
   error "clock: hclk drives [llength $fabric_roots] cells, expected the root of its tree"
 }
 dict set branch_input hclk [lindex $fabric_roots 0]
 set before $padding
+set fast_pad [expr {$pad_delay / 2}]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
-  set gap [expr {[own_latency ss] - [own_latency ss hclk]}]
-  if {$gap <= $pad_delay / 2} {
+  set fabric [own_latency ff hclk]
+  set gap [expr {[own_latency ff] - $fabric}]
+  if {$round > 1} {
+    set fast_pad [expr {max(2.0, ($fabric - $last_fabric) / $last_added)}]
+  }
+  if {$gap <= $fast_pad / 2} {
     break
   }
-  add_pads hclk [expr {max(1, round($gap / $pad_delay))}]
+  set last_fabric $fabric
+  set last_added [expr {max(1, round($gap / $fast_pad))}]
+  add_pads hclk $last_added
 }
 puts [format "clock: %d pads on hclk" [expr {$padding - $before}]]
 

@@ -46,7 +46,7 @@ repair_timing -hold -hold_margin 10
 read_mode func
 repair_timing -setup -setup_margin 5
 read_mode layout
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 read_mode func
 detailed_placement
 check_placement
