@@ -20,8 +20,13 @@ LAYOUT_BLOCKS := pnc_lane pnc_est
 # Clock tree and repair, in ps; the tree's skew bound includes a reserve for routing
 CTS_MAX_SKEW := 30
 CTS_MAX_SLEW := 45
+# The tree builder's own options: a timing-driven tree spread the lane's registers over 137 ps
+CTS_ARGS := -no_timing -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 SETUP_MARGIN := 5
 HOLD_MARGIN := 10
+
+# Largest setup miss on the global routes, in percent of the period, that detailed routing starts from
+ROUTE_MISS_PCT := 5
 
 # Corners of the partitions' timing views
 VIEW_CORNERS := SS TT FF
@@ -62,8 +67,8 @@ layout_env = LEVEL=$(1) \
 	OUT_DEF=$(call layout_dir,$(1))/$(basename $(3)).def \
 	OUT_NETLIST=$(call layout_dir,$(1))/$(basename $(3)).v \
 	OUT_LEF=$(call layout_dir,$(1))/$(1).lef \
-	CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
-	CTS_MAX_SLEW=$(CTS_MAX_SLEW) \
+	CTS_ARGS="$(CTS_ARGS)" \
+	ROUTE_MISS_PCT=$(ROUTE_MISS_PCT) \
 	SETUP_MARGIN=$(SETUP_MARGIN) \
 	HOLD_MARGIN=$(HOLD_MARGIN)
 
@@ -106,7 +111,7 @@ layout_inputs.view = $(call layout_dir,$(1))/final.odb $(call layout_dir,$(1))/f
 	flow/libraries.tcl flow/constraints.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl
 
 layout_settings = $(LAYOUT_VERSION) $(LAYOUT_THREADS) $(PLACE_DENSITY.$(1))
-layout_route_settings = $(layout_settings) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)
+layout_route_settings = $(layout_settings) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_MISS_PCT)
 
 # Every stage's recipe runs; the stamp's hash decides whether the tool does
 .PHONY: layout-always
