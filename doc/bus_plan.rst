@@ -10,10 +10,10 @@ clock trunk and the rails of the top's own cells.
 
 The figures come from these runs, which are recorded in ``runs/runs.csv``:
 
-* route-7, the top's back end on the routed partitions (``make
+* route-11, the top's back end on the routed partitions (``make
   route-mullano_pnc``), with the station places and wire lengths of
   ``scripts/bus_report.py`` on its final DEF.
-* flat-5, flat timing of route-7 with both partitions (``make
+* flat-7, flat timing of route-11 with both partitions (``make
   flat-timing``).
 * The bus-unit testbench ``top_bus_tb`` (``make sim-unit``, 689 checks passed)
   and the workload run of the top testbench (sign-off run top_bench).
@@ -67,25 +67,25 @@ status words are held while their handshakes cross between ``clk`` and
 Stations
 --------
 
-The placer chooses where the station registers go. In route-7 they sit as
+The placer chooses where the station registers go. In route-11 they sit as
 follows (x and y of 90% of each station's cells, in um).
 
 ============== ===== ============== ============== ====================================
 Station        Cells x              y              Note
 ============== ===== ============== ============== ====================================
-``u_gather0``  54    189.1 to 255.0 7.0 to 8.6     south channel, between the lane's
-``u_gather1``  55    224.6 to 267.0 6.8 to 8.4     gather pins and the estimator's
-``u_gather2``  55    238.2 to 314.6 7.0 to 8.6
-``u_gather3``  55    297.3 to 436.2 7.3 to 8.6
-``u_bcast``    105   245.9 to 261.6 162.3 to 167.1 north channel above the estimator
-``u_chs``      402   5.6 to 213.1   160.7 to 170.9 west end of the north channel
-``u_chw_west`` 158   27.6 to 212.4  161.2 to 169.8 north channel above lanes 0 and 1
-``u_chw_east`` 80    175.8 to 243.6 161.7 to 167.4 north channel, west of the estimator
-``u_rsb_west`` 272   6.2 to 13.2    44.5 to 81.0   west strip, level with the bus pins
-``u_rsb_east`` 272   495.5 to 498.9 45.1 to 80.7   east strip, level with the bus pins
-``u_rst``      19    161.8 to 388.0 7.3 to 170.4   spread over both channels
-``u_cdc``      1,247 100.4 to 354.8 162.0 to 170.1 north channel
-``u_ahb``      183   185.9 to 226.7 165.5 to 170.1 north channel
+``u_gather0``  55    222.2 to 245.8 6.2 to 8.6     south channel, between the lane's
+``u_gather1``  55    229.8 to 257.7 6.2 to 8.4     gather pins and the estimator's
+``u_gather2``  55    237.6 to 284.4 6.2 to 8.4
+``u_gather3``  55    281.0 to 392.0 7.3 to 8.6
+``u_bcast``    105   244.3 to 262.3 161.7 to 167.4 north channel above the estimator
+``u_chs``      405   13.9 to 199.2  161.2 to 171.4 west end of the north channel
+``u_chw_west`` 158   57.7 to 190.0  161.5 to 169.8 north channel above lanes 0 and 1
+``u_chw_east`` 80    175.1 to 242.0 161.5 to 169.3 north channel, west of the estimator
+``u_rsb_west`` 272   9.3 to 13.8    44.3 to 81.0   west strip, level with the bus pins
+``u_rsb_east`` 272   494.3 to 498.7 44.5 to 81.0   east strip, level with the bus pins
+``u_rst``      19    164.4 to 362.6 7.0 to 167.4   spread over both channels
+``u_cdc``      1,247 100.3 to 334.6 162.0 to 170.1 north channel
+``u_ahb``      184   177.4 to 221.3 165.5 to 170.9 north channel
 ============== ===== ============== ============== ====================================
 
 The gather stations are pulled towards the estimator, so the long half of
@@ -110,24 +110,24 @@ stub from the channel.
 The north channel and the east strip were widened to route. The north
 channel carries the broadcast, channel-write, configuration and status buses
 side by side and is now 11.822 um. The east strip, 10.044 um wide, holds the
-east bus stage between ``u_lane3``'s outputs and the ports. Run route-7
+east bus stage between ``u_lane3``'s outputs and the ports. Run route-11
 ended global routing without overflow and detailed routing with no
 violation.
 
-Wire of each bus in route-7, by layer (um):
+Wire of each bus in route-11, by layer (um):
 
 ============= ===== ===== ===== ===== ===== ===== ===
 Bus           Nets  M2    M3    M4    M5    M6    M7
 ============= ===== ===== ===== ===== ===== ===== ===
-gather        432   4,450 606   6,064 678   1,943 50
-broadcast     493   5,037 1,430 5,659 1,746 4,850 492
-channel write 375   3,483 1,155 4,151 1,048 3,730 426
-free flags    24    206   55    377   132   229   61
-configuration 72    944   266   829   239   472   31
-status        320   3,551 989   2,936 1,177 414   21
-pass-through  1,632 304   38    687   201   5,905 0
-reset copies  5     88    6     50    3     0     0
-clock         5     0     0     1     17    2     0
+gather        432   3,030 507   5,327 649   1,249 42
+broadcast     492   2,335 819   5,372 1,650 6,102 652
+channel write 375   1,514 724   3,454 896   4,769 489
+free flags    24    326   221   296   133   61    464
+configuration 72    846   218   655   191   553   37
+status        320   4,135 1,209 3,456 1,357 259   23
+pass-through  1,632 166   79    356   220   5,671 0
+reset copies  5     91    7     33    2     0     0
+clock         5     0     3     0     14    2     0
 ============= ===== ===== ===== ===== ===== ===== ===
 
 The nets are those that reach the partitions' pins of each bus. The
@@ -139,7 +139,7 @@ channels on M2, M4 and M6.
 Hop timing
 ----------
 
-Flat timing (flat-5) links the final netlists of the top and of both
+Flat timing (flat-7) links the final netlists of the top and of both
 partitions, reads the top's parasitics and one set for each partition
 instance, and times every path across the levels with the top's constraints.
 The table gives the worst slack of each hop, in ps, in the ``func`` mode.
@@ -147,76 +147,79 @@ The table gives the worst slack of each hop, in ps, in the ``func`` mode.
 ================================================ ======== ======== ======== ========
 Hop                                              Setup SS Hold SS  Setup FF Hold FF
 ================================================ ======== ======== ======== ========
-gather, lane 0 to ``u_gather0``                  265.1    221.4    581.1    91.5
-gather, ``u_gather0`` to estimator               432.5    137.7    630.3    75.2
-gather, lane 1 to ``u_gather1``                  403.8    212.7    644.4    82.1
-gather, ``u_gather1`` to estimator               471.7    131.2    647.3    72.5
-gather, lane 2 to ``u_gather2``                  287.9    181.6    588.5    76.1
-gather, ``u_gather2`` to estimator               365.0    116.6    603.0    65.9
-gather, lane 3 to ``u_gather3``                  123.4    215.9    515.2    94.4
-gather, ``u_gather3`` to estimator               190.1    132.1    505.9    68.2
-broadcast, estimator to ``u_bcast``              296.2    196.7    606.9    62.2
-broadcast, ``u_bcast`` to lane 0                 39.4     285.5    430.8    141.3
-broadcast, ``u_bcast`` to lane 1                 150.3    188.9    514.8    83.4
-broadcast, ``u_bcast`` to lane 2                 176.3    230.8    513.5    115.9
-broadcast, ``u_bcast`` to lane 3                 46.8     369.8    446.4    198.0
-channel write, ingress to ``u_chw_west``         607.0    43.3     743.8    12.2
-channel write, ``u_chw_west`` to ``u_chw_east``  197.7    105.5    534.7    41.2
-channel write, ``u_chw_west`` to lane 0          121.4    162.1    508.5    74.9
-channel write, ``u_chw_west`` to lane 1          140.1    168.0    485.2    73.5
-channel write, ``u_chw_east`` to lane 2          189.5    309.6    506.9    155.6
-channel write, ``u_chw_east`` to lane 3          53.6     397.2    439.3    212.7
-channel write, ``u_chw_east`` to estimator       259.9    187.6    547.2    97.4
-free flags, lane 0 to ingress                    383.0    235.2    636.6    94.2
-free flags, lane 1 to ingress                    375.0    242.0    639.8    90.7
-free flags, lane 2 to ingress                    454.8    188.7    666.0    82.0
-free flags, lane 3 to ingress                    345.8    268.7    615.0    125.4
-free flags, estimator to ingress                 39.6     280.9    466.4    103.2
-free flags, estimator to lane 0                  39.6     563.2    466.4    246.8
-free flags, estimator to lane 1                  314.8    335.7    602.6    141.8
-free flags, estimator to lane 2                  220.2    412.9    554.6    177.5
-free flags, estimator to lane 3                  103.0    536.4    485.6    245.1
-configuration, to lane 0                         235.3    259.1    550.7    136.4
-configuration, to lane 1                         391.4    180.6    636.1    75.1
-configuration, to lane 2                         117.1    368.9    497.7    171.7
-configuration, to lane 3                         96.0     405.1    470.7    205.3
-status, from lane 0                              388.5    171.7    632.2    57.6
-status, from lane 1                              395.0    142.0    634.2    51.8
-status, from lane 2                              380.2    149.4    627.3    51.6
-status, from lane 3                              121.6    211.4    499.1    89.5
-status, from estimator                           321.3    219.6    621.5    71.0
-pass-through, west edge to ``u_rsb_west``        -6.6     147.5    212.4    44.1
-pass-through, ``u_rsb_west`` to lane 0           386.8    141.8    631.0    68.2
-pass-through, lane 0 to lane 1                   450.7    181.3    652.0    83.7
-pass-through, lane 1 through estimator to lane 2 332.7    242.1    594.7    114.5
-pass-through, lane 2 to lane 3                   449.9    182.0    651.3    84.3
-pass-through, lane 3 to ``u_rsb_east``           518.1    124.5    684.5    61.1
-pass-through, ``u_rsb_east`` to east edge        36.6     122.7    214.1    50.4
-reset copy, to lane 0                            411.2    252.6    623.5    121.0
-reset copy, to lane 1                            504.9    164.2    676.8    72.1
-reset copy, to lane 2                            546.0    135.7    699.2    53.6
-reset copy, to lane 3                            399.3    262.7    625.4    121.5
-reset copy, to estimator                         295.3    155.4    528.8    88.5
-reset copy, to the top's own logic               139.2    95.0     474.9    40.3
+gather, lane 0 to ``u_gather0``                  283.2    173.4    594.7    64.4
+gather, ``u_gather0`` to estimator               412.9    157.2    622.1    83.5
+gather, lane 1 to ``u_gather1``                  297.6    202.3    602.5    71.1
+gather, ``u_gather1`` to estimator               435.7    160.3    634.5    86.4
+gather, lane 2 to ``u_gather2``                  270.4    171.7    594.3    64.2
+gather, ``u_gather2`` to estimator               398.8    149.5    607.5    78.2
+gather, lane 3 to ``u_gather3``                  167.6    214.4    547.0    75.7
+gather, ``u_gather3`` to estimator               225.8    158.2    523.0    80.2
+broadcast, estimator to ``u_bcast``              252.0    269.9    595.5    83.0
+broadcast, ``u_bcast`` to lane 0                 10.0     327.8    412.3    162.4
+broadcast, ``u_bcast`` to lane 1                 174.6    215.3    488.1    107.8
+broadcast, ``u_bcast`` to lane 2                 134.3    229.6    469.2    135.6
+broadcast, ``u_bcast`` to lane 3                 11.1     357.5    412.6    209.7
+channel write, ingress to ``u_chw_west``         590.0    59.3     735.3    20.0
+channel write, ``u_chw_west`` to ``u_chw_east``  285.9    124.2    581.6    50.5
+channel write, ``u_chw_west`` to lane 0          189.7    201.2    482.4    87.9
+channel write, ``u_chw_west`` to lane 1          123.5    257.6    475.4    121.1
+channel write, ``u_chw_east`` to lane 2          135.6    327.6    472.0    162.7
+channel write, ``u_chw_east`` to lane 3          -1.1     421.6    407.6    215.0
+channel write, ``u_chw_east`` to estimator       271.4    185.2    519.0    115.7
+free flags, lane 0 to ingress                    429.7    205.4    657.6    73.7
+free flags, lane 1 to ingress                    395.1    222.7    656.5    73.5
+free flags, lane 2 to ingress                    458.4    163.5    677.2    49.7
+free flags, lane 3 to ingress                    419.9    174.6    657.8    57.6
+free flags, estimator to ingress                 -40.9    292.5    360.8    101.8
+free flags, estimator to lane 0                  -40.9    537.6    360.8    244.8
+free flags, estimator to lane 1                  137.5    367.1    473.8    155.0
+free flags, estimator to lane 2                  162.3    481.1    527.7    203.0
+free flags, estimator to lane 3                  114.8    495.1    464.0    228.6
+configuration, to lane 0                         222.8    269.7    534.2    150.9
+configuration, to lane 1                         401.4    171.0    614.4    93.4
+configuration, to lane 2                         150.1    311.9    496.1    157.5
+configuration, to lane 3                         126.7    376.5    466.1    208.4
+status, from lane 0                              304.6    205.4    619.3    69.5
+status, from lane 1                              265.7    202.6    588.5    65.1
+status, from lane 2                              272.3    194.6    595.1    63.6
+status, from lane 3                              178.1    189.4    542.3    59.1
+status, from estimator                           185.5    271.9    578.4    86.4
+pass-through, west edge to ``u_rsb_west``        108.5    37.6     253.1    -7.6
+pass-through, ``u_rsb_west`` to lane 0           399.3    136.1    631.2    65.3
+pass-through, lane 0 to lane 1                   473.4    156.5    656.4    70.4
+pass-through, lane 1 through estimator to lane 2 343.3    213.5    595.6    98.7
+pass-through, lane 2 to lane 3                   470.2    159.5    655.1    71.7
+pass-through, lane 3 to ``u_rsb_east``           245.1    225.8    586.7    81.5
+pass-through, ``u_rsb_east`` to east edge        61.7     77.5     201.5    47.1
+reset copy, to lane 0                            444.9    203.9    633.9    105.3
+reset copy, to lane 1                            485.9    163.6    662.8    79.7
+reset copy, to lane 2                            470.7    183.2    641.1    98.7
+reset copy, to lane 3                            242.7    374.9    536.9    193.8
+reset copy, to estimator                         242.0    182.0    504.3    99.9
+reset copy, to the top's own logic               102.2    70.3     476.4    27.0
 ================================================ ======== ======== ======== ========
 
-One hop misses setup at SS. From the west edge to ``u_rsb_west`` the
-pass-through bus misses by 6.6 ps (``u_rsb_west.rsb_out[128]``), because
-the 485 ps input budget of ``rsb_in`` leaves little for the west strip's
-wires. The broadcast hop to lane 0 (39.4 ps) and the channel write to lane 3
-(53.6 ps), the two farthest hops from their stations, come next. Run route-4
-held ``u_bcast`` in a region between the middle of ``u_lane1`` and the
-estimator. Global routing then found 256% of the usable tracks taken at the
-region's west end, and detailed routing was stopped with over 11,000
-violations in the north channel, so the stations are left to the placer.
+Three hops miss. The estimator's free flags miss setup at SS by 40.9 ps,
+both to the ingress ``u_chs`` in the west strip and to lane 0's
+``chw_ready``: they pass no station, so one period covers the estimator's
+output register, about 230 um of wire and the lane's or the ingress's input.
+The channel write from ``u_chw_east`` to lane 3 misses by 1.1 ps, because the
+station sits west of the estimator. At FF the pass-through hop from the west
+edge into ``u_rsb_west`` misses hold by 7.6 ps. The broadcast hops to lanes 0
+and 3 come next (10.0 and 11.1 ps). Run route-4 held ``u_bcast`` in a region
+between the middle of ``u_lane1`` and the estimator. Global routing then
+found 256% of the usable tracks taken at the region's west end, and detailed
+routing was stopped with over 11,000 violations in the north channel, so the
+stations are left to the placer.
 
-The hop through the estimator's feedthrough (lane 1 to lane 2) has 332.7 ps
+The hop through the estimator's feedthrough (lane 1 to lane 2) has 343.3 ps
 of setup slack at SS, against the 38 ps that the budgets leave for the two
 gaps.
 
-In ``shift`` every hop has over 7.5 ns of setup slack (7,589.5 ps at least). Hold in ``shift`` is
-the same as in ``func``, apart from the paths between ``clk`` and ``hclk``,
-which ``shift`` times as synchronous (section Results).
+In ``shift`` every hop has over 7.5 ns of setup slack (7,657.8 ps at least).
+Hold in ``shift`` is the same as in ``func``, apart from the paths between
+``clk`` and ``hclk``, which ``shift`` times as synchronous (section Results).
 
 
 Clock
@@ -238,27 +241,29 @@ goes on the common partition trunk, where it costs no derate on a path
 between two partitions. ``hclk`` gets its own tree, padded to the mean
 arrival of ``clk`` at FF, because ``shift`` times the crossings between them
 as synchronous and hold binds at the fast corner. In ``func`` the crossings
-are bounded without clock latency, so ``hclk`` may arrive later at SS (30 ps
-in route-7).
+are bounded without clock latency, so ``hclk`` may arrive later at SS.
 
-Route-7 put 9 pads on the ``clk`` trunk, the common ones on the partition
-trunk, and 10 on ``hclk``. Flat timing (flat-5) gives the mean arrival at the
+Route-11 put 22 pads on the ``clk`` trunk, the common ones on the partition
+trunk, and 15 on ``hclk``. Flat timing (flat-7) gives the mean arrival at the
 registers, midway between early and late, in ps:
 
 ============= ======== ================ ======== ================
 Registers     SS       Skew to the top  FF       Skew to the top
 ============= ======== ================ ======== ================
-top's own     424.5                     263.4
-``u_lane0``   431.8    +7.4             258.9    -4.4
-``u_lane1``   431.9    +7.5             259.0    -4.4
-``u_lane2``   432.3    +7.8             259.1    -4.3
-``u_lane3``   431.6    +7.2             258.5    -4.9
-``u_est``     424.6    +0.1             241.6    -21.8
+top's own     517.1                     321.6
+``u_lane0``   485.8    -31.3            290.5    -31.0
+``u_lane1``   486.1    -31.0            290.4    -31.2
+``u_lane2``   486.0    -31.1            289.4    -32.1
+``u_lane3``   483.2    -33.9            288.0    -33.6
+``u_est``     497.6    -19.5            281.8    -39.7
 ============= ======== ================ ======== ================
 
-The estimator's own tree is relatively faster at FF than the lanes' and the
-top's, so it arrives 22 ps early there. A balance that counted both corners
-would split that difference.
+The partitions' registers arrive 20 to 34 ps before the top's own at SS and
+31 to 40 ps before them at FF. The middle of each view's earliest and latest
+clock-tree delay stands in for the registers' mean, which the views do not
+give, and the repairs after the tree moved the top's own registers later. A
+balance that took the mean from flat timing, and counted both corners, would
+close that difference.
 
 
 Supply grid
@@ -277,46 +282,55 @@ four points along its strap under the 16 um pad.
 Results
 -------
 
-The top's own timing in route-7, with the partitions' timing views and
+The top's own timing in route-11, with the partitions' timing views and
 extracted wires (``reports/final_func.txt`` and ``final_shift.txt``):
 
 ======= ====== ============= ========== ==========
 Mode    Corner Worst setup   TNS (ps)   Worst hold
                (ps)                     (ps)
 ======= ====== ============= ========== ==========
-func    SS     -13.6         -23.7      +13.4
-func    FF     +203.4        0          +4.3
-shift   SS     +7,123.9      0          +12.2
-shift   FF     +7,475.5      0          +4.3
+func    SS     -48.0         -720.4     +26.6
+func    FF     +196.8        0          +1.6
+shift   SS     +7,073.1      0          -13.6
+shift   FF     +7,391.2      0          -6.7
 ======= ====== ============= ========== ==========
 
-Flat timing (flat-5) of the same layout:
+Flat timing (flat-7) of the same layout:
 
 ======= ====== ============= ========== ========== ==========
 Mode    Corner WNS (ps)      TNS (ps)   Failing    Worst hold
                                         endpoints  (ps)
 ======= ====== ============= ========== ========== ==========
-func    SS     -40.0         -48.3      4          +13.4
-func    FF     0             0          0          +4.3
-shift   SS     0             0          0          +12.2
-shift   FF     0             0          0          +4.3
+func    SS     -105.5        -1,149.8   49         +11.4
+func    FF     0             0          0          -19.7
+shift   SS     0             0          0          -13.6
+shift   FF     0             0          0          -19.7
 ======= ====== ============= ========== ========== ==========
 
-The four setup misses in flat-5 are ``dout3_tvalid`` (-40.0 ps), driven by
-the port-gate register ``u_rst.port_open`` on the far side of the die, and
-three bits of the pass-through hop into ``u_rsb_west`` above. The top's own
-timing, with the partitions' views, misses at ``scan_out[36]`` (-13.6 ps),
-which the ``func`` mode times against a 300 ps budget at the west edge, and
-at ``dout3_tvalid`` (-10.1 ps). No hold check misses in either mode.
+The worst setup misses are the ports that the port-gate register
+``u_rst.port_open`` drives on three edges of the die (``dout3_tvalid``,
+-105.5 ps flat, and ``cin<c>_tready``), the ``scan_out`` ports of the far
+partitions (``scan_out[53]``, -48.0 ps with the partitions' views), which the
+``func`` mode times against a 300 ps budget at the west edge, and the
+estimator's free flags above. The budgets allow the top about 250 ps from the
+west edge to ``u_lane3``. The hold misses are the channel-stream ingress
+registers ``u_chs.gap`` (-19.7 ps at FF, flat only), the ``sts_snapshot`` to
+``status_file`` crossing in ``shift`` (-13.6 ps at SS) and the pass-through
+hop into ``u_rsb_west`` (-7.6 ps at FF). Route-8, with hold repair stopped at
+the default cap of a fifth of the cells in buffers, missed ``shift`` hold by
+70.6 ps on that crossing. ``status_file`` is clocked through its clock gate
+146 ps after the ``clk`` registers at SS there, while ``hclk`` is balanced to
+``clk`` at FF.
 
-The top has 18,668 cells, 10.6% of them SLVT, in route-7.
+The top has 20,819 cells, 10.0% of them SLVT, in route-11.
 
 
 Not yet done
 ------------
 
-The broadcast and channel-write stations are not held to regions, and the
-scan port budgets of the far partitions are not resolved. The ``clk`` trunk is
+The broadcast and channel-write stations are not held to regions, the scan
+port budgets of the far partitions are not resolved, and the gated
+``status_file`` branch of ``hclk`` is not balanced against ``clk``. The ``clk`` trunk is
 balanced at SS only, and ``hclk`` at FF only. Timing repair after detailed routing is not
-part of the flow, so route-7's final figures are those that repair on global
+part of the flow, so route-11's final figures are those that repair on global
 routes left.

@@ -85,8 +85,11 @@ pnc_est     21,287      3,246.3       6,306.6      51.5%          3,745.2 um2
 =========== =========== ============= ============ ============== ==============
 
 The free area is the core less each macro's box grown by its halo. The
-placement rows cover a little less (6,504 um2 in the lane), because rows are
-cut in whole rows and sites and every row piece gets two end caps.
+placement rows cover a little less (6,676 um2 in the lane of run
+block-route-4), because rows are cut in whole rows and sites and every row
+piece gets two end caps. Until block-route-3 the tap placer cut the rows
+again with the pin side's 2 um on both sides of each memory, which left
+6,504 um2 and a bus gap of 4 um. The halos are now attached after the taps.
 
 
 Halos

@@ -38,17 +38,21 @@ Stage                      Result
 
 The stages read both corners through ``flow/corners.tcl``: the SS and FF
 views of all three threshold flavours, with the memories' single typical view
-in both. The global route stops on any overflow, so a database that reaches
-detailed routing has none.
+in both. The global route stops on any overflow, and the stage stops when
+setup on the global routes misses by more than 5% of the period
+(``ROUTE_MISS_PCT``), so a database that reaches detailed routing has no
+overflow and nearly meets timing. Set to -5%, which asks for +44.4 ps, the
+stage stopped on the estimator's global routes at +16.5 ps and wrote no
+database.
 
 
 Clock tree
 ----------
 
-Before the tree is built, every data port gets a ``BUFx4`` so that no port
-meets logic directly, and the memories' clock pins are taken off the clock
-net. Left on it, the tree builder puts the memories on a tree of their own,
-clocked well apart from the registers that feed them.
+Before the tree is built, every data port gets a ``BUFx4``, because sign-off
+wants a buffer between each port and the logic. The memories' clock pins are
+taken off the clock net while the tree is built and joined again afterwards,
+so that they are clocked from the registers' own tree.
 
 The tree is built from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12f`` cells, with
 clock wires estimated on M5, a skew bound of 30 ps and a slew aim of 45 ps at
@@ -85,6 +89,8 @@ Skew bound        30 ps        ``CTS_MAX_SKEW``
 Slew aim          45 ps        ``CTS_MAX_SLEW``
 Setup margin      5 ps         ``SETUP_MARGIN``
 Hold margin       10 ps        ``HOLD_MARGIN``
+Route start       -5% of the   ``ROUTE_MISS_PCT``
+                  period
 ================= ============ ============
 
 The settings are made in the layout make include, so a change reruns the
@@ -153,36 +159,41 @@ Results
 
 Timing is at SS for setup and at SS and FF for hold, in the ``func`` mode
 for setup and in the ``layout`` mode for hold, with the constraints' derates
-and uncertainty. The figures are from run block-route-3.
+and uncertainty. The lane's figures are from run block-route-4 and the
+estimator's from block-route-3, whose layout block-route-4 left unchanged.
 
 =================================== ============ ============
 Figure                              ``pnc_lane`` ``pnc_est``
 =================================== ============ ============
-Setup slack after the tree          +13.1 ps     +22.2 ps
-Setup slack on global routes        +2.1 ps      +16.4 ps
-Setup slack, routed and extracted   +5.9 ps      +31.2 ps
-Hold slack, routed, SS              +24.9 ps     +27.3 ps
-Hold slack, routed, FF              +10.1 ps     +9.2 ps
+Setup slack after the tree          -3.2 ps      +22.2 ps
+Setup slack on global routes        +12.1 ps     +16.4 ps
+Setup slack, routed and extracted   +25.2 ps     +31.2 ps
+Hold slack, routed, SS              +20.0 ps     +27.3 ps
+Hold slack, routed, FF              +6.6 ps      +9.2 ps
 Global route overflow               0            0
 Router violations                   0            0
-Cells (no taps, no fill)            28,852       25,705
-Cell area                           4,329.5 um2  4,028.8 um2
-Utilization                         63.2%        64.1%
-SLVT share                          6.0%         7.0%
-Insertion delay, mean, SS / FF      250.7 /      250.8 /
-                                    144.7 ps     139.1 ps
-Skew, SS / FF                       29.6 /       27.0 /
-                                    25.0 ps      15.9 ps
+Cells (no taps, no fill)            29,656       25,705
+Cell area                           4,409.9 um2  4,028.8 um2
+Utilization                         64.4%        64.1%
+SLVT share                          8.0%         7.0%
+Insertion delay, mean, SS / FF      227.6 /      250.8 /
+                                    134.4 ps     139.1 ps
+Skew, SS / FF                       29.8 /       27.0 /
+                                    20.5 ps      15.9 ps
 =================================== ============ ============
 
-The run record *Partition sign-off* gives the sign-off results.
+The lane's one miss after the tree, on a single end, was repaired on the
+global routes. The run record *Partition sign-off* gives the sign-off
+results.
 
 
 Not yet done
 ------------
 
-No ECO stage exists yet. The scan enable is timed at the functional period
-in no mode, so its paths in the ``layout`` mode stay unrepaired for setup.
-The memories' views are typical only, so every path through a memory rests
+No ECO stage exists yet. Detailed routing takes some of the hold margin:
+the lane's hold slack at FF fell from +11.0 ps on the global routes to
++6.6 ps once routed and extracted. The scan enable is timed at the functional
+period in no mode, so its paths in the ``layout`` mode stay unrepaired for
+setup. The memories' views are typical only, so every path through a memory rests
 on an estimate. No drop analysis of the flow's own has been run, and the
 partitions' GDS holds no layout of the memories.

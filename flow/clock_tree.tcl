@@ -21,10 +21,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the tree from the clock pin, with clock wires estimated on M5
+# Build the tree from the clock pin, with clock wires estimated on M5. CTS_ARGS bounds its
+# skew and slew and balances it without regard to the data paths.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -no_timing -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis {*}$::env(CTS_ARGS) -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Collect the clock nets that reach the clock pin through buffers alone. A net behind a clock
 # gate stops while its gate is off, so no memory may hang on it.
@@ -114,7 +114,7 @@ set ::clock_tree_built 1
 constrain_mode func
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  report_clock_latency -scenes $corner -digits 1
+  report_clock_latency -corner $corner -digits 1
 }
 report_worst_slack -max -digits 1
 report_tns -digits 1

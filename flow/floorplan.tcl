@@ -68,22 +68,19 @@ foreach inst $macros {
   dict set halos [$inst getName] $sides
 }
 
-# Fix the macros and attach their halos
+# Fix the macros
 foreach inst $macros {
   if {[$inst getPlacementStatus] ne "FIRM"} {
     $inst setPlacementStatus FIRM
   }
-  lassign [dict get $halos [$inst getName]] left bottom right top
-  odb::dbBox_create $inst [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
 }
 
 # Cut the rows around each macro and its halo
 foreach inst $macros {
   set box [$inst getBBox]
-  set halo [$inst getHalo]
-  set keepout [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  lassign [dict get $halos [$inst getName]] left bottom right top
+  set keepout [list [expr {[$box xMin] - round($left * $dbu)}] [expr {[$box yMin] - round($bottom * $dbu)}] \
+    [expr {[$box xMax] + round($right * $dbu)}] [expr {[$box yMax] + round($top * $dbu)}]]
   lassign $keepout kx0 ky0 kx1 ky1
   foreach row [$block getRows] {
     set bbox [$row getBBox]
@@ -114,6 +111,15 @@ foreach inst $macros {
 set tap_cell TAPCELL_ASAP7_75t_R
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 0 -halo_width_y 0
+
+# Attach the halos once the taps are placed. The tap placer cuts the rows again around
+# each macro's halo, and it took the wide pin-side margin on both sides of every memory,
+# which left the lane's bus gap 4 um wide, fed by one pair of supply straps.
+foreach inst $macros {
+  lassign [dict get $halos [$inst getName]] left bottom right top
+  odb::dbBox_create $inst [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+}
 
 # Report the starting utilization over the area that macros and halos leave free
 set core [$block getCoreArea]

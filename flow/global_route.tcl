@@ -41,4 +41,13 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 
+# Stop before detailed routing when setup on the global routes misses by more than the
+# share of the period that placement is held to
+set limit [expr {-$::env(ROUTE_MISS_PCT) / 100.0 * [get_property [get_clocks clk] period]}]
+set worst [worst_slack -max]
+if {$worst < $limit} {
+  error [format "route: setup slack %.1f ps on the global routes, below the %.1f ps that detailed routing starts from" $worst $limit]
+}
+puts [format "route: setup slack %.1f ps on the global routes" $worst]
+
 write_db $::env(OUT_DB)

@@ -18,8 +18,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Tie the memories' M4 rails to the M5 straps that cross them
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_.*}
+# Tie the memories' M4 rails to the M5 straps that cross them. The grid keeps 1 um round
+# each memory, where the rows end on the sides away from the pins: it reads the wide pin-side
+# halo of an instance on the wrong side and would stop on the rows there.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_.*} -halo 1
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen

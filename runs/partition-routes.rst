@@ -3,7 +3,7 @@ Partition clock trees and routes
 
 These runs took the lane and the estimator from their placed databases to
 routed layouts. Runs cts-1 and cts-2 were trials of the clock-tree stage on
-the lane of place-4. Runs block-route-1 to block-route-3 ran the whole stage
+the lane of place-4. Runs block-route-1 to block-route-4 ran the whole stage
 chain on both partitions.
 
 Clock tree
@@ -14,10 +14,9 @@ bound of 50 ps, and every repair ran in the ``layout`` mode (run cts-1). The
 builder reported 92.5 ps of skew, and the timer put the registers 137.6 ps
 apart with the derates. The lane missed by 144.3 ps before repair and by
 70.5 ps after it, and the repair stopped on ``scan_en`` to the clock gates'
-``SE`` pins, which no sign-off mode times at 888.9 ps::
-
-   [INFO CTS-0901]  Latency 236.0 - 328.4 ps, skew 92.5 ps, largest slew at a register 55.8 ps
-   [INFO LPN-0116] The worst path runs from scan_en to u_tx.u_port_gate.u_icg/SE, with slack -70.483.
+``SE`` pins, which no sign-off mode times at 888.9 ps. The tree's insertion
+delay ran from 236.0 to 328.4 ps. The router's lines are kept in *Router log
+excerpts*, section Partition clock trees and routes.
 
 Run cts-2 balanced the tree without regard to the data paths, with a bound
 of 30 ps and a slew aim of 45 ps, and repaired setup in the ``func`` mode
@@ -46,19 +45,25 @@ Estimator feedthrough
 ---------------------
 
 In block-route-1 every bit of the estimator's pass-through bus missed its
-300 ps bound by about 80 ps. The ports' delays counted from the mean arrival
-of the tree, which put 237 ps of latency on the input side, while the
-``set_max_delay`` end took none::
-
-   237.4  237.4   clock network delay (propagated)
-     0.0  237.4 v input external delay
-   ...
-         273.0   data required time
-         -78.5   slack (VIOLATED)
-
-The feedthrough delays now count from the clock edge at the port (see the
+300 ps bound, the worst by 78.5 ps. The ports' delays counted from the mean
+arrival of the tree, which put 237.4 ps of latency on the input side, while
+the ``set_max_delay`` end took none and required the data at 273.0 ps. The
+feedthrough delays now count from the clock edge at the port (see the
 timing budgets document, section Estimator partition). Counted so, the
 worst bit of a routed estimator read +183.6 ps in OpenROAD.
+
+Rows beside the memories
+------------------------
+
+Run signoff-lane-2 found the lane of block-route-3 1.09% short of VDD at the
+south end of the bus gap (see *Partition sign-off*). The rows there were only
+4 um wide, because the tap placer had cut the rows again around each memory
+with the pin side's 2 um on both sides. Block-route-4 attaches the halos
+after the taps, and the gap's rows now run from 47.790 to 53.730 um. The
+grid builder then stopped on the memories' grid, since it reads the wide
+halo on the side away from the pins and found 319 rows inside it. The
+memories' grid now keeps a halo of 1 um of its own. The estimator's
+layout came out unchanged.
 
 Results
 -------
@@ -74,6 +79,7 @@ block-route-2    ``pnc_lane``    +14.2      +3.8       29,416     4.7%
 block-route-2    ``pnc_est``     +25.0      +9.1       25,920     6.8%
 block-route-3    ``pnc_lane``    +5.9       +10.1      28,852     6.0%
 block-route-3    ``pnc_est``     +31.2      +9.2       25,705     7.0%
+block-route-4    ``pnc_lane``    +25.2      +6.6       29,656     8.0%
 ================ =============== ========== ========== ========== ========
 
 Every run routed without global-route overflow and without router

@@ -1,18 +1,20 @@
 Top routing
 ===========
 
-Runs route-1 to route-7 took the top from its placement to a routed,
+Runs route-1 to route-11 took the top from its placement to a routed,
 extracted layout with the partitions' routed abstracts and timing views, and
-flat-1 to flat-5 timed routes 2, 3, 5, 6 and 7 flat with both partitions.
-Route-1 and route-4 were stopped in detailed routing, once their violations
-were placed. Route-6 is route-5's flow on the lane as it was routed again.
-Route-7 balances ``hclk`` at FF and repairs hold on global routes with a
-10 ps margin in every mode, and it is the layout that sign-off judges.
+flat-1 to flat-7 timed routes 2, 3, 5, 6, 7, 8 and 11 flat with both
+partitions. Route-1 and route-4 were stopped in detailed routing, once their
+violations were placed. Route-6 is route-5's flow on the lane as it was routed a second
+time. Route-7 balances ``hclk`` at FF and repairs hold on global routes with
+a 10 ps margin in every mode. Route-8 is route-7's flow on the lane as it was
+routed a third time, and route-10 repeated it with the same result. Route-11
+raises the cap on hold buffers, and it is the layout that sign-off judges.
 
 Cause
 -----
 
-Four faults stood between the placed top and a clean route.
+Five faults stood between the placed top and a clean route.
 
 * The partitions' abstracts were written with every obstruction grown 23 nm
   past the outline. A trial route on them counted each M5 stub into an edge
@@ -56,21 +58,25 @@ the ports and repair slew and load with the test controls free, and repair
 region west of the estimator, which crowded the north channel to 256% of its
 usable tracks and left over 11,000 violations, so the region was dropped.
 
-======= ============ ========= ========== ========= ======== ============
-Run     Violations   Overflow  Setup SS   Hold FF   Cells    Partitions'
-        after route            func (ps)  func (ps)          skew SS (ps)
-======= ============ ========= ========== ========= ======== ============
-route-1 2,909 (cut)  0         not run    not run   not run  not run
-route-2 0            0         -355.7     +0.3      20,896   -53 to -31
-route-3 0            0         -144.3     +3.8      18,172   -4 to +16
-route-4 11,225 (cut) 65        not run    not run   not run  not run
-route-5 0            0         -182.0     +6.1      19,894   +9 to +15
-route-6 0            0         -70.8      -3.1      17,172   +2 to +12
-route-7 0            0         -13.6      +4.3      18,668   0 to +8
-======= ============ ========= ========== ========= ======== ============
+======== ============ ========= ========== ========= ======== ============
+Run      Violations   Overflow  Setup SS   Hold FF   Cells    Partitions'
+         after route            func (ps)  func (ps)          skew SS (ps)
+======== ============ ========= ========== ========= ======== ============
+route-1  2,909 (cut)  0         not run    not run   not run  not run
+route-2  0            0         -355.7     +0.3      20,896   -53 to -31
+route-3  0            0         -144.3     +3.8      18,172   -4 to +16
+route-4  11,225 (cut) 65        not run    not run   not run  not run
+route-5  0            0         -182.0     +6.1      19,894   +9 to +15
+route-6  0            0         -70.8      -3.1      17,172   +2 to +12
+route-7  0            0         -13.6      +4.3      18,668   0 to +8
+route-8  0            0         -79.9      +3.8      21,559   -17 to -3
+route-9  0            0         -325.6     +5.6      25,487   not run
+route-11 0            0         -48.0      +1.6      20,819   -34 to -20
+======== ============ ========= ========== ========= ======== ============
 
 The skew column is from flat-1 (route-2), flat-2 (route-3), flat-3
-(route-5), flat-4 (route-6) and flat-5 (route-7). Route-4's overflow is that of its first
+(route-5), flat-4 (route-6), flat-5 (route-7), flat-6 (route-8) and flat-7
+(route-11). Route-4's overflow is that of its first
 global route. Route-2's worst path was ``ahb_hrdata[3]``, whose route took two detours of 243 and
 282 ps in the north channel. In route-3 that port has 59.8 ps to spare, and
 the worst path is ``scan_out[57]``, where the estimator's scan output drives
@@ -98,6 +104,32 @@ both modes at both corners and misses setup at SS by 13.6 ps on its own
 (``scan_out[36]``) and by 40.0 ps flat (flat-5, ``dout3_tvalid``), with 4
 failing endpoints.
 
+The lane's third routing gave the top a different placement and a longer
+tree of its own (516 ps at SS against 429 ps). In route-8 the ``hclk`` tree,
+balanced at FF, arrives 36 ps after ``clk`` at SS, and the ``status_file``
+registers behind their clock gate 146 ps after the ``sts_snapshot``
+registers, so ``shift`` misses hold there by 70.6 ps at SS::
+
+   Startpoint: u_cdc.sts_snapshot[11]$_DFF_P_
+   Endpoint: u_cdc.status_file[11]$_DFF_P_
+    477.2  477.2   clock network delay (propagated)
+    622.9  622.9   clock network delay (propagated)
+            -70.6   slack (VIOLATED)
+
+Route-9 repaired ``shift`` hold once more after the setup repair. Hold then
+passed in both modes, but the ``shift`` repair, which sees no ``func``
+paths, took ``func`` setup at SS to -325.6 ps and added 3,928 cells, so
+route-8's flow was restored (route-10). Its log showed the real limit: hold
+repair had stopped at its cap of a fifth of the cells in buffers::
+
+   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after
+   inserting 3460 buffers, because its limit is 3461.
+
+Route-11 raises the cap to 40%. ``shift`` then misses hold by 13.6 ps at SS
+on the same crossing, and ``func`` setup at SS reads -48.0 ps
+(``scan_out[53]``) on the top's own timing and -105.5 ps flat
+(``dout3_tvalid``, flat-7).
+
 Checks of the scripts
 ---------------------
 
@@ -117,9 +149,11 @@ its child cells and only the memories inside them without shapes.
 What is left
 ------------
 
-Route-7 has 18,668 cells, and route-3 had 8,401 hold buffers among its
+Route-11 has 20,819 cells, and route-3 had 8,401 hold buffers among its
 18,172. Most pad input ports and partition inputs, whose budgets count from
 the registers' mean arrival. The count was not examined further. The flow
-repairs timing on global routes and not after detailed routing. The ``clk``
-trunk is balanced at SS and ``hclk`` at FF, and the estimator's registers are
-22 ps early at FF (flat-5).
+repairs timing on global routes and not after detailed routing, and it
+repairs ``shift`` hold before ``func`` setup. The ``clk`` trunk is balanced
+at SS with the middle of each view's earliest and latest clock-tree delay,
+which left the partitions' registers 20 to 34 ps early at SS in flat-7, and
+``hclk`` is balanced at FF with its gated ``status_file`` branch late at SS.

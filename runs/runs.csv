@@ -45,3 +45,18 @@ route-6,2026-12-20,mullano_pnc,routed,-70.8,-505.0,-3.1,0,0,2000.9,17172,func mo
 flat-4,2026-12-20,mullano_pnc,flat,-38.2,-170.2,-3.1,,,,,func mode at SS flat with both partitions on route-6 (12 failing endpoints); shift hold -25.0 at FF
 route-7,2026-12-20,mullano_pnc,routed,-13.6,-23.7,4.3,0,0,2129.3,18668,func mode at SS on extracted wires; hclk balanced at FF; 10.6% SLVT; shift hold +4.3
 flat-5,2026-12-20,mullano_pnc,flat,-40.0,-48.3,4.3,,,,,func mode at SS flat with both partitions on route-7 (4 failing endpoints); shift hold +4.3
+signoff-lane-1,2026-12-20,pnc_lane,signoff,0.0,0.0,4.3,,0,4372.8,29416,FAIL on block-route-2: clocks (88.3 ps of clock slew at TT on one leaf net with two memories) gatesim mutants; setup +17.7 at SS
+signoff-est-1,2026-12-20,pnc_est,signoff,0.0,0.0,8.4,,0,4028.8,25705,FAIL on block-route-3: gatesim from random starts only; setup +38.9 at SS; drop 0.33%
+signoff-lane-2,2026-12-20,pnc_lane,signoff,0.0,0.0,10.2,,0,4329.5,28852,FAIL on block-route-3: ir (1.09% on VDD) gatesim mutants (23 of 30); setup +5.6 at SS; clock slew 49.9 ps at TT
+block-route-4,2026-12-20,pnc_lane,cts,-3.2,-3.2,9.8,,,4303.9,28638,rows of the bus gap 6 um wide after the floorplan fix; one end missing after the tree
+block-route-4,2026-12-20,pnc_lane,grt,0.0,0.0,11.0,0,,4409.9,29656,worst slack +12.1
+block-route-4,2026-12-20,pnc_lane,routed,0.0,0.0,6.6,0,0,4409.9,29656,worst slack +25.2; skew 29.8 ps and insertion 227.6 ps at SS; SLVT 8.0%; the estimator's layout unchanged from block-route-3
+route-8,2026-12-20,mullano_pnc,routed,-79.9,-2263.6,3.8,0,0,2327.8,21559,func mode at SS on extracted wires with the lane's third routed views; 10.3% SLVT; shift hold -70.6 at SS
+route-9,2026-12-20,mullano_pnc,routed,-325.6,-21904.0,5.6,0,0,,25487,route-8 with shift hold repaired again after setup repair (reverted); shift hold +5.6
+route-10,2026-12-20,mullano_pnc,routed,-79.9,-2263.6,3.8,0,0,2327.8,21559,route-8's flow again; same result; the layout that sign-off judges
+flat-6,2026-12-20,mullano_pnc,flat,-91.0,-1548.4,3.5,,,,,func mode at SS flat with both partitions on route-8 (76 failing endpoints); shift hold -70.6 at SS
+route-11,2026-12-20,mullano_pnc,routed,-48.0,-720.4,1.6,0,0,2275.0,20819,route-8 with the hold-buffer cap raised to 40% of cells; 10.0% SLVT; shift hold -13.6 at SS; the layout that sign-off judges
+flat-7,2026-12-20,mullano_pnc,flat,-105.5,-1149.8,-19.7,,,,,func mode at SS flat with both partitions on route-11 (49 failing endpoints); shift hold -19.7 at FF
+signoff-lane-3,2026-12-20,pnc_lane,signoff,0.0,0.0,7.6,,0,4409.9,29656,FAIL on block-route-4 only for the stale pending row of ir (drop now 0.44% on VSS and 0.35% on VDD); mutants and gatesim open; setup +33.5 at SS
+block-route-4,2026-12-20,pnc_lane,placed,-45.2,-1900.4,-9.3,,,4088.6,26575,func mode at SS with ideal clocks before the tree; worst path u_mmse_w.g_lane[0].op_b to part_low (hold at SS)
+block-route-4,2026-12-20,pnc_est,placed,0.0,0.0,-9.9,,,3764.4,23187,func mode at SS with ideal clocks before the tree (worst slack +22.6; hold at SS); the placement of block-route-3

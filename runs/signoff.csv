@@ -18,16 +18,16 @@ pnc_est,wire_length_um,138063
 pnc_lane,bench_fold,4
 pnc_lane,bench_rsb_latency,6
 pnc_lane,bench_symbol_cycles,3168
-pnc_lane,cell_area_um2,4372.83
+pnc_lane,cell_area_um2,4409.91
 pnc_lane,core_area_um2,15240.2
 pnc_lane,die_area_um2,15240.2
 pnc_lane,excepted_endpoints,0
 pnc_lane,exceptions,2
-pnc_lane,hold_slack_ns,0.004338
+pnc_lane,hold_slack_ns,0.007588
 pnc_lane,period_ns,0.8889
-pnc_lane,power_mw,52.6126
-pnc_lane,setup_slack_ns,0.017747
+pnc_lane,power_mw,52.4937
+pnc_lane,setup_slack_ns,0.033522
 pnc_lane,symbol_cycles_per_fold,792
-pnc_lane,synth_cells,23731
+pnc_lane,synth_cells,23487
 pnc_lane,timed_endpoints,22892
-pnc_lane,wire_length_um,199494
+pnc_lane,wire_length_um,201885

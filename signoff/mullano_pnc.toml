@@ -29,6 +29,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# Register bus ports that the specification leaves without function
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp", "ahb_hrdata[16]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "the slave never waits and always answers OKAY, and no register sets these read bits: ID is 0x504E4301 and the others use 16 bits at most"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "word accesses only, so byte and halfword accesses are taken as word accesses and neither the address's low bits nor the size are read; htrans[1] alone tells a transfer; writable fields end at bit 10"
+
 # Routed partitions, each with its abstract, layout and timing views
 [[macro]]
 name = "pnc_lane"

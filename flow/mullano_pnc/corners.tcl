@@ -109,3 +109,4 @@ proc free_test_controls {} {
   }
   set ::constraint_mode free
 }
+

@@ -23,8 +23,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Space the M8 to M9 cuts wider than the default to keep the cut rules
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Drop onto the partitions' M6 pins from the M7 straps, with cuts spaced for the V6 rules
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {pnc_lane pnc_est}
+# Drop onto the partitions' M6 pins from the M7 straps, with cuts spaced for the V6 rules.
+# The grid takes a 1 um margin of its own round each partition: the placement halos reach
+# 2.4 um into the gaps, and the grid builder reads them as overlapping the rows beside them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {pnc_lane pnc_est} -halo 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

@@ -42,11 +42,11 @@ global_route -start_incremental
 free_test_controls
 repair_design
 read_mode shift
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 read_mode func
 repair_timing -setup -setup_margin 5
 read_mode layout
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 read_mode func
 detailed_placement
 check_placement
