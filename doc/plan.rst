@@ -338,9 +338,12 @@ Main-domain reset
 ``rst_n`` passes through a two-flop synchronizer on ``clk`` for both edges.
 A register after it drives the port gates, and a second register drives each
 partition's ``rst_n`` and the top's own main-clock logic, one cycle later.
-Every flop uses a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. In ``test_mode`` the synchronizer is bypassed and the
-reset follows the port.
+Each carrier and the channel stream has a port-gate register of its own,
+placed by its ports. Every flop uses a synchronous reset, because no ASAP7
+scan flop has an asynchronous one. In ``test_mode`` the synchronizer is
+bypassed and the reset follows the port. The bypass passes a two-input AND
+cell of the kit, instantiated in ``top_rst``, so that ``test_mode`` held at
+0 leaves no timing or crossing path from ``rst_n`` around the synchronizer.
 
 ``cin*_tready``, ``chs_tready`` and ``dout*_tvalid`` are 0 from the edge
 after the port-gate register asserts until the register block's transfer

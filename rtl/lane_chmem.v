@@ -258,9 +258,18 @@ module lane_chmem (
     end
 
 `ifndef SYNTHESIS
+    // Arm the checks at the first reset, because the state before it means nothing
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // The holding register is empty again before the next word
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(word_new && hold_valid && !drain))
                 else $error("lane_chmem: holding register overrun");
             assert (!(symbol_start && job_count == 3'd4 && !job_take))

@@ -181,14 +181,25 @@ module lane_mmse_apply (
     assign x_data = {ns_out, x_bus};
     assign x_tag = tag_pipe[APPLY_LATENCY-1];
 
+`ifndef SYNTHESIS
+    // Arm the checks at the first reset, because the state before it means nothing
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Check the weights and the beat spacing
     always @(posedge clk) begin
-        if (rst_n && z_valid && z_rbfirst) begin
+        if (rst_n && checks_armed && z_valid && z_rbfirst) begin
             weights_ready: assert (wb_valid);
         end
-        if (rst_n && z_valid) begin
+        if (rst_n && checks_armed && z_valid) begin
             beat_spacing: assert (FOLD >= PHASES && select_phase[PHASES-2:0] == 0);
         end
     end
+`endif
 
 endmodule

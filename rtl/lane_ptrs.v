@@ -114,9 +114,18 @@ module lane_ptrs (
     end
 
 `ifndef SYNTHESIS
+    // Arm the checks at the first reset, because the state before it means nothing
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // One gather word per cycle
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert ((hit + end_word + close_only + disable_valid) <= 1)
                 else $error("lane_ptrs: two gather words in one cycle");
         end

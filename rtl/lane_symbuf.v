@@ -102,9 +102,18 @@ module lane_symbuf (
     end
 
 `ifndef SYNTHESIS
+    // Arm the checks at the first reset, because the state before it means nothing
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // The pair is written before the next beat replaces it
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(beat_valid && write_pending && !write_now))
                 else $error("lane_symbuf: beat arrived before the pending write");
         end

@@ -170,8 +170,17 @@ module lane_tx (
     end
 
 `ifndef SYNTHESIS
+    // Arm the checks at the first reset, because the state before it means nothing
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && checks_armed) begin
             assert (!(x_valid && count == LAST_ENTRY + 4'd1 && !refill))
                 else $error("lane_tx: output FIFO overflow");
         end

@@ -71,7 +71,7 @@ module mullano_pnc (
     // Resets and port gate
     wire         rst_early_n;
     wire         rst_gate_n;
-    wire         port_open;
+    wire [4:0]   port_open;
     wire [3:0]   lane_rst_n;
     wire         est_rst_n;
     wire         top_rst_n;
@@ -206,23 +206,23 @@ module mullano_pnc (
 
     // Carrier port gates. The lane side of each handshake is gated as well,
     // so a lane never counts a transfer that the port refused.
-    assign cin0_tready = lane_cin_tready[0] & port_open;
-    assign cin1_tready = lane_cin_tready[1] & port_open;
-    assign cin2_tready = lane_cin_tready[2] & port_open;
-    assign cin3_tready = lane_cin_tready[3] & port_open;
-    assign lane_cin_tvalid = {cin3_tvalid, cin2_tvalid, cin1_tvalid, cin0_tvalid} & {4{port_open}};
-    assign dout0_tvalid = lane_dout_tvalid[0] & port_open;
-    assign dout1_tvalid = lane_dout_tvalid[1] & port_open;
-    assign dout2_tvalid = lane_dout_tvalid[2] & port_open;
-    assign dout3_tvalid = lane_dout_tvalid[3] & port_open;
-    assign lane_dout_tready = {dout3_tready, dout2_tready, dout1_tready, dout0_tready} & {4{port_open}};
+    assign cin0_tready = lane_cin_tready[0] & port_open[0];
+    assign cin1_tready = lane_cin_tready[1] & port_open[1];
+    assign cin2_tready = lane_cin_tready[2] & port_open[2];
+    assign cin3_tready = lane_cin_tready[3] & port_open[3];
+    assign lane_cin_tvalid = {cin3_tvalid, cin2_tvalid, cin1_tvalid, cin0_tvalid} & port_open[3:0];
+    assign dout0_tvalid = lane_dout_tvalid[0] & port_open[0];
+    assign dout1_tvalid = lane_dout_tvalid[1] & port_open[1];
+    assign dout2_tvalid = lane_dout_tvalid[2] & port_open[2];
+    assign dout3_tvalid = lane_dout_tvalid[3] & port_open[3];
+    assign lane_dout_tready = {dout3_tready, dout2_tready, dout1_tready, dout0_tready} & port_open[3:0];
 
     // Channel stream
     top_chs u_chs (
         .clk        (clk),
         .rst_n      (top_rst_n),
         .scan_en    (scan_en),
-        .port_open  (port_open),
+        .port_open  (port_open[4]),
         .chs_tdata  (chs_tdata),
         .chs_tdest  (chs_tdest),
         .chs_tuser  (chs_tuser),
@@ -618,19 +618,19 @@ module mullano_pnc (
             // Left on through reset, which is what it checks.
             cin_gated: assert property (
                 @(posedge clk) disable iff (scan_en)
-                cin_handshake[c] |-> port_open && (&lane_rst_n) && est_rst_n && top_rst_n
+                cin_handshake[c] |-> port_open[c] && (&lane_rst_n) && est_rst_n && top_rst_n
             );
 
             dout_gated: assert property (
                 @(posedge clk) disable iff (scan_en)
-                dout_handshake[c] |-> port_open && (&lane_rst_n) && est_rst_n && top_rst_n
+                dout_handshake[c] |-> port_open[c] && (&lane_rst_n) && est_rst_n && top_rst_n
             );
         end
     endgenerate
 
     chs_gated: assert property (
         @(posedge clk) disable iff (scan_en)
-        chs_tvalid && chs_tready |-> port_open && (&lane_rst_n) && est_rst_n && top_rst_n
+        chs_tvalid && chs_tready |-> port_open[4] && (&lane_rst_n) && est_rst_n && top_rst_n
     );
 
 endmodule

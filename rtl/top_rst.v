@@ -6,7 +6,7 @@ module top_rst (
     input  wire       cfg_arrived,
     output wire       rst_early_n,
     output reg        rst_gate_n,
-    output reg        port_open,
+    (* keep *) output reg  [4:0] port_open,
     (* keep *) output reg  [3:0] lane_rst_n,
     (* keep *) output reg        est_rst_n,
     (* keep *) output reg        top_rst_n
@@ -22,8 +22,18 @@ module top_rst (
         .q   (rst_sync_n)
     );
 
-    // Bypass the synchronizer in test mode
-    assign rst_early_n = test_mode ? rst_n : rst_sync_n;
+    // Bypass the synchronizer in test mode. The raw reset passes a gate cell of its
+    // own, whose output test_mode holds at 0 in functional mode, so timing and crossing
+    // analysis see no path from rst_n around the synchronizer.
+    wire rst_bypass_n;
+
+    AND2x2_ASAP7_75t_R u_bypass_gate (
+        .A (test_mode),
+        .B (rst_n),
+        .Y (rst_bypass_n)
+    );
+
+    assign rst_early_n = rst_bypass_n | (rst_sync_n & ~test_mode);
 
     // Gate stage, one cycle ahead of the copies
     always @(posedge clk) begin
@@ -32,9 +42,10 @@ module top_rst (
 
     // Open the ports only behind released copies and an arrived configuration.
     // The copy terms keep the gate shut through a one-cycle reset pulse, when
-    // cfg_arrived is still set from before the pulse.
+    // cfg_arrived is still set from before the pulse. Each carrier and the
+    // channel stream has a gate register of its own, placed by its ports.
     always @(posedge clk) begin
-        port_open <= rst_early_n & rst_gate_n & top_rst_n & cfg_arrived;
+        port_open <= {5{rst_early_n & rst_gate_n & top_rst_n & cfg_arrived}};
     end
 
     // Registered copies for each partition and the top. The keep attribute
