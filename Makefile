@@ -54,7 +54,7 @@ help:
 	@echo "  scan-sim-bad-LEVEL  the same with one scan connection cut, which must fail"
 	@echo "  xcheck           four-state run of the top RTL: no control output unknown after reset"
 	@echo "  xcheck-bad       the same on RTL with one register left without reset, which must fail"
-	@echo "  ci               what CI runs: model, testbench, mutants, the lane's flow and its proof, early sign-off"
+	@echo "  ci               what CI runs: model, testbench, mutants, coverage, the lane's flow and its proof, early sign-off"
 	@$(if $(LAYOUT_HELP),printf '%s\n' $(LAYOUT_HELP))
 	@echo "Levels: $(LEVELS). Every stage is redone only when the contents of its inputs change."
 
@@ -64,7 +64,8 @@ equiv: $(addprefix equiv-,$(LEVELS))
 # Continuous integration
 # Sign-off reads its inputs from build/, so CI runs there. Steps run three at a time, each with 4 threads.
 CI_STEPS := mutants place-pnc_lane function-pnc_lane place-pnc_est function-pnc_est function-mullano_pnc model \
-	equiv-placed-pnc_lane floorplan-pnc_lane early-pnc_lane early-pnc_est early-mullano_pnc
+	equiv-placed-pnc_lane floorplan-pnc_lane early-pnc_lane early-pnc_est early-mullano_pnc \
+	coverage-pnc_lane coverage-pnc_est coverage-mullano_pnc
 ci_step = @scripts/ci_step.sh $(BUILD)/ci $(patsubst ci-%,%,$@)
 signoff_early = signoff run signoff/$(1).toml --early $(2) -j $(THREADS) --out $(BUILD)/signoff/ci_early_$(1)
 
@@ -81,6 +82,10 @@ ci-mutants:
 
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	$(ci_step) 'signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_$*'
+
+# Coverage of lines and branches on each level, since the RTL freeze
+$(addprefix ci-coverage-,$(LEVELS)): ci-coverage-%:
+	$(ci_step) 'signoff run signoff/$*.toml --only coverage -j $(THREADS) --out $(BUILD)/signoff/ci_coverage_$*'
 
 ci-place-pnc_lane ci-place-pnc_est: ci-place-%:
 	$(ci_step) '$(MAKE) --no-print-directory place-$*'

@@ -64,6 +64,13 @@ if {$mode eq "shift"} {
     set outputs [delete_from_list [all_outputs] [get_ports ahb_*]]
     set_output_delay {*}$main -max 2000 $outputs
     set_output_delay {*}$main -min 0 $outputs
+
+    # Clock crossings in shift
+    # Every chain holds registers of one clock only, so a path from a clk register to an hclk
+    # register, or back, ends at a D pin, which a scan flop ignores while scan_en is 1. These
+    # paths have no hold check in shift. Ports and scan paths keep theirs.
+    set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock hclk]
+    set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock clk]
 } else {
     # Carrier inputs, south edge
     set inputs [get_ports {cin*_tdata cin*_tvalid cin*_tlast cin*_tuser}]
@@ -93,10 +100,12 @@ if {$mode eq "shift"} {
     set_output_delay {*}$main -min 0 [get_ports rsb_out]
 
     # Scan and test ports, west edge
+    # Outside shift these ports carry no function, so they get no share of the period. They keep
+    # a bound of one period, so that every path through them stays timed.
     set inputs [get_ports {scan_en test_mode scan_in}]
-    set_input_delay {*}$main -max 300 $inputs
+    set_input_delay {*}$main -max 0 $inputs
     set_input_delay {*}$main -min 0 $inputs
-    set_output_delay {*}$main -max 300 [get_ports scan_out]
+    set_output_delay {*}$main -max 0 [get_ports scan_out]
     set_output_delay {*}$main -min 0 [get_ports scan_out]
 
     # Main reset

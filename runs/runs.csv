@@ -60,3 +60,5 @@ flat-7,2026-12-20,mullano_pnc,flat,-105.5,-1149.8,-19.7,,,,,func mode at SS flat
 signoff-lane-3,2026-12-20,pnc_lane,signoff,0.0,0.0,7.6,,0,4409.9,29656,FAIL on block-route-4 only for the stale pending row of ir (drop now 0.44% on VSS and 0.35% on VDD); mutants and gatesim open; setup +33.5 at SS
 block-route-4,2026-12-20,pnc_lane,placed,-45.2,-1900.4,-9.3,,,4088.6,26575,func mode at SS with ideal clocks before the tree; worst path u_mmse_w.g_lane[0].op_b to part_low (hold at SS)
 block-route-4,2026-12-20,pnc_est,placed,0.0,0.0,-9.9,,,3764.4,23187,func mode at SS with ideal clocks before the tree (worst slack +22.6; hold at SS); the placement of block-route-3
+route-12,2026-12-20,mullano_pnc,routed,-102.0,-1032.1,5.1,0,0,,20035,new netlist (reset bypass cell and a port-gate register a carrier); shift hold not checked between clk and hclk registers; worst ahb_hrdata[9]; 12.8% SLVT
+route-13,2026-12-20,mullano_pnc,routed,37.0,0.0,0.3,0,0,,17816,route-12 with the scan and test ports given no share of the period in func; 9.1% SLVT; shift hold +0.3 at FF
