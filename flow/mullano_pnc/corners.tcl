@@ -87,8 +87,8 @@ proc corner_timing {corner} {
 
 # Read the constraints in one mode. Setup is repaired in func, because the layout mode times
 # scan_en at the functional period, which no sign-off mode does. Hold is repaired in shift,
-# where the crossings between clk and hclk are timed as synchronous, and then in layout. A
-# later read keeps the exceptions of an earlier one, so shift must come first in a session.
+# whose scan paths no other mode times, and then in layout. A later read keeps the exceptions
+# of an earlier one, so shift must come first in a session.
 proc read_mode {mode} {
   if {[info exists ::constraint_mode] && $::constraint_mode in {func shift}} {
     unset_case_analysis [get_ports {scan_en test_mode}]
