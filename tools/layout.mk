@@ -205,7 +205,11 @@ TOP_VIEWS_FF ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/$(b
 TOP_BLOCK_GDS ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/final.gds)
 
 top_dir := $(call layout_dir,mullano_pnc)
+# Hold margin of the ECO on the routed top, in ps, for the few ps that flat timing reads worse than the top alone
+ECO_HOLD_MARGIN := 10
+
 top_env = $(call layout_env,mullano_pnc,$(1),$(2),$(3)) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	BLOCK_LIBS_SS="$(TOP_VIEWS_SS)" \
 	BLOCK_LIBS_FF="$(TOP_VIEWS_FF)" \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
@@ -216,14 +220,16 @@ top_run = mkdir -p $(top_dir)/logs && \
 	{ $(call top_env,$(2),$(3),$(5)) \
 	  laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(top_dir)/logs/$(4).log $(1) > /dev/null || \
 	  { tail -20 $(top_dir)/logs/$(4).log; false; }; } && \
-	{ grep -E '^(clock|repair|route|final|timing):' $(top_dir)/logs/$(4).log || true; } && \
+	{ grep -E '^(clock|repair|route|eco|final|timing):' $(top_dir)/logs/$(4).log || true; } && \
 	test -s $(top_dir)/$(3)
 
 top_timed = flow/mullano_pnc/corners.tcl constraints/mullano_pnc.sdc $(TOP_VIEWS_SS) $(TOP_VIEWS_FF)
 top_inputs.7_clock = $(top_dir)/6_placed.odb flow/mullano_pnc/clock.tcl $(top_timed)
 top_inputs.8_repaired = $(top_dir)/7_clock.odb flow/mullano_pnc/repair.tcl $(top_timed)
 top_inputs.9_routed = $(top_dir)/8_repaired.odb flow/mullano_pnc/route.tcl $(top_timed)
-top_inputs.final = $(top_dir)/9_routed.odb flow/mullano_pnc/final.tcl $(top_timed)
+top_inputs.10_eco = $(top_dir)/9_routed.odb flow/mullano_pnc/eco.tcl $(top_timed)
+top_settings.10_eco = $(ECO_HOLD_MARGIN)
+top_inputs.final = $(top_dir)/10_eco.odb flow/mullano_pnc/final.tcl $(top_timed)
 top_inputs.final_func = $(top_dir)/final.odb $(top_dir)/final.spef flow/mullano_pnc/final_timing.tcl $(top_timed)
 top_inputs.final_shift = $(top_inputs.final_func)
 
@@ -231,13 +237,14 @@ top_inputs.final_shift = $(top_inputs.final_func)
 define top_stage_rule
 $(top_dir)/$(4): $(filter %.odb %.spef,$(top_inputs.$(1))) layout-always
 	@$$(call stage,$(top_dir)/stamps/$(1),$(top_inputs.$(1)) flow/kit.tcl,\
-	  $(call layout_settings,mullano_pnc),$$(call top_run,$(2),$(3),$(4),$(1),$(5)))
+	  $(call layout_settings,mullano_pnc) $(top_settings.$(1)),$$(call top_run,$(2),$(3),$(4),$(1),$(5)))
 endef
 
 $(eval $(call top_stage_rule,7_clock,flow/mullano_pnc/clock.tcl,6_placed.odb,7_clock.odb,layout))
 $(eval $(call top_stage_rule,8_repaired,flow/mullano_pnc/repair.tcl,7_clock.odb,8_repaired.odb,layout))
 $(eval $(call top_stage_rule,9_routed,flow/mullano_pnc/route.tcl,8_repaired.odb,9_routed.odb,layout))
-$(eval $(call top_stage_rule,final,flow/mullano_pnc/final.tcl,9_routed.odb,final.odb,layout))
+$(eval $(call top_stage_rule,10_eco,flow/mullano_pnc/eco.tcl,9_routed.odb,10_eco.odb,layout))
+$(eval $(call top_stage_rule,final,flow/mullano_pnc/final.tcl,10_eco.odb,final.odb,layout))
 $(eval $(call top_stage_rule,final_func,flow/mullano_pnc/final_timing.tcl,final.odb,reports/final_func.txt,func))
 $(eval $(call top_stage_rule,final_shift,flow/mullano_pnc/final_timing.tcl,final.odb,reports/final_shift.txt,shift))
 
