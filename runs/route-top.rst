@@ -1,15 +1,18 @@
 Top routing
 ===========
 
-Runs route-1 to route-11 took the top from its placement to a routed,
+Runs route-1 to route-13 took the top from its placement to a routed,
 extracted layout with the partitions' routed abstracts and timing views, and
-flat-1 to flat-7 timed routes 2, 3, 5, 6, 7, 8 and 11 flat with both
-partitions. Route-1 and route-4 were stopped in detailed routing, once their
-violations were placed. Route-6 is route-5's flow on the lane as it was routed a second
-time. Route-7 balances ``hclk`` at FF and repairs hold on global routes with
-a 10 ps margin in every mode. Route-8 is route-7's flow on the lane as it was
-routed a third time, and route-10 repeated it with the same result. Route-11
-raises the cap on hold buffers, and it is the layout that sign-off judges.
+flat-1 to flat-9 timed routes 2, 3, 5, 6, 7, 8, 11, 13 and eco-1 flat with
+both partitions. Route-1 and route-4 were stopped in detailed routing, once
+their violations were placed. Route-6 is route-5's flow on the lane as it
+was routed a second time. Route-7 balances ``hclk`` at FF and repairs hold
+on global routes with a 10 ps margin in every mode. Route-8 is route-7's
+flow on the lane as it was routed a third time, and route-10 repeated it
+with the same result. Route-11 raises the cap on hold buffers. Route-12 and
+route-13 follow the RTL changes and two changes of the constraints, and
+eco-1 mends hold on route-13's routed layout. Eco-1 is the layout that
+sign-off judges.
 
 Cause
 -----
@@ -72,11 +75,14 @@ route-7  0            0         -13.6      +4.3      18,668   0 to +8
 route-8  0            0         -79.9      +3.8      21,559   -17 to -3
 route-9  0            0         -325.6     +5.6      25,487   not run
 route-11 0            0         -48.0      +1.6      20,819   -34 to -20
+route-12 0            0         -102.0     +5.1      20,035   not run
+route-13 0            0         +37.0      +0.3      17,816   -28 to -13
+eco-1    0            0         +37.3      +16.6     18,037   -28 to -13
 ======== ============ ========= ========== ========= ======== ============
 
 The skew column is from flat-1 (route-2), flat-2 (route-3), flat-3
-(route-5), flat-4 (route-6), flat-5 (route-7), flat-6 (route-8) and flat-7
-(route-11). Route-4's overflow is that of its first
+(route-5), flat-4 (route-6), flat-5 (route-7), flat-6 (route-8), flat-7
+(route-11), flat-8 (route-13) and flat-9 (eco-1). Route-4's overflow is that of its first
 global route. Route-2's worst path was ``ahb_hrdata[3]``, whose route took two detours of 243 and
 282 ps in the north channel. In route-3 that port has 59.8 ps to spare, and
 the worst path is ``scan_out[57]``, where the estimator's scan output drives
@@ -120,15 +126,60 @@ Route-9 repaired ``shift`` hold once more after the setup repair. Hold then
 passed in both modes, but the ``shift`` repair, which sees no ``func``
 paths, took ``func`` setup at SS to -325.6 ps and added 3,928 cells, so
 route-8's flow was restored (route-10). Its log showed the real limit: hold
-repair had stopped at its cap of a fifth of the cells in buffers::
-
-   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after
-   inserting 3460 buffers, because its limit is 3461.
+repair had stopped at its cap of a fifth of the cells in buffers, after
+3,460 buffers (the line is kept in *Router log excerpts*, section Top
+routing).
 
 Route-11 raises the cap to 40%. ``shift`` then misses hold by 13.6 ps at SS
 on the same crossing, and ``func`` setup at SS reads -48.0 ps
 (``scan_out[53]``) on the top's own timing and -105.5 ps flat
 (``dout3_tvalid``, flat-7).
+
+Routes 12 and 13 and the ECO
+----------------------------
+
+Sign-off's run of route-11 (full_mullano_pnc, stopped after its first
+checks) failed crossings on the reset, because synthesis had merged the
+``test_mode`` bypass into one OA222 cell that left a path from ``rst_n``
+around the synchronizer. The RTL now passes the bypass through a kit AND
+cell, and each carrier and the channel stream has a port-gate register of
+its own, which route-11's ``dout3_tvalid`` path called for.
+
+Most of route-11's 10,074 hold buffers sat on paths between ``clk`` and
+``hclk`` registers, which ``shift`` timed as synchronous. Each scan chain
+holds registers of one clock only, so such a path ends at a D pin, which a
+scan flop ignores while ``scan_en`` is 1. The constraints now drop the hold
+check of those paths in ``shift``. Route-12 then missed setup at SS by
+102.0 ps on ``ahb_hrdata[9]``, and its setup repair spent itself on the
+``scan_out`` ports of the far lanes, which ``func`` held to a 300 ps
+budget at the west edge. It started from -597.5 ps on ``scan_out[46]``,
+with 405 failing endpoints (*Router log excerpts*, section Top routing).
+The scan and test ports carry no function outside ``shift``, so ``func``
+now gives them no share of the period and bounds them by one period.
+Route-13 met setup at SS by 37.0 ps and hold at FF by 0.3 ps. Flat timing
+(flat-8) read hold 1.4 ps short at FF on the channel-stream inputs into
+``u_chs.word_data``.
+
+Stage ``10_eco`` (``flow/mullano_pnc/eco.tcl``) extracts the routed top,
+repairs hold in ``shift`` and then in ``layout`` with a 10 ps margin,
+places the new buffers and routes again only the nets whose pins changed.
+On route-13 it added 221 buffers and rerouted 446 nets, with no router
+violation left (eco-1).
+
+======== ========== ========= ========= ========= ======== =====
+Run      Setup SS   Hold FF   Flat      Flat hold Cells    SLVT
+         func (ps)  (ps)      setup SS  FF (ps)
+                              (ps)
+======== ========== ========= ========= ========= ======== =====
+route-11 -48.0      +1.6      -105.5    -19.7     20,819   10.0%
+route-12 -102.0     +5.1      not run   not run   20,035   12.8%
+route-13 +37.0      +0.3      +26.5     -1.4      17,816   9.1%
+eco-1    +37.3      +16.6     +26.5     +7.9      18,037   9.0%
+======== ========== ========= ========= ========= ======== =====
+
+The hold figures hold for both modes. The flat setup of route-13 and eco-1
+is a lane's own path (``u_mmse_apply`` products), so no path of the top
+binds setup flat.
 
 Checks of the scripts
 ---------------------
@@ -149,11 +200,11 @@ its child cells and only the memories inside them without shapes.
 What is left
 ------------
 
-Route-11 has 20,819 cells, and route-3 had 8,401 hold buffers among its
-18,172. Most pad input ports and partition inputs, whose budgets count from
-the registers' mean arrival. The count was not examined further. The flow
-repairs timing on global routes and not after detailed routing, and it
-repairs ``shift`` hold before ``func`` setup. The ``clk`` trunk is balanced
-at SS with the middle of each view's earliest and latest clock-tree delay,
-which left the partitions' registers 20 to 34 ps early at SS in flat-7, and
-``hclk`` is balanced at FF with its gated ``status_file`` branch late at SS.
+Eco-1 has 18,037 cells, of which some 7,300 are hold buffers that the route
+stage added on global routes (5,285 and 644 in its two hold repairs). Most
+sit on pad inputs and partition inputs, whose budgets count from the
+registers' mean arrival. The count was not examined further. The ``clk``
+trunk is balanced at SS with the middle of each view's earliest and latest
+clock-tree delay, which left the partitions' registers 13 to 28 ps early at
+SS in flat-9, and ``hclk`` is still padded to ``clk`` at FF, which the
+crossings in ``shift`` no longer need.

@@ -62,3 +62,6 @@ block-route-4,2026-12-20,pnc_lane,placed,-45.2,-1900.4,-9.3,,,4088.6,26575,func 
 block-route-4,2026-12-20,pnc_est,placed,0.0,0.0,-9.9,,,3764.4,23187,func mode at SS with ideal clocks before the tree (worst slack +22.6; hold at SS); the placement of block-route-3
 route-12,2026-12-20,mullano_pnc,routed,-102.0,-1032.1,5.1,0,0,,20035,new netlist (reset bypass cell and a port-gate register a carrier); shift hold not checked between clk and hclk registers; worst ahb_hrdata[9]; 12.8% SLVT
 route-13,2026-12-20,mullano_pnc,routed,37.0,0.0,0.3,0,0,,17816,route-12 with the scan and test ports given no share of the period in func; 9.1% SLVT; shift hold +0.3 at FF
+flat-8,2026-12-20,mullano_pnc,flat,26.5,0.0,-1.4,,,,,func mode at SS flat with both partitions on route-13 (worst u_lane*/u_mmse_apply product[25]); hold -1.4 at FF on chs inputs into u_chs.word_data; shift hold -1.4 at FF
+eco-1,2026-12-20,mullano_pnc,routed,37.3,0.0,16.6,0,0,,18037,hold ECO on route-13: 221 buffers on 446 nets routed again; 9.0% SLVT; shift hold +16.6 at FF
+flat-9,2026-12-20,mullano_pnc,flat,26.5,0.0,7.9,,,,,func mode at SS flat with both partitions on eco-1; hold +7.9 at FF; shift setup met and hold +7.9 at FF
