@@ -10,10 +10,11 @@ clock trunk and the rails of the top's own cells.
 
 The figures come from these runs, which are recorded in ``runs/runs.csv``:
 
-* route-11, the top's back end on the routed partitions (``make
-  route-mullano_pnc``), with the station places and wire lengths of
-  ``scripts/bus_report.py`` on its final DEF.
-* flat-7, flat timing of route-11 with both partitions (``make
+* eco-1, the top's back end on the routed partitions (``make
+  route-mullano_pnc``). It runs route-13's stages and then a hold ECO on the
+  routed, extracted layout (stage ``10_eco``). The station places and wire
+  lengths are those of ``scripts/bus_report.py`` on its final DEF.
+* flat-9, flat timing of eco-1 with both partitions (``make
   flat-timing``).
 * The bus-unit testbench ``top_bus_tb`` (``make sim-unit``, 689 checks passed)
   and the workload run of the top testbench (sign-off run top_bench).
@@ -67,32 +68,37 @@ status words are held while their handshakes cross between ``clk`` and
 Stations
 --------
 
-The placer chooses where the station registers go. In route-11 they sit as
-follows (x and y of 90% of each station's cells, in um).
+The placer chooses where the station registers go. In eco-1 they sit as
+follows (x and y of 90% of each station's cells, in um). The estimator spans
+x = 228.1 to 281.2 um, lane 1 ends at 223.8 um and lane 3 begins at
+391.4 um.
 
 ============== ===== ============== ============== ====================================
 Station        Cells x              y              Note
 ============== ===== ============== ============== ====================================
-``u_gather0``  55    222.2 to 245.8 6.2 to 8.6     south channel, between the lane's
-``u_gather1``  55    229.8 to 257.7 6.2 to 8.4     gather pins and the estimator's
-``u_gather2``  55    237.6 to 284.4 6.2 to 8.4
-``u_gather3``  55    281.0 to 392.0 7.3 to 8.6
-``u_bcast``    105   244.3 to 262.3 161.7 to 167.4 north channel above the estimator
-``u_chs``      405   13.9 to 199.2  161.2 to 171.4 west end of the north channel
-``u_chw_west`` 158   57.7 to 190.0  161.5 to 169.8 north channel above lanes 0 and 1
-``u_chw_east`` 80    175.1 to 242.0 161.5 to 169.3 north channel, west of the estimator
-``u_rsb_west`` 272   9.3 to 13.8    44.3 to 81.0   west strip, level with the bus pins
-``u_rsb_east`` 272   494.3 to 498.7 44.5 to 81.0   east strip, level with the bus pins
-``u_rst``      19    164.4 to 362.6 7.0 to 167.4   spread over both channels
-``u_cdc``      1,247 100.3 to 334.6 162.0 to 170.1 north channel
-``u_ahb``      184   177.4 to 221.3 165.5 to 170.9 north channel
+``u_gather0``  55    230.5 to 267.0 4.9 to 8.4     south channel, below the estimator
+``u_gather1``  55    228.2 to 267.6 5.1 to 8.6
+``u_gather2``  55    236.8 to 278.0 5.9 to 8.4
+``u_gather3``  55    249.9 to 273.1 4.6 to 8.1
+``u_bcast``    105   246.2 to 261.8 163.1 to 170.4 north channel above the estimator
+``u_chs``      404   9.4 to 178.6   161.2 to 170.6 west end of the north channel
+``u_chw_west`` 158   50.6 to 178.8  161.2 to 167.1 north channel above lanes 0 and 1
+``u_chw_east`` 80    177.0 to 243.7 161.2 to 166.1 north channel, over lane 1's east end
+``u_rsb_west`` 272   9.1 to 13.8    44.5 to 81.0   west strip, level with the bus pins
+``u_rsb_east`` 272   496.2 to 500.4 44.8 to 81.3   east strip, level with the bus pins
+``u_rst``      25    10.5 to 331.2  5.9 to 167.1   spread over both channels
+``u_cdc``      1,248 158.1 to 295.2 162.3 to 171.2 north channel
+``u_ahb``      179   187.9 to 228.5 165.0 to 171.2 north channel
 ============== ===== ============== ============== ====================================
 
-The gather stations are pulled towards the estimator, so the long half of
-each gather hop is the lane-to-station wire. ``u_chw_east`` sits west of the
-estimator rather than between lanes 2 and 3. The register block and the
-clock-domain crossing (``u_cdc``, ``u_ahb``) are placed along the north
-channel, not in the west strip that the floorplan names for them.
+All four gather stations are pulled below the estimator, so the long part of
+each gather hop is the wire from the lane to its station. ``u_chw_east`` sits
+over the east end of lane 1 rather than between lanes 2 and 3. The register
+block and the clock-domain crossing (``u_cdc``, ``u_ahb``) are placed along
+the north channel, not in the west strip that the floorplan names for them.
+``u_rst`` spreads over both channels because its five port-gate registers
+(``u_rst.port_open[4:0]``) sit in the north channel and the partitions'
+reset copies in the south channel.
 
 
 Routing
@@ -110,36 +116,38 @@ stub from the channel.
 The north channel and the east strip were widened to route. The north
 channel carries the broadcast, channel-write, configuration and status buses
 side by side and is now 11.822 um. The east strip, 10.044 um wide, holds the
-east bus stage between ``u_lane3``'s outputs and the ports. Run route-11
-ended global routing without overflow and detailed routing with no
-violation.
+east bus stage between ``u_lane3``'s outputs and the ports. Run eco-1 ended
+global routing without overflow and detailed routing with no violation. Its
+ECO stage then repaired hold on the extracted wires with a 10 ps margin,
+first in ``shift`` and then in the layout mode, and routed the 446 nets that
+it had changed again, with no violation left.
 
-Wire of each bus in route-11, by layer (um):
+Wire of each bus in eco-1, by layer (um):
 
 ============= ===== ===== ===== ===== ===== ===== ===
 Bus           Nets  M2    M3    M4    M5    M6    M7
 ============= ===== ===== ===== ===== ===== ===== ===
-gather        432   3,030 507   5,327 649   1,249 42
-broadcast     492   2,335 819   5,372 1,650 6,102 652
-channel write 375   1,514 724   3,454 896   4,769 489
-free flags    24    326   221   296   133   61    464
-configuration 72    846   218   655   191   553   37
-status        320   4,135 1,209 3,456 1,357 259   23
-pass-through  1,632 166   79    356   220   5,671 0
-reset copies  5     91    7     33    2     0     0
-clock         5     0     3     0     14    2     0
+gather        432   1,298 390   6,529 756   2,488 98
+broadcast     493   4,050 1,158 4,604 1,622 3,989 294
+channel write 375   2,740 858   4,366 912   5,145 290
+free flags    24    375   62    265   92    225   23
+configuration 72    956   162   609   205   561   25
+status        320   3,810 599   3,658 1,330 1,590 126
+pass-through  1,632 162   51    477   167   6,102 41
+reset copies  5     150   6     36    1     33    3
+clock         5     0     0     2     17    0     0
 ============= ===== ===== ===== ===== ===== ===== ===
 
 The nets are those that reach the partitions' pins of each bus. The
-pass-through bus runs straight across the 4.32 um gaps on M6, at the height
-of its pins. The other buses leave the partitions on M5 and run along the
-channels on M2, M4 and M6.
+pass-through bus crosses the 4.32 um gaps on M6, at the height of its pins.
+The other buses leave the partitions on M5 and run along the channels on M2,
+M4 and M6.
 
 
 Hop timing
 ----------
 
-Flat timing (flat-7) links the final netlists of the top and of both
+Flat timing (flat-9) links the final netlists of the top and of both
 partitions, reads the top's parasitics and one set for each partition
 instance, and times every path across the levels with the top's constraints.
 The table gives the worst slack of each hop, in ps, in the ``func`` mode.
@@ -147,79 +155,104 @@ The table gives the worst slack of each hop, in ps, in the ``func`` mode.
 ================================================ ======== ======== ======== ========
 Hop                                              Setup SS Hold SS  Setup FF Hold FF
 ================================================ ======== ======== ======== ========
-gather, lane 0 to ``u_gather0``                  283.2    173.4    594.7    64.4
-gather, ``u_gather0`` to estimator               412.9    157.2    622.1    83.5
-gather, lane 1 to ``u_gather1``                  297.6    202.3    602.5    71.1
-gather, ``u_gather1`` to estimator               435.7    160.3    634.5    86.4
-gather, lane 2 to ``u_gather2``                  270.4    171.7    594.3    64.2
-gather, ``u_gather2`` to estimator               398.8    149.5    607.5    78.2
-gather, lane 3 to ``u_gather3``                  167.6    214.4    547.0    75.7
-gather, ``u_gather3`` to estimator               225.8    158.2    523.0    80.2
-broadcast, estimator to ``u_bcast``              252.0    269.9    595.5    83.0
-broadcast, ``u_bcast`` to lane 0                 10.0     327.8    412.3    162.4
-broadcast, ``u_bcast`` to lane 1                 174.6    215.3    488.1    107.8
-broadcast, ``u_bcast`` to lane 2                 134.3    229.6    469.2    135.6
-broadcast, ``u_bcast`` to lane 3                 11.1     357.5    412.6    209.7
-channel write, ingress to ``u_chw_west``         590.0    59.3     735.3    20.0
-channel write, ``u_chw_west`` to ``u_chw_east``  285.9    124.2    581.6    50.5
-channel write, ``u_chw_west`` to lane 0          189.7    201.2    482.4    87.9
-channel write, ``u_chw_west`` to lane 1          123.5    257.6    475.4    121.1
-channel write, ``u_chw_east`` to lane 2          135.6    327.6    472.0    162.7
-channel write, ``u_chw_east`` to lane 3          -1.1     421.6    407.6    215.0
-channel write, ``u_chw_east`` to estimator       271.4    185.2    519.0    115.7
-free flags, lane 0 to ingress                    429.7    205.4    657.6    73.7
-free flags, lane 1 to ingress                    395.1    222.7    656.5    73.5
-free flags, lane 2 to ingress                    458.4    163.5    677.2    49.7
-free flags, lane 3 to ingress                    419.9    174.6    657.8    57.6
-free flags, estimator to ingress                 -40.9    292.5    360.8    101.8
-free flags, estimator to lane 0                  -40.9    537.6    360.8    244.8
-free flags, estimator to lane 1                  137.5    367.1    473.8    155.0
-free flags, estimator to lane 2                  162.3    481.1    527.7    203.0
-free flags, estimator to lane 3                  114.8    495.1    464.0    228.6
-configuration, to lane 0                         222.8    269.7    534.2    150.9
-configuration, to lane 1                         401.4    171.0    614.4    93.4
-configuration, to lane 2                         150.1    311.9    496.1    157.5
-configuration, to lane 3                         126.7    376.5    466.1    208.4
-status, from lane 0                              304.6    205.4    619.3    69.5
-status, from lane 1                              265.7    202.6    588.5    65.1
-status, from lane 2                              272.3    194.6    595.1    63.6
-status, from lane 3                              178.1    189.4    542.3    59.1
-status, from estimator                           185.5    271.9    578.4    86.4
-pass-through, west edge to ``u_rsb_west``        108.5    37.6     253.1    -7.6
-pass-through, ``u_rsb_west`` to lane 0           399.3    136.1    631.2    65.3
-pass-through, lane 0 to lane 1                   473.4    156.5    656.4    70.4
-pass-through, lane 1 through estimator to lane 2 343.3    213.5    595.6    98.7
-pass-through, lane 2 to lane 3                   470.2    159.5    655.1    71.7
-pass-through, lane 3 to ``u_rsb_east``           245.1    225.8    586.7    81.5
-pass-through, ``u_rsb_east`` to east edge        61.7     77.5     201.5    47.1
-reset copy, to lane 0                            444.9    203.9    633.9    105.3
-reset copy, to lane 1                            485.9    163.6    662.8    79.7
-reset copy, to lane 2                            470.7    183.2    641.1    98.7
-reset copy, to lane 3                            242.7    374.9    536.9    193.8
-reset copy, to estimator                         242.0    182.0    504.3    99.9
-reset copy, to the top's own logic               102.2    70.3     476.4    27.0
+gather, lane 0 to ``u_gather0``                  276.9    186.8    597.1    71.9
+gather, ``u_gather0`` to estimator               437.6    157.7    630.8    82.8
+gather, lane 1 to ``u_gather1``                  393.0    206.3    651.6    76.9
+gather, ``u_gather1`` to estimator               449.7    159.1    641.0    83.7
+gather, lane 2 to ``u_gather2``                  402.6    185.9    651.7    69.2
+gather, ``u_gather2`` to estimator               452.9    145.2    642.5    80.4
+gather, lane 3 to ``u_gather3``                  228.6    190.1    572.3    73.2
+gather, ``u_gather3`` to estimator               416.4    156.0    629.2    84.0
+broadcast, estimator to ``u_bcast``              277.1    258.1    601.2    91.0
+broadcast, ``u_bcast`` to lane 0                 102.5    360.5    460.0    166.5
+broadcast, ``u_bcast`` to lane 1                 195.4    218.7    518.8    96.6
+broadcast, ``u_bcast`` to lane 2                 204.1    204.3    525.0    108.1
+broadcast, ``u_bcast`` to lane 3                 105.7    346.1    471.2    197.9
+channel write, ingress to ``u_chw_west``         554.0    63.4     713.1    21.6
+channel write, ``u_chw_west`` to ``u_chw_east``  277.6    106.5    579.6    44.1
+channel write, ``u_chw_west`` to lane 0          289.8    206.8    578.2    82.3
+channel write, ``u_chw_west`` to lane 1          152.5    244.6    519.1    104.5
+channel write, ``u_chw_east`` to lane 2          185.7    321.2    513.5    148.7
+channel write, ``u_chw_east`` to lane 3          111.3    451.7    463.9    228.4
+channel write, ``u_chw_east`` to estimator       348.4    179.2    582.2    93.6
+free flags, lane 0 to ingress                    393.7    259.1    632.6    113.0
+free flags, lane 1 to ingress                    334.6    303.1    618.2    127.5
+free flags, lane 2 to ingress                    369.5    254.9    618.3    111.5
+free flags, lane 3 to ingress                    197.8    242.2    537.2    110.7
+free flags, estimator to ingress                 78.3     276.6    490.2    106.8
+free flags, estimator to lane 0                  78.3     547.5    490.7    241.4
+free flags, estimator to lane 1                  292.5    312.4    592.2    132.1
+free flags, estimator to lane 2                  228.2    430.7    550.7    184.4
+free flags, estimator to lane 3                  112.0    547.1    490.2    249.7
+configuration, to lane 0                         310.3    258.0    590.4    124.1
+configuration, to lane 1                         420.7    185.4    643.1    84.8
+configuration, to lane 2                         123.0    233.1    503.7    120.7
+configuration, to lane 3                         99.8     389.0    450.4    177.9
+status, from lane 0                              389.5    162.7    631.7    66.3
+status, from lane 1                              404.2    189.8    637.6    75.3
+status, from lane 2                              399.2    188.8    634.5    80.3
+status, from lane 3                              156.2    173.5    524.7    73.3
+status, from estimator                           335.2    260.0    624.1    96.6
+pass-through, west edge to ``u_rsb_west``        112.5    64.3     256.5    12.2
+pass-through, ``u_rsb_west`` to lane 0           419.5    148.8    640.7    69.2
+pass-through, lane 0 to lane 1                   482.5    165.8    661.1    74.5
+pass-through, lane 1 through estimator to lane 2 352.5    222.4    600.8    102.3
+pass-through, lane 2 to lane 3                   481.9    166.4    660.6    75.0
+pass-through, lane 3 to ``u_rsb_east``           415.6    213.6    649.8    88.5
+pass-through, ``u_rsb_east`` to east edge        66.2     99.8     220.8    46.5
+reset copy, to lane 0                            466.5    212.6    644.2    112.5
+reset copy, to lane 1                            553.7    137.7    690.4    71.1
+reset copy, to lane 2                            443.6    229.7    627.9    124.4
+reset copy, to lane 3                            268.2    383.1    552.9    189.7
+reset copy, to estimator                         271.4    181.8    517.2    102.4
+reset copy, to the top's own logic               149.5    131.5    493.7    64.0
 ================================================ ======== ======== ======== ========
 
-Three hops miss. The estimator's free flags miss setup at SS by 40.9 ps,
-both to the ingress ``u_chs`` in the west strip and to lane 0's
-``chw_ready``: they pass no station, so one period covers the estimator's
-output register, about 230 um of wire and the lane's or the ingress's input.
-The channel write from ``u_chw_east`` to lane 3 misses by 1.1 ps, because the
-station sits west of the estimator. At FF the pass-through hop from the west
-edge into ``u_rsb_west`` misses hold by 7.6 ps. The broadcast hops to lanes 0
-and 3 come next (10.0 and 11.1 ps). Run route-4 held ``u_bcast`` in a region
-between the middle of ``u_lane1`` and the estimator. Global routing then
-found 256% of the usable tracks taken at the region's west end, and detailed
-routing was stopped with over 11,000 violations in the north channel, so the
-stations are left to the placer.
+Every hop meets setup and hold at both corners. The worst hop of each bus,
+in ps, with setup at SS and hold at FF (every bus has its worst hold at FF):
 
-The hop through the estimator's feedthrough (lane 1 to lane 2) has 343.3 ps
+============= ======== ================================ ======= ================================
+Bus           Setup SS Hop                              Hold FF Hop
+============= ======== ================================ ======= ================================
+gather        228.6    lane 3 to ``u_gather3``          69.2    lane 2 to ``u_gather2``
+broadcast     102.5    ``u_bcast`` to lane 0            91.0    estimator to ``u_bcast``
+channel write 111.3    ``u_chw_east`` to lane 3         21.6    ingress to ``u_chw_west``
+free flags    78.3     estimator to ingress and lane 0  106.8   estimator to ingress
+configuration 99.8     to lane 3                        84.8    to lane 1
+status        156.2    from lane 3                      66.3    from lane 0
+pass-through  66.2     ``u_rsb_east`` to east edge      12.2    west edge to ``u_rsb_west``
+reset copies  149.5    to the top's own logic           64.0    to the top's own logic
+============= ======== ================================ ======= ================================
+
+The hops with the least setup slack at SS meet a port or pass no station. The
+pass-through hop from ``u_rsb_east`` to the east edge has 66.2 ps and the one
+from the west edge into ``u_rsb_west`` 112.5 ps, because each port leaves 485
+ps of the period outside the die. The estimator's free flags have 78.3 ps
+both to the ingress ``u_chs`` and to lane 0's ``chw_ready``. They pass no
+station, so one period covers the estimator's output register, the wire
+across lane 1 and the input register of the ingress or of lane 0. The
+configuration hop to lane 3 (99.8 ps) runs farthest from ``u_cdc``, which
+ends at x = 295.2 um. The broadcast hops to lanes 0 and 3 (102.5 and 105.7
+ps) run from ``u_bcast`` above the estimator to the two outer lanes, and the
+channel write from ``u_chw_east`` to lane 3 (111.3 ps) is long because the
+station sits over lane 1. Run route-4 held ``u_bcast`` in a region between
+the middle of ``u_lane1`` and the estimator. Global routing then found 256%
+of the usable tracks taken at the region's west end, and detailed routing was
+stopped with over 11,000 violations in the north channel, so the stations are
+left to the placer.
+
+At FF the pass-through hop from the west edge into ``u_rsb_west`` has the
+least hold slack (12.2 ps). Its input ports have a minimum budget of 0 ps,
+and the station stands within 14 um of the west edge. The channel write from
+the ingress to ``u_chw_west`` follows with 21.6 ps.
+
+The hop through the estimator's feedthrough (lane 1 to lane 2) has 352.5 ps
 of setup slack at SS, against the 38 ps that the budgets leave for the two
 gaps.
 
-In ``shift`` every hop has over 7.5 ns of setup slack (7,657.8 ps at least).
-Hold in ``shift`` is the same as in ``func``, apart from the paths between
-``clk`` and ``hclk``, which ``shift`` times as synchronous (section Results).
+In ``shift`` every hop has over 7.6 ns of setup slack (7,662.3 ps at least,
+from ``u_rsb_east`` to the east edge), and the hold slack of each hop is the
+same as in ``func``.
 
 
 Clock
@@ -238,30 +271,42 @@ registers and the top's own arrive together at SS. For a partition the
 arrival is the trunk's arrival at its pin plus the middle of the earliest and
 latest clock-tree delay in its timing view. Delay that every partition needs
 goes on the common partition trunk, where it costs no derate on a path
-between two partitions. ``hclk`` gets its own tree, padded to the mean
-arrival of ``clk`` at FF, because ``shift`` times the crossings between them
-as synchronous and hold binds at the fast corner. In ``func`` the crossings
-are bounded without clock latency, so ``hclk`` may arrive later at SS.
+between two partitions.
 
-Route-11 put 22 pads on the ``clk`` trunk, the common ones on the partition
-trunk, and 15 on ``hclk``. Flat timing (flat-7) gives the mean arrival at the
-registers, midway between early and late, in ps:
+``hclk`` gets its own tree, and the clock stage still pads it to the mean
+arrival of ``clk`` at FF. The reason that the clock script gives for this no
+longer holds. It assumes that ``shift`` times the crossings between the two
+clocks as synchronous, so that hold at the fast corner decides. ``shift``
+now has no hold check between ``clk`` and ``hclk`` registers, because each
+scan chain holds registers of one clock and such a path ends at a D pin,
+which a scan flop ignores while ``scan_en`` is 1. In ``func`` the crossings
+are bounded without clock latency. The two clocks still meet in a hold check
+at the scan ports of the ``hclk`` chains, which ``shift`` times against
+``clk``.
+
+Eco-1's clock stage put 5 pads on the ``clk`` trunk, the common ones on the
+partition trunk, and 10 on ``hclk``. Flat timing (flat-9) gives the mean
+arrival at the registers, midway between early and late, in ps:
 
 ============= ======== ================ ======== ================
 Registers     SS       Skew to the top  FF       Skew to the top
 ============= ======== ================ ======== ================
-top's own     517.1                     321.6
-``u_lane0``   485.8    -31.3            290.5    -31.0
-``u_lane1``   486.1    -31.0            290.4    -31.2
-``u_lane2``   486.0    -31.1            289.4    -32.1
-``u_lane3``   483.2    -33.9            288.0    -33.6
-``u_est``     497.6    -19.5            281.8    -39.7
+top's own     402.0                     247.3
+``u_lane0``   373.7    -28.3            228.0    -19.4
+``u_lane1``   374.0    -28.1            228.2    -19.2
+``u_lane2``   374.0    -28.0            228.0    -19.3
+``u_lane3``   373.6    -28.4            227.7    -19.7
+``u_est``     388.8    -13.3            221.3    -26.0
 ============= ======== ================ ======== ================
 
-The partitions' registers arrive 20 to 34 ps before the top's own at SS and
-31 to 40 ps before them at FF. The middle of each view's earliest and latest
-clock-tree delay stands in for the registers' mean, which the views do not
-give, and the repairs after the tree moved the top's own registers later. A
+The partitions' registers arrive 13 to 28 ps before the top's own at SS and
+19 to 26 ps before them at FF. The clock stage of eco-1, on placement
+estimates, expected the lanes' registers 1.5 to 2.9 ps and the estimator's
+6.8 ps before the top's own at SS. The top's own registers moved little
+between the two (406.3 ps expected, 402.0 ps flat at SS), so the difference
+lies in the partitions' branches. There the middle of each view's earliest
+and latest clock-tree delay stands in for the registers' mean, which the
+views do not give, and the trunk's wire is estimated from placement. A
 balance that took the mean from flat timing, and counted both corners, would
 close that difference.
 
@@ -282,55 +327,76 @@ four points along its strap under the 16 um pad.
 Results
 -------
 
-The top's own timing in route-11, with the partitions' timing views and
+The top's own timing in eco-1, with the partitions' timing views and
 extracted wires (``reports/final_func.txt`` and ``final_shift.txt``):
 
 ======= ====== ============= ========== ==========
 Mode    Corner Worst setup   TNS (ps)   Worst hold
                (ps)                     (ps)
 ======= ====== ============= ========== ==========
-func    SS     -48.0         -720.4     +26.6
-func    FF     +196.8        0          +1.6
-shift   SS     +7,073.1      0          -13.6
-shift   FF     +7,391.2      0          -6.7
+func    SS     +37.3         0          +50.0
+func    FF     +229.5        0          +16.6
+shift   SS     +7,153.3      0          +50.0
+shift   FF     +7,526.5      0          +16.6
 ======= ====== ============= ========== ==========
 
-Flat timing (flat-7) of the same layout:
+Flat timing (flat-9) of the same layout:
 
 ======= ====== ============= ========== ========== ==========
-Mode    Corner WNS (ps)      TNS (ps)   Failing    Worst hold
-                                        endpoints  (ps)
+Mode    Corner Worst setup   TNS (ps)   Failing    Worst hold
+               (ps)                     endpoints  (ps)
 ======= ====== ============= ========== ========== ==========
-func    SS     -105.5        -1,149.8   49         +11.4
-func    FF     0             0          0          -19.7
-shift   SS     0             0          0          -13.6
-shift   FF     0             0          0          -19.7
+func    SS     +26.5         0          0          +24.1
+func    FF     +220.8        0          0          +7.9
+shift   SS     +7,153.3      0          0          +24.1
+shift   FF     +7,515.9      0          0          +7.9
 ======= ====== ============= ========== ========== ==========
 
-The worst setup misses are the ports that the port-gate register
-``u_rst.port_open`` drives on three edges of the die (``dout3_tvalid``,
--105.5 ps flat, and ``cin<c>_tready``), the ``scan_out`` ports of the far
-partitions (``scan_out[53]``, -48.0 ps with the partitions' views), which the
-``func`` mode times against a 300 ps budget at the west edge, and the
-estimator's free flags above. The budgets allow the top about 250 ps from the
-west edge to ``u_lane3``. The hold misses are the channel-stream ingress
-registers ``u_chs.gap`` (-19.7 ps at FF, flat only), the ``sts_snapshot`` to
-``status_file`` crossing in ``shift`` (-13.6 ps at SS) and the pass-through
-hop into ``u_rsb_west`` (-7.6 ps at FF). Route-8, with hold repair stopped at
-the default cap of a fifth of the cells in buffers, missed ``shift`` hold by
-70.6 ps on that crossing. ``status_file`` is clocked through its clock gate
-146 ps after the ``clk`` registers at SS there, while ``hclk`` is balanced to
-``clk`` at FF.
+The worst setup path of the top's own timing is the carrier handshake
+``cin1_tready`` (+37.3 ps at SS, and ``cin0_tready`` +37.5 ps). Lane 1's
+``cin_tready`` leaves the partition 521.1 ps after its clock pin, by the
+lane's timing view, and then passes the port gate (an AND with
+``u_rst.port_open[1]``) and the output buffer, within a 400 ps output budget
+at the south edge. Next come a path inside the ingress, from
+``u_chs.free_seen[13]`` to ``u_chs.last_pending[14]`` (+53.6 ps), whose
+launch register is clocked 60.2 ps after its capture register at SS (437.9
+against 377.7 ps), and the ``dout1_tdata`` ports on the north edge
+(+69.9 ps), where five hold buffers follow the output buffer.
 
-The top has 20,819 cells, 10.0% of them SLVT, in route-11.
+Hold at FF is worst on scan paths, where a register's Q pin drives the next
+register's SI pin with less than 1 ps of delay between them.
+``u_cdc.status_file[50]`` to ``u_cdc.u_sync_cfg_need.stage2`` has +16.6 ps,
+with the capture clock 35.4 ps after the launch clock, and
+``u_gather3.out_data[15]`` to ``u_gather3.out_data[13]`` has +16.7 ps. At SS
+the worst hold is the channel-stream input ``chs_tdest[2]`` into
+``u_chs.word_destination[0]`` (+50.0 ps), whose minimum input budget is 0 ps.
+The hold reports of the two modes list the same paths with the same slack.
+
+Flat timing meets setup and hold in both modes. Its eight worst setup
+endpoints at SS are ``u_mmse_apply`` product registers inside the lanes
+(+26.5 ps at ``product[25]`` in each lane). The flat report names these
+endpoints and not their paths. Its worst hold at FF (+7.9 ps) ends at the
+channel-stream ingress, at ``u_chs.word_data[16]`` and then other
+``u_chs.word_data`` and ``u_chs.word_user`` registers. The top's own timing
+does not list these among its ten worst ``clk`` hold paths at FF, the last of
+which has 18.3 ps, so flat timing reads the ingress over 10 ps tighter.
+
+The top has 18,037 cells, 9.0% of them SLVT, in eco-1. The ECO added 221 of
+them as hold buffers to route-13's 17,816 cells, 199 in the ``shift`` repair
+and 22 in the layout-mode repair.
 
 
 Not yet done
 ------------
 
-The broadcast and channel-write stations are not held to regions, the scan
-port budgets of the far partitions are not resolved, and the gated
-``status_file`` branch of ``hclk`` is not balanced against ``clk``. The ``clk`` trunk is
-balanced at SS only, and ``hclk`` at FF only. Timing repair after detailed routing is not
-part of the flow, so route-11's final figures are those that repair on global
-routes left.
+The broadcast and channel-write stations are not held to regions. The ``clk``
+trunk is balanced at SS only, with the middle of each view's earliest and
+latest clock-tree delay, which left the partitions' registers 13 to 28 ps
+early at SS and 19 to 26 ps early at FF in flat-9. ``hclk`` is still padded
+to the mean arrival of ``clk`` at FF, for a reason that no longer holds
+(section Clock), and whether the padding is still of use was not examined.
+Repair after detailed routing is now the ECO stage, which repairs hold alone,
+so the setup figures are those that repair on global routes left. The ECO
+times the top with the partitions' views, and flat timing reads 7.9 ps of
+hold slack at FF, which is below the ECO's 10 ps margin. The sign-off run of
+eco-1 is not reported here.

@@ -5,7 +5,8 @@ Every landing runs ``make ci`` through ``.ci/run`` in a fresh clone with an
 empty ``build/`` folder. You can run the same command in your own checkout.
 It synthesizes all three levels, places the two partitions, proves the
 lane's placed netlist equal to its RTL, and runs the sign-off command on the
-testbench, the mutants and the early checks of every level. The steps run
+testbench, the mutants, the coverage and the early checks of every
+level. Coverage joined CI at the RTL freeze. The steps run
 three at a time, with 4 threads each. Each step prints a line with the time when it
 starts and when it ends, and a failing step also prints the end of its log.
 The run closes with a table of the steps and the line ``ci: N passed, N
@@ -47,10 +48,13 @@ Step                       What it runs                                         
 ``early-pnc_est``          ``build/LEVEL/layout/6_placed.def``
 ``early-mullano_pnc``      the partitions' abstracts, the top's synthesis, then  exit 0
                            ``--early`` on the synthesized netlist
+``coverage-LEVEL``         ``signoff run signoff/LEVEL.toml --only coverage``,   exit 0 (lines and branches at
+                           for all three levels                                  least 90% on every level)
 ========================== ===================================================== ===============================
 
 Each sign-off step writes to a folder of its own, ``build/signoff/ci_LEVEL``,
-``build/signoff/ci_mutants`` and ``build/signoff/ci_early_LEVEL``, so CI never
+``build/signoff/ci_mutants``, ``build/signoff/ci_coverage_LEVEL`` and
+``build/signoff/ci_early_LEVEL``, so CI never
 overwrites a run that you started by hand. The logs of the steps are in
 ``build/ci/``. A step whose prerequisite failed does not run and is counted as
 failed.

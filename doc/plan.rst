@@ -341,9 +341,13 @@ partition's ``rst_n`` and the top's own main-clock logic, one cycle later.
 Each carrier and the channel stream has a port-gate register of its own,
 placed by its ports. Every flop uses a synchronous reset, because no ASAP7
 scan flop has an asynchronous one. In ``test_mode`` the synchronizer is
-bypassed and the reset follows the port. The bypass passes a two-input AND
-cell of the kit, instantiated in ``top_rst``, so that ``test_mode`` held at
-0 leaves no timing or crossing path from ``rst_n`` around the synchronizer.
+bypassed and the reset follows the port. The RTL passes the bypass through
+a two-input AND cell of the kit, instantiated in ``top_rst``, so that
+``test_mode`` held at 0 leaves no timing or crossing path from ``rst_n``
+around the synchronizer. The layout's repair merges that cell with the
+select into one AO22 cell (``remap3066`` in run eco-1), in which
+``test_mode`` still cuts the arc from ``rst_n``, and sign-off's crossings
+check of eco-1 passes.
 
 ``cin*_tready``, ``chs_tready`` and ``dout*_tvalid`` are 0 from the edge
 after the port-gate register asserts until the register block's transfer
@@ -426,17 +430,27 @@ Lane                101.520 x 150.120       52% of the area left by the six
                                             SRAMs and halos; the height holds
                                             the SRAM band, a row strip and the
                                             channel memories
-Estimator           53.568 x 150.120        52% of the free area, the lane's
+Estimator           53.136 x 150.120        52% of the free area, the lane's
                                             height
 Gaps                4.320                   pass-through bus, power and halo
-West, east strip    16.416, 6.048
-North, south        10.202, 10.048          at most 12 um
-channel
-Die                 499.392 x 170.370       aspect 2.93
+West, east strip    16.416, 10.044          the east strip holds the east bus
+                                            stage
+North, south        11.822, 10.048          the north channel carries four
+channel                                     buses side by side
+Die                 502.956 x 171.990       aspect 2.92
 =================== ======================= ===================================
 
 The sizes come from the netlists of the runs in the floorplan document,
-which also gives the SRAM placement, halos, pin plan and power grid.
+which also gives the SRAM placement, halos, pin plan and power grid. The
+core of each level fills its die: the partitions place standard cells up to
+their edges, and the top places them in the channels and strips around the
+partitions.
+
+The RTL is frozen at these outlines. The die of ``mullano_pnc`` is
+502.956 x 171.990 um, the lane's 101.520 x 150.120 um and the estimator's
+53.136 x 150.120 um, with the core equal to the die at every level. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 Partitions route on M1 to M6 with their supply pins on M6. The top routes
 signals up to M7 and carries power alone on M8 and M9, fed from bumps at a
 50 um pitch on M9. The static IR-drop limit of 3% is split as 2.0% for the
