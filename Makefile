@@ -54,6 +54,8 @@ help:
 	@echo "  scan-sim-bad-LEVEL  the same with one scan connection cut, which must fail"
 	@echo "  xcheck           four-state run of the top RTL: no control output unknown after reset"
 	@echo "  xcheck-bad       the same on RTL with one register left without reset, which must fail"
+	@echo "  slvt-share       SLVT share of each level and of the whole, from the final netlists"
+	@echo "  slvt-share-bad   show that the SLVT script refuses a top without partitions"
 	@echo "  ci               what CI runs: model, testbench, mutants, coverage, the lane's flow and its proof, early sign-off"
 	@$(if $(LAYOUT_HELP),printf '%s\n' $(LAYOUT_HELP))
 	@echo "Levels: $(LEVELS). Every stage is redone only when the contents of its inputs change."
@@ -104,6 +106,19 @@ ci-early-mullano_pnc: ci-place-pnc_lane ci-place-pnc_est
 	$(ci_step) '$(MAKE) --no-print-directory abstract-pnc_lane abstract-pnc_est synth-mullano_pnc && \
 	  $(call signoff_early,mullano_pnc,$(BUILD)/mullano_pnc/synth/mullano_pnc.v)'
 
+# SLVT share of each level and of the whole block, from the final netlists
+slvt_netlists = $(BUILD)/mullano_pnc/layout/final.v $(BUILD)/pnc_lane/layout/final.v $(BUILD)/pnc_est/layout/final.v
+
+.PHONY: slvt-share slvt-share-bad
+slvt-share:
+	python3 scripts/slvt_share.py $(slvt_netlists)
+
+# The top's netlist given as the lane's must fail, since it holds no partition instance
+slvt-share-bad:
+	@if python3 scripts/slvt_share.py $(BUILD)/pnc_lane/layout/final.v $(BUILD)/pnc_lane/layout/final.v \
+	    $(BUILD)/pnc_est/layout/final.v; then echo "slvt-share-bad: FAIL, a top without partitions passed"; exit 1; \
+	else echo "slvt-share-bad: PASS, the top without partitions was refused"; fi
+
 # Rebuild every level to GDS and run the full sign-off and the own checks, outside CI
 .PHONY: signoff
 signoff:
@@ -114,7 +129,7 @@ signoff:
 	    echo "signoff: $$level"; \
 	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/full_$$level || failed=$$((failed + 1)); \
 	done; \
-	for target in scan-sim xcheck $(addprefix check-floorplan-,$(LEVELS)); do \
+	for target in scan-sim xcheck slvt-share $(addprefix check-floorplan-,$(LEVELS)); do \
 	    $(MAKE) $$target || failed=$$((failed + 1)); \
 	done; \
 	python3 model/evm_check.py || failed=$$((failed + 1)); \
