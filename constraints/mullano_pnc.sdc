@@ -100,12 +100,12 @@ if {$mode eq "shift"} {
     set_output_delay {*}$main -min 0 [get_ports rsb_out]
 
     # Scan and test ports, west edge
-    # Outside shift these ports carry no function, so they get no share of the period. They keep
-    # a bound of one period, so that every path through them stays timed.
+    # Outside shift these ports carry no function, so the outside world keeps only 50 ps of the
+    # period, and the far partitions' scan paths get the rest.
     set inputs [get_ports {scan_en test_mode scan_in}]
-    set_input_delay {*}$main -max 0 $inputs
+    set_input_delay {*}$main -max 50 $inputs
     set_input_delay {*}$main -min 0 $inputs
-    set_output_delay {*}$main -max 0 [get_ports scan_out]
+    set_output_delay {*}$main -max 50 [get_ports scan_out]
     set_output_delay {*}$main -min 0 [get_ports scan_out]
 
     # Main reset

@@ -273,16 +273,13 @@ latest clock-tree delay in its timing view. Delay that every partition needs
 goes on the common partition trunk, where it costs no derate on a path
 between two partitions.
 
-``hclk`` gets its own tree, and the clock stage still pads it to the mean
-arrival of ``clk`` at FF. The reason that the clock script gives for this no
-longer holds. It assumes that ``shift`` times the crossings between the two
-clocks as synchronous, so that hold at the fast corner decides. ``shift``
-now has no hold check between ``clk`` and ``hclk`` registers, because each
-scan chain holds registers of one clock and such a path ends at a D pin,
-which a scan flop ignores while ``scan_en`` is 1. In ``func`` the crossings
-are bounded without clock latency. The two clocks still meet in a hold check
-at the scan ports of the ``hclk`` chains, which ``shift`` times against
-``clk``.
+``hclk`` gets its own tree, padded to the mean arrival of ``clk`` at FF.
+The ``hclk`` scan chains start and end at scan ports that ``shift`` times
+against ``clk``, and hold binds at the fast corner. The paths between
+``clk`` and ``hclk`` registers have no hold check in either mode: in
+``func`` they are bounded without clock latency, and in ``shift`` they end
+at D pins, which a scan flop ignores while ``scan_en`` is 1, because each
+scan chain holds registers of one clock.
 
 Eco-1's clock stage put 5 pads on the ``clk`` trunk, the common ones on the
 partition trunk, and 10 on ``hclk``. Flat timing (flat-9) gives the mean
@@ -392,9 +389,9 @@ Not yet done
 The broadcast and channel-write stations are not held to regions. The ``clk``
 trunk is balanced at SS only, with the middle of each view's earliest and
 latest clock-tree delay, which left the partitions' registers 13 to 28 ps
-early at SS and 19 to 26 ps early at FF in flat-9. ``hclk`` is still padded
-to the mean arrival of ``clk`` at FF, for a reason that no longer holds
-(section Clock), and whether the padding is still of use was not examined.
+early at SS and 19 to 26 ps early at FF in flat-9. ``hclk`` is padded to
+the mean arrival of ``clk`` at FF for the scan ports of its chains alone,
+and whether fewer pads would serve was not examined.
 Repair after detailed routing is now the ECO stage, which repairs hold alone,
 so the setup figures are those that repair on global routes left. The ECO
 times the top with the partitions' views, and flat timing reads 7.9 ps of

@@ -86,15 +86,15 @@ sources.VSS = [
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -227,9 +227,9 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "clock: $padding pads, the common ones on the $common branch"
 
-# Delay the fabric clock to the main clock's mean arrival at FF. In shift both clocks run from
-# the tester at one rate and their crossings are timed as synchronous, so the fast corner,
-# where hold binds, decides. The func crossings are bounded without clock latency.
+# Delay the fabric clock to the main clock's mean arrival at FF. In shift the hclk chains start
+# and end at scan ports that are timed on clk, so the fast corner, where hold binds, decides.
+# The crossings between the two clocks' registers have no hold check in either mode.
 set fabric_roots [lmap iterm [[[$block findBTerm hclk] getNet] getITerms] {$iterm getInst}]
 if {[llength $fabric_roots] != 1} {
   error "clock: hclk drives [llength $fabric_roots] cells, expected the root of its tree"
