@@ -108,3 +108,73 @@ equiv-placed-%: $(BUILD)/%/layout/6_placed.v
 	$(call check_level,$*)
 	@$(call stage,$(BUILD)/eqcheck/placed_$*/stamp,$(call eqcheck_placed_inputs,$*),$(call eqcheck_settings,$*),\
 	  $(call eqcheck_placed_command,$*))
+
+# Stand-in proof of the lane's surviving mutants
+# The netlist with one mutant on is synthesized and proved against the reference with none on, from the reset.
+# Mode reset found no relation even with no mutant on (no answer in 300 s), so the proof runs in mode replace, as the lane's own proof does.
+MUTANT_PROOF_DIR := $(BUILD)/signoff/full_pnc_lane/mutants
+MUTANT_PROOF_OUT := $(BUILD)/mutant_proof/pnc_lane
+MUTANT_PROOF_LIST := 3 7 11 12 13 18 20
+MUTANT_PROOF_EQUAL := 13 18 20
+MUTANT_PROOF_BAD := 21
+MUTANT_PROOF_BUDGET_S := 600
+MUTANT_PROOF_PERIOD_PS := 889
+MUTANT_PROOF_MODE := replace
+
+# Build the reference from the mutated netlist with no mutant on
+mutant_proof_reference = python3 scripts/select_mutant.py $(MUTANT_PROOF_DIR)/mutated.v --mutant none -o $$out/none.v && \
+	gatesyn ref --top pnc_lane $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(THREADS) \
+	    -o $$out/ref.v --findings $$out/ref.findings $$out/none.v > $$out/ref.log 2>&1 || \
+	    { echo "mutant-proof-pnc_lane: FAIL, no reference, see $$out/ref.log"; exit 1; }; \
+	if grep -E '^(x|z|undriven|full_case|parallel_case|latch|async|stop) ' $$out/ref.findings; then \
+	    echo "mutant-proof-pnc_lane: FAIL, the reference has the findings above"; exit 1; fi
+
+# Synthesize one mutant and prove it, with the wall budget enforced from outside as well
+# The verdict is the checker's exit: 0 equivalent, 1 not equivalent, 2 no answer, 124 stopped, others an error.
+mutant_proof_one = dir=$$out/mutant_$$number && mkdir -p $$dir/in && status=5 && seconds=0 && \
+	if python3 scripts/select_mutant.py $(MUTANT_PROOF_DIR)/mutated.v --mutant $$number -o $$dir/mutant.v > $$dir/select.log && \
+	    gatesyn --top pnc_lane $(addprefix --lib ,$(SYNTH_LIBS)) --period $(MUTANT_PROOF_PERIOD_PS) --effort 0 \
+	        --provable --same-polarity --threads $(THREADS) --stages $$dir/in/stages -o $$dir/in/net.v \
+	        $$dir/mutant.v > $$dir/synth.log 2>&1 && \
+	    test -s $$dir/in/net.v && cp $$out/ref.v $$out/ref.v.boxes $$dir/in/; then \
+	    printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	        "verilog_design1_top: 'pnc_lane'" "verilog_design2_top: 'pnc_lane'" \
+	        "liberty_files: [$(call quote_list,$(SYNTH_LIBS))]" "mode: $(MUTANT_PROOF_MODE)" "golden_x: free" "coarse_cells: true" \
+	        "clock: [$(call quote_list,$(eqcheck_clocks.pnc_lane))]" "reset: $(eqcheck_reset.pnc_lane)" \
+	        "reset_cycles: $(eqcheck_reset_cycles.pnc_lane)" "hints: ['in/stages']" "threads: $(THREADS)" \
+	        "budget_wall_s: $(MUTANT_PROOF_BUDGET_S)" "report_json: 'report.json'" "log_file: 'eqcheck.log'" \
+	        > $$dir/job.yaml; \
+	    start=$$SECONDS; \
+	    (cd $$dir && timeout $$(( $(MUTANT_PROOF_BUDGET_S) + 60 )) eqcheck --config job.yaml > run.log 2>&1); \
+	    status=$$?; \
+	    seconds=$$(( SECONDS - start )); \
+	    case $$status in \
+	        0) verdict=equivalent ;; 1) verdict="not equivalent" ;; 2) verdict="no answer" ;; \
+	        124) verdict="no answer, stopped" ;; *) verdict="error, exit $$status" ;; esac; \
+	else \
+	    verdict="error, no netlist, see $$dir"; \
+	fi; \
+	echo "$$number $$status $$seconds $$verdict" >> $$out/verdicts.txt; \
+	echo "mutant-proof-pnc_lane: mutant $$number: $$verdict, $$seconds s"; \
+	grep -h 'Verdict' $$dir/run.log 2>/dev/null | sed 's/^/    /'
+
+# Mutant 'none' is the reference's own netlist, which must prove equivalent.
+# Each mutant of MUTANT_PROOF_EQUAL must prove equivalent, and the caught mutant MUTANT_PROOF_BAD must come out different.
+.PHONY: mutant-proof-pnc_lane
+mutant-proof-pnc_lane:
+	@test -s $(MUTANT_PROOF_DIR)/mutated.v || { echo "mutant-proof-pnc_lane: FAIL, no $(MUTANT_PROOF_DIR)/mutated.v"; exit 1; }
+	@out=$$(realpath -m $(MUTANT_PROOF_OUT)) && rm -rf $$out && mkdir -p $$out && \
+	echo "mutant-proof-pnc_lane: $(MUTANT_PROOF_DIR)/mutated.v, logs in $$out" && \
+	$(mutant_proof_reference); \
+	for number in none $(MUTANT_PROOF_LIST) $(MUTANT_PROOF_BAD); do \
+	    $(mutant_proof_one); \
+	done; \
+	failed=0; \
+	for number in none $(MUTANT_PROOF_EQUAL); do \
+	    grep -q "^$$number 0 " $$out/verdicts.txt || { echo "mutant-proof-pnc_lane: mutant $$number is not proved equivalent"; failed=$$((failed + 1)); }; \
+	done; \
+	for number in $(MUTANT_PROOF_BAD); do \
+	    grep -q "^$$number 1 " $$out/verdicts.txt || { echo "mutant-proof-pnc_lane: mutant $$number is not shown different"; failed=$$((failed + 1)); }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "mutant-proof-pnc_lane: FAIL, $$failed of the verdicts above"; exit 1; fi; \
+	echo "mutant-proof-pnc_lane: PASS"
