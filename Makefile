@@ -54,6 +54,7 @@ help:
 	@echo "  scan-sim-bad-LEVEL  the same with one scan connection cut, which must fail"
 	@echo "  xcheck           four-state run of the top RTL: no control output unknown after reset"
 	@echo "  xcheck-bad       the same on RTL with one register left without reset, which must fail"
+	@echo "  mutant-proof-pnc_lane  prove the lane's surviving mutants against its netlist with no mutant on"
 	@echo "  slvt-share       SLVT share of each level and of the whole, from the final netlists"
 	@echo "  slvt-share-bad   show that the SLVT script refuses a top without partitions"
 	@echo "  ci               what CI runs: model, testbench, mutants, coverage, the lane's flow and its proof, early sign-off"

@@ -293,3 +293,83 @@ in the rearming of the framing check) and 99 (``tlast`` errors in discarded
 symbols never counted). None of the twelve runs makes the count of 99
 differ. ``discard_tlast`` would, but it is an extra run of the top's sign-off
 and not of the lane's.
+
+
+Stand-in proof of the lane's survivors
+--------------------------------------
+
+Sign-off's own proof could not try the lane's survivors, because the prover
+has no model of the memories in the RTL. The stand-in proof reads sign-off's
+mutated netlist of the lane, ties its mutant choice to one mutant or to none,
+synthesizes the netlist with the mutant on, and proves it against a reference
+written from the netlist with no mutant on. Outputs are the lane's ports and
+the pins of the six SRAM macros, which are black boxes. The clock gates are
+the kit's cells. You repeat run mutant-proof-1 with::
+
+    make mutant-proof-pnc_lane MUTANT_PROOF_DIR=build/signoff/lane_mut3/mutants MUTANT_PROOF_OUT=build/mutant_proof/mutant-proof-1
+
+Without ``MUTANT_PROOF_DIR`` the target reads the mutants of run
+full_pnc_lane. Each proof has a wall budget of 600 s. The target fails unless
+the netlist with no mutant on and mutants 13, 18 and 20 are proved
+equivalent, and mutant 21, which the benches catch, is found different.
+
+The proof assumes the following:
+
+* Every run starts with ``rst_n`` low for 4 clock cycles.
+* Every start state of the mutant after that reset must act as some start
+  state of the unmutated design, and all inputs are free, ``scan_en``
+  included. Registers without a reset may therefore start differently in the
+  two designs.
+* The SRAMs are compared at their pins alone, so a mutant that changes only
+  the pins of a macro is different even where no output could show it.
+* The mutant side passes through synthesis, so an equivalent verdict covers
+  the synthesized mutant and relies on the synthesis self-check for the step
+  from the mutant's netlist to its gates.
+
+The checker's mode in which both designs start from the reset was tried
+first, in run reset-trial. It found no relation between the registers even
+for the netlist with no mutant on (one try stopped after about 6 minutes,
+another with no answer at its budget of 300 s), and mutant 13 gave no answer
+after 571 s in that mode. The logs of the two tries with no mutant on are
+kept in build/mutant_proof/reset-trial, and that of mutant 13 was not kept.
+That mode is not part of the target.
+
+====== =============================================== ============== =======
+Mutant Place                                           Verdict        Seconds
+====== =============================================== ============== =======
+none   no mutant on                                    equivalent     39
+3      ``u_rx.near_end``, limit 790 read as 791        no answer      593
+7      ``u_symbuf`` bank 1, chip enable stuck at 1     not equivalent 43
+11     ``u_rsb``, bit 158 of the output inverted       not equivalent 41
+12     ``u_symbuf`` bank 2, address bit 1 inverted     not equivalent 43
+13     ``u_pnc.record_wait``, reset-write address      no answer      570
+18     ``u_mmse_w`` lane 1, reset of ``op_shift`` lost no answer      569
+20     ``u_mmse_w.ns_byte``, bit 13 of ``halved`` at 1 equivalent     39
+21     ``u_rx.in_last`` held one cycle, caught         not equivalent 49
+====== =============================================== ============== =======
+
+Seconds are the proof's wall time, after a synthesis of about 6 s.
+
+The target reported for mutant-proof-1::
+
+    mutant-proof-pnc_lane: mutant 13 is not proved equivalent
+    mutant-proof-pnc_lane: mutant 18 is not proved equivalent
+    mutant-proof-pnc_lane: FAIL, 2 of the verdicts above
+
+The differences were found at ``u_symbuf.g_bank[1].u_sram.u_macro.ce_in``
+(7), ``rsb_out[158]`` (11), ``u_symbuf.g_bank[2].u_sram.u_macro.addr_in[1]``
+(12) and ``sts_framing[0]`` (21), each the only point that differs. For
+mutants 7 and 12 that point is a macro pin, which is all that the black-box
+proof can show. Whether they are of the
+classes that sign-off sets aside is the reasoning of the lane mutation run
+and was not proved. Mutant 11 changes a port of the lane, as expected.
+
+Mutant 20 is proved equivalent. Mutants 13 and 18 got no answer, so their
+equivalence still rests on the reasoning of the lane mutation run. For
+mutant 13 the checker could not relate the register that holds
+``u_pnc.record_wait[0]``. By the reasoning of the lane mutation run, both
+mutants need an invariant that holds only in reachable states (a half's wait limit is written before it is read, and the
+issue table is idle after the reset), which the checker did not find.
+Mutant 3 got no answer too. Its difference can show only after about 790
+subcarriers of a symbol, and the checker found no trace that reaches one.
+The run took 34 minutes with 4 threads.
