@@ -49,11 +49,16 @@ proc signal_nets {block} {
 set before [signal_nets $block]
 
 # Mend hold on the extracted wires, with a margin for what flat timing adds across the
-# partitions' edges. Shift goes first, since a later read keeps an earlier one's exceptions.
+# partitions' edges, then setup, and hold once more in the layout mode, which times the scan
+# paths as well. Shift goes first, since a later read keeps an earlier one's exceptions.
+# Setup repair may take out hold buffers that the global routes called for and the extracted
+# wires no longer need.
 global_route -start_incremental
 read_mode shift
 eco_report routed
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
+read_mode func
+repair_timing -setup -setup_margin 0
 read_mode layout
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
 read_mode func

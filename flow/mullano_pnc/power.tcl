@@ -17,8 +17,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
+
+# Space the cuts of the rails' via stacks up to M7 for the V6 rules, which the default
+# pitch broke 18,706 times in the north channel (full_mullano_pnc on eco-1)
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 
 # Space the M8 to M9 cuts wider than the default to keep the cut rules
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
