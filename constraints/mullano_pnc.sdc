@@ -65,6 +65,12 @@ if {$mode eq "shift"} {
     set_output_delay {*}$main -max 2000 $outputs
     set_output_delay {*}$main -min 0 $outputs
 
+    # Reset in shift
+    # The tester holds rst_n inactive while the chains shift, and in test_mode the port drives
+    # the gate stage directly, so the port is bounded to one shift period and has no hold check.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+
     # Clock crossings in shift
     # Every chain holds registers of one clock only, so a path from a clk register to an hclk
     # register, or back, ends at a D pin, which a scan flop ignores while scan_en is 1. These
