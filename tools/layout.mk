@@ -207,9 +207,12 @@ TOP_BLOCK_GDS ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/fi
 top_dir := $(call layout_dir,mullano_pnc)
 # Hold margin of the ECO on the routed top, in ps, for the few ps that flat timing reads worse than the top alone
 ECO_HOLD_MARGIN := 10
+# Rounds of the ECO at most; each later round repairs on the wires that the one before routed
+ECO_ROUNDS := 2
 
 top_env = $(call layout_env,mullano_pnc,$(1),$(2),$(3)) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_ROUNDS=$(ECO_ROUNDS) \
 	BLOCK_LIBS_SS="$(TOP_VIEWS_SS)" \
 	BLOCK_LIBS_FF="$(TOP_VIEWS_FF)" \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
@@ -228,7 +231,7 @@ top_inputs.7_clock = $(top_dir)/6_placed.odb flow/mullano_pnc/clock.tcl $(top_ti
 top_inputs.8_repaired = $(top_dir)/7_clock.odb flow/mullano_pnc/repair.tcl $(top_timed)
 top_inputs.9_routed = $(top_dir)/8_repaired.odb flow/mullano_pnc/route.tcl $(top_timed)
 top_inputs.10_eco = $(top_dir)/9_routed.odb flow/mullano_pnc/eco.tcl $(top_timed)
-top_settings.10_eco = $(ECO_HOLD_MARGIN)
+top_settings.10_eco = $(ECO_HOLD_MARGIN) $(ECO_ROUNDS)
 top_inputs.final = $(top_dir)/10_eco.odb flow/mullano_pnc/final.tcl $(top_timed)
 top_inputs.final_func = $(top_dir)/final.odb $(top_dir)/final.spef flow/mullano_pnc/final_timing.tcl $(top_timed)
 top_inputs.final_shift = $(top_inputs.final_func)
