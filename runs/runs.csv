@@ -65,3 +65,8 @@ route-13,2026-12-20,mullano_pnc,routed,37.0,0.0,0.3,0,0,,17816,route-12 with the
 flat-8,2026-12-20,mullano_pnc,flat,26.5,0.0,-1.4,,,,,func mode at SS flat with both partitions on route-13 (worst u_lane*/u_mmse_apply product[25]); hold -1.4 at FF on chs inputs into u_chs.word_data; shift hold -1.4 at FF
 eco-1,2026-12-20,mullano_pnc,routed,37.3,0.0,16.6,0,0,,18037,hold ECO on route-13: 221 buffers on 446 nets routed again; 9.0% SLVT; shift hold +16.6 at FF
 flat-9,2026-12-20,mullano_pnc,flat,26.5,0.0,7.9,,,,,func mode at SS flat with both partitions on eco-1; hold +7.9 at FF; shift setup met and hold +7.9 at FF
+route-14,2026-12-21,mullano_pnc,routed,-58.5,-11760.4,17.5,0,0,,22278,eco-1's flow with a 50 ps outside budget on the scan and test ports; worst scan_out[47] and dout ports behind hold buffers; flat -39.2 on 263 endpoints
+route-15,2026-12-21,mullano_pnc,routed,,,,,,,,route-14 with the rail via stacks' cuts spaced for V6; stopped in routing: shift hold repair reached its buffer cap with rst_n to u_rst.u_sync.stage1 39.7 ps short
+route-16,2026-12-21,mullano_pnc,routed,-25.0,-25.7,17.3,0,0,,18775,route-15 with no hold check from rst_n in shift and the ECO repairing setup between its hold repairs (one round); worst u_bcast.out_taps[43] to u_lane0
+eco-2,2026-12-21,mullano_pnc,routed,58.9,0.0,17.3,0,0,,18800,route-16 with a second ECO round on the rerouted nets' extracted wires (60 nets); 10.8% SLVT; shift hold +17.3 at FF
+flat-10,2026-12-21,mullano_pnc,flat,-3.9,-3.9,4.6,,,,,func mode at SS flat with both partitions on eco-2 (1 failing endpoint dout1_tvalid); hold +4.6 at FF; shift setup met and hold +4.6 at FF
