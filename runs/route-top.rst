@@ -1,18 +1,19 @@
 Top routing
 ===========
 
-Runs route-1 to route-13 took the top from its placement to a routed,
+Runs route-1 to route-16 took the top from its placement to a routed,
 extracted layout with the partitions' routed abstracts and timing views, and
-flat-1 to flat-9 timed routes 2, 3, 5, 6, 7, 8, 11, 13 and eco-1 flat with
-both partitions. Route-1 and route-4 were stopped in detailed routing, once
+flat-1 to flat-10 timed routes 2, 3, 5, 6, 7, 8, 11, 13, eco-1 and eco-2
+flat with both partitions. Route-1 and route-4 were stopped in detailed routing, once
 their violations were placed. Route-6 is route-5's flow on the lane as it
 was routed a second time. Route-7 balances ``hclk`` at FF and repairs hold
 on global routes with a 10 ps margin in every mode. Route-8 is route-7's
 flow on the lane as it was routed a third time, and route-10 repeated it
 with the same result. Route-11 raises the cap on hold buffers. Route-12 and
 route-13 follow the RTL changes and two changes of the constraints, and
-eco-1 mends hold on route-13's routed layout. Eco-1 is the layout that
-sign-off judges.
+eco-1 mends hold on route-13's routed layout. Routes 14 to 16 follow
+sign-off's findings on eco-1, and eco-2 is route-16 with two rounds of the
+ECO. Eco-2 is the layout that sign-off judges.
 
 Cause
 -----
@@ -78,6 +79,10 @@ route-11 0            0         -48.0      +1.6      20,819   -34 to -20
 route-12 0            0         -102.0     +5.1      20,035   not run
 route-13 0            0         +37.0      +0.3      17,816   -28 to -13
 eco-1    0            0         +37.3      +16.6     18,037   -28 to -13
+route-14 0            0         -58.5      +17.5     22,278   not kept
+route-15 stopped      0         not run    not run   not run  not run
+route-16 0            0         -25.0      +17.3     18,775   not run
+eco-2    0            0         +58.9      +17.3     18,800   see below
 ======== ============ ========= ========== ========= ======== ============
 
 The skew column is from flat-1 (route-2), flat-2 (route-3), flat-3
@@ -181,6 +186,47 @@ The hold figures hold for both modes. The flat setup of route-13 and eco-1
 is a lane's own path (``u_mmse_apply`` products), so no path of the top
 binds setup flat.
 
+Routes 14 to 16 and the second ECO round
+----------------------------------------
+
+Sign-off's run of eco-1 failed three checks. DRC found 18,706 markers of the
+V6 spacing rule in the via stacks from the channel rails up to the M7
+straps, which the grid now builds with cuts at a pitch of 0.078 um. The sdc
+check wants an outside budget above 0 on every port, so the scan and test
+ports now keep 50 ps in ``func``. The levels check wanted sign-off runs of
+the partitions on their present layouts, which were running at the time
+(see *Partition sign-off*).
+
+Route-14, with the 50 ps budget, came out of a placement of its own and
+missed setup at SS by 58.5 ps on ``scan_out[47]`` and on ``dout`` ports. A
+``dout0`` port path held nine hold buffers from the global routes and kept
+150.7 ps of hold at FF once extracted, so the ECO now repairs setup between
+its two hold repairs. Route-15, with the spaced V6 cuts, stopped in routing:
+hold repair in ``shift`` reached its cap of buffers with ``rst_n`` to the
+synchronizer's first stage 39.7 ps short. The tester holds ``rst_n`` still
+while the chains shift, so ``shift`` now bounds the port to one period
+without a hold check. Route-16 then routed cleanly, but one ECO round left
+setup 25.0 ps short on the broadcast hop to ``u_lane0``, once the nets that
+the round had changed were routed. A second round, on the extracted wires of
+the rerouted nets, changed 60 more nets and gave eco-2.
+
+======== ========== ========= ========= ========= ======== =====
+Run      Setup SS   Hold FF   Flat      Flat hold Cells    SLVT
+         func (ps)  (ps)      setup SS  FF (ps)
+                              (ps)
+======== ========== ========= ========= ========= ======== =====
+eco-1    +37.3      +16.6     +26.5     +7.9      18,037   9.0%
+route-14 -58.5      +17.5     -39.2     +8.9      22,278   8.2%
+route-16 -25.0      +17.3     not run   not run   18,775   10.8%
+eco-2    +58.9      +17.3     -3.9      +4.6      18,800   10.8%
+======== ========== ========= ========= ========= ======== =====
+
+Flat timing of eco-2 (flat-10) misses setup at SS by 3.9 ps on one
+endpoint, ``dout1_tvalid``, which the top alone, timed with the lane's
+view, meets. Each layout change moved the top's placement as a whole, so
+setup at SS swung by up to 100 ps between runs that differed in one
+constraint.
+
 Checks of the scripts
 ---------------------
 
@@ -200,11 +246,11 @@ its child cells and only the memories inside them without shapes.
 What is left
 ------------
 
-Eco-1 has 18,037 cells, of which some 7,300 are hold buffers that the route
-stage added on global routes (5,285 and 644 in its two hold repairs). Most
-sit on pad inputs and partition inputs, whose budgets count from the
-registers' mean arrival. The count was not examined further. The ``clk``
-trunk is balanced at SS with the middle of each view's earliest and latest
-clock-tree delay, which left the partitions' registers 13 to 28 ps early at
-SS in flat-9, and ``hclk`` is still padded to ``clk`` at FF, which the
-crossings in ``shift`` no longer need.
+Eco-2 has 18,800 cells, of which 7,879 are hold buffers, most of them
+added by the route stage on global routes. Most sit on pad inputs and partition inputs,
+whose budgets count from the registers' mean arrival. The count was not
+examined further. Flat timing misses by 3.9 ps on ``dout1_tvalid``. The
+``clk`` trunk is balanced at SS with the middle of each view's earliest and
+latest clock-tree delay, which leaves the partitions' registers early
+against the top's own, and the stations are not held to regions, so the
+top's setup depends on where the placer puts them.
