@@ -81,14 +81,16 @@ proc route_changes {block before} {
   }
 }
 
-# Round 1: mend hold on the extracted wires, with a margin for what flat timing adds across
-# the partitions' edges, then setup, and hold once more in the layout mode, which times the
-# scan paths as well. Shift goes first, since a later read keeps an earlier one's exceptions.
+# Round 1: mend slew and load, then hold on the extracted wires, with a margin for what flat
+# timing adds across the partitions' edges, then setup, and hold once more in the layout mode,
+# which times the scan paths as well. Shift goes first, since a later read keeps an earlier one's exceptions.
 # Setup repair may take out hold buffers that the global routes called for and the extracted
 # wires no longer need.
 read_extracted eco_routed
 set before [signal_nets $block]
 global_route -start_incremental
+free_test_controls
+repair_design
 read_mode shift
 eco_report routed
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
@@ -101,17 +103,23 @@ eco_report repaired
 route_changes $block $before
 
 # Later rounds start from the rerouted nets' extracted wires. Shift cannot be read again after
-# func, so they repair setup in func and hold in the layout mode alone.
+# func, so they repair slew and load, setup in func and hold in the layout mode alone.
 for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   read_extracted eco_round$round
   read_mode func
   eco_report "round $round"
   set worst [expr {min([dict get [corner_timing ss] setup], [dict get [corner_timing ff] hold])}]
-  if {$worst >= 0} {
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+  set limit_misses [regexp -all {VIOLATED} $limits]
+  puts "eco: round $round, $limit_misses pins over their slew or load limit"
+  if {$worst >= 0 && $limit_misses == 0} {
     break
   }
   set before [signal_nets $block]
   global_route -start_incremental
+  free_test_controls
+  repair_design
+  read_mode func
   repair_timing -setup -setup_margin 0
   read_mode layout
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
