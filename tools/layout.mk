@@ -208,7 +208,7 @@ top_dir := $(call layout_dir,mullano_pnc)
 # Hold margin of the ECO on the routed top, in ps, for the few ps that flat timing reads worse than the top alone
 ECO_HOLD_MARGIN := 10
 # Rounds of the ECO at most; each later round repairs on the wires that the one before routed
-ECO_ROUNDS := 2
+ECO_ROUNDS := 3
 
 top_env = $(call layout_env,mullano_pnc,$(1),$(2),$(3)) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
