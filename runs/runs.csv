@@ -68,5 +68,7 @@ flat-9,2026-12-20,mullano_pnc,flat,26.5,0.0,7.9,,,,,func mode at SS flat with bo
 route-14,2026-12-21,mullano_pnc,routed,-58.5,-11760.4,17.5,0,0,,22278,eco-1's flow with a 50 ps outside budget on the scan and test ports; worst scan_out[47] and dout ports behind hold buffers; flat -39.2 on 263 endpoints
 route-15,2026-12-21,mullano_pnc,routed,,,,,,,,route-14 with the rail via stacks' cuts spaced for V6; stopped in routing: shift hold repair reached its buffer cap with rst_n to u_rst.u_sync.stage1 39.7 ps short
 route-16,2026-12-21,mullano_pnc,routed,-25.0,-25.7,17.3,0,0,,18775,route-15 with no hold check from rst_n in shift and the ECO repairing setup between its hold repairs (one round); worst u_bcast.out_taps[43] to u_lane0
-eco-2,2026-12-21,mullano_pnc,routed,58.9,0.0,17.3,0,0,,18800,route-16 with a second ECO round on the rerouted nets' extracted wires (60 nets); 10.8% SLVT; shift hold +17.3 at FF
+eco-2,2026-12-21,mullano_pnc,routed,58.9,0.0,17.3,0,0,,18800,route-16 with a second ECO round on the rerouted nets' extracted wires (60 nets); 10.8% SLVT; shift hold +17.3 at FF; one pin over the slew limit (rebuffer15897/A, 268.9 ps), so its sign-off run was stopped
 flat-10,2026-12-21,mullano_pnc,flat,-3.9,-3.9,4.6,,,,,func mode at SS flat with both partitions on eco-2 (1 failing endpoint dout1_tvalid); hold +4.6 at FF; shift setup met and hold +4.6 at FF
+eco-3,2026-12-21,mullano_pnc,routed,50.6,0.0,17.3,0,0,,18768,route-16 with slew and load repair in every ECO round and up to three rounds; round 2 found nothing to repair; 10.7% SLVT; shift hold +17.3 at FF; no pin over its slew or load limit
+flat-11,2026-12-21,mullano_pnc,flat,-4.2,-4.2,5.2,,,,,func mode at SS flat with both partitions on eco-3 (1 failing endpoint dout1_tvalid); hold +5.2 at FF; shift setup met and hold +5.2 at FF
