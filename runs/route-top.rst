@@ -3,8 +3,8 @@ Top routing
 
 Runs route-1 to route-16 took the top from its placement to a routed,
 extracted layout with the partitions' routed abstracts and timing views, and
-flat-1 to flat-10 timed routes 2, 3, 5, 6, 7, 8, 11, 13, eco-1 and eco-2
-flat with both partitions. Route-1 and route-4 were stopped in detailed routing, once
+flat-1 to flat-11 timed routes 2, 3, 5, 6, 7, 8, 11, 13, eco-1, eco-2 and
+eco-3 flat with both partitions. Route-1 and route-4 were stopped in detailed routing, once
 their violations were placed. Route-6 is route-5's flow on the lane as it
 was routed a second time. Route-7 balances ``hclk`` at FF and repairs hold
 on global routes with a 10 ps margin in every mode. Route-8 is route-7's
@@ -12,8 +12,8 @@ flow on the lane as it was routed a third time, and route-10 repeated it
 with the same result. Route-11 raises the cap on hold buffers. Route-12 and
 route-13 follow the RTL changes and two changes of the constraints, and
 eco-1 mends hold on route-13's routed layout. Routes 14 to 16 follow
-sign-off's findings on eco-1, and eco-2 is route-16 with two rounds of the
-ECO. Eco-2 is the layout that sign-off judges.
+sign-off's findings on eco-1, and eco-2 and eco-3 are route-16 with two
+rounds of the ECO. Eco-3 is the layout that sign-off judges.
 
 Cause
 -----
@@ -82,7 +82,8 @@ eco-1    0            0         +37.3      +16.6     18,037   -28 to -13
 route-14 0            0         -58.5      +17.5     22,278   not kept
 route-15 stopped      0         not run    not run   not run  not run
 route-16 0            0         -25.0      +17.3     18,775   not run
-eco-2    0            0         +58.9      +17.3     18,800   see below
+eco-2    0            0         +58.9      +17.3     18,800   not kept
+eco-3    0            0         +50.6      +17.3     18,768   see below
 ======== ============ ========= ========== ========= ======== ============
 
 The skew column is from flat-1 (route-2), flat-2 (route-3), flat-3
@@ -219,9 +220,17 @@ eco-1    +37.3      +16.6     +26.5     +7.9      18,037   9.0%
 route-14 -58.5      +17.5     -39.2     +8.9      22,278   8.2%
 route-16 -25.0      +17.3     not run   not run   18,775   10.8%
 eco-2    +58.9      +17.3     -3.9      +4.6      18,800   10.8%
+eco-3    +50.6      +17.3     -4.2      +5.2      18,768   10.7%
 ======== ========== ========= ========= ========= ======== =====
 
-Flat timing of eco-2 (flat-10) misses setup at SS by 3.9 ps on one
+Eco-2 left one pin over the slew limit (``rebuffer15897/A``, 268.9 ps
+against 250 ps at SS), a buffer that the first round's setup repair had
+placed, so its sign-off run was stopped. The ECO now repairs slew and load
+at the start of every round, runs up to three rounds, and stops when setup,
+hold and the limits are met. In eco-3 the first round rerouted 767 nets, and
+the second found nothing left to repair.
+
+Flat timing of eco-3 (flat-11) misses setup at SS by 4.2 ps on one
 endpoint, ``dout1_tvalid``, which the top alone, timed with the lane's
 view, meets. Each layout change moved the top's placement as a whole, so
 setup at SS swung by up to 100 ps between runs that differed in one
@@ -246,11 +255,13 @@ its child cells and only the memories inside them without shapes.
 What is left
 ------------
 
-Eco-2 has 18,800 cells, of which 7,879 are hold buffers, most of them
+Eco-3 has 18,768 cells, of which 7,854 are hold buffers, most of them
 added by the route stage on global routes. Most sit on pad inputs and partition inputs,
 whose budgets count from the registers' mean arrival. The count was not
-examined further. Flat timing misses by 3.9 ps on ``dout1_tvalid``. The
+examined further. Flat timing misses by 4.2 ps on ``dout1_tvalid``. The
 ``clk`` trunk is balanced at SS with the middle of each view's earliest and
 latest clock-tree delay, which leaves the partitions' registers early
 against the top's own, and the stations are not held to regions, so the
-top's setup depends on where the placer puts them.
+top's setup depends on where the placer puts them. The kit's FF view of the
+RVT XOR and XNOR cells has no arc from pin A to Y (its 211120 file names
+itself 250407), so flat timing at FF passes those arcs by with a warning.
