@@ -1,6 +1,34 @@
 CI runs
 =======
 
+Run ci-6 is the last timed run of ``make ci``, at the RTL freeze. It ran
+``.ci/run`` with an empty ``HOME`` in a fresh clone of commit 9e54178, whose
+``build`` link pointed at an empty folder, while a sign-off run of the top
+shared the machine. ``make ci`` took 5 min 55 s and closed with ``ci: 15
+passed, 0 failed``:
+
+========================== ======== =======
+Step                       Result   Seconds
+========================== ======== =======
+``mutants``                pass     157
+``place-pnc_lane``         pass     52
+``function-pnc_lane``      pass     44
+``place-pnc_est``          pass     48
+``function-pnc_est``       pass     39
+``function-mullano_pnc``   pass     45
+``model``                  pass     5
+``equiv-placed-pnc_lane``  pass     26
+``floorplan-pnc_lane``     pass     17
+``early-pnc_lane``         pass     150
+``early-pnc_est``          pass     209
+``early-mullano_pnc``      pass     77
+``coverage-pnc_lane``      pass     50
+``coverage-pnc_est``       pass     53
+``coverage-mullano_pnc``   pass     69
+========================== ======== =======
+
+The rest of this record describes run ci-1, the first timed run.
+
 Run ci-1 is the first timed run of ``make ci``. It ran ``env HOME= CI=true
 bash .ci/run`` in a separate clone of the repository at commit 8397ce0 with
 the working tree of 2026-12-20 16:17 copied over, and with the clone's
