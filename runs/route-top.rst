@@ -3,8 +3,8 @@ Top routing
 
 Runs route-1 to route-16 took the top from its placement to a routed,
 extracted layout with the partitions' routed abstracts and timing views, and
-flat-1 to flat-11 timed routes 2, 3, 5, 6, 7, 8, 11, 13, eco-1, eco-2 and
-eco-3 flat with both partitions. Route-1 and route-4 were stopped in detailed routing, once
+flat-1 to flat-12 timed routes 2, 3, 5, 6, 7, 8, 11, 13 and eco-1 to
+eco-4 flat with both partitions. Route-1 and route-4 were stopped in detailed routing, once
 their violations were placed. Route-6 is route-5's flow on the lane as it
 was routed a second time. Route-7 balances ``hclk`` at FF and repairs hold
 on global routes with a 10 ps margin in every mode. Route-8 is route-7's
@@ -13,7 +13,8 @@ with the same result. Route-11 raises the cap on hold buffers. Route-12 and
 route-13 follow the RTL changes and two changes of the constraints, and
 eco-1 mends hold on route-13's routed layout. Routes 14 to 16 follow
 sign-off's findings on eco-1, and eco-2 and eco-3 are route-16 with two
-rounds of the ECO. Eco-3 is the layout that sign-off judges.
+rounds of the ECO. Eco-4 is eco-3 with a denser grid on M8 and M9, and it
+is the layout that sign-off judges.
 
 Cause
 -----
@@ -83,7 +84,8 @@ route-14 0            0         -58.5      +17.5     22,278   not kept
 route-15 stopped      0         not run    not run   not run  not run
 route-16 0            0         -25.0      +17.3     18,775   not run
 eco-2    0            0         +58.9      +17.3     18,800   not kept
-eco-3    0            0         +50.6      +17.3     18,768   see below
+eco-3    0            0         +50.6      +17.3     18,768   not kept
+eco-4    0            0         +61.3      +17.3     18,852   see below
 ======== ============ ========= ========== ========= ======== ============
 
 The skew column is from flat-1 (route-2), flat-2 (route-3), flat-3
@@ -221,6 +223,7 @@ route-14 -58.5      +17.5     -39.2     +8.9      22,278   8.2%
 route-16 -25.0      +17.3     not run   not run   18,775   10.8%
 eco-2    +58.9      +17.3     -3.9      +4.6      18,800   10.8%
 eco-3    +50.6      +17.3     -4.2      +5.2      18,768   10.7%
+eco-4    +61.3      +17.3     -6.2      +6.0      18,852   10.7%
 ======== ========== ========= ========= ========= ======== =====
 
 Eco-2 left one pin over the slew limit (``rebuffer15897/A``, 268.9 ps
@@ -230,9 +233,26 @@ at the start of every round, runs up to three rounds, and stops when setup,
 hold and the limits are met. In eco-3 the first round rerouted 767 nets, and
 the second found nothing left to repair.
 
-Flat timing of eco-3 (flat-11) misses setup at SS by 4.2 ps on one
-endpoint, ``dout1_tvalid``, which the top alone, timed with the lane's
-view, meets. Each layout change moved the top's placement as a whole, so
+Sign-off of eco-3 (signoff-top-5) counted each partition with the power of
+its own run for the first time, 52.49 mW a lane and 14.43 mW the estimator,
+and the static drop rose to 2.39% on VDD and 3.19% on VSS against 2.0%. The
+worst VSS point lay at the east edge, 40 um from the nearest VSS bump, where
+the M8 and M9 straps of 1.6 um carried the current of the east strip. The
+grid builder refuses straps wider than 2 um on M8, so eco-4 lays M8 straps
+of 2 um at an 8 um pitch and M9 straps of 2 um at a 10 um pitch, which keeps
+a strap of the right rail under every bump. A run of sign-off's power and
+drop checks alone on eco-4 (ir-try) read 1.31% on VDD and 1.68% on VSS, for
+230.76 mW in all. Placement and routing came out as in eco-3, and the ECO
+took three rounds: the second repaired 68.9 ps of setup and two slew pins,
+and the third found nothing left.
+
+Flat timing of eco-3 (flat-11) and eco-4 (flat-12) misses setup at SS by
+4.2 and 6.2 ps on one endpoint, ``dout1_tvalid``, from the port-gate
+register ``u_rst.port_open[1]`` through the port's AND gate and four hold
+buffers. Flat timing counts the port budgets from the mean clock arrival of
+all registers, the partitions' included (334.0 ps at SS in flat-11), while
+the top alone counts from its own registers' (397.9 ps), and there the port
+meets setup. Each layout change moved the top's placement as a whole, so
 setup at SS swung by up to 100 ps between runs that differed in one
 constraint.
 
@@ -255,10 +275,10 @@ its child cells and only the memories inside them without shapes.
 What is left
 ------------
 
-Eco-3 has 18,768 cells, of which 7,854 are hold buffers, most of them
+Eco-4 has 18,852 cells, of which 7,937 are hold buffers, most of them
 added by the route stage on global routes. Most sit on pad inputs and partition inputs,
 whose budgets count from the registers' mean arrival. The count was not
-examined further. Flat timing misses by 4.2 ps on ``dout1_tvalid``. The
+examined further. Flat timing misses by 6.2 ps on ``dout1_tvalid``. The
 ``clk`` trunk is balanced at SS with the middle of each view's earliest and
 latest clock-tree delay, which leaves the partitions' registers early
 against the top's own, and the stations are not held to regions, so the

@@ -72,3 +72,5 @@ eco-2,2026-12-21,mullano_pnc,routed,58.9,0.0,17.3,0,0,,18800,route-16 with a sec
 flat-10,2026-12-21,mullano_pnc,flat,-3.9,-3.9,4.6,,,,,func mode at SS flat with both partitions on eco-2 (1 failing endpoint dout1_tvalid); hold +4.6 at FF; shift setup met and hold +4.6 at FF
 eco-3,2026-12-21,mullano_pnc,routed,50.6,0.0,17.3,0,0,,18768,route-16 with slew and load repair in every ECO round and up to three rounds; round 2 found nothing to repair; 10.7% SLVT; shift hold +17.3 at FF; no pin over its slew or load limit
 flat-11,2026-12-21,mullano_pnc,flat,-4.2,-4.2,5.2,,,,,func mode at SS flat with both partitions on eco-3 (1 failing endpoint dout1_tvalid); hold +5.2 at FF; shift setup met and hold +5.2 at FF
+eco-4,2026-12-21,mullano_pnc,routed,61.3,0.0,17.3,0,0,,18852,eco-3's flow with M8 straps of 2 um at an 8 um pitch and M9 straps of 2 um at a 10 um pitch; the ECO's round 2 repaired setup -68.9 ps and 2 slew pins and round 3 found nothing; 10.7% SLVT; shift hold +17.3 at FF
+flat-12,2026-12-21,mullano_pnc,flat,-6.2,-6.2,6.0,,,,,func mode at SS flat with both partitions on eco-4 (1 failing endpoint dout1_tvalid); hold +6.0 at FF; shift setup met and hold +6.0 at FF
