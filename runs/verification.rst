@@ -139,6 +139,10 @@ mullano_pnc 66     lanes and estimator as       pass   16       chain 60 fails, 
                    274 (5)
 =========== ====== ============================ ====== ======== ==============================
 
+Run scan-2 shifted the top again on the placed netlist of eco-4, after the
+RTL freeze: all 66 chains passed, the longest of 514 flops in 1,768 cycles
+at 10 ns.
+
 Each chain's walking one arrived after exactly its length in cycles, and
 every later output bit equalled the input bit of that many cycles before,
 inverted once per flop. At the top, all 66 chains were shifted from its own
