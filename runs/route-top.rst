@@ -236,7 +236,7 @@ the second found nothing left to repair.
 Sign-off of eco-3 (signoff-top-5) counted each partition with the power of
 its own run for the first time, 52.49 mW a lane and 14.43 mW the estimator,
 and the static drop rose to 2.39% on VDD and 3.19% on VSS against 2.0%. The
-worst VSS point lay at the east edge, 40 um from the nearest VSS bump, where
+worst VSS point lay at the east edge (494.2, 54.0 um), 36.9 um from the nearest VSS bump, where
 the M8 and M9 straps of 1.6 um carried the current of the east strip. The
 grid builder refuses straps wider than 2 um on M8, so eco-4 lays M8 straps
 of 2 um at an 8 um pitch and M9 straps of 2 um at a 10 um pitch, which keeps
@@ -249,10 +249,12 @@ and the third found nothing left.
 Flat timing of eco-3 (flat-11) and eco-4 (flat-12) misses setup at SS by
 4.2 and 6.2 ps on one endpoint, ``dout1_tvalid``, from the port-gate
 register ``u_rst.port_open[1]`` through the port's AND gate and four hold
-buffers. Flat timing counts the port budgets from the mean clock arrival of
-all registers, the partitions' included (334.0 ps at SS in flat-11), while
-the top alone counts from its own registers' (397.9 ps), and there the port
-meets setup. Each layout change moved the top's placement as a whole, so
+buffers. Flat timing counts the port budgets from a reference that stands
+for the mean clock arrival of all registers, the partitions' included: in
+flat-11 it arrived at 334.0 ps at SS, at the clock pin of
+``u_lane1/u_rsb.rsb_out[92]``, while the top's own registers arrive at
+397.9 ps on average. The top alone counts from its own registers, and there
+the port meets setup. Each layout change moved the top's placement as a whole, so
 setup at SS swung by up to 100 ps between runs that differed in one
 constraint.
 
