@@ -74,3 +74,10 @@ eco-3,2026-12-21,mullano_pnc,routed,50.6,0.0,17.3,0,0,,18768,route-16 with slew 
 flat-11,2026-12-21,mullano_pnc,flat,-4.2,-4.2,5.2,,,,,func mode at SS flat with both partitions on eco-3 (1 failing endpoint dout1_tvalid); hold +5.2 at FF; shift setup met and hold +5.2 at FF
 eco-4,2026-12-21,mullano_pnc,routed,61.3,0.0,17.3,0,0,,18852,eco-3's flow with M8 straps of 2 um at an 8 um pitch and M9 straps of 2 um at a 10 um pitch; the ECO's round 2 repaired setup -68.9 ps and 2 slew pins and round 3 found nothing; 10.7% SLVT; shift hold +17.3 at FF
 flat-12,2026-12-21,mullano_pnc,flat,-6.2,-6.2,6.0,,,,,func mode at SS flat with both partitions on eco-4 (1 failing endpoint dout1_tvalid); hold +6.0 at FF; shift setup met and hold +6.0 at FF
+signoff-lane-4,2026-12-20,pnc_lane,signoff,33.5,0.0,7.6,,0,4409.9,29656,FAIL on block-route-4 only for the stale pending row of gatesim (gate simulation passed from every start); mutants open
+signoff-est-2,2026-12-20,pnc_est,signoff,38.9,0.0,8.4,,0,4028.8,25705,FAIL on block-route-3 only for the stale pending row of gatesim (gate simulation passed from every start)
+signoff-lane-5,2026-12-21,pnc_lane,signoff,33.5,0.0,7.6,,0,4409.9,29656,OPEN: 27 checks pass; mutants 23 of 30 on a tool: row; drop 0.44%
+signoff-est-3,2026-12-21,pnc_est,signoff,38.9,0.0,8.4,,0,4028.8,25705,PASS: 27 checks; drop 0.33%
+signoff-top-3,2026-12-21,mullano_pnc,signoff,79.2,0.0,15.4,,18706,2076.4,18039,FAIL on eco-1: drc (V6 spacing), sdc (scan ports with no budget), levels (partition runs in progress); 26 pass; drop 1.28% with the partitions' power from Liberty alone
+signoff-top-5,2026-12-21,mullano_pnc,signoff,,,,,,,18770,stopped on eco-3 after 25 passes: ir 2.39% VDD and 3.19% VSS with the partitions' own power
+signoff-top-6,2026-12-21,mullano_pnc,signoff,71.5,0.0,16.2,,0,2118.9,18854,OPEN on eco-4: 28 pass; levels open for the lane; drop 1.68% VSS and 1.31% VDD; 230.8 mW
