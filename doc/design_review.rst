@@ -28,8 +28,10 @@ DR-3  serious  While both channel parities are live, a      Each lane and the es
                use.                                         slot's last symbol. ``top_chs`` holds        offered during slot 1)
                                                             ``chs_tready`` at 0 for a parity not free.
 DR-4  serious  Four aligned carriers need four PT-RS        Each carrier's next element is read ahead    bench ``workload`` (aligned
-               channel words in one FOLD period from one    into its own registers, and channel writes   carriers, equal offsets); the
-               SRAM port, so gather words are lost.         wait in a holding register.                  FOLD = 2 run is not built
+               channel words in one FOLD period from one    into its own registers, and channel writes   carriers, equal offsets) at
+               SRAM port, so gather words are lost.         wait in a holding register. FOLD is limited  FOLD = 4, and at FOLD = 8 in
+                                                            to 4 to 8, and a lane unit stops the         run fold-range
+                                                            simulation on any other value.
 DR-5  serious  After ``rst_n`` alone the main domain's      The main domain requests the whole register  bench ``rst_main``
                configuration is at reset values while the   file when it leaves reset, and the carrier
                registers read back the programmed ones.     and channel ports stay closed until it has

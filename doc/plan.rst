@@ -30,7 +30,22 @@ Data flow
 
 A lane accepts one subcarrier every ``FOLD`` cycles. ``FOLD`` is set in
 ``rtl/pnc_params.vh`` and is 4, so a symbol of 792 subcarriers takes 3,168
-cycles. A slot holds 14 symbols.
+cycles. A slot holds 14 symbols. Cycle counts in this document are for a
+fold of 4.
+
+``FOLD`` may be set from 4 to 8. The lower bound is set by the arithmetic
+that a subcarrier shares. The correction filter computes the four parts of
+``z`` (I and Q on both antennas) one per cycle, the apply stage passes the
+four terms of a beat through one set of multipliers, and the weight unit's
+42-cycle schedule for an RB must fit in ``11 FOLD`` cycles. The estimator's
+correlator also takes one gather word per cycle from four carriers, each of
+which sends at most one word every ``FOLD`` cycles. The upper bound is set
+by the readout's gap counter, which holds ``FOLD - 1`` in 3 bits. The slot
+would allow up to 12, because 14 symbols of ``792 FOLD`` cycles at 888.9 ps
+must fit in the 125 us slot. Each lane unit that depends on ``FOLD`` stops
+the simulation at time 0 with a message when it is set outside this range.
+The estimator does not read ``FOLD`` and has no such check. The top-level
+testbench passes its workload run at a fold of 8 (run fold-range).
 
 For each symbol the lane writes the samples into its symbol buffer and sends
 the samples around each PT-RS element to the estimator on its gather port.

@@ -258,12 +258,25 @@ module lane_chmem (
     end
 
 `ifndef SYNTHESIS
-    // Arm the checks at the first reset, because the state before it means nothing
-    reg checks_armed = 1'b0;
+    // Arm the checks when a reset of at least four edges is released, so that every
+    // register they read is defined. From a random start the top's reset chain can
+    // show the lane a false reset of four edges at most, released for one edge
+    // before the real reset arrives, so no check runs on undefined state.
+    localparam [2:0] ARM_EDGES = 3'd4;
+
+    reg [2:0] reset_edges = 3'd0;
+    reg       checks_armed = 1'b0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            checks_armed <= 1'b1;
+            if (reset_edges != ARM_EDGES) begin
+                reset_edges <= reset_edges + 3'd1;
+            end
+        end else begin
+            if (reset_edges == ARM_EDGES) begin
+                checks_armed <= 1'b1;
+            end
+            reset_edges <= 3'd0;
         end
     end
 

@@ -18,6 +18,14 @@ module lane_mmse_apply (
 
 `include "pnc_params.vh"
 
+`ifndef SYNTHESIS
+    // Reject an unsupported fold
+    initial begin
+        assert (FOLD >= FOLD_MIN && FOLD <= FOLD_MAX)
+            else $error("lane_mmse_apply: FOLD %0d is outside %0d to %0d, the four terms of a beat share the multipliers", FOLD, FOLD_MIN, FOLD_MAX);
+    end
+`endif
+
     localparam integer APPLY_LATENCY = 7;
     localparam integer PHASES = 4;
 
@@ -182,12 +190,25 @@ module lane_mmse_apply (
     assign x_tag = tag_pipe[APPLY_LATENCY-1];
 
 `ifndef SYNTHESIS
-    // Arm the checks at the first reset, because the state before it means nothing
-    reg checks_armed = 1'b0;
+    // Arm the checks when a reset of at least four edges is released, so that every
+    // register they read is defined. From a random start the top's reset chain can
+    // show the lane a false reset of four edges at most, released for one edge
+    // before the real reset arrives, so no check runs on undefined state.
+    localparam [2:0] ARM_EDGES = 3'd4;
+
+    reg [2:0] reset_edges = 3'd0;
+    reg       checks_armed = 1'b0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            checks_armed <= 1'b1;
+            if (reset_edges != ARM_EDGES) begin
+                reset_edges <= reset_edges + 3'd1;
+            end
+        end else begin
+            if (reset_edges == ARM_EDGES) begin
+                checks_armed <= 1'b1;
+            end
+            reset_edges <= 3'd0;
         end
     end
 

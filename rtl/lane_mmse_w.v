@@ -20,6 +20,14 @@ module lane_mmse_w (
 
 `include "pnc_params.vh"
 
+`ifndef SYNTHESIS
+    // Reject an unsupported fold
+    initial begin
+        assert (FOLD >= FOLD_MIN && FOLD <= FOLD_MAX)
+            else $error("lane_mmse_w: FOLD %0d is outside %0d to %0d, an RB takes 42 cycles of its 11 FOLD budget", FOLD, FOLD_MIN, FOLD_MAX);
+    end
+`endif
+
     // Schedule steps, counted from the channel read
     localparam [5:0] STEP_LOAD = 6'd2;
     localparam [5:0] STEP_NORM = 6'd17;

@@ -42,10 +42,10 @@ module lane_pnc (
 `include "pnc_params.vh"
 
 `ifndef SYNTHESIS
-    // The filter steps through four output parts, one per cycle of a subcarrier
-    always @(posedge clk) begin
-        assert (FOLD == 4)
-            else $error("lane_pnc: the filter schedule needs FOLD = 4");
+    // Reject an unsupported fold
+    initial begin
+        assert (FOLD >= FOLD_MIN && FOLD <= FOLD_MAX)
+            else $error("lane_pnc: FOLD %0d is outside %0d to %0d, the four filter parts need four cycles and the gap counter holds FOLD - 1 in 3 bits", FOLD, FOLD_MIN, FOLD_MAX);
     end
 `endif
 

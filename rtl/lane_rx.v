@@ -50,6 +50,14 @@ module lane_rx (
 
 `include "pnc_params.vh"
 
+`ifndef SYNTHESIS
+    // Reject an unsupported fold
+    initial begin
+        assert (FOLD >= FOLD_MIN && FOLD <= FOLD_MAX)
+            else $error("lane_rx: FOLD %0d is outside %0d to %0d, which the rest of the lane needs", FOLD, FOLD_MIN, FOLD_MAX);
+    end
+`endif
+
     localparam [9:0] LAST_INDEX = SUBCARRIERS - 1;
     localparam [3:0] LAST_SYMBOL = SYMBOLS_PER_SLOT - 1;
     localparam [2:0] GAP_RELOAD = FOLD - 2;

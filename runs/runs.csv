@@ -81,3 +81,4 @@ signoff-est-3,2026-12-21,pnc_est,signoff,38.9,0.0,8.4,,0,4028.8,25705,PASS: 27 c
 signoff-top-3,2026-12-21,mullano_pnc,signoff,79.2,0.0,15.4,,18706,2076.4,18039,FAIL on eco-1: drc (V6 spacing), sdc (scan ports with no budget), levels (partition runs in progress); 26 pass; drop 1.28% with the partitions' power from Liberty alone
 signoff-top-5,2026-12-21,mullano_pnc,signoff,,,,,,,18770,stopped on eco-3 after 25 passes: ir 2.39% VDD and 3.19% VSS with the partitions' own power
 signoff-top-6,2026-12-21,mullano_pnc,signoff,71.5,0.0,16.2,,0,2118.9,18854,OPEN on eco-4: 28 pass; levels open for the lane; drop 1.68% VSS and 1.31% VDD; 230.8 mW
+fold-range,2026-12-21,mullano_pnc,sim,,,,,,,,top testbench workload at FOLD = 8 passes in 113992 cycles (symbol_cycles 6336); 65 runs at FOLD = 4 unchanged; FOLD = 2 and 9 stop at time 0
