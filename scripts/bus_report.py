@@ -1,5 +1,6 @@
 # Top-level buses: wire by layer and station places, from the final DEF
 
+import argparse
 import fnmatch
 import re
 import sys
@@ -25,8 +26,20 @@ STATIONS = ["u_gather0", "u_gather1", "u_gather2", "u_gather3", "u_bcast", "u_ch
             "u_rsb_west", "u_rsb_east", "u_rst", "u_cdc", "u_ahb"]
 
 
-def station_places(def_text, dbu):
-    section = def_text[def_text.index("\nCOMPONENTS "):def_text.index("\nEND COMPONENTS")]
+def fail(message):
+    sys.exit(f"bus report: {message}")
+
+
+def section_of(def_text, name, def_path):
+    start = def_text.find(f"\n{name} ")
+    end = def_text.find(f"\nEND {name}")
+    if start < 0 or end < start:
+        fail(f"no {name} section in {def_path}")
+    return def_text[start:end]
+
+
+def station_places(def_text, dbu, def_path):
+    section = section_of(def_text, "COMPONENTS", def_path)
     places = {station: [] for station in STATIONS}
     for name, x, y in re.findall(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section, re.M):
         station = name.split(".")[0]
@@ -35,8 +48,8 @@ def station_places(def_text, dbu):
     return places
 
 
-def nets_of(def_text):
-    section = def_text[def_text.index("\nNETS "):def_text.index("\nEND NETS")]
+def nets_of(def_text, def_path):
+    section = section_of(def_text, "NETS", def_path)
     for block in section.split(";\n"):
         match = re.search(r"^\s*- (\S+)", block, re.M)
         if match:
@@ -53,36 +66,66 @@ def wire_lengths(block, dbu):
                 y = last[1] if y == "*" else int(y)
                 if layer in lengths:
                     lengths[layer] += (abs(x - last[0]) + abs(y - last[1])) / dbu
+            elif x == "*" or y == "*":
+                raise ValueError("a route starts at a point with *")
             else:
                 x, y = int(x), int(y)
             last = (x, y)
     return lengths
 
 
+def parse_args():
+    parser = argparse.ArgumentParser(
+        prog="bus_report.py",
+        description="Wire length by layer of each top-level bus and the place of each station, "
+                    "from the top's routed DEF.")
+    parser.add_argument("def_path", metavar="DEF", help="routed DEF of mullano_pnc")
+    parser.add_argument("out_path", metavar="REPORT", help="report file to write")
+    return parser.parse_args()
+
+
 def main():
-    def_path, out_path = sys.argv[1:3]
-    text = open(def_path).read()
-    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    args = parse_args()
+    def_path, out_path = args.def_path, args.out_path
+    try:
+        with open(def_path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read {def_path}: {error.strerror}")
+    except UnicodeDecodeError:
+        fail(f"{def_path} is not a text DEF")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units or int(units.group(1)) == 0:
+        fail(f"no UNITS DISTANCE MICRONS in {def_path}")
+    dbu = int(units.group(1))
     totals = {bus: [0, dict.fromkeys(LAYERS, 0.0)] for bus in BUSES}
-    for name, block in nets_of(text):
+    for name, block in nets_of(text, def_path):
         pins = ["/".join(pin) for pin in re.findall(r"\(\s*(u_lane\d|u_est)\s+(\S+)\s*\)", block)]
         for bus, patterns in BUSES.items():
             if any(fnmatch.fnmatchcase(pin, pattern) for pin in pins for pattern in patterns):
                 totals[bus][0] += 1
-                for layer, length in wire_lengths(block, dbu).items():
+                try:
+                    lengths = wire_lengths(block, dbu)
+                except ValueError as error:
+                    fail(f"net {name} in {def_path}: {error}")
+                for layer, length in lengths.items():
                     totals[bus][1][layer] += length
                 break
-    with open(out_path, "w") as out:
+    try:
+        out = open(out_path, "w")
+    except OSError as error:
+        fail(f"cannot write {out_path}: {error.strerror}")
+    with out:
         out.write("bus nets " + " ".join(f"{layer}_um" for layer in LAYERS) + "\n")
         for bus, (count, lengths) in totals.items():
             if count == 0:
-                sys.exit(f"bus report: no nets for {bus} in {def_path}")
+                fail(f"no nets for {bus} in {def_path}")
             out.write(f"{bus} {count} " + " ".join(f"{lengths[layer]:.0f}" for layer in LAYERS) + "\n")
             print(f"bus report: {bus}, {count} nets", flush=True)
         out.write("station cells x_min_um x_max_um y_min_um y_max_um\n")
-        for station, points in station_places(text, dbu).items():
+        for station, points in station_places(text, dbu, def_path).items():
             if not points:
-                sys.exit(f"bus report: no cells of {station} in {def_path}")
+                fail(f"no cells of {station} in {def_path}")
             xs = sorted(x for x, _ in points)
             ys = sorted(y for _, y in points)
             low, high = len(xs) // 20, len(xs) - 1 - len(xs) // 20
