@@ -186,7 +186,10 @@ module lane_rx (
                 symbol <= symbol_now;
             end
 
-            if (emit) begin
+            // Hold the count at 0 while disabled, so that it restarts with the first beat after enable
+            if (!enable_now) begin
+                index <= 10'd0;
+            end else if (emit) begin
                 if (at_end) begin
                     index <= 10'd0;
                     write_half <= ~write_half;
