@@ -284,6 +284,21 @@ examined further. Flat timing misses by 6.2 ps on ``dout1_tvalid``. The
 ``clk`` trunk is balanced at SS with the middle of each view's earliest and
 latest clock-tree delay, which leaves the partitions' registers early
 against the top's own, and the stations are not held to regions, so the
-top's setup depends on where the placer puts them. The kit's FF view of the
-RVT XOR and XNOR cells has no arc from pin A to Y (its 211120 file names
-itself 250407), so flat timing at FF passes those arcs by with a warning.
+top's setup depends on where the placer puts them.
+
+An earlier version of this record said that the kit's FF view of the RVT
+XOR and XNOR cells has no arc from pin A to Y. That was wrong. The FF
+library has three timing groups from A to Y in each ``XOR2`` and ``XNOR2``
+cell (and from A and B to SN in ``HAxp5``): a positive-unate one when B is
+0, a negative-unate one when B is 1, and an unconditional non-unate one,
+whose tables equal those of the negative-unate group. The SS and TT
+libraries have only the two conditional groups. The timer links every cell
+to the library that it reads first, the SS one, and at FF it passes by the
+one group that the linked cell lacks, which is the warning. The
+conditional groups stay timed with the FF tables. ``scripts/xor_arcs.tcl``
+(run xor-arcs-1, ``make xor-arcs``) gives an ``XOR2x1`` between two flops
+7.85 to 18.97 ps from A to Y at FF against 17.19 to 42.29 ps at SS. With the
+A-to-Y groups deleted from a copy of the FF library, the same run gives
+13.91 to 37.67 ps at FF, the SS tables scaled, so the delays of the kit's
+own library are the FF tables' and no arc goes untimed. Nothing in the flow
+needed to change.
