@@ -61,11 +61,11 @@ Second review
 ===== ======== ============================================ ============================================ =================================
 ID    Severity Failing case                                 Fix                                          Covered by
 ===== ======== ============================================ ============================================ =================================
-SR-1  serious  With no phase noise, unit channels and       None yet. A least-squares fit of the three   ``model/evm_check.py``, which
-               random data, r(+-1) is dominated by data on  taps over the PT-RS elements would lower     fails and stays listed
-               the neighbouring subcarriers, so the side    the added error but needs a 3x3 complex
-               taps add about -12 dB of interference to a   solve per carrier and symbol.
-               clean symbol.
+SR-1  serious  With no phase noise, unit channels and       The estimator fits the taps by least         ``model/evm_check.py`` (runs
+               random data, r(+-1) is dominated by data on  squares over the PT-RS elements, with one    evm-before and evm-2); bench
+               the neighbouring subcarriers, so the side    Gauss-Seidel sweep (section *Phase-error     ``workload`` carrier 3
+               taps add about -12 dB of interference to a   estimation*). The table below lists the      (top-bench-est-1)
+               clean symbol.                                review of that change.
 SR-2  serious  The estimator learned the slot parity only   Every gather word carries the slot parity.   bench ``workload`` (channel and
                at the end-of-symbol word, so the first      The first element is read ahead from both    PT-RS values change per slot)
                symbol of every slot was correlated with     parities and selected when its words
@@ -85,6 +85,54 @@ SR-6  serious  The asynchronously asserted reset gate       The reset is synchro
                changes ready and valid inside the           both edges, and the port gates are driven
                neighbours' setup window.                    from a register, so port outputs change
                                                             only after a clock edge.
+===== ======== ============================================ ============================================ =================================
+
+Estimator change review
+-----------------------
+
+The least-squares estimator was planned with a full 3x3 solve and reviewed
+before any RTL was written. The review found the plan too large for the
+frozen outline and recommended the design that the specification now
+gives. ER-1 to ER-8 are its findings. The run record *Least-squares tap
+estimator* describes the runs.
+
+===== ======== ============================================ ============================================ =================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ =================================
+ER-1  serious  The full solve with the lag-2 sum adds       One Gauss-Seidel sweep on the two            synthesis est-synth-7 and
+               about 12,000 cells, which puts the           multipliers and the divider the solver       est-synth-9; no placement run
+               estimator near 100% of the area its SRAMs    already had, no lag-2 sum, and energy and
+               leave free. About 72% routes.                lag products on y >> 2. Synthesis adds
+                                                            1,517 cells (+7.4% of cell area), where
+                                                            full-width products added 3,166 (+14.8%).
+ER-2  serious  A raw copy of every sum for each carrier     The end-of-symbol word normalises the sums   assertions in ``est_corr``; unit
+               costs 516 flops a carrier, and a             in its own cycle and stores 218 bits a       bench ``pnc_est_tb`` (a word right
+               normaliser one cycle later would read sums   carrier. Assertions check that the job       behind its end word, est-unit-1);
+               that the carrier's next word has already     equals the sums of that cycle and that a     bad copies est-unit-bad-2 and -3
+               restarted.                                   word right behind restarts its sum.
+ER-3  serious  With ``g = y`` the planned solve returns     The imaginary part of ``p`` is negated       ``test_model.py`` normalisation
+               side taps of up to 6 LSB, partly because     before the shift, and ``t`` is taken from    known answers; evm-2 (no
+               ``-(r.im >> t)`` rounds up while ``b``       the negated value. Exact unity is not        impairment, -46.6 and -46.1 dB)
+               rounds down.                                 claimed, because the energy and lag sums
+                                                            drop two bits of y.
+ER-4  minor    ``CARRIER_WAIT`` has no minimum, so a small  The interface specification asks for 170     bench ``late_taps`` at 170 and
+               limit times out the last of four aligned     or more. Carrier 3 of four aligned           169 (top-bench-est-1, tap-delay-1)
+               carriers although the interface promised     carriers needs exactly 170.
+               their taps in time.
+ER-5  minor    The cell estimate rested on assumed          Every variant was synthesized, and the       est-synth-0 to est-synth-9
+               multiplier sizes.                            figures replace the estimate.
+ER-6  minor    ``p`` was given as 18+18 bits but held in    ``p``, ``b`` and ``e`` are 17+17 bits, the   model width checks
+               17+17, and a part of ``r.im`` at exactly     energies 16 bits, and ``t`` covers the       (``test_model.py``, evm-2);
+               ``-2^(16+t)`` gave ``p`` a value one past    negated imaginary part.                      unit bench corner kinds
+               17 bits.                                                                                  (est-unit-1)
+ER-7  minor    The held sample must be zero for an          The held sample is dropped by pos 2 words,   unit bench, whose slots use
+               element at ``k_m = 0`` after every kind of   every pos 3 word and reset. The DR-4         offsets 0 and 1 and end with
+               symbol end. The rules were checked only by   read-ahead is unchanged.                     close and disable words
+               reading.                                                                                  (est-unit-1); bench ``rst_main``
+                                                                                                         (offset 0)
+ER-8  minor    A carrier's job must be solved before its    Assertion in ``est_corr``; a solve takes     est-unit-1, top-bench-est-1; bad
+               next end-of-symbol word.                     39 cycles, and the next end word comes at    copy est-unit-bad-1
+                                                            least 3,168 cycles later.
 ===== ======== ============================================ ============================================ =================================
 
 Changes to the plan

@@ -113,13 +113,19 @@ Offset   Name               Type Reset      Fields
 0x100    ``CARRIER_CFG``    RW   0x0        0: enable; 1: bypass; 2: density (0: every
                                             2 RBs, 1: every 4 RBs); 7:4: offset (a
                                             write above 11 stores 11)
-0x104    ``CARRIER_WAIT``   RW   0x400      10:0: tap wait limit in ``clk`` cycles
+0x104    ``CARRIER_WAIT``   RW   0x400      10:0: tap wait limit in ``clk`` cycles,
+                                            170 or more
 0x108    ``CARRIER_SYMS``   RO   0x0        15:0: symbols detected
 0x10C    ``CARRIER_FRAME``  RO   0x0        15:0: framing errors
 0x110    ``CARRIER_TOUT``   RO   0x0        15:0: tap timeouts
 0x114    ``CARRIER_LATE``   RO   0x0        15:0: late taps dropped
 0x118    ``CARRIER_SOLVED`` RO   0x0        15:0: symbols solved by the estimator
 ======== ================== ==== ========== =========================================
+
+Set ``CARRIER_WAIT`` to at least 170. A smaller limit times out the last of
+four carriers that end a symbol together, because each solve ahead of it
+adds 40 cycles (design specification, section "Latencies"). The register
+still accepts any value from 0 to 2,047.
 
 ``STATUS`` reads 0x3 after either reset until the main domain is out of
 reset and the register file has arrived, then 0x0. The counters count in the
@@ -169,8 +175,9 @@ Carrier word in the first cycle after   Not accepted (``cin_tready`` is 0)
 Carrier word in the first cycle after   Accepted at the usual rate; the lane
 ``ahb_hresetn`` is released             keeps its configuration until the reset
                                         values arrive at the next slot.
-Four carriers end a symbol together     Solved in carrier order; all taps are
-                                        returned well within the wait limit.
+Four carriers end a symbol together     Solved in carrier order; the last
+                                        carrier's taps arrive within any wait
+                                        limit of 170 or more.
 ======================================= ======================================
 
 

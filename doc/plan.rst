@@ -44,7 +44,7 @@ by the readout's gap counter, which holds ``FOLD - 1`` in 3 bits. The slot
 would allow up to 12, because 14 symbols of ``792 FOLD`` cycles at 888.9 ps
 must fit in the 125 us slot. Each lane unit that depends on ``FOLD`` stops
 the simulation at time 0 with a message when it is set outside this range.
-The estimator does not read ``FOLD`` and has no such check. The top-level
+The estimator's correlator has the same check. The top-level
 testbench passes its workload run at a fold of 8 (run fold-range).
 
 For each symbol the lane writes the samples into its symbol buffer and sends
@@ -265,11 +265,34 @@ of the slot's 44,352 cycles.
 Phase-error estimation
 ----------------------
 
-For each carrier and symbol the estimator accumulates, for every gather word
-of element ``m`` at position ``pos`` (``l = pos - 1``)::
+The estimator fits the three taps of a carrier and symbol by least squares
+over the PT-RS elements of both antennas. For element ``m`` at subcarrier
+``k`` the regressor on antenna ``a`` is ``(y(a, k-1), y(a, k), y(a, k+1))``
+and the target is ``g(a, m)``, so the taps solve ``R v = p`` with
+``v = (w(+1), w(0), w(-1))``, the Gram matrix ``R`` of the regressors and
+their correlation ``p`` with ``g``. The solver does not invert ``R``. It
+takes ``w(0)`` from the centre alone and each side tap from what ``w(0)``
+leaves, one Gauss-Seidel sweep from unity, and it leaves out the lag-2 term
+of ``R``.
 
-    r(l) += conj(g(0, m)) * y(0) + conj(g(1, m)) * y(1)       40+40 bits
-    E    += |g(0, m)|^2 + |g(1, m)|^2      once, at the pos 1 word   40 bits
+Sums
+~~~~
+
+For every gather word of element ``m`` at position ``pos`` the estimator
+adds, with ``l = pos - 1`` and ``u = y >> 2`` for each part of each
+antenna's sample::
+
+    r(l)   += conj(g(0, m)) * y(0) + conj(g(1, m)) * y(1)
+    S(pos) += |u(0)|^2 + |u(1)|^2
+    L01    += conj(h(0)) * u(0) + conj(h(1)) * u(1)       at pos 1
+    L12    += conj(h(0)) * u(0) + conj(h(1)) * u(1)       at pos 2
+
+``h`` is the carrier's held sample, the ``u`` of its last word if that word
+was at pos 0 or pos 1. A word at pos 2, any word at pos 3 and reset drop the
+held sample, so ``h`` is zero for an element at ``k_m = 0``, which has no
+pos 0 word, and that element adds nothing to ``L01``. The energy and lag
+sums take the samples without their two lowest bits, which keeps their
+multipliers at 10 x 10 bits.
 
 ``g`` is read from the SRAM of the word's parity. Each carrier's next
 element is read ahead from both SRAMs into a register pair while the
@@ -277,29 +300,107 @@ previous element is in progress, and the pair is selected by the parity
 that arrives with the element's words. The next element is ``m + 1``, or
 element 0 after the words flagged as the last element.
 
-``E`` is added at the pos 1 word even where ``k_m = 0`` has no pos 0 word.
-At the end-of-symbol word the sums are handed to the shared solver and
-cleared. The solver computes::
+A part of ``y`` lies in ``[-2048, 2047]`` and of ``u`` in ``[-512, 511]``,
+and a symbol has at most 33 elements, so every sum is exact in these
+widths.
 
-    if r(0) = 0: w(0) = 8192, w(+-1) = 0
-    t   = smallest t >= 0 with both parts of r(0) >> t in 16 bits
-    a   = r(0) >> t                                16+16 bits
-    b   = sat(r(+-1) >> t, 18)                     18+18 bits
-    e   = usat(E >> t, 18)
-    q   = |a|^2                                    32 bits unsigned, > 0
-    u   = 31 - floor(log2(q))
-    d16 = (q << u) >> 16
-    rq  = floor(2^31 / d16)                        17 bits unsigned
-    w(0)   = sat(rnd(e * conj(a) * rq, 34 - u), 16)
-    v(+-1) = sat(rnd(b(+-1) * conj(a) * rq, 34 - u), 18)
-    w(+-1) = sat(rnd(-(v(+-1) * w(0)), 13), 16)
+================== ======== ==============================================
+Sum                Bits     Bound
+================== ======== ==============================================
+``r(l)``           35+35    ``|r| <= 33 * 4 * 2^15 * 2^11 < 2^33.1``
+``S(pos)``         26 u     ``S <= 33 * 4 * 2^18 < 2^25.1``
+``L01``, ``L12``   27+27    ``|L| <= 33 * 4 * 2^18 < 2^25.1``
+================== ======== ==============================================
 
-"In 16 bits" is the signed range, so -32768 fits. In ``w(+-1)`` the product
-is negated before rounding, and real and imaginary parts are rounded and
-saturated separately. This is ``w(0) = E D conj(r(0))`` and ``w(+-1) = -r(+-1) conj(r(0)) D w(0)``
-with ``D = 1 / |r(0)|^2``. Carriers whose end-of-symbol words arrive in the
-same cycle are solved in carrier order. The taps go out on the broadcast bus
-with the carrier's valid bit and the symbol's buffer-half tag.
+Every word at pos 3 marks the carrier's sums empty, so that its next word
+starts them afresh. Only an end-of-symbol word also hands them to the
+solver, and a close-only or disable word does not.
+
+Normalisation
+~~~~~~~~~~~~~
+
+The end-of-symbol word normalises the carrier's sums in the cycle in which
+it reaches them and stores the result as the carrier's job. The sums must
+be read in that cycle, because the carrier's next word can follow one cycle
+later and restart a sum. One shift ``t`` serves every sum, so that ``R``
+and ``p`` keep their ratio::
+
+    top = S(0) | S(1) | S(2) | free(r(l).re >> 4) | free((-r(l).im) >> 4)   for l = -1, 0, +1
+    t   = max(0, bits(top) - 16)                                 0 to 14
+
+    a = S(0) >> t      d = S(1) >> t      f = S(2) >> t          16 bits unsigned
+    b = L01 >> t       e = L12 >> t                              17+17 bits
+    p(i) = (r(i-1).re >> (t + 4), (-r(i-1).im) >> (t + 4))       17+17 bits, i = 0, 1, 2
+
+``free(x)`` is ``x`` for ``x >= 0`` and ``-x - 1`` otherwise, and
+``bits(x)`` is the number of bits up to the highest 1. The imaginary part
+of ``p`` is negated before the shift, so that it rounds down as ``b`` and
+``e`` do, and ``t`` is taken from the negated value, so that ``p`` always
+fits in 17 bits. The extra shift of 4 gives ``p`` the scale of the
+shortened samples. The Cauchy-Schwarz inequality bounds ``|L01|`` and
+``|L12|`` by the larger of their two energies, so ``b`` and ``e`` fit as
+well.
+
+Solve
+~~~~~
+
+The solver takes one job at a time, lowest carrier first, and computes::
+
+    if d = 0: w(0) = 8192, w(+-1) = 0
+    a' = a + (d >> 5)          f' = f + (d >> 5)                 17 bits unsigned
+
+    recip(x):  L = floor(log2(x))
+               x16 = x << (15 - L), or x >> 1 when L = 16        2^15 <= x16 < 2^16
+               rq  = floor(2^31 / x16)                           17 bits unsigned
+
+    w(0) = sat(rnd(p(1) * rq(d), 3 + L(d)), 16)
+    if rnd(p(1) * rq(d), 3 + L(d)) does not fit in 16 bits: w(+-1) = 0
+    w(+1) = side(p(0), b, a')
+    w(-1) = side(p(2), conj(e), f')
+
+    side(q, c, x):  0 if x < 4, else
+               n  = q * 2^13 - c * w(0)                          36+36 bits
+               n' = sat(rnd(n, L(x) - 1), 18)
+               w  = sat(rnd(n' * rq(x), 17), 16)
+
+This is ``w(0) = p(1) / d``, ``w(+1) = (p(0) - b w(0)) / a'`` and
+``w(-1) = (p(2) - conj(e) w(0)) / f'`` at the tap scale. The loading
+``d / 32`` on ``a`` and ``f`` keeps a symbol whose PT-RS neighbours are zero
+solvable and then gives the plain common-phase estimate. When ``w(0)``
+saturates, its residual means nothing, so the side taps are zero. Real and
+imaginary parts are rounded and saturated separately. ``rq(d)`` and
+``L(d)`` use ``d``, ``rq(x)`` and ``L(x)`` the diagonal of the side tap.
+
+Because ``u`` drops two bits, the taps are not exactly unity when ``g``
+equals ``y(k)``, but the error that they add then stays below -45 dB at
+the PT-RS level of 640 (run evm-2). A sample part below 4 in magnitude
+gives zero or -1 in ``u``, so the sums of a very weak symbol are coarse.
+
+The solver has two multipliers, each split at bit 9 of its second operand,
+and one divider that gives two bits of ``rq`` a cycle. A product issued at
+step ``s`` is in its register at the end of step ``s + 4``, and a
+reciprocal started at step ``s`` is ready at step ``s + 10``.
+
+======= ======================================== ================
+Step    Work                                     Ready at end of
+======= ======================================== ================
+0       ``d = 0`` test, start ``recip(d)``       9
+10, 11  ``w(0)``, real and imaginary part        14, 15
+11      start ``recip(a')``                      20
+16, 17  ``n'`` of ``w(+1)``                      20, 21
+21, 22  ``w(+1)``                                25, 26
+22      start ``recip(f')``                      31
+23, 24  ``n'`` of ``w(-1)``                      27, 28
+32, 33  ``w(-1)``                                36, 37
+38      taps to the broadcast register
+======= ======================================== ================
+
+A solve takes 39 cycles, and the solver idles for one cycle between jobs.
+A carrier's job must be solved before its next end-of-symbol word, which is
+at least 3,168 cycles later. Carriers whose end-of-symbol words arrive in
+the same cycle are solved in carrier order. The taps go out on the
+broadcast bus with the carrier's valid bit and the symbol's buffer-half
+tag.
 
 
 Symbol buffer
@@ -413,6 +514,16 @@ broadcast            estimator output register, station, lane input     3       
                      register, the same cycle at all four lanes
 pass-through         west edge, ``u_lane0`` to ``u_lane3``, east edge   6         7
 ==================== ================================================== ========= =====
+
+The estimator's own latency depends on the queue in front of its solver.
+An end-of-symbol word that meets an idle solver and no other word has its
+taps at the estimator's output 45 cycles after it reached the input: 4
+cycles to the job, one to start the solver, 39 for the solve and one for
+the broadcast register. Each job ahead of it adds 40 cycles, so the last of
+four aligned carriers waits 165 cycles. At the lane, that carrier's taps
+arrive 170 cycles after it accepted subcarrier 791, which is the smallest
+wait limit that does not time it out (bench ``late_taps``, runs
+top-bench-est-1 and tap-delay-1).
 
 
 Test

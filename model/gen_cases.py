@@ -138,17 +138,10 @@ class Case:
             clean = np.einsum("kal,lk->ak", h, data) * AMPLITUDE
 
             # common phase error and ICI
-            self.phase[carrier] += rng.normal(0.0, 0.15)
-            rotation = np.exp(1j * self.phase[carrier])
-            theta = 0.03 * complex_normal(rng, ())
+            self.phase[carrier], rotation, theta = draw_phase_noise(rng, self.phase[carrier])
             if not phase_noise:
                 rotation, theta = 1.0, 0.0
-            c_zero = rotation * (1.0 - 0.5 * abs(theta) ** 2)
-            c_plus = rotation * 1j * theta
-            c_minus = rotation * 1j * np.conj(theta)
-            impaired = c_zero * clean
-            impaired[:, 1:] += c_plus * clean[:, :-1]
-            impaired[:, :-1] += c_minus * clean[:, 1:]
+            impaired = apply_phase_noise(clean, rotation, theta)
 
             noise = complex_normal(rng, (2, SYMBOL)) * np.sqrt(slot.noise) * AMPLITUDE
             received = impaired + noise
@@ -206,8 +199,29 @@ def complex_normal(rng, shape):
     return (rng.normal(size=shape) + 1j * rng.normal(size=shape)) / np.sqrt(2)
 
 
-def full_slots(case, carriers, slots, symbols):
-    """Offer the channels of `slots` slots and send `symbols` symbols of each."""
+def draw_phase_noise(rng, phase):
+    """Next phase of the random walk, its rotation and the ICI parameter."""
+    phase += rng.normal(0.0, 0.15)
+    theta = 0.03 * complex_normal(rng, ())
+    return phase, np.exp(1j * phase), theta
+
+
+def apply_phase_noise(clean, rotation, theta):
+    """Three-tap convolution across the subcarriers of both antennas."""
+    c_zero = rotation * (1.0 - 0.5 * abs(theta) ** 2)
+    c_plus = rotation * 1j * theta
+    c_minus = rotation * 1j * np.conj(theta)
+    impaired = c_zero * clean
+    impaired[:, 1:] += c_plus * clean[:, :-1]
+    impaired[:, :-1] += c_minus * clean[:, 1:]
+    return impaired
+
+
+def full_slots(case, carriers, slots, symbols, still=()):
+    """Offer the channels of `slots` slots and send `symbols` symbols of each.
+
+    The carriers in `still` get no phase noise.
+    """
     channels = [{c: case.channel(c) for c in carriers} for _ in range(slots)]
     for index in range(min(2, slots)):
         case.offer(index % 2, channels[index])
@@ -217,7 +231,7 @@ def full_slots(case, carriers, slots, symbols):
         if count <= 0:
             break
         for c in carriers:
-            case.symbols(c, channels[index][c], count)
+            case.symbols(c, channels[index][c], count, phase_noise=c not in still)
         remaining -= count
         if index + 2 < slots:
             case.offer(index % 2, channels[index + 2])
@@ -228,9 +242,10 @@ def full_slots(case, carriers, slots, symbols):
 
 def case_workload():
     case = Case("workload", 101, "Four carriers at full rate with default configuration.")
-    full_slots(case, range(4), 3, 16)
+    full_slots(case, range(4), 3, 16, still=(3,))
     case.step("Program every carrier with the default configuration and offer all "
-              "four carriers at full rate from the first cycle.")
+              "four carriers at full rate from the first cycle. Carrier 3 carries "
+              "random data without phase noise.")
     case.step("Offer chs.hex from the first cycle. Slot 2's words follow slot 1's "
               "and wait until each destination frees parity 0.")
     case.step("Compare every output beat and check that every channel word has been "
@@ -590,13 +605,15 @@ def write_case(case, root):
 
 def write_trace(path, lane):
     lines = ["# symbol slot index parity half bypass unity padded "
-             "r(-1) r(0) r(+1) E w(-1) w(0) w(+1)"]
+             "r(-1) r(0) r(+1) S0 S1 S2 L01 L12 w(-1) w(0) w(+1)"]
     for t in lane.trace:
-        r = " ".join("%d %d" % part for part in t["r"])
+        sums = t["sums"]
+        r = " ".join("%d %d" % part for part in sums["r"])
+        gram = " ".join(str(v) for v in list(sums["S"]) + list(sums["L01"]) + list(sums["L12"]))
         w = " ".join("%d %d" % tap for tap in t["taps"])
-        lines.append("%d %d %d %d %d %d %d %d %s %d %s" % (
+        lines.append("%d %d %d %d %d %d %d %d %s %s %s" % (
             t["symbol"], t["slot"], t["index"], t["parity"], t["half"], t["bypass"],
-            int(t["unity"]), t["padded"], r, t["energy"], w))
+            int(t["unity"]), t["padded"], r, gram, w))
     return write_lines(path, lines)
 
 
@@ -713,7 +730,8 @@ RBs, and is quantized to the channel word (2^12 = 1.0). The noise variance
 is drawn per slot for a signal-to-noise ratio of 18 dB to 28 dB. Phase noise
 is applied per symbol as a common phase error, which moves as a random walk
 from symbol to symbol, and as a three-tap convolution across the subcarriers
-with side taps of about 0.03. At the PT-RS subcarriers layer 0 carries a
+with side taps of about 0.03. Carrier 3 of the workload case has none, so
+that its taps show what the estimator adds to a clean symbol. At the PT-RS subcarriers layer 0 carries a
 known QPSK value of unit modulus and layer 1 carries zero. The estimator's
 PT-RS channel word is the quantized layer 0 channel of the element's RB
 times that value times 640, so ``y(k_m)`` is close to ``g``. Samples are
@@ -744,8 +762,10 @@ File             Hex digits Contents
 ``taps<c>.txt``  text       one line per detected symbol: symbol, slot,
                             symbol in slot, parity, buffer half, bypass,
                             unity, padded subcarriers, ``r(-1)``, ``r(0)``,
-                            ``r(+1)``, ``E`` and ``w(-1)``, ``w(0)``,
-                            ``w(+1)`` (I and Q), in decimal, for debugging
+                            ``r(+1)`` (I and Q), ``S0``, ``S1``, ``S2``,
+                            ``L01`` and ``L12`` (I and Q) and ``w(-1)``,
+                            ``w(0)``, ``w(+1)`` (I and Q), in decimal, for
+                            debugging
 ================ ========== =================================================
 
 The testbench does not compare ``taps<c>.txt``. Its buffer half assumes that

@@ -179,56 +179,117 @@ def gather_words(samples, density, offset):
 
 # Phase-error estimation
 
+LOADING_SHIFT = 5
+LOW_BITS = 2
+
+
 def correlate(words, g):
+    """Sums of one carrier and symbol, in the order in which the words arrive.
+
+    r[l] is the correlation with the PT-RS channel at pos l + 1. S[pos] is the
+    energy of the samples at pos, and L01 and L12 are the lag sums between the
+    samples of pos 0 and 1 and of pos 1 and 2, all three taken from the
+    samples without their LOW_BITS lowest bits.
+    """
     r = [[0, 0], [0, 0], [0, 0]]
-    energy = 0
+    energy = [0, 0, 0]
+    lag = [[0, 0], [0, 0]]
+    held = None
     for m, pos, final, y0, y1 in words:
         (g0r, g0i), (g1r, g1i) = g[m]
         r[pos][0] += g0r * y0[0] + g0i * y0[1] + g1r * y1[0] + g1i * y1[1]
         r[pos][1] += g0r * y0[1] - g0i * y0[0] + g1r * y1[1] - g1i * y1[0]
-        if pos == 1:
-            energy += g0r * g0r + g0i * g0i + g1r * g1r + g1i * g1i
+        u0r, u0i, u1r, u1i = (v >> LOW_BITS for v in y0 + y1)
+        energy[pos] += u0r * u0r + u0i * u0i + u1r * u1r + u1i * u1i
+        if pos > 0 and held is not None:
+            h0r, h0i, h1r, h1i = held
+            lag[pos - 1][0] += h0r * u0r + h0i * u0i + h1r * u1r + h1i * u1i
+            lag[pos - 1][1] += h0r * u0i - h0i * u0r + h1r * u1i - h1i * u1r
+
+        # hold the sample for the next word, and drop it after pos 2
+        held = (u0r, u0i, u1r, u1i) if pos < 2 else None
+
     for part in r:
-        check(fits(part[0], 40) and fits(part[1], 40), "r exceeds 40 bits")
-    check(ufits(energy, 40), "E exceeds 40 bits")
-    return [tuple(part) for part in r], energy
+        check(fits(part[0], 35) and fits(part[1], 35), "r exceeds 35 bits")
+    for value in energy:
+        check(ufits(value, 26), "S exceeds 26 bits")
+    for pair in lag:
+        check(fits(pair[0], 27) and fits(pair[1], 27), "L exceeds 27 bits")
+    return {"r": [tuple(part) for part in r], "S": energy,
+            "L01": tuple(lag[0]), "L12": tuple(lag[1])}
 
 
-def solve(r, energy):
-    r_minus, r_zero, r_plus = r
-    if r_zero == (0, 0):
+def normalise(sums):
+    """Shift every sum by one t into the solver's widths.
+
+    r is shifted by 2 LOW_BITS more than the other sums, so that p has the
+    scale of the shortened samples.
+    """
+    down = 2 * LOW_BITS
+    top = 0
+    for value in sums["S"]:
+        top |= value
+    for real, imag in sums["r"]:
+        for value in (real >> down, (-imag) >> down):
+            top |= value ^ (value >> 63)
+    t = max(0, top.bit_length() - 16)
+    a, d, f = (value >> t for value in sums["S"])
+    b = tuple(value >> t for value in sums["L01"])
+    e = tuple(value >> t for value in sums["L12"])
+    p = [(real >> (t + down), (-imag) >> (t + down)) for real, imag in sums["r"]]
+    for value in (a, d, f):
+        check(ufits(value, 16), "normalised S exceeds 16 bits")
+    for value in b + e + tuple(v for pair in p for v in pair):
+        check(fits(value, 17), "normalised L or p exceeds 17 bits")
+    return {"t": t, "a": a, "d": d, "f": f, "b": b, "e": e, "p": p}
+
+
+def reciprocal(x):
+    """rq and L with 1 / x close to rq 2^(-16 - L)."""
+    check(ufits(x, 17), "divisor exceeds 17 bits")
+    level = log2_floor(x)
+    x16 = x << (15 - level) if level <= 15 else x >> (level - 15)
+    rq = (1 << 31) // x16
+    check(ufits(rq, 17), "rq exceeds 17 bits")
+    return rq, level
+
+
+def side_tap(target, coupling, w0, diagonal):
+    """One side tap from the residual of w(0), zero when the diagonal is below 4."""
+    if diagonal < 4:
+        return (0, 0)
+    rq, level = reciprocal(diagonal)
+    product = (coupling[0] * w0[0] - coupling[1] * w0[1],
+               coupling[0] * w0[1] + coupling[1] * w0[0])
+    residual = (target[0] * 8192 - product[0], target[1] * 8192 - product[1])
+    for part in residual:
+        check(fits(part, 36), "residual exceeds 36 bits")
+    short = tuple(sat(rnd(part, level - 1), 18) for part in residual)
+    return tuple(sat(rnd(part * rq, 17), 16) for part in short)
+
+
+def solve(sums):
+    """Taps (w(-1), w(0), w(+1)) from one Gauss-Seidel sweep from the centre."""
+    n = normalise(sums)
+    if n["d"] == 0:
         return UNITY
 
-    # normalize r(0) to 16 bits
-    t = 0
-    while not (fits(r_zero[0] >> t, 16) and fits(r_zero[1] >> t, 16)):
-        t += 1
-    ar, ai = r_zero[0] >> t, r_zero[1] >> t
-    e = usat(energy >> t, 18)
+    # load the side diagonals
+    a = n["a"] + (n["d"] >> LOADING_SHIFT)
+    f = n["f"] + (n["d"] >> LOADING_SHIFT)
 
-    # reciprocal of |a|^2
-    q = ar * ar + ai * ai
-    check(0 < q < (1 << 32), "q out of range")
-    u = 31 - log2_floor(q)
-    d16 = (q << u) >> 16
-    rq = (1 << 31) // d16
-    check(ufits(rq, 17), "rq exceeds 17 bits")
-    shift = 34 - u
+    # centre tap
+    rq, level = reciprocal(n["d"])
+    raw = tuple(rnd(part * rq, 3 + level) for part in n["p"][1])
+    w0 = tuple(sat(part, 16) for part in raw)
+    if w0 != raw:
+        return ((0, 0), w0, (0, 0))
 
-    w0 = (sat(rnd(e * ar * rq, shift), 16), sat(rnd(-e * ai * rq, shift), 16))
-
-    # side taps
-    sides = []
-    for side in (r_minus, r_plus):
-        br, bi = sat(side[0] >> t, 18), sat(side[1] >> t, 18)
-        pr = br * ar + bi * ai
-        pi = bi * ar - br * ai
-        vr = sat(rnd(pr * rq, shift), 18)
-        vi = sat(rnd(pi * rq, shift), 18)
-        mr = vr * w0[0] - vi * w0[1]
-        mi = vr * w0[1] + vi * w0[0]
-        sides.append((sat(rnd(-mr, 13), 16), sat(rnd(-mi, 13), 16)))
-    return (sides[0], w0, sides[1])
+    # side taps, y(k-1) takes w(+1) and y(k+1) takes w(-1)
+    e = n["e"]
+    plus = side_tap(n["p"][0], n["b"], w0, a)
+    minus = side_tap(n["p"][2], (e[0], -e[1]), w0, f)
+    return (minus, w0, plus)
 
 
 # Phase correction
@@ -454,8 +515,8 @@ class Lane:
         words = gather_words(samples, density, offset)
         check(len(self.channel.g) >= len(ptrs_positions(density, offset)),
               "estimator channel has too few elements")
-        r, energy = correlate(words, self.channel.g)
-        taps = solve(r, energy)
+        sums = correlate(words, self.channel.g)
+        taps = solve(sums)
         self.solved += 1
 
         # correct and detect
@@ -471,7 +532,7 @@ class Lane:
             "symbol": self.symbols, "slot": self.slot_number, "index": self.index,
             "parity": self.parity, "half": self.half, "density": density,
             "offset": offset, "bypass": self.bypass, "unity": unity,
-            "padded": padding, "r": r, "energy": energy, "taps": taps})
+            "padded": padding, "sums": sums, "taps": taps})
         self.symbols += 1
         self.half ^= 1
         self.index += 1

@@ -226,85 +226,133 @@ def test_gather_words():
     assert len(words) == 3 * 17 and words[0][3] == (6, -6)
 
 
-def clean_ptrs_symbol(g, density, offset, rotation=1.0):
-    samples = [ZERO] * pm.SUBCARRIERS
-    for m, k in enumerate(pm.ptrs_positions(density, offset)):
-        pair = []
-        for re, im in g[m]:
-            value = complex(re, im) * rotation
-            pair.append((int(round(value.real)), int(round(value.imag))))
-        samples[k] = tuple(pair)
-    return samples
+def random_symbol(rng, scale=640):
+    return [((rng.randint(-scale, scale), rng.randint(-scale, scale)),
+             (rng.randint(-scale, scale), rng.randint(-scale, scale)))
+            for _ in range(pm.SUBCARRIERS)]
 
 
-def test_solver_gives_unity_for_clean_ptrs():
-    rng = random.Random(14)
-    for trial in range(40):
-        density = trial % 2
-        offset = trial % 12
-        scale = rng.choice((40, 300, 2000))
-        g = [((rng.randint(-scale, scale), rng.randint(-scale, scale)),
-              (rng.randint(-scale, scale), rng.randint(-scale, scale)))
-             for _ in range(33)]
-        samples = clean_ptrs_symbol(g, density, offset)
-        if WRONG and trial == 0:
-            samples[offset + 1] = ((50, 0), (0, 0))
-        r, energy = pm.correlate(pm.gather_words(samples, density, offset), g)
-        taps = pm.solve(r, energy)
-        assert taps == pm.UNITY, "trial %d gave %s" % (trial, taps)
+def test_correlate_known_answers():
+    # one element at k = 0 and one at k = 24, with g = 1 on antenna 0
+    y = {0: ((40, 8), (4, 0)), 1: ((-12, 20), (0, 0)),
+         23: ((8, 0), (0, 4)), 24: ((4, -4), (0, 0)), 25: ((0, 12), (8, 8))}
+    samples = [y.get(k, ZERO) for k in range(pm.SUBCARRIERS)]
+    words = pm.gather_words(samples, 0, 0)[:5]
+    g = [((1, 0), (0, 0)), ((1, 0), (0, 0))]
+    sums = pm.correlate(words, g)
+    assert sums["r"] == [(8, 0), (44, 4), (-12, 32)], sums["r"]
+
+    # S and L take y >> 2, and k = 0 has no y(k-1)
+    assert sums["S"] == [5, 105 + 2, 34 + 17], sums["S"]
+    assert sums["L01"] == (2, -2), sums["L01"]
+    assert sums["L12"] == (-20 - 3, 56 + 3), sums["L12"]
+
+
+def test_normalise_known_answers():
+    sums = {"r": [(0, 0), (1 << 20, -(1 << 20)), (5, -5)], "S": [3, 1 << 16, 7],
+            "L01": (-9, 9), "L12": (0, 0)}
+    n = pm.normalise(sums)
+    assert n["t"] == 1 and n["d"] == 1 << 15 and n["a"] == 1 and n["f"] == 3, n
+    assert n["b"] == (-5, 4), n["b"]
+    assert n["p"][1] == (1 << 15, 1 << 15) and n["p"][2] == (0, 0), n["p"]
+
+    # -r.im decides t, so p keeps 17 bits at r.im = -2^20
+    n = pm.normalise({"r": [(0, 0), (0, -(1 << 20)), (0, 0)], "S": [0, 1, 0],
+                      "L01": (0, 0), "L12": (0, 0)})
+    assert n["t"] == 1 and n["p"][1] == (0, 1 << 15), n
 
 
 def test_solver_known_answers():
-    # t = 0, u = 12, d16 = 62500, rq = 34359, shift 22, worked by hand
-    r = [(100, 50), (1000, 0), (0, -200)]
-    assert pm.solve(r, 2000) == ((-1638, -820), (16384, 0), (0, 3276))
+    def sums(r, energy, l01=(0, 0), l12=(0, 0)):
+        return {"r": [tuple(v << 4 for v in part) for part in r], "S": energy,
+                "L01": l01, "L12": l12}
 
-    # E >> t above 18 bits saturates e, and w(0) saturates at 16 bits
-    assert pm.solve(r, 300000)[1] == (32767, 0)
+    # d = 1000, rq = 33554, w(0) = rnd(1000 rq, 12)
+    assert pm.solve(sums([(0, 0), (1000, 0), (0, 0)], [0, 1000, 0])) == pm.UNITY
 
-    # t = 2 with a negative part, a = (17500, -1)
-    taps = pm.solve([(0, 0), (70000, -3), (0, 0)], 70000)
-    assert taps[1] == (8192, 0), taps
+    # a = 2048 + 128, num' = 8192, rq = 61680, w(+1) = rnd(8192 rq, 17), worked by hand
+    want = ((0, 0), (8192, 0), (3855, 0))
+    energy = [2049 if WRONG else 2048, 4096, 0]
+    taps = pm.solve(sums([(2048, 0), (4096, 0), (0, 0)], energy, l01=(1024, 0)))
+    assert taps == want, taps
+
+    # w(0) of 40000 clips, so the side taps are zero
+    taps = pm.solve(sums([(2048, 0), (40000, 0), (0, 0)], [2048, 8192, 0], l01=(1024, 0)))
+    assert taps == ((0, 0), (32767, 0), (0, 0)), taps
+
+    # a = 100 / 32 is below 4, so w(+1) is zero although p(0) is not
+    taps = pm.solve(sums([(64, 0), (100, 0), (0, 0)], [0, 100, 0]))
+    assert taps == pm.UNITY, taps
 
 
-def test_solver_zero_correlation_gives_unity():
-    assert pm.solve([(5, 5), (0, 0), (7, -7)], 123456) == pm.UNITY
+def test_solver_zero_d_gives_unity():
+    sums = {"r": [(5, 5), (70000, 9), (7, -7)], "S": [123, 0, 456],
+            "L01": (0, 0), "L12": (3, 3)}
+    assert pm.solve(sums) == pm.UNITY
+
+
+def test_solver_near_unity_without_impairment():
+    # g = y(k) with data around the PT-RS, and with the PT-RS alone
+    rng = random.Random(14)
+    worst = 0.0
+    for trial in range(40):
+        density = trial % 2
+        offset = trial % 12
+        scale = rng.choice((300, 640, 2000))
+        samples = random_symbol(rng, scale)
+        if trial % 4 == 3:
+            positions = set(pm.ptrs_positions(density, offset))
+            samples = [pair if k in positions else ZERO for k, pair in enumerate(samples)]
+        g = [samples[k] for k in pm.ptrs_positions(density, offset)]
+        if WRONG and trial == 0:
+            g[0] = ((2047, 0), (0, 0))
+        taps = pm.solve(pm.correlate(pm.gather_words(samples, density, offset), g))
+        error = max(abs(complex(*taps[1]) / 8192 - 1), abs(complex(*taps[0])) / 8192,
+                    abs(complex(*taps[2])) / 8192)
+        worst = max(worst, error)
+        assert error < 0.01, "trial %d gave %s" % (trial, taps)
+    print("    largest tap error %.4f" % worst)
 
 
 def test_solver_tracks_common_phase():
     rng = random.Random(15)
-    g = [((rng.randint(-800, 800), rng.randint(-800, 800)),
-          (rng.randint(-800, 800), rng.randint(-800, 800))) for _ in range(33)]
+    samples = random_symbol(rng, 800)
+    positions = pm.ptrs_positions(0, 3)
+    g = [samples[k] for k in positions]
     for angle in (0.3, -1.2, 2.9):
-        samples = clean_ptrs_symbol(g, 0, 3, cmath.exp(1j * angle))
-        r, energy = pm.correlate(pm.gather_words(samples, 0, 3), g)
-        taps = pm.solve(r, energy)
+        rotation = cmath.exp(1j * angle)
+        turned = []
+        for pair in samples:
+            parts = []
+            for re, im in pair:
+                value = complex(re, im) * rotation
+                parts.append((int(round(value.real)), int(round(value.imag))))
+            turned.append(tuple(parts))
+        taps = pm.solve(pm.correlate(pm.gather_words(turned, 0, 3), g))
         w0 = complex(*taps[1]) / 8192
         assert abs(w0 - cmath.exp(-1j * angle)) < 0.01, (angle, w0)
         assert abs(complex(*taps[0])) < 100 and abs(complex(*taps[2])) < 100, taps
 
 
-def test_side_taps_track_ici():
-    # Isolated PT-RS with a known ICI, so the side taps should invert it.
+def test_side_taps_reduce_ici():
+    # Random data with a known ICI and no noise, g the clean PT-RS samples
     rng = np.random.default_rng(16)
     c_zero, c_plus, c_minus = 0.98 * np.exp(0.4j), 0.06 - 0.03j, -0.02 + 0.05j
-    g = [tuple((int(v.real), int(v.imag)) for v in
-               np.round(700 * np.exp(1j * rng.uniform(0, 2 * np.pi, 2))))
-         for _ in range(33)]
-    positions = pm.ptrs_positions(0, 3)
-    clean = np.zeros((2, pm.SUBCARRIERS), complex)
-    for m, k in enumerate(positions):
-        clean[:, k] = [complex(*g[m][0]), complex(*g[m][1])]
+    clean = np.round(640 * np.exp(1j * np.pi / 4 * (2 * rng.integers(0, 4, (2, pm.SUBCARRIERS)) + 1)))
     y = c_zero * clean
     y[:, 1:] += c_plus * clean[:, :-1]
     y[:, :-1] += c_minus * clean[:, 1:]
     samples = [tuple((int(round(y[a, k].real)), int(round(y[a, k].imag))) for a in (0, 1))
                for k in range(pm.SUBCARRIERS)]
-    r, energy = pm.correlate(pm.gather_words(samples, 0, 3), g)
-    w_minus, w_zero, w_plus = (complex(*tap) / 8192 for tap in pm.solve(r, energy))
-    assert abs(w_zero - 1 / c_zero) < 0.01, w_zero
-    assert abs(w_minus + c_minus / c_zero ** 2) < 0.01, w_minus
-    assert abs(w_plus + c_plus / c_zero ** 2) < 0.01, w_plus
+    g = [tuple((int(clean[a, k].real), int(clean[a, k].imag)) for a in (0, 1))
+         for k in pm.ptrs_positions(0, 3)]
+    taps = pm.solve(pm.correlate(pm.gather_words(samples, 0, 3), g))
+    z = np.array([[complex(*pair[a]) for pair in pm.correct(samples, taps)] for a in (0, 1)])
+    power = np.sum(np.abs(clean) ** 2)
+    before = 10 * np.log10(np.sum(np.abs(y * np.exp(-0.4j) / 0.98 - clean) ** 2) / power)
+    after = 10 * np.log10(np.sum(np.abs(z - clean) ** 2) / power)
+    print("    ICI %.1f dB with w(0) alone, %.1f dB with three taps" % (before, after))
+    assert after < before - 10, (before, after, taps)
 
 
 def test_stated_widths_hold_at_extremes():
@@ -324,14 +372,18 @@ def test_stated_widths_hold_at_extremes():
     for _ in range(3000):
         h_rb = (pair(corners16, 16), pair(corners16, 16))
         pm.mmse_weights(h_rb, rng.choice([0, 65535, rng.randint(0, 65535)]))
-    for trial in range(40):
+    for trial in range(60):
         g = [pair(corners16, 16) for _ in range(33)]
         samples = [pair(corners12, 12) for _ in range(pm.SUBCARRIERS)]
         if trial == 0:
             g = [((-32768, -32768), (-32768, -32768))] * 33
             samples = [((-2048, -2048), (-2048, -2048))] * pm.SUBCARRIERS
-        r, energy = pm.correlate(pm.gather_words(samples, trial % 2, trial % 12), g)
-        pm.solve(r, energy)
+        elif trial == 1:
+            samples = [((-2048, 2047), (2047, -2048)) if k % 2 else ((2047, -2048), (-2048, 2047))
+                       for k in range(pm.SUBCARRIERS)]
+        elif trial == 2:
+            samples = [((rng.randint(-3, 3), 0), (0, rng.randint(-3, 3))) for _ in samples]
+        pm.solve(pm.correlate(pm.gather_words(samples, trial % 2, trial % 12), g))
         taps = pair(corners16, 16) + pair(corners16, 16)[:1]
         pm.correct(samples, taps)
 
@@ -341,7 +393,7 @@ def test_stated_widths_hold_at_extremes():
     except pm.ModelError:
         pass
     else:
-        raise AssertionError("r beyond 40 bits was not detected")
+        raise AssertionError("r beyond 35 bits was not detected")
 
 
 # Framing and slots
@@ -576,6 +628,19 @@ def test_detection_without_phase_noise():
     snr = -10 * np.log10(slot.noise)
     assert evm < snr_limit(snr), "EVM %.1f dB at %.1f dB SNR" % (evm, snr)
     print("    detection EVM %.1f dB at SNR %.1f dB" % (evm, snr))
+
+
+def test_detection_with_taps_without_phase_noise():
+    import gen_cases
+    case = gen_cases.Case("check", 32, "")
+    slot = case.channel(0, modulation="qam16")
+    case.offer(0, {0: slot})
+    case.symbols(0, slot, 2, phase_noise=False)
+    lane = case.run()[0]
+    evm = gen_cases.detected_evm(case, lane, 0)
+    snr = -10 * np.log10(slot.noise)
+    assert evm < snr_limit(snr), "EVM %.1f dB at %.1f dB SNR" % (evm, snr)
+    print("    detection EVM %.1f dB at SNR %.1f dB with the estimated taps" % (evm, snr))
 
 
 # Runner

@@ -69,11 +69,9 @@ module pnc_est (
 
     wire [3:0]   job_valid;
     wire [3:0]   job_done;
-    wire [319:0] job_r0;
-    wire [319:0] job_rm;
-    wire [319:0] job_rp;
-    wire [159:0] job_energy;
-    wire [15:0]  job_empty;
+    wire [191:0] job_diagonal;
+    wire [271:0] job_coupling;
+    wire [407:0] job_target;
     wire [3:0]   job_half;
     wire [3:0]   job_parity;
     wire [3:0]   job_last;
@@ -158,11 +156,9 @@ module pnc_est (
         .close_mask      (close_mask),
         .job_valid       (job_valid),
         .job_done        (job_done),
-        .job_r0          (job_r0),
-        .job_rm          (job_rm),
-        .job_rp          (job_rp),
-        .job_energy      (job_energy),
-        .job_empty       (job_empty),
+        .job_diagonal    (job_diagonal),
+        .job_coupling    (job_coupling),
+        .job_target      (job_target),
         .job_half        (job_half),
         .job_parity      (job_parity),
         .job_last        (job_last)
@@ -174,11 +170,9 @@ module pnc_est (
         .scan_en        (scan_en),
         .job_valid      (job_valid),
         .job_done       (job_done),
-        .job_r0         (job_r0),
-        .job_rm         (job_rm),
-        .job_rp         (job_rp),
-        .job_energy     (job_energy),
-        .job_empty      (job_empty),
+        .job_diagonal   (job_diagonal),
+        .job_coupling   (job_coupling),
+        .job_target     (job_target),
         .job_half       (job_half),
         .job_parity     (job_parity),
         .job_last       (job_last),

@@ -82,3 +82,25 @@ signoff-top-3,2026-12-21,mullano_pnc,signoff,79.2,0.0,15.4,,18706,2076.4,18039,F
 signoff-top-5,2026-12-21,mullano_pnc,signoff,,,,,,,18770,stopped on eco-3 after 25 passes: ir 2.39% VDD and 3.19% VSS with the partitions' own power
 signoff-top-6,2026-12-21,mullano_pnc,signoff,71.5,0.0,16.2,,0,2118.9,18854,OPEN on eco-4: 28 pass; levels open for the lane; drop 1.68% VSS and 1.31% VDD; 230.8 mW
 fold-range,2026-12-21,mullano_pnc,sim,,,,,,,,top testbench workload at FOLD = 8 passes in 113992 cycles (symbol_cycles 6336); 65 runs at FOLD = 4 unchanged; FOLD = 2 and 9 stop at time 0
+evm-before,2026-12-21,pnc_est,model,,,,,,,,committed estimator on the error check's symbols: -12.2/-9.8 dB no impairment; -12.4/-10.1 white 25 dB; -12.2/-10.1 phase noise (density 0/1); limit -25 dB
+evm-1,2026-12-21,pnc_est,model,,,,,,,,least squares with full-width energy and lag products: none (exact)/none; -38.4/-36.1 white; -40.7/-37.1 phase noise; pass
+evm-width-4,2026-12-21,pnc_est,model,,,,,,,,energy and lag products on y >> 4: worst -36.6 dB without impairment and -34.5 dB overall; pass
+evm-2,2026-12-21,pnc_est,model,,,,,,,,model/evm_check.py on the final model (y >> 2): -46.6/-46.1 none; -38.5/-36.1 white; -40.5/-36.9 phase noise; pass
+evm-3,2026-12-21,pnc_est,model,,,,,,,,model/evm_check.py --limit -40 fails three rows with exit 1 (check seen to fail)
+est-synth-0,2026-12-21,pnc_est,synthesis,-160.6,-33046.9,,,,3231.9,21216,RTL before the least-squares estimator built again as the reference (area without SRAMs)
+est-synth-1,2026-12-21,pnc_est,synthesis,-126.4,-23650.7,,,,3615.6,23853,new correlator at full width with the old solver on the new job; unused job bits removed (area without SRAMs)
+est-synth-2,2026-12-21,pnc_est,synthesis,-141.4,-16462.9,,,,3433.9,22724,as est-synth-1 with shared sum muxes and r in 35 bits (area without SRAMs)
+est-synth-3,2026-12-21,pnc_est,synthesis,-200.7,-40848.0,,,,3310.8,21603,as est-synth-2 with the r products in one stage; layout estimate misses the clock by 43 ps (area without SRAMs)
+est-synth-4,2026-12-21,pnc_est,synthesis,-138.5,-24012.0,,,,3387.8,22333,as est-synth-2 with the r products summed per antenna (area without SRAMs)
+est-synth-5,2026-12-21,pnc_est,synthesis,-181.4,-35281.3,,,,3617.9,23784,new solver with full-width energy and lag products; layout estimate misses by 29 ps (area without SRAMs)
+est-synth-6,2026-12-21,pnc_est,synthesis,-144.4,-22788.3,,,,3693.9,24414,as est-synth-5 with energy and lag per antenna: +14.3% cell area (area without SRAMs)
+est-synth-7,2026-12-21,pnc_est,synthesis,-180.8,-53096.6,,,,3709.9,24382,as est-synth-6 with t from the negated imaginary part: +14.8% cell area; layout estimate misses by 42 ps (area without SRAMs)
+est-synth-8,2026-12-21,pnc_est,synthesis,-142.6,-22172.5,,,,3228.5,20998,as est-synth-7 with products on y >> 4 (area without SRAMs)
+est-synth-9,2026-12-21,pnc_est,synthesis,-162.6,-34575.3,,,,3471.6,22733,final RTL with products on y >> 2: +7.4% cell area; layout estimate misses by 3 ps; not placed (area without SRAMs)
+est-unit-1,2026-12-21,pnc_est,sim,,,,,,,,estimator unit testbench: PASS on 158 tap sets; bad RTL copies est-unit-bad-1 to -4 and vectors est-unit-bad-5 fail
+top-bench-est-1,2026-12-21,mullano_pnc,sim,,,,,,,,top testbench 13 runs from zeros seed 3 and all ones: 39 of 39 pass; late_taps tap delay 170 (tap-delay-1)
+lane-bench-est-1,2026-12-21,pnc_lane,sim,,,,,,,,lane testbench 10 runs from zeros on the regenerated lane cases: 10 of 10 pass
+h4_est_bench,2026-12-21,pnc_est,signoff,,,,,,,,lock design bench: PASS (3 passed)
+h4_top_bench,2026-12-21,mullano_pnc,signoff,,,,,,,,lock design bench: PASS (3 passed)
+h4_est_cov,2026-12-21,pnc_est,signoff,,,,,,,,coverage: PASS; lines 98.4% (497 of 505); branches 96.9% (124 of 128)
+h4_est_mut,2026-12-21,pnc_est,signoff,,,,,,,,mutants: PASS; 29 of 30 and 20 of 20; survivor 16 in est_chmem read-ahead also survived in signoff-est-3
