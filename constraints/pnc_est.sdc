@@ -46,11 +46,19 @@ if {$mode eq "func"} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# An input that a register on clk drives changes no sooner than 12 ps after the mean arrival:
+# the fastest scan flop's clock-to-output at FF (25.4 ps, less the 5% derate) less the 12 ps by
+# which the earliest driving register's clock leads the mean. Inputs from the top's ports keep 0.
+set hop_min 12
+set registered [get_ports {gth*_valid gth*_pos gth*_parity gth*_half gth*_final gth*_data
+    chw_valid chw_addr chw_data chw_last rst_n}]
+
 # Shift: every port at more than half the period
 if {$mode eq "shift"} {
     set inputs [delete_from_list [all_inputs -no_clocks] [get_ports rsb_in]]
     set_input_delay {*}$outside -max 5500 $inputs
     set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $hop_min $registered
     set outputs [delete_from_list [all_outputs] [get_ports rsb_out]]
     set_output_delay {*}$outside -max 5500 $outputs
     set_output_delay {*}$outside -min 0 $outputs
@@ -58,7 +66,7 @@ if {$mode eq "shift"} {
     # Gather buses from the four south stations
     set inputs [get_ports {gth*_valid gth*_pos gth*_parity gth*_half gth*_final gth*_data}]
     set_input_delay {*}$outside -max 500 $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $hop_min $inputs
 
     # Broadcast taps to the north station
     set outputs [get_ports {bc_valid bc_half bc_taps}]
@@ -68,7 +76,7 @@ if {$mode eq "shift"} {
     # Channel write bus and parity flags
     set inputs [get_ports {chw_valid chw_addr chw_data chw_last}]
     set_input_delay {*}$outside -max 500 $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $hop_min $inputs
     set_output_delay {*}$outside -max 500 [get_ports chw_free]
     set_output_delay {*}$outside -min 0 [get_ports chw_free]
 
@@ -78,7 +86,7 @@ if {$mode eq "shift"} {
 
     # Reset and scan
     set_input_delay {*}$outside -max 300 [get_ports rst_n]
-    set_input_delay {*}$outside -min 0 [get_ports rst_n]
+    set_input_delay {*}$outside -min $hop_min [get_ports rst_n]
     set inputs [get_ports {scan_en scan_in}]
     set_input_delay {*}$outside -max 550 $inputs
     set_input_delay {*}$outside -min 0 $inputs

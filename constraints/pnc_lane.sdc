@@ -46,10 +46,18 @@ if {$mode eq "func"} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# An input that a register on clk drives changes no sooner than 12 ps after the mean arrival:
+# the fastest scan flop's clock-to-output at FF (25.4 ps, less the 5% derate) less the 12 ps by
+# which the earliest driving register's clock leads the mean. Inputs from the top's ports keep 0.
+set hop_min 12
+set registered [get_ports {bc_valid bc_half bc_taps chw_valid chw_addr chw_data chw_last chw_ready
+    cfg_enable cfg_bypass cfg_density cfg_offset cfg_wait rsb_in rst_n}]
+
 # Shift: every port at more than half the period
 if {$mode eq "shift"} {
     set_input_delay {*}$outside -max 5500 [all_inputs -no_clocks]
     set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+    set_input_delay {*}$outside -min $hop_min $registered
     set_output_delay {*}$outside -max 5500 [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
@@ -75,19 +83,19 @@ if {$mode eq "shift"} {
     # Broadcast taps from the north station
     set inputs [get_ports {bc_valid bc_half bc_taps}]
     set_input_delay {*}$outside -max 500 $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $hop_min $inputs
 
     # Channel write bus and parity flags
     set inputs [get_ports {chw_valid chw_addr chw_data chw_last chw_ready}]
     set_input_delay {*}$outside -max 500 $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $hop_min $inputs
     set_output_delay {*}$outside -max 500 [get_ports chw_free]
     set_output_delay {*}$outside -min 0 [get_ports chw_free]
 
     # Configuration and status
     set inputs [get_ports {cfg_enable cfg_bypass cfg_density cfg_offset cfg_wait}]
     set_input_delay {*}$outside -max 500 $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $hop_min $inputs
     set outputs [get_ports {sts_symbols sts_framing sts_timeouts sts_late}]
     set_output_delay {*}$outside -max 500 $outputs
     set_output_delay {*}$outside -min 0 $outputs
@@ -95,13 +103,13 @@ if {$mode eq "shift"} {
     # Pass-through bus, west to east
     # Both ends take 600 ps, so that a hop through the estimator's 300 ps feedthrough still closes.
     set_input_delay {*}$outside -max 600 [get_ports rsb_in]
-    set_input_delay {*}$outside -min 0 [get_ports rsb_in]
+    set_input_delay {*}$outside -min $hop_min [get_ports rsb_in]
     set_output_delay {*}$outside -max 600 [get_ports rsb_out]
     set_output_delay {*}$outside -min 0 [get_ports rsb_out]
 
     # Reset and scan
     set_input_delay {*}$outside -max 300 [get_ports rst_n]
-    set_input_delay {*}$outside -min 0 [get_ports rst_n]
+    set_input_delay {*}$outside -min $hop_min [get_ports rst_n]
     set inputs [get_ports {scan_en scan_in}]
     set_input_delay {*}$outside -max 550 $inputs
     set_input_delay {*}$outside -min 0 $inputs

@@ -10,7 +10,9 @@ each level, and they hold the numbers without their derivation.
 
 Every budget counts from the mean clock arrival at the registers of its level,
 with a ``BUFx4_ASAP7_75t_R`` driver on every input and a 10 fF load on every
-output. Every ``-min`` delay is 0.
+output. The ``-min`` delay of a partition input that a register on ``clk``
+drives is 12 ps, and every other ``-min`` delay is 0 (section Minimum
+budgets).
 
 
 Modes
@@ -151,6 +153,32 @@ from the clock edge at the port, not from the mean arrival at the registers.
 Counted from the mean, the input side takes on the tree's latency and the
 bound's side does not, so about 240 ps of the 300 ps went to the tree and
 every bit of the routed estimator missed by 80 ps (run *block-route-1*).
+
+
+Minimum budgets
+---------------
+
+A partition input that a register on ``clk`` drives cannot change before
+that register's clock-to-output time has passed. The fastest scan flop of
+the kit (``SDFHx1`` in SLVT) takes 25.4 ps at FF, or 24.1 ps with the 5%
+early derate. The top balances its trunk so that the partitions' registers
+and its own meet at the same mean arrival, and the earliest register that
+drives a partition input leads that mean by about 12 ps at FF (10 ps for the
+top's registers and 12 ps for a lane's in flat-12). That leaves 12 ps, which
+is the ``-min`` budget of these inputs in every mode:
+
+================ ============================================================
+Partition        Inputs with a 12 ps minimum
+================ ============================================================
+``pnc_lane``     ``bc_*``, ``chw_*``, ``cfg_*``, ``rsb_in``, ``rst_n``
+``pnc_est``      ``gth<c>_*``, ``chw_*``, ``rst_n``
+================ ============================================================
+
+The carrier inputs and ``dout_tready`` come from the top's ports, whose
+minimum is 0, and the scan ports can be reached from a port too, so they
+keep 0. Outputs keep a minimum of 0. Flat timing checks every hop with both
+partitions' netlists, so a hop that is faster than its budget shows there as
+a hold miss.
 
 
 Checks

@@ -45,7 +45,7 @@ load_ff = 10
 [[timing.port]]
 name = "gth*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.012, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -59,7 +59,7 @@ load_ff = 10
 [[timing.port]]
 name = "chw_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.012, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -74,7 +74,7 @@ load_ff = 10
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.012, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -91,6 +91,29 @@ name = "rsb_*"
 modes = ["func"]
 input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Inputs driven by a register keep their 12 ps minimum in shift too
+[[timing.port]]
+name = "gth*"
+modes = ["shift"]
+input_ns = [0.012, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "chw_*"
+modes = ["shift"]
+input_ns = [0.012, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.012, 5.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

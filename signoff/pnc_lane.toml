@@ -67,14 +67,14 @@ load_ff = 10
 [[timing.port]]
 name = "bc_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.012, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "chw_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.012, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -82,7 +82,7 @@ load_ff = 10
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.012, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -96,7 +96,7 @@ load_ff = 10
 [[timing.port]]
 name = "rsb_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.012, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -104,7 +104,7 @@ load_ff = 10
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.012, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -113,6 +113,44 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Inputs driven by a register keep their 12 ps minimum in shift too
+[[timing.port]]
+name = "bc_*"
+modes = ["shift"]
+input_ns = [0.012, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "chw_*"
+modes = ["shift"]
+input_ns = [0.012, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.012, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rsb_*"
+modes = ["shift"]
+input_ns = [0.012, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.012, 5.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
