@@ -144,5 +144,16 @@ puts [format "floorplan: core %.1f um2, free of macros and halos %.1f um2, utili
   $core_area $free_area [expr {100.0 * $cell_area / $free_area}]]
 puts [format "floorplan: rows %.1f um2, utilization of the rows %.1f%%" $row_area [expr {100.0 * $cell_area / $row_area}]]
 
+# Keep the kit cells that the RTL places by name. Repair would otherwise merge the reset
+# bypass gate into the logic around it, and the crossing check reads the gate as written.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match *u_bypass_gate [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "floorplan: $kept kit cells of the RTL kept"
+
 write_db $::env(OUT_DB)
 write_def $::env(RESULTS_DIR)/1_floorplan.def

@@ -1,6 +1,5 @@
 # Lane floorplan
 
-set target_utilization 0.52
 set halo_pin 2.0
 set halo_side 1.0
 set min_signal_layer M2
@@ -21,11 +20,16 @@ if {[llength $buffer_srams] != 4 || [llength $channel_srams] != 2} {
   error "floorplan: expected four 256x128 and two 256x64 memories"
 }
 
-# Fix the height from the band and the outline, and the width from cell area
+# Fix the height from the band and the outline
 set core_rows 556
 set core_height [expr {$core_rows * $row_height}]
 set width_step 0.432
-set core_width [partition_width $cell_area $target_utilization $macros $halo_pin $halo_side $core_height $width_step]
+# Keep the outline that was frozen with the RTL, and stop if the cells need more than 60% of it at the start
+set core_width 101.520
+set needed_width [partition_width $cell_area 0.60 $macros $halo_pin $halo_side $core_height $width_step]
+if {$needed_width > $core_width} {
+  error [format "floorplan: the lane's cells need %.3f um at 60%% utilization, more than its frozen %.3f um" $needed_width $core_width]
+}
 puts [format "floorplan: lane core %.3f x %.3f um" $core_width $core_height]
 initialize_floorplan -site $site_name -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
