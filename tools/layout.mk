@@ -205,10 +205,10 @@ TOP_VIEWS_FF ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/$(b
 TOP_BLOCK_GDS ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/final.gds)
 
 top_dir := $(call layout_dir,mullano_pnc)
-# Hold margin of the ECO on the routed top, in ps, for the few ps that flat timing reads worse than the top alone
-ECO_HOLD_MARGIN := 10
+# Hold margin of the ECO on the routed top, in ps, for the few ps that sign-off's extraction reads differently
+ECO_HOLD_MARGIN := 5
 # Rounds of the ECO at most; each later round repairs on the wires that the one before routed
-ECO_ROUNDS := 3
+ECO_ROUNDS := 4
 
 top_env = $(call layout_env,mullano_pnc,$(1),$(2),$(3)) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -226,7 +226,9 @@ top_run = mkdir -p $(top_dir)/logs && \
 	{ grep -E '^(clock|repair|route|eco|final|timing):' $(top_dir)/logs/$(4).log || true; } && \
 	test -s $(top_dir)/$(3)
 
-top_timed = flow/mullano_pnc/corners.tcl constraints/mullano_pnc.sdc $(TOP_VIEWS_SS) $(TOP_VIEWS_FF)
+# The partitions' mean register latencies are written beside their views
+top_timed = flow/mullano_pnc/corners.tcl flow/mullano_pnc/latency.tcl constraints/mullano_pnc.sdc \
+	$(TOP_VIEWS_SS) $(TOP_VIEWS_FF) $(patsubst %.lib,%.latency,$(TOP_VIEWS_SS) $(TOP_VIEWS_FF))
 top_inputs.7_clock = $(top_dir)/6_placed.odb flow/mullano_pnc/clock.tcl $(top_timed)
 top_inputs.8_repaired = $(top_dir)/7_clock.odb flow/mullano_pnc/repair.tcl $(top_timed)
 top_inputs.9_routed = $(top_dir)/8_repaired.odb flow/mullano_pnc/route.tcl $(top_timed)
