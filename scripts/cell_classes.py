@@ -30,6 +30,7 @@ INSERTED = (
     (re.compile(r"^clk(buf|load)_"), "clock tree", "tree buffers"),
     (re.compile(r"^clk_buf_"), "clock tree", "top trunk"),
     (re.compile(r"^clk_pad_"), "clock tree", "top trunk pads"),
+    (re.compile(r"^clk_trim_"), "clock tree", "top trunk pads added on the extracted wires"),
     (re.compile(r"^(input|output)\d+$"), "repair", "port buffers"),
     (re.compile(r"^(load_slew|max_length|wire)\d+$"), "repair", "slew, load and wire buffers"),
     (re.compile(r"^rebuffer\d+$"), "repair", "setup rebuffering"),

@@ -11,47 +11,7 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 set partitions {u_lane0 u_lane1 u_est u_lane2 u_lane3}
 
-# Find each partition's timing view at each corner, which gives its own insertion delay
-set views [dict create]
-foreach {corner variable} {ss BLOCK_LIBS_SS ff BLOCK_LIBS_FF} {
-  foreach name $partitions {
-    set master [[[$block findInst $name] getMaster] getName]
-    set found [lsearch -all -inline -glob $::env($variable) */${master}*]
-    if {[llength $found] != 1} {
-      error "clock: expected one view of $master in $variable, found [llength $found]"
-    }
-    dict set views $corner $name [lindex $found 0]
-  }
-}
-
-# Return a partition's insertion delay at one corner, for the slew that reaches its clock pin.
-# The view gives only the earliest and the latest register, far apart in the lane (130 and
-# 255 ps at SS), so the middle of the two stands for the partition's registers.
-proc inside_delay {name corner} {
-  global views
-  set slew [get_property [get_pins $name/clk] slew_max_rise]
-  set view [dict get $views $corner $name]
-  return [expr {([partition_insertion $view min $slew] + [partition_insertion $view max $slew]) / 2}]
-}
-
-# Place a buffer with its centre at x, y (um) between two nets
-proc add_buffer {name master_name x y input output} {
-  global db block dbu
-  set master [$db findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-
-proc add_net {name} {
-  global block
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  return $net
-}
+source $::env(FLOW_DIR)/mullano_pnc/latency.tcl
 
 proc pin_x {iterm} {
   global dbu
@@ -78,6 +38,7 @@ if {[lsort [dict keys $partition_pins]] ne [lsort $partitions]} {
 
 # Build the trees of the top's own registers on both clocks, gated branches balanced
 # against the rest
+set_routing_layers -signal M2-M7 -clock M4-M7
 set trunk_cell BUFx12f_ASAP7_75t_L
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $trunk_cell \
@@ -133,37 +94,15 @@ lappend trunk_cells $top_driver
 dict set branch_input top $top_driver
 puts "clock: trunk of [llength $trunk_cells] buffers, the top's tree from [llength $own_roots] roots on clk_top"
 
-# Rise arrival of a clock at a pin at one corner, early, late or midway between them, in ps
-proc arrival_at {pin corner side {clock clk}} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "clock: no $clock arrival at $pin"
-  }
-  return [expr {$side eq "early" ? $early : ($side eq "late" ? $late : ($early + $late) / 2)}]
-}
-
-# Mean rise arrival at the top's own registers of a clock at one corner, midway between early
-# and late, in ps
-proc own_latency {corner {clock clk}} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell is_macro]} {
-      continue
-    }
-    set total [expr {$total + [arrival_at [get_full_name $pin] $corner middle $clock]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
 # Pad the early branches until every partition's registers and the top's own meet within
 # half a pad at the slow corner. A partition's registers see the trunk's arrival at its pin
 # plus its own insertion delay. The pads are LVT like the tree, so the branches track
 # from corner to corner.
+#
+# The placement's estimate reads the trunk's long M6 wires 20 to 26 ps slow, so on the routed
+# wires the partitions' registers come out ahead of the top's. The ECO stage measures that on
+# the extracted wires and pads the early branches, which brings the routed trunk to this
+# estimate, the one that the hold repair before routing sees.
 proc effective_latencies {} {
   global partitions
   estimate_parasitics -placement
@@ -172,23 +111,6 @@ proc effective_latencies {} {
     dict set effective $name [expr {[arrival_at $name/clk ss middle] + [inside_delay $name ss]}]
   }
   return $effective
-}
-
-proc add_pads {branch count} {
-  global branch_input trunk_cells dbu padding
-  set driver [dict get $branch_input $branch]
-  lassign [$driver getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set input [[$driver findITerm A] getNet]
-    set name clk_pad_${branch}_$padding
-    set pad_net [add_net clk_padded_${branch}_$padding]
-    set pad [add_buffer $name BUFx2_ASAP7_75t_L [expr {double($x) / $dbu - 3.0 + ($padding % 12) * 0.54}] \
-      [expr {double($y) / $dbu + 0.27 * (1 + ($padding / 12) % 4)}] $input $pad_net]
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect $pad_net
-    lappend trunk_cells $pad
-    incr padding
-  }
 }
 
 # Measure one pad, then pad the partition trunk or the top's tree by the common gap, and
@@ -226,6 +148,7 @@ for {set round 1} {$round <= 6} {incr round} {
   set effective [effective_latencies]
 }
 puts "clock: $padding pads, the common ones on the $common branch"
+
 
 # Delay the fabric clock to the main clock's mean arrival at FF. In shift the hclk chains start
 # and end at scan ports that are timed on clk, so the fast corner, where hold binds, decides.

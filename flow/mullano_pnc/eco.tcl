@@ -47,9 +47,35 @@ proc read_extracted {name} {
   }
 }
 
-# Place the new cells and route again every net whose pins changed or moved
-proc route_changes {block before} {
+# Record each placed cell's master, to tell the cells that a repair adds or resizes
+proc placed_cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $cells
+}
+
+# Place the new cells and route again every net whose pins changed or moved. The cells that
+# the repair left alone are locked while the new ones are legalized, so that they keep their
+# wires; moved aside, they took their nets round detours of tens of um.
+proc route_changes {block before {cells {}}} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] && \
+        [dict get $cells $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $locked] cells held in place"
   check_placement
   global_connect
   set changed 0
@@ -68,7 +94,7 @@ proc route_changes {block before} {
   }
   puts "eco: $changed nets changed"
   global_route -end_incremental
-  detailed_route -droute_end_iter 12 -verbose 1
+  detailed_route -droute_end_iter 24 -verbose 1
   tee -variable checked {detailed_route -check_only}
   set counts [regexp -all -inline {Number of violations = (\d+)} $checked]
   if {[llength $counts] == 0} {
@@ -84,10 +110,78 @@ proc route_changes {block before} {
 # Round 1: mend slew and load, then hold on the extracted wires, with a margin for what flat
 # timing adds across the partitions' edges, then setup, and hold once more in the layout mode,
 # which times the scan paths as well. Shift goes first, since a later read keeps an earlier one's exceptions.
-# Setup repair may take out hold buffers that the global routes called for and the extracted
-# wires no longer need.
+# The route stage repairs no hold, because its global routes put the top's own clock 35 to 40 ps
+# late, so most of the hold buffers go in here.
 read_extracted eco_routed
+
+# Balance the trunk on the extracted wires. Both the placement's and the global routes'
+# estimates read the trunk's long M6 wires 20 to 26 ps slow, so the partitions' registers came
+# out 20 to 33 ps ahead of the top's own at SS. Pads in front of each early branch's driver
+# take them back to within half a pad.
+read_mode shift
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set partitions {u_lane0 u_lane1 u_est u_lane2 u_lane3}
+source $::env(FLOW_DIR)/mullano_pnc/latency.tcl
+set branch_input [dict create]
+foreach name $partitions {
+  dict set branch_input $name [$block findInst clk_buf_$name]
+}
+set pads {}
+foreach inst [$block getInsts] {
+  if {[string match clk_pad_u_* [$inst getName]] || [string match clk_pad_partitions_* [$inst getName]]} {
+    lappend pads [$inst getName]
+  }
+}
+if {[llength $pads] == 0} {
+  error "eco: no trunk pad to measure"
+}
+set pad [lindex [lsort $pads] 0]
+set pad_delay [expr {[arrival_at $pad/Y ss middle] - [arrival_at $pad/A ss middle]}]
+set top [own_latency ss]
+puts [format "eco: trunk pad %.1f ps, the top's registers at %.1f ps at SS" $pad_delay $top]
+set trunk_cells {}
+set padding 0
+set trimmed {}
 set before [signal_nets $block]
+set cells [placed_cells $block]
+global_route -start_incremental
+foreach name $partitions {
+  set registers [expr {[arrival_at $name/clk ss middle] + [inside_delay $name ss]}]
+  set gap [expr {$top - $registers}]
+  set count [expr {$gap > $pad_delay / 2 ? round($gap / $pad_delay) : 0}]
+  puts [format "eco: %s registers at %.1f ps, %.1f ps ahead, %d pads" $name $registers $gap $count]
+  if {$count > 0} {
+    set driver [dict get $branch_input $name]
+    lappend trimmed [[$driver findITerm A] getNet]
+    $driver setDoNotTouch 0
+    add_pads $name $count clk_trim
+    $driver setDoNotTouch 1
+  }
+}
+if {[llength $trunk_cells] > 0} {
+  foreach inst $trunk_cells {
+    lappend trimmed [[$inst findITerm Y] getNet]
+  }
+  foreach net $trimmed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_dont_touch [lmap inst $trunk_cells {get_cells [$inst getName]}]
+  route_changes $block $before $cells
+  read_extracted eco_trimmed
+  foreach name $partitions {
+    puts [format "eco: %s registers at %.1f ps after the pads, the top's at %.1f ps" $name \
+      [expr {[arrival_at $name/clk ss middle] + [inside_delay $name ss]}] [own_latency ss]]
+  }
+} else {
+  global_route -end_incremental
+}
+
+set before [signal_nets $block]
+set cells [placed_cells $block]
 global_route -start_incremental
 free_test_controls
 repair_design
@@ -95,16 +189,17 @@ read_mode shift
 eco_report routed
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
 read_mode func
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 5
 read_mode layout
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
 read_mode func
 eco_report repaired
-route_changes $block $before
+route_changes $block $before $cells
 
 # Later rounds start from the rerouted nets' extracted wires. Shift cannot be read again after
 # func, so they repair slew and load, setup in func and hold in the layout mode alone.
-for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+# The last reroute is read once more, since moving a repair buffer can stretch a wire by tens of um.
+for {set round 2} {1} {incr round} {
   read_extracted eco_round$round
   read_mode func
   eco_report "round $round"
@@ -115,16 +210,21 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$worst >= 0 && $limit_misses == 0} {
     break
   }
+  if {$round > $::env(ECO_ROUNDS)} {
+    puts "eco: timing still missed after $::env(ECO_ROUNDS) rounds of repair"
+    break
+  }
   set before [signal_nets $block]
+  set cells [placed_cells $block]
   global_route -start_incremental
   free_test_controls
   repair_design
   read_mode func
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 5
   read_mode layout
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
   read_mode func
-  route_changes $block $before
+  route_changes $block $before $cells
 }
 
 write_db $::env(OUT_DB)

@@ -36,15 +36,22 @@ foreach inst [$block getInsts] {
 tee -variable messages [list global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion]
 estimate_parasitics -global_routing
 
-# Repair on the global routes and route the changed nets again, with the test controls free
-# for the design repair
+# Repair slew, load and setup on the global routes, then hold on the placement's estimate, and
+# route the changed nets again, with the test controls free for the design repair. Global
+# routes put the top's own clock 35 to 40 ps late, and most of the hold buffers that eco-4's
+# route stage added against them were not needed on the final wires. The placement's
+# estimate reads the top's registers within a few ps of extraction, and the partitions' as the
+# ECO's trunk pads make them.
 global_route -start_incremental
 free_test_controls
 repair_design
+estimate_parasitics -placement
 read_mode shift
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+estimate_parasitics -global_routing
 read_mode func
 repair_timing -setup -setup_margin 5
+estimate_parasitics -placement
 read_mode layout
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 read_mode func
