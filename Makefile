@@ -60,6 +60,7 @@ help:
 	@echo "  slvt-share-bad   show that the SLVT script refuses a top without partitions"
 	@echo "  cell-classes     placed cells of each level by class at synthesis, placement and the final layout, and the top's hold buffers by path"
 	@echo "  cell-classes-bad show that the cell classes script fails on a netlist with an instance of no known kind"
+	@echo "  unit-cells       synthesized cells of each level by unit; unit-cells-bad shows that an unknown unit stops it"
 	@echo "  bus-report-bad   show that the bus report refuses a DEF cut off in its nets"
 	@echo "  kept-cells       check that the RTL's reset bypass gate reaches the top's final netlist unchanged"
 	@echo "  kept-cells-bad   show that the check fails on a final netlist without the gate"
@@ -259,4 +260,30 @@ cell-classes-bad:
 	  echo "cell-classes-bad: FAIL, the unknown instance passed"; exit 1; \
 	else \
 	  grep -A1 'match no rule' $$bad/run.log && echo "cell-classes-bad: PASS, the unknown instance stopped the script"; \
+	fi
+
+# Synthesized cells of each level by unit, with registers apart
+units.pnc_lane := u_rx u_ptrs u_symbuf u_pnc u_chmem u_mmse_w u_mmse_apply u_tx u_rsb
+units.pnc_est := u_gather u_chmem u_corr u_solve u_bcast
+units.mullano_pnc := u_rst u_ahb u_cdc u_chs u_chw_west u_chw_east u_gather0 u_gather1 u_gather2 u_gather3 \
+	u_bcast u_rsb_west u_rsb_east
+unit_comma := ,
+unit_empty :=
+unit_space := $(unit_empty) $(unit_empty)
+unit_job = $(2)=$(subst $(unit_space),$(unit_comma),$(strip $(units.$(1))))
+unit_jobs = $(foreach level,$(LEVELS),$(call unit_job,$(level),$(BUILD)/$(level)/synth/$(level).v))
+
+.PHONY: unit-cells unit-cells-bad
+unit-cells:
+	python3 scripts/unit_cells.py $(unit_jobs)
+
+# One lane cell moved into a unit that the lane does not have must stop the script
+unit-cells-bad:
+	@bad=$(BUILD)/unit_cells_bad && rm -rf $$bad && mkdir -p $$bad && \
+	sed '0,/^\(  [A-Za-z0-9_]*_ASAP7_75t_[RL] \)\\u_rx\./s//\1\\u_probe./' $(BUILD)/pnc_lane/synth/pnc_lane.v > $$bad/pnc_lane.v && \
+	grep -q '^  [A-Za-z0-9_]*_ASAP7_75t_[RL] \\u_probe\.' $$bad/pnc_lane.v && \
+	if python3 scripts/unit_cells.py $(call unit_job,pnc_lane,$$bad/pnc_lane.v) > $$bad/run.log 2>&1; then \
+	  echo "unit-cells-bad: FAIL, a cell of an unknown unit passed"; exit 1; \
+	else \
+	  grep 'match no unit' $$bad/run.log && echo "unit-cells-bad: PASS, the unknown unit stopped the script"; \
 	fi

@@ -23,8 +23,8 @@ Outline
 ======================= ================== =========================================
 Region                  Size (um)          How it is set
 ======================= ================== =========================================
-Lane ``pnc_lane``       101.520 x 150.120  width from cell area, height from the band
-Estimator ``pnc_est``   53.568 x 150.120   width from cell area, height of the lane
+Lane ``pnc_lane``       101.520 x 150.120  frozen with the RTL, height from the band
+Estimator ``pnc_est``   53.136 x 150.120   frozen with the RTL, height of the lane
 West strip              16.416 wide        top's register block, ingress, resets
 Gaps between partitions 4.320              bus, power and halo only
 East strip              10.044 wide        east bus stage
@@ -65,13 +65,17 @@ partitions' M6 bus pins on the top's M6 tracks.
 Partition sizing
 ----------------
 
-Each partition's core is sized so that its standard cells fill 52% of the
-area that its macros and their halos leave free::
+The partitions' outlines were frozen with the RTL, and the floorplan scripts
+take the frozen widths (101.520 um for the lane, 53.136 um for the
+estimator). They were first sized so that the standard cells filled 52% of
+the area that the macros and their halos leave free::
 
    width = (cell area / 0.52 + sum of (macro + halo) areas) / height
 
-The width is rounded up to the next 0.432 um, so the start utilization lands
-just under 52%. The cell area is that of the synthesized netlist, before the
+rounded up to the next 0.432 um. The script now stops when the synthesized
+cells would need more than 60% of that area at the start. The estimator's
+least-squares tap fit raised its synthesized cell area from 3,246.3 to
+3,471.6 um2, and it starts at 55.6% of 6,241.8 um2 (run est-route-2). The cell area is that of the synthesized netlist, before the
 scan swap. The scan flops add 11% (0.073 um2 a flop) and placement and its
 repairs about 7% more, so the placed lane fills 62% of its free area (table
 below).
@@ -309,6 +313,32 @@ Stage                                        Result
 ``flow/merge_gds.py``                        ``final.gds`` with the partitions' and the
                                              cells' layouts (``make gds-mullano_pnc``)
 ============================================ ================================================
+
+The gather stations, the pass-through edge stages and each carrier's port
+gates are held to placement regions that ``flow/mullano_pnc/place.tcl`` finds
+by query, so that they land in the same place whatever the placer does with
+the rest:
+
+=================================== ===============================================
+Cells                               Region
+=================================== ===============================================
+``u_gather<c>``                     south channel, 24 um wide, centred halfway
+                                    between lane *c*'s gather pins and the
+                                    estimator's ``gth<c>`` pins
+``u_rsb_west``, ``u_rsb_east``      west and east strips, level with the first
+                                    lane's and the last lane's bus pins
+port gates of ``cin<c>``            south channel, 8 um wide, at the carrier's pins
+port gates of ``dout<c>`` and       north channel, 8 um wide, at the output pins
+``u_rst.port_open[c]``
+=================================== ===============================================
+
+Each box must hold its station's cells at half its area or the script
+stops, so that repair buffers, which join no region, find room beside them.
+The broadcast and channel-write stations, the register block and the
+crossing unit stay with the placer. The north channel carries their buses
+and the configuration and status words side by side, and boxes for all the
+stations there left 35,000 routing violations and -91 ps on the global
+routes (run record *Closure*).
 
 ``make flat-timing`` times the top and both partitions flat into
 ``build/flat/``, and ``make flat-timing-bad`` shows that a missing set of

@@ -537,6 +537,116 @@ estimator, 8 of the top's own) and the top exposes all 66. Clock gates are
 ``scan_en``.
 
 
+Cell counts
+-----------
+
+The plan gave about 23,000 cells to a lane, 19,000 to the estimator and
+11,000 to the top's own logic, about 122,000 for the block. These are
+replaced by the synthesized counts of run unit-cells-1 (``make
+unit-cells``). The block as a whole is within 0.4% of the plan, but the
+estimator is above its share and the top far below it.
+
+=============== ========= ======= ======== ========== ========
+Level           Instances Planned Logic    Registers  Total
+=============== ========= ======= ======== ========== ========
+``pnc_lane``    4         23,000  18,404   5,186      23,590
+``pnc_est``     1         19,000  17,829   4,904      22,733
+``mullano_pnc`` 1         11,000  2,336    2,136      4,472
+Block                     122,000 93,781   27,784     121,565
+=============== ========= ======= ======== ========== ========
+
+The counts are taken from each level's flat synthesized netlist, in which
+a cell's instance name begins with the unit that holds it. The SRAM
+macros (six in a lane, two in the estimator) and the top's five partition
+instances are left out. The cells inside the SRAM and clock-gate wrappers
+have rows of their own, and the clock-gate rows count the ``ICGx1`` cells as
+logic. Synthesis optimises across the units, and the cells that it makes
+there carry no unit name. They are listed as "no unit", together with the
+level's own registers (the lane's reset register and the estimator's 64
+bits of solved-symbol counters).
+
+========================= ======= ========== =======
+Lane unit                 Logic   Registers  Total
+========================= ======= ========== =======
+``u_rx``                  394     182        576
+``u_ptrs``                227     70         297
+``u_symbuf``              281     148        429
+``u_pnc``                 4,672   1,175      5,847
+``u_chmem``               314     351        665
+``u_mmse_w``              7,519   1,307      8,826
+``u_mmse_apply``          3,352   587        3,939
+``u_tx``                  703     1,093      1,796
+``u_rsb``                 0       272        272
+SRAM wrappers (6)         68      0          68
+Clock-gate wrappers (31)  60      0          60
+No unit                   814     1          815
+========================= ======= ========== =======
+
+========================= ======= ========== =======
+Estimator unit            Logic   Registers  Total
+========================= ======= ========== =======
+``u_gather``              6       216        222
+``u_chmem``               312     715        1,027
+``u_corr``                12,440  3,193      15,633
+``u_solve``               4,020   615        4,635
+``u_bcast``               101     101        202
+SRAM wrappers (2)         146     0          146
+Clock-gate wrappers (43)  61      0          61
+No unit                   743     64         807
+========================= ======= ========== =======
+
+========================= ======= ========== =======
+Top unit                  Logic   Registers  Total
+========================= ======= ========== =======
+``u_rst``                 14      14         28
+``u_ahb``                 100     84         184
+``u_cdc``                 434     810        1,244
+``u_chs``                 196     211        407
+``u_chw_west``            79      79         158
+``u_chw_east``            3       77         80
+``u_gather0``             1       54         55
+``u_gather1``             1       54         55
+``u_gather2``             1       54         55
+``u_gather3``             1       54         55
+``u_bcast``               4       101        105
+``u_rsb_west``            0       272        272
+``u_rsb_east``            0       272        272
+Clock-gate wrappers (5)   7       0          7
+No unit                   1,495   0          1,495
+========================= ======= ========== =======
+
+The lane is 590 cells (2.6%) above its plan, and its weight unit and
+correction filter hold 62% of it. Sign-off run signoff-lane-5 recorded
+23,487 synthesized cells for the lane RTL as it stood before the FOLD range
+check and the restart of the subcarrier count. The netlist counted here was
+synthesized after both changes, and the difference of 103 cells was not
+traced.
+
+The estimator is 3,733 cells (20%) above its plan. Its correlator holds
+15,633 cells (69%), among them 3,193 registers, because it keeps the sums of
+section "Sums" and a normalised job of 218 bits for each of the four
+carriers. The estimator was already 2,216 cells above its plan before the
+least-squares tap estimator (21,216 cells in run est-synth-0). The energy
+and lag sums and the normalisation of the least-squares fit added 1,517
+cells (run est-synth-9, which gave the same 22,733 cells as the netlist
+counted here).
+
+The top holds the functions of the level table and nothing more, and none
+of them computes. Nine of its units are single register stages with at
+most 79 logic cells each: the four gather stations, the broadcast station,
+the two channel-write stations and the two pass-through edge stages of 272
+bits. The rest are the reset chain, the channel-stream ingress, the
+register block (84 registers for its 72 configuration bits and its address
+phase) and the clock-domain crossing, which holds the configuration and
+status words on both sides of the handshakes (810 registers). The only
+arithmetic is three small counters: the ingress's 3-bit gap counter and the
+crossing's two request-low counters. Of the 1,495 cells without a unit
+name, 1,171 are inverters behind the registers of a single unit, since the
+flip-flops in the netlist (``DFFHQN``) have only an inverted output.
+Registers and these inverters make up 74% of the top's own cells, and the
+top stays at 41% of its plan.
+
+
 Floorplan
 ---------
 

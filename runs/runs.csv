@@ -104,3 +104,6 @@ h4_est_bench,2026-12-21,pnc_est,signoff,,,,,,,,lock design bench: PASS (3 passed
 h4_top_bench,2026-12-21,mullano_pnc,signoff,,,,,,,,lock design bench: PASS (3 passed)
 h4_est_cov,2026-12-21,pnc_est,signoff,,,,,,,,coverage: PASS; lines 98.4% (497 of 505); branches 96.9% (124 of 128)
 h4_est_mut,2026-12-21,pnc_est,signoff,,,,,,,,mutants: PASS; 29 of 30 and 20 of 20; survivor 16 in est_chmem read-ahead also survived in signoff-est-3
+unit-cells-1,2026-12-21,pnc_lane,synthesis,,,,,,,23590,make unit-cells on the synthesized netlist without SRAMs: 18404 logic (31 clock gates) and 5186 registers; weight unit 8826 and filter 5847; 103 above signoff-lane-5 (older RTL; not traced); unit-cells-bad exits 1 on one cell renamed to u_probe
+unit-cells-1,2026-12-21,pnc_est,synthesis,,,,,,,22733,make unit-cells on the synthesized netlist without SRAMs: 17829 logic (43 clock gates) and 4904 registers; correlator 15633 (69%); same count as est-synth-9
+unit-cells-1,2026-12-21,mullano_pnc,synthesis,,,,,,,4472,make unit-cells on the synthesized netlist without partitions: 2336 logic (5 clock gates) and 2136 registers; 1171 of 1495 cells without a unit are inverters on one unit's registers
