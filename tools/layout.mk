@@ -4,10 +4,12 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 LAYOUT_THREADS := 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Placement density of each level
+# Placement density of each level. The top's stations sit in narrow channels, and at 0.60 the
+# ECO's hold buffers were legalized away from their nets, whose reroutes then missed setup by up to
+# 150 ps; at 0.45 they land beside them (runs top-route-2 and stab-2).
 PLACE_DENSITY.pnc_lane := 0.65
 PLACE_DENSITY.pnc_est := 0.65
-PLACE_DENSITY.mullano_pnc := 0.60
+PLACE_DENSITY.mullano_pnc := 0.45
 
 # Picture width in pixels; the top needs more to show its small cells
 PICTURE_WIDTH.pnc_lane := 1600
