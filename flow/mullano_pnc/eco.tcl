@@ -107,8 +107,9 @@ proc route_changes {block before {cells {}}} {
   }
 }
 
-# Round 1: mend slew and load, then hold on the extracted wires, with a margin for what flat
-# timing adds across the partitions' edges, then setup, and hold once more in the layout mode,
+# Round 1: mend slew and load, then hold on the extracted wires, with a margin for what
+# sign-off's extraction reads differently, then setup with 20 ps to spare for the detours of
+# the reroute that follows, and hold once more in the layout mode,
 # which times the scan paths as well. Shift goes first, since a later read keeps an earlier one's exceptions.
 # The route stage repairs no hold, because its global routes put the top's own clock 35 to 40 ps
 # late, so most of the hold buffers go in here.
@@ -189,7 +190,7 @@ read_mode shift
 eco_report routed
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
 read_mode func
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
 read_mode layout
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
 read_mode func
