@@ -173,7 +173,7 @@ plusargs = ["+test=discard_tlast"]
 # Ends of the scan chains
 [[crossing]]
 scheme = "other"
-from = ["u_ahb.*"]
+from = ["u_ahb.*", "u_cdc.status_file*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "last registers of the two hclk scan chains, which the stitch picks by place (u_ahb.address[8] and u_ahb.write_pending in route-13) and which end at scan_out ports timed on clk; in func the ports carry no function"
+reason = "last registers of the two hclk scan chains, which the stitch picks by place among the hclk registers of u_ahb and u_cdc (u_ahb.address[8] and u_ahb.write_pending in route-13, u_cdc.status_file[58] in top-route-3) and which end at scan_out ports timed on clk; in func the ports carry no function"
