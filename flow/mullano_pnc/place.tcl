@@ -17,6 +17,12 @@ foreach inst [$block getInsts] {
 set south_channel [list [expr {[$die yMin] + $channel_margin}] [expr {$row_south - $channel_margin}]]
 set north_channel [list [expr {$row_north + $channel_margin}] [expr {[$die yMax] - $channel_margin}]]
 
+# Split the south channel, since its gather stations and port gates can meet in x: the
+# stations take the upper part, next to the partitions' pins, and the port gates the lower part
+set south_middle [expr {([lindex $south_channel 0] + [lindex $south_channel 1]) / 2}]
+set south_upper [list [expr {$south_middle + $channel_margin / 2}] [lindex $south_channel 1]]
+set south_lower [list [lindex $south_channel 0] [expr {$south_middle - $channel_margin / 2}]]
+
 # Return the centre x of a partition's pins that match a pattern, in database units
 proc pins_x {inst_name pattern} {
   global block
@@ -90,8 +96,8 @@ proc hold_station {station x0 y0 x1 y1} {
 set station_width [expr {24.0 * $dbu}]
 for {set carrier 0} {$carrier < 4} {incr carrier} {
   set centre [expr {([pins_x u_lane$carrier gth_*] + [pins_x u_est gth${carrier}_*]) / 2}]
-  hold_station u_gather$carrier [expr {$centre - $station_width / 2}] [lindex $south_channel 0] \
-    [expr {$centre + $station_width / 2}] [lindex $south_channel 1]
+  hold_station u_gather$carrier [expr {$centre - $station_width / 2}] [lindex $south_upper 0] \
+    [expr {$centre + $station_width / 2}] [lindex $south_upper 1]
 }
 
 # The broadcast and channel-write stations stay with the placer. The north channel also carries
@@ -160,6 +166,6 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
     [expr {$centre + $gate_width / 2}] [lindex $north_channel 1]
   set south [concat [port_cells cin${carrier}_tvalid] [port_cells cin${carrier}_tready]]
   set centre [expr {(([port_x cin${carrier}_tvalid] + [port_x cin${carrier}_tready]) / 2)}]
-  hold_cells port_gates_south$carrier [lsort -unique $south] [expr {$centre - $gate_width / 2}] [lindex $south_channel 0] \
-    [expr {$centre + $gate_width / 2}] [lindex $south_channel 1]
+  hold_cells port_gates_south$carrier [lsort -unique $south] [expr {$centre - $gate_width / 2}] [lindex $south_lower 0] \
+    [expr {$centre + $gate_width / 2}] [lindex $south_lower 1]
 }

@@ -8,9 +8,21 @@ set ::clock_tree_built 1
 read_mode shift
 estimate_parasitics -placement
 
-# Buffer the ports and repair slew and load with the test controls free
+# Buffer the ports and repair slew and load with the test controls free. The keep on the reset
+# bypass gate is lifted meanwhile, because a kept load stops buffer_ports on rst_n (RSZ-0085),
+# and every switching port needs its buffer.
 free_test_controls
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [string match *u_bypass_gate [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 repair_design
 read_mode shift
 
