@@ -204,11 +204,15 @@ for {set round 2} {1} {incr round} {
   read_extracted eco_round$round
   read_mode func
   eco_report "round $round"
-  set worst [expr {min([dict get [corner_timing ss] setup], [dict get [corner_timing ff] hold])}]
+  # Stop with 15 ps of setup to spare. Flat timing takes the port budgets' reference register
+  # among the partitions' too, which shares less of the clock path with the top's edge stages,
+  # and read rsb_out[181] 18.8 ps worse than the top alone (flat-14).
+  set setup [dict get [corner_timing ss] setup]
+  set hold [dict get [corner_timing ff] hold]
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
   set limit_misses [regexp -all {VIOLATED} $limits]
   puts "eco: round $round, $limit_misses pins over their slew or load limit"
-  if {$worst >= 0 && $limit_misses == 0} {
+  if {$setup >= 15 && $hold >= 0 && $limit_misses == 0} {
     break
   }
   if {$round > $::env(ECO_ROUNDS)} {
@@ -221,7 +225,7 @@ for {set round 2} {1} {incr round} {
   free_test_controls
   repair_design
   read_mode func
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin 20
   read_mode layout
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
   read_mode func
