@@ -68,7 +68,7 @@ flat-9,2026-12-20,mullano_pnc,flat,26.5,0.0,7.9,,,,,func mode at SS flat with bo
 route-14,2026-12-21,mullano_pnc,routed,-58.5,-11760.4,17.5,0,0,,22278,eco-1's flow with a 50 ps outside budget on the scan and test ports; worst scan_out[47] and dout ports behind hold buffers; flat -39.2 on 263 endpoints
 route-15,2026-12-21,mullano_pnc,routed,,,,,,,,route-14 with the rail via stacks' cuts spaced for V6; stopped in routing: shift hold repair reached its buffer cap with rst_n to u_rst.u_sync.stage1 39.7 ps short
 route-16,2026-12-21,mullano_pnc,routed,-25.0,-25.7,17.3,0,0,,18775,route-15 with no hold check from rst_n in shift and the ECO repairing setup between its hold repairs (one round); worst u_bcast.out_taps[43] to u_lane0
-eco-2,2026-12-21,mullano_pnc,routed,58.9,0.0,17.3,0,0,,18800,route-16 with a second ECO round on the rerouted nets' extracted wires (60 nets); 10.8% SLVT; shift hold +17.3 at FF; one pin over the slew limit (rebuffer15897/A, 268.9 ps), so its sign-off run was stopped
+eco-2,2026-12-21,mullano_pnc,routed,58.9,0.0,17.3,0,0,,18800,"route-16 with a second ECO round on the rerouted nets' extracted wires (60 nets); 10.8% SLVT; shift hold +17.3 at FF; one pin over the slew limit (rebuffer15897/A, 268.9 ps), so its sign-off run was stopped"
 flat-10,2026-12-21,mullano_pnc,flat,-3.9,-3.9,4.6,,,,,func mode at SS flat with both partitions on eco-2 (1 failing endpoint dout1_tvalid); hold +4.6 at FF; shift setup met and hold +4.6 at FF
 eco-3,2026-12-21,mullano_pnc,routed,50.6,0.0,17.3,0,0,,18768,route-16 with slew and load repair in every ECO round and up to three rounds; round 2 found nothing to repair; 10.7% SLVT; shift hold +17.3 at FF; no pin over its slew or load limit
 flat-11,2026-12-21,mullano_pnc,flat,-4.2,-4.2,5.2,,,,,func mode at SS flat with both partitions on eco-3 (1 failing endpoint dout1_tvalid); hold +5.2 at FF; shift setup met and hold +5.2 at FF
@@ -78,7 +78,7 @@ signoff-lane-4,2026-12-20,pnc_lane,signoff,33.5,0.0,7.6,,0,4409.9,29656,FAIL on 
 signoff-est-2,2026-12-20,pnc_est,signoff,38.9,0.0,8.4,,0,4028.8,25705,FAIL on block-route-3 only for the stale pending row of gatesim (gate simulation passed from every start)
 signoff-lane-5,2026-12-21,pnc_lane,signoff,33.5,0.0,7.6,,0,4409.9,29656,OPEN: 27 checks pass; mutants 23 of 30 on a tool: row; drop 0.44%
 signoff-est-3,2026-12-21,pnc_est,signoff,38.9,0.0,8.4,,0,4028.8,25705,PASS: 27 checks; drop 0.33%
-signoff-top-3,2026-12-21,mullano_pnc,signoff,79.2,0.0,15.4,,18706,2076.4,18039,FAIL on eco-1: drc (V6 spacing), sdc (scan ports with no budget), levels (partition runs in progress); 26 pass; drop 1.28% with the partitions' power from Liberty alone
+signoff-top-3,2026-12-21,mullano_pnc,signoff,79.2,0.0,15.4,,18706,2076.4,18039,"FAIL on eco-1: drc (V6 spacing), sdc (scan ports with no budget), levels (partition runs in progress); 26 pass; drop 1.28% with the partitions' power from Liberty alone"
 signoff-top-5,2026-12-21,mullano_pnc,signoff,,,,,,,18770,stopped on eco-3 after 25 passes: ir 2.39% VDD and 3.19% VSS with the partitions' own power
 signoff-top-6,2026-12-21,mullano_pnc,signoff,71.5,0.0,16.2,,0,2118.9,18854,OPEN on eco-4: 28 pass; levels open for the lane; drop 1.68% VSS and 1.31% VDD; 230.8 mW
 fold-range,2026-12-21,mullano_pnc,sim,,,,,,,,top testbench workload at FOLD = 8 passes in 113992 cycles (symbol_cycles 6336); 65 runs at FOLD = 4 unchanged; FOLD = 2 and 9 stop at time 0
@@ -107,3 +107,37 @@ h4_est_mut,2026-12-21,pnc_est,signoff,,,,,,,,mutants: PASS; 29 of 30 and 20 of 2
 unit-cells-1,2026-12-21,pnc_lane,synthesis,,,,,,,23590,make unit-cells on the synthesized netlist without SRAMs: 18404 logic (31 clock gates) and 5186 registers; weight unit 8826 and filter 5847; 103 above signoff-lane-5 (older RTL; not traced); unit-cells-bad exits 1 on one cell renamed to u_probe
 unit-cells-1,2026-12-21,pnc_est,synthesis,,,,,,,22733,make unit-cells on the synthesized netlist without SRAMs: 17829 logic (43 clock gates) and 4904 registers; correlator 15633 (69%); same count as est-synth-9
 unit-cells-1,2026-12-21,mullano_pnc,synthesis,,,,,,,4472,make unit-cells on the synthesized netlist without partitions: 2336 logic (5 clock gates) and 2136 registers; 1171 of 1495 cells without a unit are inverters on one unit's registers
+h1_bench,2026-12-21,pnc_lane,signoff,,,,,,,,lock design bench with the lane's own testbench: PASS; nine runs in 1.35 s; bench_symbol_cycles 3168 and bench_fold 4
+h1_coverage,2026-12-21,pnc_lane,signoff,,,,,,,,coverage with the lane's own testbench: PASS; lines 99.0% (923 of 932); branches 98.9% (370 of 374)
+h1_mutants,2026-12-21,pnc_lane,signoff,,,,,,,,mutants with the lane's own testbench: OPEN; 25 of 30 against 26 and 20 of 20; survivors 7 12 13 18 20; the prover stops on $mem_v2
+xor-arcs-1,2026-12-21,mullano_pnc,timing,,,,,,,,make xor-arcs: XOR2x1 A to Y 7.85 to 18.97 ps at FF and 17.19 to 42.29 ps at SS; with the FF groups deleted from a copy the FF delays read 13.91 to 37.67 ps
+cells-1,2026-12-21,mullano_pnc,layout,,,,,,2118.9,18854,make cell-classes on eco-4: 7937 hold buffers (42.1%); 5920 driven by a partition output; 7525 added by the route stage on global routes
+lane-route-1,2026-12-21,pnc_lane,layout,28.5,0.0,8.3,0,0,4364.5,28758,12 ps input minimum; 1910 hold buffers (3147 in eco-4); final stage timing on extracted wires
+est-route-1,2026-12-21,pnc_est,layout,,,,,,,,least-squares estimator with the width from cell area: 56.160 um against the frozen 53.136 um; discarded
+est-route-2,2026-12-21,pnc_est,layout,21.5,0.0,8.4,0,0,4229.4,26484,frozen outline 53.136 x 150.120 um; start utilization 55.6%; 2091 hold buffers
+exp-1,2026-12-21,mullano_pnc,layout,24.0,0.0,16.9,0,0,,16817,eco-4 partitions; mean latency; trunk balanced on global routes; route-stage hold on global routes; 5292 hold buffers
+exp-2,2026-12-21,mullano_pnc,layout,,,,,,,,no route-stage hold; the ECO's reroute left 10 violations at 12 iterations; stopped
+exp-3,2026-12-21,mullano_pnc,layout,-212.1,-1207.7,14.4,0,0,,16090,no route-stage hold and no regions; the ECO's reroute of 4941 nets did not converge; 4993 hold buffers
+exp-4,2026-12-21,mullano_pnc,layout,-91.1,,,,35485,,,regions for every station; global routes -91.1 ps and 35485 routing violations; stopped
+exp-5,2026-12-21,mullano_pnc,layout,33.0,0.0,5.6,0,0,,16328,regions for gather and edge stations and port gates only; 5518 hold buffers
+exp-6,2026-12-21,mullano_pnc,layout,38.1,0.0,5.4,0,0,,16018,partitions' pins read on global routes at the clock stage; still 20 to 33 ps early when extracted; 5223 hold buffers
+exp-7,2026-12-21,mullano_pnc,layout,-106.3,-106.3,,,,,15678,trunk trimmed on extracted wires; the ECO did not converge in four rounds
+exp-8,2026-12-21,mullano_pnc,layout,33.4,0.0,11.9,0,0,,15841,route-stage hold on the placement's estimate; trunk within -6.0 to +5.9 ps at SS; 4645 hold buffers
+exp-9,2026-12-21,mullano_pnc,layout,33.4,0.0,11.9,0,0,,15841,the ECO legalizes only new and resized cells; same result as exp-8
+top-route-2,2026-12-21,mullano_pnc,layout,-150.2,-618.7,,,,,,final partitions at density 0.60; the ECO's reroutes missed setup by up to 150 ps; stopped
+top-route-3,2026-12-21,mullano_pnc,layout,30.4,0.0,11.9,0,0,,14503,density 0.45 and 20 ps of setup in the ECO's first round; 4101 hold buffers
+stab-2,2026-12-21,mullano_pnc,layout,30.4,0.0,11.9,0,0,,14503,top-route-3's flow in another build folder: the same layout
+stab-3,2026-12-21,mullano_pnc,layout,53.5,0.0,16.2,0,0,,,top-route-3's flow at density 0.47
+flat-13,2026-12-21,mullano_pnc,flat,21.4,0.0,7.0,,,,156052,flat timing of top-route-3: func SS setup met; hold 32.2 ps at SS and 7.0 ps at FF in both modes
+cells-2,2026-12-21,mullano_pnc,layout,,,,,,,14503,make cell-classes on top-route-3: 4101 hold buffers (28.3%); whole block 156021 placed and 13832 hold buffers
+signoff-lane-6,2026-12-21,pnc_lane,signoff,46.8,0.0,8.1,,0,4364.5,28758,OPEN on lane-route-1 (lane_rec1): 27 pass; mutants 25 of 30 against 26 on the tool: row; drop 0.80%; 53.7 mW
+signoff-est-4,2026-12-21,pnc_est,signoff,29.1,0.0,9.0,,0,4154.2,26484,PASS on est-route-2 (est_rec1): 28 pass; mutants 29 of 30 and 20 of 20; drop 0.32%; 14.4 mW
+signoff-top-7,2026-12-21,mullano_pnc,signoff,,,,,,,,on top-route-3 (top_rec1); stopped after placement (three cells outside their regions where two boxes met) electrical (rst_n without a port buffer) and crossings (a scan chain ending on u_cdc.status_file[58]) failed
+top-cross1,2026-12-21,mullano_pnc,signoff,,,,,,,,crossings with u_cdc.status_file* listed among the hclk chain ends: PASS
+top-route-4,2026-12-21,mullano_pnc,layout,3.2,0.0,13.2,0,0,,16172,south channel split between gather stations and port gates; rst_n buffered
+stab-4,2026-12-21,mullano_pnc,layout,49.1,0.0,11.3,0,0,,,top-route-4's flow at density 0.47
+flat-14,2026-12-21,mullano_pnc,flat,-15.6,-18.0,4.2,,,,,flat timing of top-route-4: rsb_out[181] -15.6 ps at SS; the top alone read +3.2 ps
+top-route-5,2026-12-21,mullano_pnc,layout,23.0,0.0,13.2,0,0,,16189,the ECO stops with 15 ps of setup to spare; 5567 hold buffers; final top
+stab-5,2026-12-21,mullano_pnc,layout,49.1,0.0,11.3,0,0,,,top-route-5's flow at density 0.47; setup 26.1 ps and hold 1.9 ps from top-route-5
+flat-15,2026-12-21,mullano_pnc,flat,4.2,0.0,4.2,,,,,flat timing of top-route-5: setup met in both modes at SS and FF; hold 26.1 ps at SS and 4.2 ps at FF
+cells-3,2026-12-21,mullano_pnc,layout,,,,,,,16189,make cell-classes on top-route-5: 5567 hold buffers (34.4%); whole block 157707 placed and 15298 hold buffers
