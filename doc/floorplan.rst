@@ -322,18 +322,21 @@ the rest:
 =================================== ===============================================
 Cells                               Region
 =================================== ===============================================
-``u_gather<c>``                     south channel, 24 um wide, centred halfway
+``u_gather<c>``                     upper half of the south channel, 24 um wide,
+                                    centred halfway
                                     between lane *c*'s gather pins and the
                                     estimator's ``gth<c>`` pins
-``u_rsb_west``, ``u_rsb_east``      west and east strips, level with the first
-                                    lane's and the last lane's bus pins
-port gates of ``cin<c>``            south channel, 8 um wide, at the carrier's pins
+``u_rsb_west``, ``u_rsb_east``      west and east strips, over the strips' full
+                                    height
+port gates of ``cin<c>``            lower half of the south channel, 8 um wide, at
+                                    the carrier's pins
 port gates of ``dout<c>`` and       north channel, 8 um wide, at the output pins
 ``u_rst.port_open[c]``
 =================================== ===============================================
 
 Each box must hold its station's cells at half its area or the script
-stops, so that repair buffers, which join no region, find room beside them.
+stops, so that the buffers that repair adds beside them find room. A hold
+buffer on a station's net joins the station's group and stays in its box.
 The broadcast and channel-write stations, the register block and the
 crossing unit stay with the placer. The north channel carries their buses
 and the configuration and status words side by side, and boxes for all the

@@ -60,7 +60,7 @@ proc pins_y {inst_name pattern} {
 }
 
 # Hold a station's cells in a box. The box must take the cells at half its area, so that the
-# repair buffers that join no group still find room beside them.
+# buffers that repair adds beside them, which join the station's group, find room.
 proc hold_station {station x0 y0 x1 y1} {
   global block dbu
   set cells {}
@@ -104,13 +104,19 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
 # the configuration and status buses and the crossing unit u_cdc, and boxes for these stations
 # crowded it: one for u_bcast over the estimator overflowed the channel beside it.
 
-# The pass-through edge stages in the strips, level with the bus pins
+# The pass-through edge stages in the strips, level with the bus pins and 20 um beyond them. Held
+# to the pins' 40 um, the east stage and its hold buffers beyond the last column of ground bumps
+# drew so much current that the drop there reached 2.18% (signoff-top-8). Over the strips' whole
+# height their wires crowded the strips and missed setup by 214 ps (top-route-6).
 set lane0 [dict get $outline u_lane0]
 set lane3 [dict get $outline u_lane3]
+set reach [expr {20 * $dbu}]
 lassign [pins_y u_lane0 rsb_in*] low high
-hold_station u_rsb_west [expr {[$die xMin] + $channel_margin}] $low [expr {[$lane0 xMin] - $channel_margin}] $high
+hold_station u_rsb_west [expr {[$die xMin] + $channel_margin}] [expr {$low - $reach}] \
+  [expr {[$lane0 xMin] - $channel_margin}] [expr {$high + $reach}]
 lassign [pins_y u_lane3 rsb_out*] low high
-hold_station u_rsb_east [expr {[$lane3 xMax] + $channel_margin}] $low [expr {[$die xMax] - $channel_margin}] $high
+hold_station u_rsb_east [expr {[$lane3 xMax] + $channel_margin}] [expr {$low - $reach}] \
+  [expr {[$die xMax] - $channel_margin}] [expr {$high + $reach}]
 
 # Each carrier's port gates beside their pins, and its port-gate register with the output
 # gates in the north channel, where the output ports' budgets are the tighter ones
