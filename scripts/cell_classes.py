@@ -197,9 +197,12 @@ def classify(name, master, reference):
             return "registers", "scan flops (swapped)" if scan else "flip-flops"
         resized = reference[name] != master
         return "logic", "resized" if resized else "as synthesized"
+    # A tie cell is named after the cell whose input it holds, a synthesized cell or a repair buffer
     tie = re.match(r"^(.+)_\d+$", name)
-    if cell.startswith("TIE") and tie and tie.group(1) in reference:
-        return "repair", "tie cells"
+    if cell.startswith("TIE") and tie:
+        load = tie.group(1)
+        if load in reference or re.match(r"^(load_slew|max_length|wire|rebuffer|input|output)\d+$", load):
+            return "repair", "tie cells"
     return None
 
 
