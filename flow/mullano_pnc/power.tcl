@@ -13,11 +13,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # partitions' own power, sparse straps of 1.6 um dropped 3.2% on VSS at the east edge
 # (full_mullano_pnc on eco-3), so M8 and M9 take straps of the widest 2 um, densely. The
 # M9 pitch of 10 um puts a VSS strap under x = 12.5 um and a VDD strap under 37.5 um, and
-# so under every bump.
+# so under every bump. The east strip lies beyond the last column of ground bumps, and its
+# edge stage and clock leaves drew up to 2.57% through the thin rails to M7 straps 10.8 um
+# apart (signoff-top-9), so the M7 straps stand 5.4 um apart; signals use M7 little.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 11.5
 add_pdn_connect -grid core -layers {M1 M2}
