@@ -144,23 +144,23 @@ CR-8 are its findings. The run record *Closure* describes the layout runs.
 ===== ======== ============================================ ============================================ =================================
 ID    Severity Failing case                                 Fix                                          Covered by
 ===== ======== ============================================ ============================================ =================================
-CR-1  serious  A lane kept counting subcarriers through a    ``lane_rx`` holds the count at 0 while the   lane bench ``enable_count``
+CR-1  serious  A lane kept counting subcarriers through a   ``lane_rx`` holds the count at 0 while the   lane bench ``enable_count``
                disable, so a symbol that starts after an    carrier is disabled, as section *Framing     (h1_bench, lane_rec1)
                enable counted two framing errors.           and slots* says.
 CR-2  serious  The lane's mutants were judged with the      The lane has a testbench of its own with     lane_rec1 (25 of 30; the rest
                top's testbench, where four lanes in series  the lane as ``dut``, cases from the model    on a pending ``tool:`` row)
                cancel an inverted pass-through bit.         and cycle checks of every output.
-CR-3  serious  The partitions' registers were clocked 46    The trunk is balanced to each partition's    exp-8, top-route-5, flat-15
+CR-3  serious  The partitions' registers were clocked 46    The trunk is balanced to each partition's    exp-8, top-route-8, flat-17
                ps (SS) and 28 ps (FF) ahead of the top's,   mean register latency, and the ECO pads the
                which cost setup on ``dout1_tvalid`` and     branches that the extracted wires leave
                hold buffers on every partition output.      early.
-CR-4  minor    The top's route stage repaired hold on       Hold is repaired on the placement's          cells-1, exp-8, top-route-5
+CR-4  minor    The top's route stage repaired hold on       Hold is repaired on the placement's          cells-1, exp-8, top-route-8
                global routes, which read its own clock 35   estimate before routing and on extracted
                to 40 ps late, and added 5,526 buffers.      wires in the ECO.
 CR-5  minor    Partition inputs that a register drives      Their minimum is 12 ps (*Timing budgets*,    lane-route-1, est-route-2,
                were budgeted with a minimum of 0.           section Minimum budgets).                    lane_rec1, est_rec1
 CR-6  minor    Repair merged the reset bypass gate, a kit   The floorplan marks it dont_touch, and       ``make kept-cells`` on
-               cell in the RTL, into an AO22.               ``make kept-cells`` looks for it in the      top-route-5; eco-4 fails it
+               cell in the RTL, into an AO22.               ``make kept-cells`` looks for it in the      top-route-8; eco-4 fails it
                                                             final netlist.
 CR-7  minor    The lane's assertions armed on a reset copy  They arm after a reset of at least four      fold-range (25 starts, no check
                that starts at a random value.               edges on the lane's clock.                   before cycle 385)

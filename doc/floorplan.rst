@@ -326,8 +326,9 @@ Cells                               Region
                                     centred halfway
                                     between lane *c*'s gather pins and the
                                     estimator's ``gth<c>`` pins
-``u_rsb_west``, ``u_rsb_east``      west and east strips, over the strips' full
-                                    height
+``u_rsb_west``, ``u_rsb_east``      west and east strips, from 20 um below the
+                                    first lane's and the last lane's bus pins to
+                                    20 um above them
 port gates of ``cin<c>``            lower half of the south channel, 8 um wide, at
                                     the carrier's pins
 port gates of ``dout<c>`` and       north channel, 8 um wide, at the output pins

@@ -1,31 +1,35 @@
 CI runs
 =======
 
-Run ci-6 is the last timed run of ``make ci``, at the RTL freeze. It ran
-``.ci/run`` with an empty ``HOME`` in a fresh clone of commit 9e54178, whose
+Run ci-7 is the last timed run of ``make ci``, at closure. It ran
+``.ci/run`` with an empty ``HOME`` in a fresh clone of commit 8ccd5e5, whose
 ``build`` link pointed at an empty folder, while a sign-off run of the top
-shared the machine. ``make ci`` took 5 min 55 s and closed with ``ci: 15
-passed, 0 failed``:
+and the release run's layouts shared the machine. The lane's step runs the
+lane's own testbench since closure. ``make ci`` took 8 min 29 s and closed
+with ``ci: 15 passed, 0 failed``:
 
 ========================== ======== =======
 Step                       Result   Seconds
 ========================== ======== =======
-``mutants``                pass     157
-``place-pnc_lane``         pass     52
-``function-pnc_lane``      pass     44
-``place-pnc_est``          pass     48
-``function-pnc_est``       pass     39
-``function-mullano_pnc``   pass     45
-``model``                  pass     5
-``equiv-placed-pnc_lane``  pass     26
-``floorplan-pnc_lane``     pass     17
-``early-pnc_lane``         pass     150
-``early-pnc_est``          pass     209
-``early-mullano_pnc``      pass     77
-``coverage-pnc_lane``      pass     50
-``coverage-pnc_est``       pass     53
-``coverage-mullano_pnc``   pass     69
+``mutants``                pass     224
+``place-pnc_lane``         pass     97
+``function-pnc_lane``      pass     33
+``place-pnc_est``          pass     107
+``function-pnc_est``       pass     72
+``function-mullano_pnc``   pass     62
+``model``                  pass     7
+``equiv-placed-pnc_lane``  pass     35
+``floorplan-pnc_lane``     pass     26
+``early-pnc_lane``         pass     204
+``early-pnc_est``          pass     267
+``early-mullano_pnc``      pass     104
+``coverage-pnc_lane``      pass     48
+``coverage-pnc_est``       pass     63
+``coverage-mullano_pnc``   pass     94
 ========================== ======== =======
+
+Run ci-6, at the RTL freeze on commit 9e54178, took 5 min 55 s with the same
+15 steps passed.
 
 The rest of this record describes run ci-1, the first timed run.
 

@@ -73,7 +73,7 @@ Views lose the common clock path          Refuted as a cause: the credit lost is
 Port registers away from their pins       Refuted: a longer wire helps hold. The port     cells-1
                                           gates and the port-gate registers are still
                                           held at their pins (section Stations).
-Top's pad budgets (minimum 0)             The specification's, kept. They remain the      cells-3
+Top's pad budgets (minimum 0)             The specification's, kept. They remain the      cells-5
                                           largest class (section What is left).
 ========================================= =============================================== ==================
 
@@ -128,7 +128,7 @@ Final layouts
 -------------
 
 The final partitions are lane-route-1 and est-route-2, and the final top is
-top-route-5. Its flow places the top at a density of 0.45. At 0.60 the
+top-route-8. Its flow places the top at a density of 0.45. At 0.60 the
 ECO's hold buffers were legalized away from their nets, and the reroutes
 missed setup by up to 150 ps over four rounds (top-route-2, stopped). At
 0.45 the ECO converged (top-route-3, +30.4 ps). Top-route-3 and stab-2 ran
@@ -155,38 +155,72 @@ top-route-4 +3.2 ps         +13.2 ps       -15.6 ps          +4.2 ps (flat-14)
 top-route-5 +23.0 ps        +13.2 ps       +4.2 ps           +4.2 ps (flat-15)
 =========== =============== ============== ================= =================
 
-Flat-15 meets setup and hold in both modes at SS and FF: hold is +26.1 ps
-at SS and +4.2 ps at FF in ``func`` and ``shift``.
+Top-route-5's sign-off (signoff-top-8, stopped) passed every check that had
+finished but the drop: 2.18% on VSS, at a clock buffer of the east edge
+stage. That stage and its hold buffers were held to the 40 um of the east
+strip that its bus pins span, beyond the last column of ground bumps at x =
+462.5 um, so their current crossed 30 um of the grid to reach a bump. Over
+the strips' whole height, the stages' wires crowded the strips: the global
+routes missed setup by 213.9 ps and detailed routing left 33,036
+violations (top-route-6, stopped). The regions now reach 20 um beyond the
+pins (top-route-7):
 
-Cells by class of the final layouts (cells-3):
+=========== =============== ============== ================= =================
+Run         Top setup, SS   Top hold, FF   Flat setup, SS    Flat hold, FF
+=========== =============== ============== ================= =================
+top-route-7 +24.9 ps        +13.4 ps       +15.7 ps          +8.3 ps (flat-16)
+=========== =============== ============== ================= =================
+
+Top-route-7's sign-off (signoff-top-9) read the drop worse, 2.13% on VDD and
+2.57% on VSS, at a clock buffer on the south edge of the east stage's new
+region. The voltage map showed the east strip at 7 to 18 mV against 4 to 7
+mV in the channels, and its peaks at single clock buffers, which draw their
+current along the thin M1 and M2 rails to the M7 straps, 10.8 um apart. With
+the M7 straps 5.4 um apart (top-route-8), signals still use 1% of M7, and
+the drop is within 2.0% on VDD and 2.38% on VSS (signoff-top-10), at the
+clock buffer ``clkbuf_8_6_0_clk`` in the east strip. That item stays open
+(section What is left).
+
+=========== =============== ============== ================= =================
+Run         Top setup, SS   Top hold, FF   Flat setup, SS    Flat hold, FF
+=========== =============== ============== ================= =================
+top-route-8 +28.4 ps        +14.1 ps       +21.4 ps          +8.3 ps (flat-17)
+=========== =============== ============== ================= =================
+
+Flat-17 meets setup and hold in both modes at SS and FF: hold is +32.2 ps
+at SS and +8.3 ps at FF in ``func`` and ``shift``. The release run of ``make
+signoff`` laid every level out again from a clean checkout and gave the
+same DEF files, byte for byte.
+
+Cells by class of the final layouts (cells-5):
 
 =============== ========= ======= ============= ======= =============== ========
 Level           Logic     Regs    Clock tree    Repair  Hold            Cells
 =============== ========= ======= ============= ======= =============== ========
-``mullano_pnc`` 2,274     2,136   307           5,907   5,567 (34.4%)   16,189
+``mullano_pnc`` 2,213     2,136   260           6,965   3,906 (25.2%)   15,480
 ``pnc_lane``    18,023    5,186   295           3,344   1,910 (6.6%)    28,758
 ``pnc_est``     17,019    4,904   391           2,079   2,091 (7.9%)    26,484
-Whole block     91,385    27,784  1,878         21,362  15,298 (9.7%)   157,707
+Whole block     91,324    27,784  1,831         22,420  13,637 (8.7%)   156,996
 =============== ========= ======= ============= ======= =============== ========
 
 The whole block counts the lane four times. It placed 163,183 cells on
-eco-4 and places 157,707 now, against 121,565 synthesized (unit-cells-1)
-and the 122,000 of the plan. Its hold buffers fell from 22,963 to 15,298,
+eco-4 and places 156,996 now, against 121,565 synthesized (unit-cells-1)
+and the 122,000 of the plan. Its hold buffers fell from 22,963 to 13,637,
 the partitions' from 3,147 to 1,910 (lane) and from 2,438 to 2,091
-(estimator). The top's went from 7,937 to 5,567.
+(estimator), and the top's from 7,937 to 3,906.
 
-The top's 5,567 hold buffers by path (cells-3):
+The top's 3,906 hold buffers by path (cells-5):
 
 ======================= ======== ========================================================
 Path class              Buffers  Largest groups
 ======================= ======== ========================================================
-pads                    2,208    ``rsb_in`` to ``u_rsb_west`` 1,139, ``chs_tdata`` to
-                                 ``u_chs`` 218, the lanes' ``dout_tdata`` to the ports 770
-partition outputs       2,171    ``u_est/bc_taps`` to ``u_bcast`` 488, the status words to
-                                 ``u_cdc``
-pass-through            626      ``u_lane3/rsb_out`` to ``u_rsb_east``
-scan                    539      chains inside the edge stages and ``u_cdc``
-other                   23
+pads                    2,049    ``rsb_in`` to ``u_rsb_west`` 1,325, ``chs_tdata`` to
+                                 ``u_chs`` 273, the lanes' ``dout_tdata`` to the ports 376
+partition outputs       1,054    the estimator's broadcast taps to ``u_bcast`` and the
+                                 status words to ``u_cdc``
+scan                    554      chains inside the edge stages and ``u_cdc``
+pass-through            211      ``u_lane3/rsb_out`` to ``u_rsb_east``
+other                   38
 ======================= ======== ========================================================
 
 
@@ -211,7 +245,7 @@ this layout does not remove:
   14 to 21 ps ahead of the top's (flat-14, section ``[clock]``), and their
   outputs into the top's stations need hold buffers at FF. Balancing at FF,
   or with pads that track each partition's tree, would remove most of the
-  2,171, at the cost of setup on the hops into the partitions, and is not
+  1,054, at the cost of setup on the hops into the partitions, and is not
   done.
 * The ECO repairs hold with a 5 ps margin on the extracted wires, and the
   route stage with 20 ps on the placement's estimate, which reads the top's
@@ -223,16 +257,33 @@ flop's clock-to-output of 25 to 35 ps at FF meets 8 ps of uncertainty, 10 ps
 of margin and the skew between the chain's neighbours; the 12 ps input
 minimum took the count from 3,147 to 1,910.
 
+The top's drop on VSS, 2.38% against 2.0% (signoff-top-10), stays open in
+``signoff/pending``. The east strip lies 32 um beyond the last column of
+ground bumps, and its edge stage and clock buffers draw their current
+through the rails there. Spreading the edge stage (signoff-top-9) made it
+worse, and denser M7 straps brought VDD within the share and VSS to 2.38%.
+Clock buffers kept out of the strip, or a ground strap fed from the
+neighbouring tile's bumps, are not tried.
+
 Two runs that differ in one setting were compared for the stations'
-stability, with the top placed at a density of 0.45 or 0.47. With the final
-flow, top-route-5 and stab-5 read +23.0 and +49.1 ps of setup at SS (26.1 ps
-apart) and +13.2 and +11.3 ps of hold at FF (1.9 ps apart). With
-top-route-3's flow the pair read +30.4 and +53.5 ps (23.1 ps) and +11.9 and
-+16.2 ps (4.3 ps). The 15 ps aim is met for hold and missed for setup. The
-worst setup paths run from the east edge stage to ``rsb_out`` in
-top-route-5 and through the channel stream's ingress ``u_chs`` or a scan
-output of a partition in the other runs: through hold buffer chains on
+stability, with the top placed at a density of 0.45 or 0.47:
+
+=================== ============ ============ ============= =============
+Flow                Setup, 0.45  Setup, 0.47  Hold, 0.45    Hold, 0.47
+=================== ============ ============ ============= =============
+top-route-3's       +30.4 ps     +53.5 ps     +11.9 ps      +16.2 ps
+top-route-5's       +23.0 ps     +49.1 ps     +13.2 ps      +11.3 ps
+top-route-7's       +24.9 ps     +36.9 ps     +13.4 ps      +14.0 ps
+top-route-8's       +28.4 ps     +58.4 ps     +14.1 ps      +13.9 ps
+=================== ============ ============ ============= =============
+
+The runs at 0.47 are stab-3, stab-5, stab-6 and stab-7. Hold moves by 4.3 ps
+at most, within the 15 ps aimed at. Setup moves by 12.0 ps with top-route-7's
+flow, and by 23 to 30 ps with the others, so the aim is missed for setup with
+the final flow. The worst setup paths run from the east edge stage to
+``rsb_out``, through the channel stream's ingress ``u_chs``, or from a
+partition's scan output to the west edge: through hold buffer chains on
 ports, or through stations that stay with the placer.
 
 The reset bypass gate reaches the final netlist as ``AND2x2_ASAP7_75t_R``
-(``make kept-cells`` on top-route-5 passes, and on eco-4 it fails).
+(``make kept-cells`` on top-route-8 passes, and on eco-4 it fails).

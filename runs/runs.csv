@@ -141,3 +141,15 @@ top-route-5,2026-12-21,mullano_pnc,layout,23.0,0.0,13.2,0,0,,16189,the ECO stops
 stab-5,2026-12-21,mullano_pnc,layout,49.1,0.0,11.3,0,0,,,top-route-5's flow at density 0.47; setup 26.1 ps and hold 1.9 ps from top-route-5
 flat-15,2026-12-21,mullano_pnc,flat,4.2,0.0,4.2,,,,,flat timing of top-route-5: setup met in both modes at SS and FF; hold 26.1 ps at SS and 4.2 ps at FF
 cells-3,2026-12-21,mullano_pnc,layout,,,,,,,16189,make cell-classes on top-route-5: 5567 hold buffers (34.4%); whole block 157707 placed and 15298 hold buffers
+signoff-top-8,2026-12-21,mullano_pnc,signoff,,,,,,,,on top-route-5 (top_rec2); stopped after ir failed: 2.18% on VSS at a clock buffer of the east edge stage (at most 2%); the other finished checks passed
+top-route-6,2026-12-21,mullano_pnc,layout,-213.9,-26495.7,,,33036,,,edge stages held over the strips' whole height: setup on the global routes -213.9 ps and 33036 routing violations; stopped
+top-route-7,2026-12-21,mullano_pnc,layout,24.9,0.0,13.4,0,0,,15490,edge stages held 20 um beyond their bus pins; 4498 hold buffers; final top
+flat-16,2026-12-21,mullano_pnc,flat,15.7,0.0,8.3,,,,,flat timing of top-route-7: setup met in both modes at SS and FF; hold 32.2 ps at SS and 8.3 ps at FF
+cells-4,2026-12-21,mullano_pnc,layout,,,,,,,15490,make cell-classes on top-route-7: 4498 hold buffers (29.0%); whole block 157018 placed and 14229 hold buffers
+ci-7,2026-12-21,mullano_pnc,ci,,,,,,,,make ci through .ci/run in a clean clone of 8ccd5e5 with an empty HOME: 15 passed and 0 failed in 8 min 29 s
+signoff-top-9,2026-12-21,mullano_pnc,signoff,,,,,,,,on top-route-7 (top_rec3); stopped after ir failed: 2.13% on VDD and 2.57% on VSS at clkbuf_leaf_60_clk in the east strip; the other finished checks passed
+stab-6,2026-12-21,mullano_pnc,layout,36.9,0.0,14.0,0,0,,,top-route-7's flow at density 0.47; setup 12.0 ps and hold 0.6 ps from top-route-7
+top-route-8,2026-12-21,mullano_pnc,layout,28.4,0.0,14.1,0,0,,15469,M7 straps 5.4 um apart; 3906 hold buffers; final top
+stab-7,2026-12-21,mullano_pnc,layout,58.4,0.0,13.9,0,0,,,top-route-8's flow at density 0.47; setup 30.0 ps and hold 0.2 ps from top-route-8
+flat-17,2026-12-21,mullano_pnc,flat,21.4,0.0,8.3,,,,,flat timing of top-route-8: setup met in both modes at SS and FF; hold 32.2 ps at SS and 8.3 ps at FF
+cells-5,2026-12-21,mullano_pnc,layout,,,,,,,15480,make cell-classes on top-route-8: 3906 hold buffers (25.2%); whole block 156996 placed and 13637 hold buffers
