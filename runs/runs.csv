@@ -153,3 +153,7 @@ top-route-8,2026-12-21,mullano_pnc,layout,28.4,0.0,14.1,0,0,,15469,M7 straps 5.4
 stab-7,2026-12-21,mullano_pnc,layout,58.4,0.0,13.9,0,0,,,top-route-8's flow at density 0.47; setup 30.0 ps and hold 0.2 ps from top-route-8
 flat-17,2026-12-21,mullano_pnc,flat,21.4,0.0,8.3,,,,,flat timing of top-route-8: setup met in both modes at SS and FF; hold 32.2 ps at SS and 8.3 ps at FF
 cells-5,2026-12-21,mullano_pnc,layout,,,,,,,15480,make cell-classes on top-route-8: 3906 hold buffers (25.2%); whole block 156996 placed and 13637 hold buffers
+signoff-top-10,2026-12-21,mullano_pnc,signoff,37.0,0.0,10.7,,0,1812.8,15480,on top-route-8 (top_rec4) with --record: 27 pass; ir failed at 2.38% on VSS (VDD 1.17%) before its pending row; levels open for the lane; 236.0 mW
+release-1,2026-12-21,pnc_lane,signoff,46.8,0.0,8.1,,0,4364.5,28758,make signoff in a fresh clone: OPEN; 28 pass; mutants open on the tool: row; layouts byte-identical to the working build
+release-1,2026-12-21,pnc_est,signoff,29.1,0.0,9.0,,0,4154.2,26484,make signoff in a fresh clone: PASS; 29 pass
+release-1,2026-12-21,mullano_pnc,signoff,37.0,0.0,10.7,,0,1812.8,15480,make signoff in a fresh clone: OPEN; 28 pass; ir (2.38% on VSS) and levels open; own checks all pass; 4909 s of wall time

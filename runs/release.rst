@@ -1,0 +1,57 @@
+Release 1.0
+===========
+
+Run release-1 is ``make signoff`` in a fresh clone of commit 1cfee1a, with
+its ``build`` link pointed at an empty folder and the locked limits beside
+it. While it ran, the two files that the next two commits changed were
+copied into the clone before the top's sign-off read them: the pending row
+of the top's drop and the top's recorded figures. Release 1.0 holds the same
+files in everything that the run reads. It synthesized and laid out the three levels from nothing, built the
+hand-off views, timed the block flat, ran the sign-off command on the two
+partitions side by side and then on the top, and ran the project's own
+checks. It took 4,909 s (1 h 22 min) of wall time while other runs shared the machine, and exited with 0 after ``signoff: 0 failed``.
+
+Its layouts are the same, byte for byte, as those of lane-route-1,
+est-route-2 and top-route-8 in the working build: the three final DEF files
+compared equal. The sign-off runs signoff-lane-6, signoff-est-4 and
+signoff-top-10, made on those layouts with ``--record``, wrote the figures
+of ``runs/signoff.csv``, against which the release run's ``record`` check
+compares.
+
+=============== ============================================================
+Level           Verdict of release-1
+=============== ============================================================
+``pnc_lane``    SIGNOFF OPEN: 28 checks pass; mutants open on its pending
+                ``tool:`` row (25 of 30 against 26, 20 of 20 control)
+``pnc_est``     SIGNOFF PASS: 29 checks pass
+``mullano_pnc`` SIGNOFF OPEN: 28 checks pass; ``ir`` open on its pending row
+                (2.38% on VSS against 2.0%), ``levels`` open for the lane
+=============== ============================================================
+
+The last lines of the run::
+
+   SIGNOFF OPEN pnc_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pnc_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN mullano_pnc (not signed off): 28 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults
+   signoff: 0 failed
+
+Each level's ``record`` check passed: its figures lie within 2% of those
+that the ``--record`` runs wrote (setup +46.8, +29.1 and +37.0 ps, hold
++8.1, +9.0 and +10.7 ps for the lane, the estimator and the top).
+
+The own checks that ``make signoff`` runs beside the top's sign-off:
+
+========================= ================================================================
+Check                     Result
+========================= ================================================================
+``flat-timing-met``       setup met in both modes at SS and FF; hold +32.2 ps at SS and
+                          +8.3 ps at FF
+``scan-sim``              12, 10 and 66 chains shift a walking one and pass
+``xcheck``                no control output unknown after reset
+``slvt-share``            12.0%, 15.6%, 16.9%, whole 13.1%
+``kept-cells``            the reset bypass gate is in the final netlist as an AND2x2
+``check-floorplan-LEVEL`` all passed at every level
+``model/evm_check.py``    -36.1 dB of added error at worst, against -25 dB
+========================= ================================================================
+
+The views that it built are listed in the integration notes, section Views.
