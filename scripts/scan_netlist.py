@@ -55,7 +55,7 @@ def level_lengths(level, layout):
 
 
 def copy_netlist(source, target, cut):
-    """Copy a placed netlist with every cell on the RVT models, optionally with one scan input cut."""
+    """Copy a netlist with every cell on the RVT models, optionally with one scan input cut."""
     with open(source) as handle:
         text = handle.read()
 
@@ -82,7 +82,7 @@ def copy_netlist(source, target, cut):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prepare a level's placed netlist for scan shift simulation.")
+    parser = argparse.ArgumentParser(description="Prepare a level's final netlist for scan shift simulation.")
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--layout", default="build/{level}/layout", help="layout folder of a level")
     parser.add_argument("--out", required=True, help="folder for the netlists and chains.svh")
@@ -95,9 +95,9 @@ def main():
     if args.level == "mullano_pnc":
         parts += ["pnc_lane", "pnc_est"]
 
-    # Copy the netlists of the level and of its partitions
+    # Copy the final netlists of the level and of its partitions
     for part in parts:
-        source = os.path.join(args.layout.format(level=part), "6_placed.v")
+        source = os.path.join(args.layout.format(level=part), "final.v")
         renamed, cut_name = copy_netlist(source, os.path.join(args.out, part + ".v"),
                                          args.cut and part == args.level)
         print("scan netlist: %s, %d cells moved to the RVT models" % (source, renamed))
