@@ -69,18 +69,19 @@ sim-top:
 	@test -f $(call design_json,mullano_pnc) || { echo "sim-top: FAIL, $(call design_json,mullano_pnc) is missing"; exit 1; }
 	@$(call stage,$(BUILD)/sim/top/stamp,$(sim_top_inputs),$(SIM_VERSION) $(SIM_SEED),$(sim_top_command))
 
-# Scan shift on a placed netlist: every chain from scan_in to scan_out, with the kit's cell models
+# Scan shift on the final netlists: every chain from scan_in to scan_out, with the kit's cell models
 SCAN_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_KIT_FILES := $(addprefix $(SCAN_KIT)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 scan_parts = $(1) $(if $(filter mullano_pnc,$(1)),pnc_lane pnc_est)
-scan_inputs = $(wildcard $(foreach part,$(call scan_parts,$(1)),$(BUILD)/$(part)/layout/6_placed.v $(BUILD)/$(part)/layout/logs/6_placed.log)) \
+# Chain lengths come from the placement logs, where the chains are stitched
+scan_inputs = $(wildcard $(foreach part,$(call scan_parts,$(1)),$(BUILD)/$(part)/layout/final.v $(BUILD)/$(part)/layout/logs/6_placed.log)) \
 	tb/scan/scan_shift_tb.sv scripts/scan_netlist.py $(SIM_MODELS) tools/sim.mk
 
 # $(1) level, $(2) folder name, $(3) target, $(4) script options
 scan_sim_prepare = dir=$(BUILD)/scan_sim/$(2) && rm -rf $$dir && mkdir -p $$dir && \
-	for file in $(SCAN_KIT_FILES) $(foreach part,$(call scan_parts,$(1)),$(BUILD)/$(part)/layout/6_placed.v); do \
-	    test -f $$file || { echo "$(3): FAIL, $$file is missing (make place-LEVEL writes the netlists)"; exit 1; }; done && \
+	for file in $(SCAN_KIT_FILES) $(foreach part,$(call scan_parts,$(1)),$(BUILD)/$(part)/layout/final.v $(BUILD)/$(part)/layout/logs/6_placed.log); do \
+	    test -f $$file || { echo "$(3): FAIL, $$file is missing (make route-LEVEL writes the final netlist)"; exit 1; }; done && \
 	echo "$(3): preparing the netlists in $$dir" && \
 	{ python3 scripts/scan_netlist.py $(1) --layout "$(BUILD)/{level}/layout" --out $$dir $(4) > $$dir/netlist.log 2>&1 || \
 	    { echo "  FAIL, see $$dir/netlist.log"; exit 1; }; } && \
