@@ -107,6 +107,10 @@ foreach pin $memory_clocks {
   puts "clock tree: [$inst getName] on a buffer of its own beside [$leaf getName]"
 }
 detailed_placement
+
+# Restitch each chain in clock-tree order. The location stitch ran before the tree existed, so
+# neighbours in a chain hung on different leaves, and hold repair padded their skew in shift.
+source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
 
 # Read the constraints again, so that the port budgets count from the registers' mean arrival

@@ -249,6 +249,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts [format "clock: %d pads on hclk" [expr {$padding - $before}]]
 
+# Restitch the top's own chains in clock-tree order. The chains through the partitions keep theirs.
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # Keep the trunk as balanced through the repairs that follow
 set_dont_touch $trunk_cells
 
