@@ -24,8 +24,16 @@ CTS_MAX_SKEW := 30
 CTS_MAX_SLEW := 45
 # The tree builder's own options: a timing-driven tree spread the lane's registers over 137 ps
 CTS_ARGS := -no_timing -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
-SETUP_MARGIN := 5
-HOLD_MARGIN := 10
+SETUP_MARGIN := 30
+# Hold margins of the partitions' repair, in ps, from the largest drop of an end's hold slack
+# between the stage and the extracted wires (partition back end document)
+HOLD_MARGIN_CTS := 0
+HOLD_MARGIN := 7
+# Setup slack in ps that hold repair keeps on the paths that it pads, at each level the slack
+# that its sign-off held before delay cells were allowed (partition back end document)
+HOLD_SETUP_KEEP.pnc_lane := 42
+HOLD_SETUP_KEEP.pnc_est := 30
+HOLD_SETUP_KEEP.mullano_pnc := 43
 
 # Largest setup miss on the global routes, in percent of the period, that detailed routing starts from
 ROUTE_MISS_PCT := 5
@@ -72,7 +80,9 @@ layout_env = LEVEL=$(1) \
 	CTS_ARGS="$(CTS_ARGS)" \
 	ROUTE_MISS_PCT=$(ROUTE_MISS_PCT) \
 	SETUP_MARGIN=$(SETUP_MARGIN) \
-	HOLD_MARGIN=$(HOLD_MARGIN)
+	HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS) \
+	HOLD_MARGIN=$(HOLD_MARGIN) \
+	HOLD_SETUP_KEEP=$(HOLD_SETUP_KEEP.$(1))
 
 # Run one stage script; $(2) script, $(3) input database, $(4) output file, $(5) stage name,
 # $(6) constraint mode, $(7) more of the environment
@@ -81,7 +91,7 @@ layout_run = dir=$(call layout_dir,$(1)) && mkdir -p $$dir/logs && \
 	{ $(call layout_env,$(1),$(3),$(4),$(6)) $(7) \
 	  laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $$dir/logs/$(5).log $(2) > /dev/null || \
 	  { tail -20 $$dir/logs/$(5).log; false; }; } && \
-	{ grep -E '^(floorplan|scan swap|power|pins|place|scan stitch|timing|abstract|clock tree|route|finish|view):' $$dir/logs/$(5).log || true; } && \
+	{ grep -E '^(floorplan|scan swap|power|pins|place|scan stitch|scan order|timing|abstract|clock tree|route|finish|view):' $$dir/logs/$(5).log || true; } && \
 	test -s $$dir/$(4)
 
 # Stage inputs: the scripts that it runs and the files before it
@@ -100,7 +110,7 @@ layout_inputs.timing_func = $(layout_inputs.timing)
 layout_inputs.abstract = $(call layout_dir,$(1))/6_placed.odb flow/abstract.tcl
 layout_inputs.picture = $(call layout_dir,$(1))/6_placed.def flow/picture.tcl $(call layout_block_lefs,$(1))
 layout_repair = flow/corners.tcl flow/libraries.tcl flow/constraints.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl
-layout_inputs.7_cts = $(call layout_dir,$(1))/6_placed.odb flow/clock_tree.tcl $(layout_repair)
+layout_inputs.7_cts = $(call layout_dir,$(1))/6_placed.odb flow/clock_tree.tcl flow/scan_order.tcl $(layout_repair)
 layout_inputs.8_grt = $(call layout_dir,$(1))/7_cts.odb flow/global_route.tcl $(layout_repair)
 layout_inputs.9_route = $(call layout_dir,$(1))/8_grt.odb flow/detail_route.tcl $(layout_repair)
 layout_inputs.10_final = $(call layout_dir,$(1))/9_route.odb flow/finish.tcl $(layout_repair)
@@ -113,7 +123,7 @@ layout_inputs.view = $(call layout_dir,$(1))/final.odb $(call layout_dir,$(1))/f
 	flow/libraries.tcl flow/constraints.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl
 
 layout_settings = $(LAYOUT_VERSION) $(LAYOUT_THREADS) $(PLACE_DENSITY.$(1))
-layout_route_settings = $(layout_settings) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_MISS_PCT)
+layout_route_settings = $(layout_settings) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN_CTS) $(HOLD_MARGIN) $(HOLD_SETUP_KEEP.$(1)) $(ROUTE_MISS_PCT)
 
 # Every stage's recipe runs; the stamp's hash decides whether the tool does
 .PHONY: layout-always
@@ -207,12 +217,15 @@ TOP_VIEWS_FF ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/$(b
 TOP_BLOCK_GDS ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/final.gds)
 
 top_dir := $(call layout_dir,mullano_pnc)
-# Hold margin of the ECO on the routed top, in ps, for the few ps that sign-off's extraction reads differently
+# Hold margin of the top's route stage on the placement's estimate, and of the ECO on the
+# routed top, in ps, each from a measured difference (partition back end document)
+TOP_ROUTE_HOLD_MARGIN := 10
 ECO_HOLD_MARGIN := 5
 # Rounds of the ECO at most; each later round repairs on the wires that the one before routed
 ECO_ROUNDS := 4
 
 top_env = $(call layout_env,mullano_pnc,$(1),$(2),$(3)) \
+	TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_ROUNDS=$(ECO_ROUNDS) \
 	BLOCK_LIBS_SS="$(TOP_VIEWS_SS)" \
@@ -225,17 +238,19 @@ top_run = mkdir -p $(top_dir)/logs && \
 	{ $(call top_env,$(2),$(3),$(5)) \
 	  laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(top_dir)/logs/$(4).log $(1) > /dev/null || \
 	  { tail -20 $(top_dir)/logs/$(4).log; false; }; } && \
-	{ grep -E '^(clock|repair|route|eco|final|timing):' $(top_dir)/logs/$(4).log || true; } && \
+	{ grep -E '^(clock|scan order|repair|route|eco|final|timing):' $(top_dir)/logs/$(4).log || true; } && \
 	test -s $(top_dir)/$(3)
 
 # The partitions' mean register latencies are written beside their views
 top_timed = flow/mullano_pnc/corners.tcl flow/mullano_pnc/latency.tcl constraints/mullano_pnc.sdc \
 	$(TOP_VIEWS_SS) $(TOP_VIEWS_FF) $(patsubst %.lib,%.latency,$(TOP_VIEWS_SS) $(TOP_VIEWS_FF))
-top_inputs.7_clock = $(top_dir)/6_placed.odb flow/mullano_pnc/clock.tcl $(top_timed)
+top_inputs.7_clock = $(top_dir)/6_placed.odb flow/mullano_pnc/clock.tcl flow/scan_order.tcl $(top_timed)
 top_inputs.8_repaired = $(top_dir)/7_clock.odb flow/mullano_pnc/repair.tcl $(top_timed)
 top_inputs.9_routed = $(top_dir)/8_repaired.odb flow/mullano_pnc/route.tcl $(top_timed)
 top_inputs.10_eco = $(top_dir)/9_routed.odb flow/mullano_pnc/eco.tcl $(top_timed)
-top_settings.10_eco = $(ECO_HOLD_MARGIN) $(ECO_ROUNDS)
+top_settings.8_repaired = $(HOLD_SETUP_KEEP.mullano_pnc)
+top_settings.9_routed = $(HOLD_SETUP_KEEP.mullano_pnc) $(TOP_ROUTE_HOLD_MARGIN)
+top_settings.10_eco = $(HOLD_SETUP_KEEP.mullano_pnc) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS)
 top_inputs.final = $(top_dir)/10_eco.odb flow/mullano_pnc/final.tcl $(top_timed)
 top_inputs.final_func = $(top_dir)/final.odb $(top_dir)/final.spef flow/mullano_pnc/final_timing.tcl $(top_timed)
 top_inputs.final_shift = $(top_inputs.final_func)
@@ -418,3 +433,31 @@ figures-bad: $(call layout_dir,pnc_lane)/6_placed.def $(call layout_dir,pnc_lane
 	else \
 	  grep '^figures: FAIL: no clock tree' $$log && echo "figures-bad: the script failed on the lane without a clock tree, as it must"; \
 	fi
+
+# Drift of endpoint slacks from each repair stage to the extracted wires, which the hold margins
+# are taken from. A partition repairs hold on the placement's estimate and on global routes, the
+# top on the placement's estimate before routing.
+DRIFT_DIR := $(BUILD)/slack_drift
+drift_stages.pnc_lane := 7_cts:placement 8_grt:global_routing
+drift_stages.pnc_est := $(drift_stages.pnc_lane)
+drift_stages.mullano_pnc := 9_routed:placement
+drift_spef_ss = $(if $(filter mullano_pnc,$(1)),$(top_dir)/final.spef,$(call layout_dir,$(1))/final_SS.spef)
+drift_run = LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(1).sdc \
+	BLOCK_LIBS_SS="$(TOP_VIEWS_SS)" BLOCK_LIBS_FF="$(TOP_VIEWS_FF)" \
+	IN_DB=$(call layout_dir,$(1))/$(2).odb PARASITICS=$(3) \
+	SPEF_SS=$(call drift_spef_ss,$(1)) SPEF_FF=$(call layout_dir,$(1))/final_FF.spef OUT=$(DRIFT_DIR)/$(1)_$(2).ends \
+	laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(DRIFT_DIR)/$(1)_$(2).log flow/endpoint_slack.tcl > /dev/null || \
+	{ tail -5 $(DRIFT_DIR)/$(1)_$(2).log; false; }
+
+LAYOUT_HELP += "  slack-drift-LEVEL  endpoint slacks of each repair stage against the extracted wires"
+
+.PHONY: $(addprefix slack-drift-,$(LEVELS))
+$(addprefix slack-drift-,$(LEVELS)): slack-drift-%:
+	@mkdir -p $(DRIFT_DIR) && echo "slack-drift-$*: final on the extracted wires" && \
+	$(call drift_run,$*,final,extracted) && \
+	for entry in $(drift_stages.$*); do \
+	    stage=$${entry%%:*}; parasitics=$${entry##*:}; \
+	    echo "slack-drift-$*: $$stage on $$parasitics"; \
+	    $(call drift_run,$*,$$stage,$$parasitics) && \
+	    python3 scripts/slack_drift.py $(DRIFT_DIR)/$*_$$stage.ends $(DRIFT_DIR)/$*_final.ends || exit 1; \
+	done
