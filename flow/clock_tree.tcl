@@ -123,11 +123,12 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-# Repair slew and setup, then hold with a margin for flat timing at the top
+# Repair slew and setup, then hold on the placement's estimate. The global route stage
+# repairs hold again with the margin that its estimate needs.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 constrain_mode layout
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN_CTS)
 detailed_placement
 check_placement
 

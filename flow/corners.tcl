@@ -17,6 +17,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Keep repairs to cells that have a scan twin or a layout
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
+# Pad hold with the kit's delay cells. They are barred with the other small cells and freed
+# for hold repair alone, where one of them replaces a chain of plain buffers. The repair keeps
+# the setup slack that the layout is held to on the paths that it pads.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_KEEP)
+  set_dont_use $::hold_cells
+}
+
 # Read the constraints in one mode. Setup is repaired in func, because the layout mode
 # also times scan_en at the functional period, which no sign-off mode does. Hold is
 # repaired in layout, which covers the shift paths as well.

@@ -28,7 +28,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 constrain_mode layout
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
+
+# Mend slew and load again after hold repair, which sizes drivers down, also on the scan
+# enable's tree. That tree is constant in func and free in layout, so the repair runs here.
+repair_design
 detailed_placement
 check_placement
 global_connect

@@ -188,11 +188,11 @@ free_test_controls
 repair_design
 read_mode shift
 eco_report routed
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
+repair_hold $::env(ECO_HOLD_MARGIN)
 read_mode func
 repair_timing -setup -setup_margin 20
 read_mode layout
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
+repair_hold $::env(ECO_HOLD_MARGIN)
 read_mode func
 eco_report repaired
 route_changes $block $before $cells
@@ -227,7 +227,7 @@ for {set round 2} {1} {incr round} {
   read_mode func
   repair_timing -setup -setup_margin 20
   read_mode layout
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 40
+  repair_hold $::env(ECO_HOLD_MARGIN)
   read_mode func
   route_changes $block $before $cells
 }

@@ -29,11 +29,11 @@ read_mode shift
 # Repair hold of the synchronous shift paths, then setup and the other hold at both corners.
 # The input ports and the crossings need more hold buffers than the default cap of a fifth of
 # the cells, at which the repair stopped with hold still missed.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_hold 10
 read_mode func
 repair_timing -setup -setup_margin 10
 read_mode layout
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_hold 5
 read_mode func
 
 # Legalize and join the new cells' supplies

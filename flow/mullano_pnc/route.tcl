@@ -39,22 +39,20 @@ estimate_parasitics -global_routing
 # Repair slew, load and setup on the global routes, then hold on the placement's estimate, and
 # route the changed nets again, with the test controls free for the design repair. Global
 # routes put the top's own clock 35 to 40 ps late, and most of the hold buffers that eco-4's
-# route stage added against them were not needed on the final wires. The placement's
-# estimate reads the top's registers within a few ps of extraction, but its short data wires
-# about 10 ps slow: with 10 ps here, the ECO still added 2,800 buffers on the routed top and
-# its reroutes took detours. Hold therefore gets 20 ps before routing.
+# route stage added against them were not needed on the final wires. The margin covers the
+# largest drop of an end's hold slack from the placement's estimate to the extracted wires.
 global_route -start_incremental
 free_test_controls
 repair_design
 estimate_parasitics -placement
 read_mode shift
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+repair_hold $::env(TOP_ROUTE_HOLD_MARGIN)
 estimate_parasitics -global_routing
 read_mode func
 repair_timing -setup -setup_margin 5
 estimate_parasitics -placement
 read_mode layout
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+repair_hold $::env(TOP_ROUTE_HOLD_MARGIN)
 read_mode func
 detailed_placement
 check_placement
