@@ -177,3 +177,13 @@ from = ["u_ahb.*", "u_cdc.status_file*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "last registers of the two hclk scan chains, which the stitch picks by place among the hclk registers of u_ahb and u_cdc (u_ahb.address[8] and u_ahb.write_pending in route-13, u_cdc.status_file[58] in top-route-3) and which end at scan_out ports timed on clk; in func the ports carry no function"
+
+# Area and power recovery: setup at SS no lower than in release 1.1, and the whole block's power
+# on the workload at most 224 mW
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0404
+
+[[goal]]
+figure = "power_mw"
+max = 224

@@ -161,3 +161,8 @@ input_ns = [0.0, 5.5]
 output_ns = [0.0, 5.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Area and power recovery: setup at SS no lower than in release 1.1
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0468
