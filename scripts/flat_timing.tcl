@@ -1,7 +1,12 @@
 # Flat timing of the top and its partitions
 
 set mode $::env(SIGNOFF_MODE)
-set corners {ss SS ff FF}
+switch -- [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : ""}] {
+  ss { set corners {ss SS} }
+  ff { set corners {ff FF} }
+  default { error "flat timing: FLAT_CORNER must be ss or ff" }
+}
+set corner_name [lindex $corners 0]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # Stop on the first input that is missing or empty
@@ -10,10 +15,10 @@ foreach variable {TOP_NETLIST TOP_SPEF LANE_NETLIST EST_NETLIST LANE_SPEF_SS LAN
     error "flat timing: $variable names no readable file"
   }
 }
-puts "flat timing: $mode mode"
+puts "flat timing: $mode mode at $corner_name"
 
-# Read the cells at both corners, with the memories' one typical view at each
-define_corners ss ff
+# Read the cells at the one corner of this session, with the memories' one typical view
+define_corners $corner_name
 set libraries $::env(PLATFORM_DIR)/lib/NLDM
 foreach {corner process} $corners {
   foreach vt {RVT LVT SLVT} {
@@ -34,7 +39,7 @@ read_verilog $::env(TOP_NETLIST)
 link_design mullano_pnc
 puts "flat timing: linked, [llength [get_cells -hierarchical *]] instances"
 
-# Read the top's parasitics, then each partition instance's, at each corner
+# Read the top's parasitics, then each partition instance's
 foreach {corner process} $corners {
   read_spef -corner $corner $::env(TOP_SPEF)
   foreach lane $lanes {
@@ -47,6 +52,75 @@ puts "flat timing: parasitics read for the top and five partition instances"
 # Count the port budgets from the registers' mean arrival, over both levels
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Count the budgets as sign-off does, which times one corner in a session and takes the
+# reference register's late arrival for a budget's late side and its early arrival for the early
+# side, with no credit for the clock path that the reference shares with a port's register. The
+# timer here takes the early arrival and that credit at output checks, which read the top's
+# outputs 37 to 67 ps worse than sign-off (run ports-1). The constraints are read once more, with
+# every port delay counted from the clock's edge plus the reference register's arrival.
+proc reference_arrival {clock corner} {
+  set spec [at_mean_arrival $clock]
+  set at [lsearch -exact $spec -reference_pin]
+  if {$at < 0} {
+    error "flat timing: no reference register for $clock"
+  }
+  set pin [lindex $spec [expr {$at + 1}]]
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "flat timing: no $clock arrival at its reference register [get_full_name $pin]"
+  }
+  puts [format "flat timing: %s budgets from %s, early %.1f ps, late %.1f ps" $clock [get_full_name $pin] $early $late]
+  return [list $early $late]
+}
+set budget_arrival [dict create]
+foreach clock {clk hclk} {
+  dict set budget_arrival $clock [reference_arrival $clock $corner_name]
+}
+
+# Set a port delay from the clock's edge, the late side shifted by the reference's late arrival
+# and the early side by its early arrival; outputs shift the other way
+proc port_delay {command sign args} {
+  global budget_arrival
+  set clock {}
+  set sides {}
+  set flags {}
+  set rest {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    switch -- $word {
+      -clock { set clock [lindex $args [incr index]] }
+      -reference_pin { incr index }
+      -max { lappend sides max }
+      -min { lappend sides min }
+      -add_delay { lappend flags -add_delay }
+      default { lappend rest $word }
+    }
+  }
+  if {[llength $rest] != 2 || ![dict exists $budget_arrival $clock]} {
+    error "flat timing: cannot count $command $args from a reference"
+  }
+  lassign $rest value objects
+  if {[llength $sides] == 0} {
+    set sides {max min}
+  }
+  lassign [dict get $budget_arrival $clock] early late
+  foreach side $sides {
+    set shift [expr {$side eq "max" ? $late : $early}]
+    ::flat::$command -clock $clock -$side {*}$flags [expr {$value + $sign * $shift}] $objects
+  }
+}
+namespace eval ::flat {}
+rename ::set_input_delay ::flat::set_input_delay
+rename ::set_output_delay ::flat::set_output_delay
+proc ::set_input_delay {args} { port_delay set_input_delay 1 {*}$args }
+proc ::set_output_delay {args} { port_delay set_output_delay -1 {*}$args }
+read_sdc $::env(SDC)
+rename ::set_input_delay {}
+rename ::set_output_delay {}
+rename ::flat::set_input_delay ::set_input_delay
+rename ::flat::set_output_delay ::set_output_delay
 set_propagated_clock [all_clocks]
 
 # Return the worst slack of the paths through, from or to some objects, in ps; no path is an error
@@ -230,7 +304,7 @@ foreach section {totals hops clock worst end} {
     error "flat timing: section $section missing from $::env(OUT_REPORT)"
   }
 }
-set expected [expr {2 + [llength $hops] / 2 + 12}]
+set expected [expr {1 + [llength $hops] / 2 + 6}]
 set lines [llength [lsearch -all -regexp [split $text \n] {_ps -?[0-9]}]]
 if {$lines != $expected} {
   error "flat timing: $lines figure lines in $::env(OUT_REPORT), expected $expected"
