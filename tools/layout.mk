@@ -220,7 +220,7 @@ top_dir := $(call layout_dir,mullano_pnc)
 # Hold margin of the top's route stage on the placement's estimate, and of the ECO on the
 # routed top, in ps, each from a measured difference (partition back end document)
 TOP_ROUTE_HOLD_MARGIN := 10
-ECO_HOLD_MARGIN := 5
+ECO_HOLD_MARGIN := 7
 # Rounds of the ECO at most; each later round repairs on the wires that the one before routed
 ECO_ROUNDS := 4
 
@@ -386,7 +386,7 @@ FLAT_LANE := $(call layout_dir,pnc_lane)
 FLAT_EST := $(call layout_dir,pnc_est)
 flat_inputs = $(top_dir)/final.v $(top_dir)/final.spef $(FLAT_LANE)/final.v $(FLAT_EST)/final.v \
 	$(FLAT_LANE)/final_SS.spef $(FLAT_LANE)/final_FF.spef $(FLAT_EST)/final_SS.spef $(FLAT_EST)/final_FF.spef \
-	scripts/flat_timing.tcl constraints/mullano_pnc.sdc
+	scripts/flat_timing.tcl scripts/flat_merge.py constraints/mullano_pnc.sdc
 flat_env = SIGNOFF_MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/mullano_pnc.sdc \
 	TOP_NETLIST=$(top_dir)/final.v TOP_SPEF=$(top_dir)/final.spef \
 	LANE_NETLIST=$(FLAT_LANE)/final.v EST_NETLIST=$(FLAT_EST)/final.v \
@@ -394,14 +394,19 @@ flat_env = SIGNOFF_MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/mullan
 	EST_SPEF_SS=$(FLAT_EST)/final_SS.spef EST_SPEF_FF=$(FLAT_EST)/final_FF.spef \
 	OUT_REPORT=$(2)
 
-# $(1) mode, $(2) report, $(3) log, $(4) more of the environment
-flat_run = mkdir -p $(dir $(2)) && echo "flat-timing: $(1) mode, log in $(3)" && \
-	$(call flat_env,$(1),$(2)) $(4) laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(3) scripts/flat_timing.tcl > /dev/null
+# One session a corner, as sign-off times them; $(1) mode, $(2) report, $(3) log, $(4) corner,
+# $(5) more of the environment
+flat_run = mkdir -p $(dir $(2)) && echo "flat-timing: $(1) mode at $(4), log in $(3)" && \
+	$(call flat_env,$(1),$(2)) FLAT_CORNER=$(4) $(5) \
+	laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(3) scripts/flat_timing.tcl > /dev/null
 
 $(FLAT_DIR)/flat_func.txt $(FLAT_DIR)/flat_shift.txt: $(FLAT_DIR)/flat_%.txt: $(flat_inputs) layout-always
 	@$(call stage,$(FLAT_DIR)/stamps/flat_$*,$(flat_inputs) tools/layout.mk,$(LAYOUT_VERSION),\
-	  rm -f $@ && { $(call flat_run,$*,$@,$(FLAT_DIR)/flat_$*.log) || { tail -5 $(FLAT_DIR)/flat_$*.log; false; }; } && \
-	  grep '^flat timing:' $(FLAT_DIR)/flat_$*.log)
+	  rm -f $@ && for corner in ss ff; do \
+	    $(call flat_run,$*,$(FLAT_DIR)/flat_$*_$$corner.txt,$(FLAT_DIR)/flat_$*_$$corner.log,$$corner) || \
+	      { tail -5 $(FLAT_DIR)/flat_$*_$$corner.log; exit 1; }; \
+	    grep '^flat timing:' $(FLAT_DIR)/flat_$*_$$corner.log; \
+	  done && python3 scripts/flat_merge.py $(FLAT_DIR)/flat_$*_ss.txt $(FLAT_DIR)/flat_$*_ff.txt $@)
 
 LAYOUT_HELP += "  flat-timing      timing of the top and its partitions flat, in func and shift at SS and FF" \
 	"  flat-timing-bad  show that flat timing fails when a partition's parasitics are missing"
@@ -413,7 +418,7 @@ flat-timing: $(FLAT_DIR)/flat_func.txt $(FLAT_DIR)/flat_shift.txt
 # The lane's slow parasitics are swapped for an empty file, which must stop the run
 flat-timing-bad: $(flat_inputs)
 	@bad=$(FLAT_DIR)/bad && rm -rf $$bad && mkdir -p $$bad && : > $$bad/empty.spef && \
-	if $(call flat_run,func,$$bad/flat_func.txt,$$bad/flat_func.log,LANE_SPEF_SS=$$bad/empty.spef); then \
+	if $(call flat_run,func,$$bad/flat_func.txt,$$bad/flat_func.log,ss,LANE_SPEF_SS=$$bad/empty.spef); then \
 	  echo "flat-timing-bad: the run passed without the lane's parasitics"; false; \
 	else \
 	  grep -h 'flat timing:' $$bad/flat_func.log | tail -1; \
