@@ -54,74 +54,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Count the budgets as sign-off does, which times one corner in a session and takes the
-# reference register's late arrival for a budget's late side and its early arrival for the early
-# side, with no credit for the clock path that the reference shares with a port's register. The
-# timer here takes the early arrival and that credit at output checks, which read the top's
-# outputs 37 to 67 ps worse than sign-off (run ports-1). The constraints are read once more, with
-# every port delay counted from the clock's edge plus the reference register's arrival.
-proc reference_arrival {clock corner} {
-  set spec [at_mean_arrival $clock]
-  set at [lsearch -exact $spec -reference_pin]
-  if {$at < 0} {
-    error "flat timing: no reference register for $clock"
-  }
-  set pin [lindex $spec [expr {$at + 1}]]
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "flat timing: no $clock arrival at its reference register [get_full_name $pin]"
-  }
-  puts [format "flat timing: %s budgets from %s, early %.1f ps, late %.1f ps" $clock [get_full_name $pin] $early $late]
-  return [list $early $late]
-}
-set budget_arrival [dict create]
-foreach clock {clk hclk} {
-  dict set budget_arrival $clock [reference_arrival $clock $corner_name]
-}
-
-# Set a port delay from the clock's edge, the late side shifted by the reference's late arrival
-# and the early side by its early arrival; outputs shift the other way
-proc port_delay {command sign args} {
-  global budget_arrival
-  set clock {}
-  set sides {}
-  set flags {}
-  set rest {}
-  for {set index 0} {$index < [llength $args]} {incr index} {
-    set word [lindex $args $index]
-    switch -- $word {
-      -clock { set clock [lindex $args [incr index]] }
-      -reference_pin { incr index }
-      -max { lappend sides max }
-      -min { lappend sides min }
-      -add_delay { lappend flags -add_delay }
-      default { lappend rest $word }
-    }
-  }
-  if {[llength $rest] != 2 || ![dict exists $budget_arrival $clock]} {
-    error "flat timing: cannot count $command $args from a reference"
-  }
-  lassign $rest value objects
-  if {[llength $sides] == 0} {
-    set sides {max min}
-  }
-  lassign [dict get $budget_arrival $clock] early late
-  foreach side $sides {
-    set shift [expr {$side eq "max" ? $late : $early}]
-    ::flat::$command -clock $clock -$side {*}$flags [expr {$value + $sign * $shift}] $objects
-  }
-}
-namespace eval ::flat {}
-rename ::set_input_delay ::flat::set_input_delay
-rename ::set_output_delay ::flat::set_output_delay
-proc ::set_input_delay {args} { port_delay set_input_delay 1 {*}$args }
-proc ::set_output_delay {args} { port_delay set_output_delay -1 {*}$args }
-read_sdc $::env(SDC)
-rename ::set_input_delay {}
-rename ::set_output_delay {}
-rename ::flat::set_input_delay ::set_input_delay
-rename ::flat::set_output_delay ::set_output_delay
-set_propagated_clock [all_clocks]
+# Count the budgets as sign-off does, from the reference registers of this corner
+source $::env(FLOW_DIR)/port_budgets.tcl
+read_signoff_budgets $::env(SDC) $corner_name {clk hclk}
 
 # Return the worst slack of the paths through, from or to some objects, in ps; no path is an error
 proc worst {label side corner args} {
