@@ -386,8 +386,8 @@ FLAT_LANE := $(call layout_dir,pnc_lane)
 FLAT_EST := $(call layout_dir,pnc_est)
 flat_inputs = $(top_dir)/final.v $(top_dir)/final.spef $(FLAT_LANE)/final.v $(FLAT_EST)/final.v \
 	$(FLAT_LANE)/final_SS.spef $(FLAT_LANE)/final_FF.spef $(FLAT_EST)/final_SS.spef $(FLAT_EST)/final_FF.spef \
-	scripts/flat_timing.tcl scripts/flat_merge.py constraints/mullano_pnc.sdc
-flat_env = SIGNOFF_MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/mullano_pnc.sdc \
+	scripts/flat_timing.tcl scripts/flat_merge.py flow/port_budgets.tcl constraints/mullano_pnc.sdc
+flat_env = SIGNOFF_MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SDC=constraints/mullano_pnc.sdc \
 	TOP_NETLIST=$(top_dir)/final.v TOP_SPEF=$(top_dir)/final.spef \
 	LANE_NETLIST=$(FLAT_LANE)/final.v EST_NETLIST=$(FLAT_EST)/final.v \
 	LANE_SPEF_SS=$(FLAT_LANE)/final_SS.spef LANE_SPEF_FF=$(FLAT_LANE)/final_FF.spef \
@@ -465,4 +465,16 @@ $(addprefix slack-drift-,$(LEVELS)): slack-drift-%:
 	    echo "slack-drift-$*: $$stage on $$parasitics"; \
 	    $(call drift_run,$*,$$stage,$$parasitics) && \
 	    python3 scripts/slack_drift.py $(DRIFT_DIR)/$*_$$stage.ends $(DRIFT_DIR)/$*_final.ends || exit 1; \
+	done
+
+# The top's port paths at each corner with the budgets counted as sign-off does
+PORT_DIR := $(BUILD)/port_timing
+.PHONY: port-timing
+port-timing: $(top_dir)/final.odb $(top_dir)/final.spef
+	@mkdir -p $(PORT_DIR) && for corner in ss ff; do \
+	  echo "port-timing: $$corner, log in $(PORT_DIR)/$$corner.log" && \
+	  $(call top_env,final.odb,final.odb,func) PORT_CORNER=$$corner OUT=$(PORT_DIR)/ports_$$corner.txt \
+	  laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(PORT_DIR)/$$corner.log flow/mullano_pnc/port_timing.tcl > /dev/null || \
+	    { tail -5 $(PORT_DIR)/$$corner.log; exit 1; }; \
+	  grep '^port' $(PORT_DIR)/$$corner.log; \
 	done
