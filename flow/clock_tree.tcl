@@ -10,15 +10,25 @@ set block [ord::get_db_block]
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 detailed_placement
 
-# Take the memories off the clock net. The tree builder would put them on a tree of their own,
-# clocked well apart from the registers that feed them.
+# Take the memories' clock gates off the clock net. The tree builder would put the memories
+# behind them on a tree of their own, clocked well apart from the registers that feed them.
 set memory_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend memory_clocks $pin
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set pin [$inst findITerm clk]
+  set gate NULL
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL" || [llength [[$pin getNet] getITerms]] != 2} {
+    error "clock tree: [$inst getName] is not alone behind a clock gate"
+  }
+  lappend memory_clocks [list $pin [$gate findITerm CLK]]
+  [$gate findITerm CLK] disconnect
 }
 
 # Build the tree from the clock pin, with clock wires estimated on M5. CTS_ARGS bounds its
@@ -82,11 +92,13 @@ proc nearest_leaf_buffer {x y max_fanout} {
   return $best
 }
 
-# Give each memory a clock buffer of its own at its clock pin, fed from the net that feeds the
-# nearest ungated leaf buffer. A memory's clock pin loads as much as fifty register clock pins,
-# and two memories on one leaf net gave 88 ps of clock slew at TT.
+# Feed each memory's clock gate from the net that feeds the nearest ungated leaf buffer, and
+# give the memory a clock buffer of its own behind the gate, at its clock pin. A memory's clock
+# pin loads as much as fifty register clock pins, and two memories on one leaf net gave 88 ps of
+# clock slew at TT.
 set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-foreach pin $memory_clocks {
+foreach entry $memory_clocks {
+  lassign $entry pin gate_clock
   set inst [$pin getInst]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -95,16 +107,19 @@ foreach pin $memory_clocks {
   if {$leaf eq "NULL"} {
     error "clock tree: no leaf buffer for [$inst getName]"
   }
+  $gate_clock connect [[$leaf findITerm A] getNet]
   set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
   set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$name]
   set net [odb::dbNet_create $block clknet_memory_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  set gated [$pin getNet]
+  $pin disconnect
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "clock tree: [$inst getName] on a buffer of its own beside [$leaf getName]"
+  puts "clock tree: [$inst getName] behind [[$gate_clock getInst] getName] on a buffer of its own, the gate beside [$leaf getName]"
 }
 detailed_placement
 
