@@ -41,22 +41,17 @@ estimate_parasitics -global_routing
 # routes put the top's own clock 35 to 40 ps late, and most of the hold buffers that eco-4's
 # route stage added against them were not needed on the final wires. The margin covers the
 # largest drop of an end's hold slack from the placement's estimate to the extracted wires.
-# This stage's hold repair leaves the pass-through inputs to the ECO, which repairs them on the
-# extracted wires; sign-off times them in full. The estimate read their hold 15 to 20 ps worse than
-# the extracted wires, and their pads here cost rsb_in setup that sign-off then lacked.
 global_route -start_incremental
 free_test_controls
 repair_design
 estimate_parasitics -placement
 read_mode shift
-set_false_path -hold -from [get_ports rsb_in*]
 repair_hold $::env(TOP_ROUTE_HOLD_MARGIN)
 estimate_parasitics -global_routing
 read_mode func
 repair_timing -setup -setup_margin 5
 estimate_parasitics -placement
 read_mode layout
-set_false_path -hold -from [get_ports rsb_in*]
 repair_hold $::env(TOP_ROUTE_HOLD_MARGIN)
 read_mode func
 detailed_placement
