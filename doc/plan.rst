@@ -534,7 +534,10 @@ and stitched by location after global placement into chains of at most 800
 flops. The chains are ports of each level's RTL (12 in a lane, 10 in the
 estimator, 8 of the top's own) and the top exposes all 66. Clock gates are
 ``ICGx1`` cells behind the ``clock_gate`` wrapper, with the test enable on
-``scan_en``.
+``scan_en``. The exception is the gate in each SRAM wrapper, which clocks the
+memory only in the cycles that enable it. No scan flop sits behind it, so its
+test enable is tied low and the memories take no clock while the chains
+shift.
 
 
 Cell counts
