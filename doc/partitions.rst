@@ -50,48 +50,72 @@ Clock tree
 ----------
 
 Before the tree is built, every data port gets a ``BUFx4``, because sign-off
-wants a buffer between each port and the logic. The memories' clock pins are
-taken off the clock net while the tree is built and joined again afterwards,
-so that they are clocked from the registers' own tree.
+wants a buffer between each port and the logic. Each memory sits behind a
+clock gate of its own in its wrapper, which passes the clock only in the
+cycles that enable the memory. The gates' clock pins are taken off the clock
+net while the tree is built and joined again afterwards, so that the
+memories are clocked from the registers' own tree.
 
 The tree is built from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12f`` cells, with
 clock wires estimated on M5, a skew bound of 30 ps and a slew aim of 45 ps at
 the register pins. It is balanced without regard to the data paths. For the
 lane, the tree builder reported 92.5 ps of skew for a timing-driven tree
-(run cts-1) and 27.1 ps for the balanced one (run cts-2).
+(run block-route-2), so the bound and ``-no_timing`` stay.
 
-After the tree, each memory gets a ``BUFx8`` of its own at its clock pin. The
-buffer is fed from the net that feeds the nearest leaf buffer, and only from
-the part of the tree that no clock gate follows, because a gated branch stops
-while its gate is off. A memory's clock pin loads 25 fF, as much as fifty
-register pins. In run block-route-2 two memories shared one leaf net, and
-sign-off read 88.3 ps of clock slew at TT there, against the 60 ps that it
-allows (run signoff-lane-1).
+After the tree, each memory's gate is fed from the net that feeds the
+nearest leaf buffer, and only from the part of the tree that no clock gate
+follows, because a gated branch stops while its gate is off. Behind the gate
+each memory gets a ``BUFx8`` of its own at its clock pin. A memory's clock
+pin loads 25 fF, as much as fifty register pins. In run block-route-2 two
+memories shared one leaf net, and sign-off read 88.3 ps of clock slew at TT
+there, against the 60 ps that it allows (run signoff-lane-1).
+
+The stage then reorders each scan chain in the tree's order
+(``flow/scan_order.tcl``). The chains were stitched by location before the
+tree existed. The script keeps each chain's flops and its end flops, and
+puts the flops of one leaf clock net next to each other, so that neighbours
+in a chain share their clock and the shift paths need few hold pads.
 
 
 Repair
 ------
 
 Once the tree stands, the constraints are read again with
-``clock_tree_built`` set, so that every port budget counts from the mean
-arrival at the registers. Setup is repaired in the ``func`` mode with 5 ps
+``at_mean_arrival``, so that the port budgets count from the mean clock
+arrival at the registers. Setup is repaired in the ``func`` mode with 30 ps
 to spare. The ``layout`` mode would also time ``scan_en`` at the functional
 period, which no sign-off mode does, and the repair, which goes by the worst
 end, then spent itself on those paths. Hold is repaired in the ``layout``
-mode, which adds the shift paths, with 10 ps to spare at both corners as a
-margin for the flat timing of the top. The same repair runs again on the
-global routes.
+mode, which adds the shift paths, with the kit's delay cells (``HB1xp67`` to
+``HB4xp67``) freed for it alone. The hold repair keeps a set setup slack on
+the paths that it pads, because the delay cells' slow edges otherwise took
+the pass-through inputs' setup down by 20 ps. After the tree, hold is
+repaired only where it fails on the placement's estimate. On the global
+routes it is repaired again with 7 ps to spare, and slew and load are
+mended once more afterwards, because hold repair sizes drivers down, the
+scan enable's tree among them.
 
-================= ============ ============
-Setting           Value        Where
-================= ============ ============
+Each hold margin is the largest drop of an end's hold slack from the stage
+to the extracted wires, which ``make slack-drift-LEVEL`` measures. The run
+record *Area and power recovery* gives the figures.
+
+================= ============ ======================= ===========================
+Setting           Value        Where                   Measurement
+================= ============ ======================= ===========================
 Skew bound        30 ps        ``CTS_MAX_SKEW``
 Slew aim          45 ps        ``CTS_MAX_SLEW``
-Setup margin      5 ps         ``SETUP_MARGIN``
-Hold margin       10 ps        ``HOLD_MARGIN``
+Setup margin      30 ps        ``SETUP_MARGIN``        the lane's sign-off setup
+                                                       of release 1.1 (+46.8 ps)
+Hold margin,      0 ps         ``HOLD_MARGIN_CTS``     the global route stage
+clock tree                                             repairs hold again
+Hold margin,      7 ps         ``HOLD_MARGIN``         worst drop 6.1 ps (lane)
+global routes                                          and 4.8 ps (estimator),
+                                                       run drift-1
+Setup kept by     42 ps lane,  ``HOLD_SETUP_KEEP``     sign-off setup of release
+hold repair       30 ps est.                           1.1 in the flow's reading
 Route start       -5% of the   ``ROUTE_MISS_PCT``
                   period
-================= ============ ============
+================= ============ ======================= ===========================
 
 The settings are made in the layout make include, so a change reruns the
 stages that read them.
