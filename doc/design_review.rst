@@ -169,6 +169,54 @@ CR-8  minor    The estimator's width followed its cell      Both partitions take
                correlator.
 ===== ======== ============================================ ============================================ =================================
 
+Recovery review
+---------------
+
+Two changes of the area and power recovery went to a reader who had no part
+in them, with the requirements, the specification and the change plan,
+before they were built: balancing the estimator's clock branch at FF
+(review-2) and gating each SRAM's clock with its enable (review-3). RR-1 to
+RR-8 are their findings. The run record *Area and power recovery* describes
+the runs.
+
+===== ======== ============================================ ============================================ =================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ =================================
+RR-1  medium   The clock stage's padding loop targets the   Not built. A later plan must keep the        review-2 (worked through the
+               latest branch at SS, so two FF pads on the   estimator out of the SS loop and pad it      loop by hand); not built
+               estimator make the loop pad every other      with a pad measured at FF.
+               branch and undo the change.
+RR-2  medium   The ECO's trim adds no hold buffer's worth:  Not built.                                   review-2
+               the estimator's 521 output buffers go in
+               before the ECO, which removes none.
+RR-3  medium   Balanced at FF, the estimator is 29.6 to     Not built. A midpoint balance (one FF pad)   review-2; not built
+               34.8 ps late at SS, and its 12 ps minimum    with the budget restated per corner was
+               input budget keeps +1.9 to -3.3 ps.          proposed instead.
+RR-4  low      The plan's arithmetic leaves out the 5%      Not built.                                   review-2
+               derate on the pads and the flat reference's
+               own shift (6 to 7 ps at SS).
+RR-5  medium   With the memory gates, sign-off's draw of    The design stays. The lane's ``tool:`` row   review-3 (24 of 30); release-3
+               one mutant per module takes the new gate's   in the pending list gives the new figure.
+               enable stuck at 1, which no bench can see
+               (the memory ignores idle edges), in place
+               of a caught one: 24 of 30 against 25.
+RR-6  low      Power falls from 53.7 to 35.8 mW a lane, so  The figures were recorded again with         signoff-lane-11, signoff-est-6,
+               the ``record`` check fails against the old   ``--record`` on the final layouts.           signoff-top-14
+               figures.
+RR-7  low      The specification says every gate's test     Section *Test* states the exception: the     review-3 (scan shift, 12 chains)
+               enable is on ``scan_en``, and the partition  memory gates tie it low, since no scan flop
+               back end says the memories are taken off     sits behind them. The partition back end
+               the clock net.                               describes the gates.
+RR-8  low      The 224 mW target stood in no project file.  ``[[goal]]`` entries hold it in the top's    signoff-top-14, release-3
+                                                            sign-off configuration, with the setup
+                                                            floors of each level.
+===== ======== ============================================ ============================================ =================================
+
+Review-3 found the function, the enable's timing into the gate (+131 ps of
+setup at SS, +115 ps of hold at FF), the read paths (+362 ps), hold into the
+memories (+15.2 ps at FF), the clock slew at the memory pins (about 25 ps)
+and the scan shift sound on its own build of the change.
+
 Changes to the plan
 -------------------
 
