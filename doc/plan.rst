@@ -545,17 +545,18 @@ Cell counts
 
 The plan gave about 23,000 cells to a lane, 19,000 to the estimator and
 11,000 to the top's own logic, about 122,000 for the block. These are
-replaced by the synthesized counts of run unit-cells-1 (``make
-unit-cells``). The block as a whole is within 0.4% of the plan, but the
-estimator is above its share and the top far below it.
+replaced by the synthesized counts of run unit-cells-2 (``make
+unit-cells``), on the RTL with the SRAM wrappers' clock gates. The block as
+a whole is within 0.3% of the plan, but the estimator is above its share and
+the top far below it.
 
 =============== ========= ======= ======== ========== ========
 Level           Instances Planned Logic    Registers  Total
 =============== ========= ======= ======== ========== ========
-``pnc_lane``    4         23,000  18,404   5,186      23,590
-``pnc_est``     1         19,000  17,829   4,904      22,733
+``pnc_lane``    4         23,000  18,402   5,186      23,588
+``pnc_est``     1         19,000  18,573   4,904      23,477
 ``mullano_pnc`` 1         11,000  2,336    2,136      4,472
-Block                     122,000 93,781   27,784     121,565
+Block                     122,000 94,517   27,784     122,301
 =============== ========= ======= ======== ========== ========
 
 The counts are taken from each level's flat synthesized netlist, in which
@@ -571,31 +572,31 @@ bits of solved-symbol counters).
 ========================= ======= ========== =======
 Lane unit                 Logic   Registers  Total
 ========================= ======= ========== =======
-``u_rx``                  394     182        576
-``u_ptrs``                227     70         297
-``u_symbuf``              281     148        429
-``u_pnc``                 4,672   1,175      5,847
-``u_chmem``               314     351        665
-``u_mmse_w``              7,519   1,307      8,826
-``u_mmse_apply``          3,352   587        3,939
-``u_tx``                  703     1,093      1,796
+``u_rx``                  398     182        580
+``u_ptrs``                234     70         304
+``u_symbuf``              274     148        422
+``u_pnc``                 4,614   1,175      5,789
+``u_chmem``               319     351        670
+``u_mmse_w``              7,458   1,307      8,765
+``u_mmse_apply``          3,456   587        4,043
+``u_tx``                  688     1,093      1,781
 ``u_rsb``                 0       272        272
-SRAM wrappers (6)         68      0          68
-Clock-gate wrappers (31)  60      0          60
-No unit                   814     1          815
+SRAM wrappers (6)         66      0          66
+Clock-gate wrappers (37)  66      0          66
+No unit                   829     1          830
 ========================= ======= ========== =======
 
 ========================= ======= ========== =======
 Estimator unit            Logic   Registers  Total
 ========================= ======= ========== =======
-``u_gather``              6       216        222
-``u_chmem``               312     715        1,027
-``u_corr``                12,440  3,193      15,633
-``u_solve``               4,020   615        4,635
-``u_bcast``               101     101        202
+``u_gather``              4       216        220
+``u_chmem``               305     715        1,020
+``u_corr``                13,008  3,193      16,201
+``u_solve``               4,217   615        4,832
+``u_bcast``               100     101        201
 SRAM wrappers (2)         146     0          146
-Clock-gate wrappers (43)  61      0          61
-No unit                   743     64         807
+Clock-gate wrappers (45)  62      0          62
+No unit                   731     64         795
 ========================= ======= ========== =======
 
 ========================= ======= ========== =======
@@ -618,21 +619,24 @@ Clock-gate wrappers (5)   7       0          7
 No unit                   1,495   0          1,495
 ========================= ======= ========== =======
 
-The lane is 590 cells (2.6%) above its plan, and its weight unit and
-correction filter hold 62% of it. Sign-off run signoff-lane-5 recorded
+The lane is 588 cells (2.6%) above its plan, and its weight unit and
+correction filter hold 62% of it. The clock-gate rows count the gates of the
+SRAM wrappers (six in a lane, two in the estimator) among the wrappers'. Sign-off run signoff-lane-5 recorded
 23,487 synthesized cells for the lane RTL as it stood before the FOLD range
 check and the restart of the subcarrier count. The netlist counted here was
 synthesized after both changes, and the difference of 103 cells was not
 traced.
 
-The estimator is 3,733 cells (20%) above its plan. Its correlator holds
-15,633 cells (69%), among them 3,193 registers, because it keeps the sums of
+The estimator is 4,477 cells (24%) above its plan. Its correlator holds
+16,201 cells (69%), among them 3,193 registers, because it keeps the sums of
 section "Sums" and a normalised job of 218 bits for each of the four
 carriers. The estimator was already 2,216 cells above its plan before the
 least-squares tap estimator (21,216 cells in run est-synth-0). The energy
 and lag sums and the normalisation of the least-squares fit added 1,517
-cells (run est-synth-9, which gave the same 22,733 cells as the netlist
-counted here).
+cells (run est-synth-9, 22,733 cells). The SRAM wrappers' gates changed
+nothing in the estimator's units, yet synthesis of that RTL gave 744 cells
+more, 568 of them in the correlator and 197 in the solver (unit-cells-2),
+which was not traced further.
 
 The top holds the functions of the level table and nothing more, and none
 of them computes. Nine of its units are single register stages with at
