@@ -19,31 +19,31 @@ mullano_pnc,wire_length_um,315134
 pnc_est,bench_fold,4
 pnc_est,bench_rsb_latency,6
 pnc_est,bench_symbol_cycles,3168
-pnc_est,cell_area_um2,4154.22
+pnc_est,cell_area_um2,4124.48
 pnc_est,core_area_um2,7976.78
 pnc_est,die_area_um2,7976.78
 pnc_est,excepted_endpoints,544
 pnc_est,exceptions,3
-pnc_est,hold_slack_ns,0.009019
+pnc_est,hold_slack_ns,0.011301
 pnc_est,max_delays_ns,0.3
 pnc_est,period_ns,0.8889
-pnc_est,power_mw,14.4352
-pnc_est,setup_slack_ns,0.029117
-pnc_est,synth_cells,22733
-pnc_est,timed_endpoints,20908
-pnc_est,wire_length_um,150242
+pnc_est,power_mw,8.72516
+pnc_est,setup_slack_ns,0.051906
+pnc_est,synth_cells,23477
+pnc_est,timed_endpoints,20912
+pnc_est,wire_length_um,159329
 pnc_lane,bench_fold,4
 pnc_lane,bench_symbol_cycles,3168
-pnc_lane,cell_area_um2,4364.51
+pnc_lane,cell_area_um2,4266.95
 pnc_lane,core_area_um2,15240.2
 pnc_lane,die_area_um2,15240.2
 pnc_lane,excepted_endpoints,0
 pnc_lane,exceptions,2
-pnc_lane,hold_slack_ns,0.008136
+pnc_lane,hold_slack_ns,0.010414
 pnc_lane,period_ns,0.8889
-pnc_lane,power_mw,53.687
-pnc_lane,setup_slack_ns,0.046844
+pnc_lane,power_mw,35.4201
+pnc_lane,setup_slack_ns,0.046032
 pnc_lane,symbol_cycles_per_fold,792
-pnc_lane,synth_cells,23590
-pnc_lane,timed_endpoints,22892
-pnc_lane,wire_length_um,208286
+pnc_lane,synth_cells,23588
+pnc_lane,timed_endpoints,22904
+pnc_lane,wire_length_um,205501
