@@ -170,3 +170,55 @@ ci-8,2026-12-21,mullano_pnc,ci,,,,,,,,make ci through .ci/run in a clean clone o
 release-2,2026-12-21,pnc_lane,signoff,46.8,0.0,8.1,,0,4364.5,28758,make signoff in a fresh clone of 7ae842e: OPEN; 28 pass; mutants open on the tool: row; layouts byte-identical to the working build
 release-2,2026-12-21,pnc_est,signoff,29.1,0.0,9.0,,0,4154.2,26484,make signoff in a fresh clone of 7ae842e: PASS; 29 pass
 release-2,2026-12-21,mullano_pnc,signoff,40.4,0.0,9.7,,0,1791.2,15086,make signoff in a fresh clone of 7ae842e: OPEN; 29 pass; only levels open for the lane; own checks all pass; 4667 s of wall time
+ref-3,2026-12-21,pnc_lane,final,28.5,0.0,8.3,0,0,4364.5,28758,release 1.1 (2b2ac6d) laid out again in the working build: cells and layouts as cells-7; hold buffers 1430 BUFx2 and 480 BUFx4
+ref-3,2026-12-21,pnc_est,final,21.5,0.0,8.4,0,0,4154.2,26484,release 1.1 laid out again; hold buffers 1712 BUFx2 and 379 BUFx4
+ref-3,2026-12-21,mullano_pnc,final,31.5,0.0,14.6,0,0,,15076,release 1.1 laid out again; hold buffers 2605 BUFx2 and 1205 BUFx4; flow's worst is rsb_out[59]
+cells-8,2026-12-21,mullano_pnc,cell-classes,,,,,,,156602,make cell-classes on ref-3: equal to cells-7
+signoff-lane-8,2026-12-21,pnc_lane,signoff,,,,,,,28758,--only power on ref-3: 53.687 mW (clock 2.05 sequential 5.57 combinational 7.09 macro 38.97 of which 20.0 fixed)
+signoff-top-13,2026-12-21,mullano_pnc,signoff,40.4,0.0,9.7,,,,15076,--only slack clocks on ref-3: reference register u_chw_east.out_data[42] at SS and u_chs.chw_data[50] at FF; rsb_out[59] +74.0 ps
+rec-1,2026-12-21,pnc_lane,final,21.7,0.0,8.4,0,0,4304.6,28496,delay cells freed for hold repair: 1646 hold buffers (HB1 1388 HB2 134 HB3 71 HB4 17 BUFx2 36); sign-off (slack clocks electrical drc) all pass; sign-off setup +26.4 ps on rsb_in with its port buffer sized into HB1
+rec-2,2026-12-21,pnc_est,final,18.9,0.0,8.8,0,0,4106.3,26174,delay cells: 1781 hold buffers
+rec-3,2026-12-21,pnc_est,final,24.8,0.0,7.3,0,0,,25626,delay cells and hold margins 0 ps (tree) and 7 ps (global routes): 1233 hold buffers
+rec-4,2026-12-21,pnc_lane,final,31.2,0.0,8.2,0,0,,,delay cells margins and 30 ps of setup kept by hold repair: 1339 hold buffers; sign-off setup +37.1 hold +6.8
+rec-5,2026-12-21,pnc_est,final,19.7,0.0,6.8,0,0,,,as rec-4: 1287 hold buffers; sign-off setup +28.9 hold +6.5
+rec-6,2026-12-21,pnc_lane,final,35.8,0.0,8.0,0,0,,28216,setup repair 15 ps: 1708 hold buffers; sign-off setup +40.7 (rsb_in)
+rec-7,2026-12-21,pnc_lane,final,34.1,0.0,7.8,0,0,,28052,setup repair 15 ps and 38 ps kept: 1510 hold buffers; sign-off setup +41.5 hold +7.0
+rec-8,2026-12-21,pnc_lane,final,33.7,0.0,6.2,0,0,,28159,setup repair 15 ps without delay cells: 1704 hold buffers; sign-off setup +35.4
+rec-9,2026-12-21,pnc_lane,final,39.2,0.0,8.8,0,0,,28251,setup repair 20 ps and 40 ps kept: 1708 hold buffers; sign-off setup +45.7 hold +8.3
+rec-10,2026-12-21,pnc_est,final,31.7,0.0,6.7,0,0,,25553,setup repair 15 ps and 30 ps kept: 1236 hold buffers; sign-off setup +38.6
+rec-11,2026-12-21,mullano_pnc,final,28.2,0.0,12.0,0,0,,14736,all levels with chains in clock-tree order; lane 27551 (1050 hold) est 25463 (1065 hold) top 14747 (3127 hold with delay cells); sign-off lane +40.9 est +51.1 with slew 305 ps on the scan enable (electrical fail) top +29.1 on rsb_in
+rec-12,2026-12-21,pnc_lane,final,35.6,0.0,10.2,0,0,,27585,setup repair 30 ps: sign-off setup +47.9 hold +10.2
+rec-13,2026-12-21,pnc_lane,final,35.6,0.0,10.9,0,0,,27585,setup repair 30 ps and slew mended after hold repair: 1071 hold buffers; sign-off slack and electrical pass (est 25420 cells and 1058 hold buffers likewise)
+rec-14,2026-12-21,mullano_pnc,final,3.6,0.0,8.0,0,0,,14932,delay cells HB1 and HB2 only at the top: 3513 hold buffers
+rec-15,2026-12-21,mullano_pnc,final,39.6,0.0,12.9,0,0,,14725,plain buffers and 43 ps kept at the top: 3786 hold buffers; sign-off setup +35.9 hold +10.6
+rec-16,2026-12-21,mullano_pnc,final,32.9,0.0,13.0,0,0,,14732,48 ps kept: sign-off setup +37.3 hold +11.3
+rec-17,2026-12-21,mullano_pnc,final,33.5,0.0,13.8,0,0,,14884,route-stage hold margin 20 ps: 3929 hold buffers; sign-off setup +35.4
+rec-18,2026-12-21,mullano_pnc,final,35.9,0.0,16.3,0,0,,16111,release 1.1's top flow on rec-13's partitions: 4597 hold buffers; sign-off setup +38.3
+rec-19,2026-12-21,mullano_pnc,final,23.6,0.0,10.9,0,0,,14704,pass-through inputs left to the ECO: 3401 hold buffers; sign-off setup +60.4 hold +3.75
+rec-20,2026-12-21,mullano_pnc,final,31.1,0.0,10.0,0,0,,14698,crosstalk cures off and placement setup repair in func (taken back): top slew buffers 318 hold 5887; lane 28032 cells 1469 hold 394 tree buffers
+rec-21,2026-12-21,pnc_lane,final,29.0,0.0,11.1,0,0,4267.0,28670,gated memories: resynthesized; tree 454 buffers 39 ps skew; 1713 hold buffers; final lane of release 1.2
+rec-21,2026-12-21,pnc_est,final,46.8,0.0,11.2,0,0,,26068,gated memories: 23477 synthesized cells; 1044 hold buffers; final estimator of release 1.2
+rec-22,2026-12-21,mullano_pnc,eco,-118.3,-223.1,8.5,0,0,,15720,rec-21 partitions with the pass-through inputs left to the ECO: ECO reroutes missed setup in 5 rounds
+rec-23,2026-12-21,mullano_pnc,final,20.7,0.0,10.2,0,0,,15669,as rec-22 with route-stage margin 20 ps: sign-off setup +23.6 hold +7.3
+rec-24,2026-12-21,mullano_pnc,final,41.0,0.0,9.0,0,0,,15858,pass-through inputs padded in the route stage again: 4594 hold buffers; sign-off setup +47.6 hold +0.4; final top of release 1.2
+flat-19,2026-12-21,mullano_pnc,flat,21.4,0.0,8.3,,,,,ref-3 with the port budgets counted as sign-off does (one corner a session): func SS +21.4 (estimator) FF hold +8.3; edge_to_west +34.4 east_stage_to_edge +81.0
+flat-20,2026-12-21,mullano_pnc,flat,7.2,0.0,5.6,,,,,rec-19 with the timer's own count: rsb_out[109] +7.2
+flat-21,2026-12-21,mullano_pnc,flat,39.8,0.0,5.7,,,,,rec-19 with sign-off's count: worst inside the lane +39.8; east_stage_to_edge +72.3
+flat-22,2026-12-21,mullano_pnc,flat,40.3,0.0,8.0,,,,,rec-24 with sign-off's count: func SS +40.3 FF hold +8.0; edge_to_west +40.7 east_stage_to_edge +93.3
+stab-9,2026-12-21,mullano_pnc,final,20.2,0.0,8.6,0,0,,18180,rec-24 at top density 0.47: ECO reroutes took 5 rounds; sign-off setup +19.7 hold +4.6 against +47.6 and +0.4 (moves 27.9 and 4.2 ps)
+drift-1,2026-12-21,pnc_lane,slack-drift,,,,,,,,global routes to extracted: hold worst -6.1 (1st percentile -3.8) setup -5.6; placement to extracted hold -4.3; estimator global routes -4.8 and placement -3.5
+drift-2,2026-12-21,mullano_pnc,slack-drift,,,,,,,,ref-3 top placement estimate at 9_routed to extracted: hold worst -8.4 (1st percentile -4.1)
+ports-1,2026-12-21,mullano_pnc,port-compare,,,,,,,,ref-3 flow against signoff-top-13 on the worst ten paths of each port group: inputs within about 7 ps; outputs 37 to 67 ps worse in the flow at SS and 19 to 40 at FF; pass-through inputs' hold read up to 5.1 ps better in the flow
+ports-2,2026-12-21,mullano_pnc,port-compare,,,,,,,,make port-timing on rec-19 against its sign-off: outputs within 7 ps at both corners; ahb ports 10 to 40 ps apart
+portreg-1,2026-12-21,mullano_pnc,clock-read,,,,,,,,stations against the top's mean at FF: u_rsb_west +3.2/+14.4 (ref-3) and +0.3/+12.2 ps (rec-15)
+scan-order-1,2026-12-21,pnc_lane,final,29.6,0.0,8.8,0,0,,27608,chains in clock-tree order on release 1.1's flow: scan hold 863 to 186 (est 1145 to 253; est cells 25656)
+scan-order-2,2026-12-21,mullano_pnc,final,37.2,0.0,16.5,0,0,,14895,top's own chains in clock-tree order on scan-order-1's partitions: scan hold 555 to 292
+scan-3,2026-12-21,mullano_pnc,scan-sim,,,,,,,,make scan-sim on release 1.1's final netlists: 12 10 and 66 chains pass (1.2 1.3 3.6 s); each cut copy fails one chain
+analysis-1,2026-12-21,pnc_lane,analysis,,,,,,,,repair cells by kind net and stage; top repeater spacing 24-37 um against 119-244 um of reach; lane tree by level (root BUFx8 167.5 um net); lane power by group; 914 of 2740 ungated lane registers idle
+review-2,2026-12-21,mullano_pnc,review,,,,,,,,independent review of balancing the estimator's branch at FF: four faults (RR-1 to RR-4); not built
+review-3,2026-12-21,pnc_lane,review,,,,,,,,independent review of the SRAM clock gates on its own build: lane 35.8 mW; 24 of 30 mutants; function timing scan sound (RR-5 to RR-8)
+unit-cells-2,2026-12-21,mullano_pnc,synthesis,,,,,,,122301,make unit-cells on the RTL with the SRAM gates: lane 23588 est 23477 top 4472
+ci-9,2026-12-21,mullano_pnc,ci,,,,,,,,make ci through .ci/run in a clean clone of 3e36458 with an empty HOME: 15 passed and 0 failed in 5 min 1 s
+signoff-lane-11,2026-12-21,pnc_lane,signoff,46.0,0.0,10.4,,0,4267.0,28670,full with --record on rec-21: 26 pass; mutants open (24 of 30) and goals failed (setup +46.0 against +46.8) before their pending rows; 35.42 mW; drop 0.68% VDD
+signoff-est-6,2026-12-21,pnc_est,signoff,51.9,0.0,11.3,,0,,26068,full with --record on rec-21: PASS; 28 pass; 8.73 mW; drop 0.34%; mutants 29 of 30
+cells-12,2026-12-21,mullano_pnc,cell-classes,,,,,,,156616,make cell-classes on rec-21 and rec-24 (release 1.2): lane 28670 (1713 hold) est 26068 (1044 hold) top 15868 (4594 hold); 12490 hold buffers in all
