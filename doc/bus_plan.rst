@@ -10,25 +10,25 @@ clock trunk and the rails of the top's own cells.
 
 The figures come from these runs:
 
-* top-route-10, the top's back end on the final partitions (lane-route-1 and
-  est-route-2), made with ``make route-mullano_pnc``. The top is placed at a
+* rec-24, the top's back end of release 1.2 on the final partitions
+  (rec-21), made with ``make route-mullano_pnc``. The top is placed at a
   density of 0.45 with the stations of section Stations held to regions, its
   ``clk`` trunk is balanced to the partitions' mean register latency, hold
-  is repaired before routing on the placement's estimate, and the ECO stage
-  (``10_eco``) trims the trunk and repairs timing on the extracted wires
-  until setup at SS has 15 ps to spare. Its M7 supply straps stand 5.4 um
+  is repaired before routing on the placement's estimate with a 10 ps
+  margin, and the ECO stage (``10_eco``) trims the trunk and repairs timing
+  on the extracted wires until setup at SS has 15 ps to spare. Its M7 supply straps stand 5.4 um
   apart, with two more ground straps over the east strip (section Supply
   grid).
-* bus-report-4, ``scripts/bus_report.py`` on top-route-10's final DEF, which
+* bus-report-5, ``scripts/bus_report.py`` on rec-24's final DEF, which
   gives the station places and the wire of each bus by layer.
-* flat-18, flat timing of top-route-10 with both partitions (``make
+* flat-22, flat timing of rec-24 with both partitions (``make
   flat-timing``). Its ``[hops]`` section gives the worst slack of every hop
   and its ``[clock]`` section the mean clock arrival of each partition's
   registers.
 * sim-unit-4, the bus-unit testbench ``top_bus_tb`` on the final RTL
   (``make sim-unit-top_bus_tb``, 689 checks passed), and the workload run of
   the top testbench in the sign-off run signoff-est-4.
-* signoff-top-12, the sign-off run of top-route-10, which gives the static
+* signoff-top-14, the sign-off run of rec-24, which gives the static
   drop of each rail (section Supply grid).
 
 
@@ -86,28 +86,28 @@ regions, as are each carrier's port gates and its port-gate register
 ``u_rst.port_open[c]`` (*Floorplan*, section Running the flow). The
 broadcast and channel-write stations, the ingress, the register block and
 the clock-domain crossing are left to the placer. The table gives the
-region of each held station in top-route-10 (its placement log) and the x
-and y of 90% of each station's cells (bus-report-4), in um. The estimator
+region of each held station (the placement log of rec-24) and the x and y
+of 90% of each station's cells (bus-report-5), in um. The estimator
 spans x = 228.1 to 281.2 um, lane 1 ends at 223.8 um, lane 2 begins at
 285.6 um and lane 3 at 391.4 um.
 
 ============== ===== ============== ============== ===============================
 Station        Cells x              y              Region (x by y)
 ============== ===== ============== ============== ===============================
-``u_gather0``  55    154.3 to 166.9 5.7 to 8.6     144.4 to 168.4 by 5.3 to 9.5
-``u_gather1``  55    206.1 to 220.3 5.7 to 8.6     197.7 to 221.7 by 5.3 to 9.5
-``u_gather2``  55    289.6 to 302.3 5.7 to 8.4     279.7 to 303.7 by 5.3 to 9.5
-``u_gather3``  54    332.5 to 345.4 5.4 to 8.6     332.3 to 356.3 by 5.3 to 9.5
-``u_bcast``    105   243.6 to 257.0 161.5 to 170.6 placer
-``u_chs``      398   3.6 to 150.9   156.9 to 170.9 placer
-``u_chw_west`` 158   13.0 to 145.4  158.8 to 168.5 placer
-``u_chw_east`` 80    140.2 to 212.1 161.7 to 167.9 placer
-``u_rsb_west`` 272   1.0 to 13.3    43.5 to 80.7   0.5 to 15.9 by 22.9 to 103.0
-``u_rsb_east`` 272   494.0 to 499.4 40.5 to 80.5   493.4 to 502.5 by 22.9 to 103.0
-``u_rst``      28    1.5 to 439.2   4.6 to 167.9   ``port_open`` registers in the
+``u_gather0``  54    155.7 to 167.2 5.4 to 8.6     144.4 to 168.4 by 5.3 to 9.5
+``u_gather1``  55    198.3 to 220.5 5.7 to 8.6     197.7 to 221.7 by 5.3 to 9.5
+``u_gather2``  55    280.1 to 291.2 5.4 to 8.6     279.7 to 303.7 by 5.3 to 9.5
+``u_gather3``  54    332.7 to 344.6 5.7 to 8.6     332.3 to 356.3 by 5.3 to 9.5
+``u_bcast``    103   237.9 to 256.6 161.2 to 170.6 placer
+``u_chs``      402   3.9 to 133.1   161.2 to 170.9 placer
+``u_chw_west`` 158   34.1 to 131.3  161.7 to 170.4 placer
+``u_chw_east`` 80    143.7 to 205.0 161.5 to 168.2 placer
+``u_rsb_west`` 272   1.9 to 13.8    44.3 to 80.7   0.5 to 15.9 by 22.9 to 103.0
+``u_rsb_east`` 272   494.0 to 500.9 42.9 to 81.0   493.4 to 502.5 by 22.9 to 103.0
+``u_rst``      26    5.4 to 439.8   7.6 to 167.4   ``port_open`` registers in the
                                                    north port-gate regions
-``u_cdc``      1,247 89.9 to 350.8  161.7 to 170.9 placer
-``u_ahb``      180   140.2 to 215.4 166.1 to 171.2 placer
+``u_cdc``      1,248 113.2 to 350.4 162.0 to 170.9 placer
+``u_ahb``      183   139.9 to 215.6 166.6 to 171.2 placer
 ============== ===== ============== ============== ===============================
 
 Each gather region is 24 um wide and centred halfway between lane *c*'s
@@ -163,114 +163,114 @@ stub from the channel.
 The north channel carries the broadcast, channel-write, configuration and
 status buses side by side and is 11.822 um wide. The east strip, 10.044 um
 wide, holds the east bus stage between ``u_lane3``'s outputs and the ports.
-Top-route-8 ended global routing without overflow, before and after the
-repair on its wires, and detailed routing with no violation.
+Rec-24 ended global routing without overflow, before and after the repair
+on its wires, and detailed routing with no violation.
 
 The ECO stage then works on the extracted wires. Its first round pads each
 partition's branch of the ``clk`` trunk that the extracted wires leave early
-(section Clock), repairs slew and load, hold with a 5 ps margin, and setup
+(section Clock), repairs slew and load, hold with a 7 ps margin, and setup
 with 20 ps to spare for the reroute. Every later round starts from the
 rerouted wires and stops the ECO once setup at SS has 15 ps to spare, hold
 at FF is met and no pin is over its slew or load limit. The 15 ps cover
 flat timing, which takes the port budgets' reference register among the
 partitions' registers as well. That register shares less of the clock path
 with the edge stages, and on top-route-4, which the ECO left at +3.2 ps,
-flat timing read ``rsb_out[181]`` at -15.6 ps (flat-14). In top-route-10
-the ECO routed again the 2,329 nets that it had changed, with no violation
-left. The second round found setup met at SS by 31.5 ps, hold met at FF by
-14.6 ps and no pin over its slew or load limit, so the ECO stopped there.
+flat timing read ``rsb_out[181]`` at -15.6 ps (flat-14). Flat timing now
+counts the port budgets as sign-off does and reads these outputs at +93.3 ps
+(flat-22), so the 15 ps are kept for the top's own timing alone. In rec-24
+the ECO routed again the 3,911 nets that it had changed, with no violation
+left, but the reroutes took detours: the second round read setup at SS at
+-135.1 ps and the third at -176.7 ps, and only the fifth met it, at
++41.0 ps, with hold met at FF by 9.0 ps and no pin over its slew or load
+limit (run record *Area and power recovery*).
 
-Wire of each bus in top-route-10, by layer (bus-report-4, um):
+Wire of each bus in rec-24, by layer (bus-report-5, um):
 
 ============= ===== ===== ===== ===== ===== ===== =====
 Bus           Nets  M2    M3    M4    M5    M6    M7
 ============= ===== ===== ===== ===== ===== ===== =====
-gather        432   3,679 487   7,961 852   3,286 157
-broadcast     493   4,436 1,208 5,944 1,815 6,469 626
-channel write 367   4,144 1,052 4,049 791   3,967 265
-free flags    24    290   79    382   71    271   46
-configuration 72    932   252   636   203   444   39
-status        320   2,817 682   3,848 1,268 1,324 172
-pass-through  1,632 326   2,452 2,480 2,752 6,942 2,366
-reset copies  5     57    9     3     3     0     0
-clock         5     0     0     1     18    2     0
+gather        432   3,892 523   6,944 836   2,300 126
+broadcast     493   2,642 1,017 5,413 1,622 7,350 730
+channel write 370   2,908 903   4,516 1,066 4,921 479
+free flags    24    298   72    344   97    123   20
+configuration 72    863   202   781   230   424   30
+status        320   4,637 985   3,206 1,302 699   102
+pass-through  1,632 291   2,516 2,462 2,493 7,139 2,658
+reset copies  5     5     6     10    2     70    1
+clock         5     0     0     3     18    0     0
 ============= ===== ===== ===== ===== ===== ===== =====
 
 The nets are those that reach the partitions' pins of each bus. The
 pass-through bus crosses the 4.32 um gaps on M6, at the height of its pins.
 The other buses leave the partitions on M5 and run along the channels on M2,
-M4 and M6. The denser M7 straps did not push the buses off M7, which
-carries 3,671 um of their wire against 3,288 um in top-route-7
-(bus-report-2). Against top-route-3 (bus-report-1), the pass-through bus
-has 6,134 um more wire (17,318 um against 11,184 um). Where on the die the
-extra wire lies was not examined. The placement of top-route-10 equals
-top-route-8's, but its routes differ, and the wire of a bus on one layer
-moved by up to a third. The channel write counts 367 nets against 374 in
-top-route-8 (bus-report-3), which was not examined.
+M4 and M6, with 1,487 um on M7 beside the pass-through bus's 2,658 um. Where
+on the die a bus's wire lies was not examined.
 
 
 Hop timing
 ----------
 
-Flat timing (flat-18) links the final netlists of the top and of both
+Flat timing (flat-22) links the final netlists of the top and of both
 partitions, reads the top's parasitics and one set for each partition
-instance, and times every path across the levels with the top's constraints.
-The table gives the worst slack of each hop, in ps, in the ``func`` mode.
+instance, and times every path across the levels with the top's
+constraints, one corner a session, with the port budgets counted as
+sign-off counts them. The table gives the worst slack of each hop, in ps, in
+the ``func`` mode.
 
 ================================================ ======== ======== ======== ========
 Hop                                              Setup SS Hold SS  Setup FF Hold FF
 ================================================ ======== ======== ======== ========
-gather, lane 0 to ``u_gather0``                  361.7    142.0    610.6    67.2
-gather, ``u_gather0`` to estimator               302.5    184.9    575.8    94.6
-gather, lane 1 to ``u_gather1``                  481.1    109.6    670.3    43.1
-gather, ``u_gather1`` to estimator               396.9    133.4    618.6    65.6
-gather, lane 2 to ``u_gather2``                  479.9    112.0    671.1    37.6
-gather, ``u_gather2`` to estimator               433.6    128.5    634.0    70.4
-gather, lane 3 to ``u_gather3``                  361.4    142.7    618.6    59.0
-gather, ``u_gather3`` to estimator               343.6    159.2    595.4    85.5
-broadcast, estimator to ``u_bcast``              295.1    152.2    597.6    55.9
-broadcast, ``u_bcast`` to lane 0                 145.9    231.1    485.7    102.6
-broadcast, ``u_bcast`` to lane 1                 227.8    190.6    534.3    85.6
-broadcast, ``u_bcast`` to lane 2                 208.2    188.7    495.8    82.4
-broadcast, ``u_bcast`` to lane 3                 129.5    296.2    465.0    157.5
-channel write, ingress to ``u_chw_west``         580.7    64.5     729.8    22.4
-channel write, ``u_chw_west`` to ``u_chw_east``  259.1    85.9     569.6    33.1
-channel write, ``u_chw_west`` to lane 0          407.1    101.4    634.2    38.4
-channel write, ``u_chw_west`` to lane 1          186.4    188.4    533.8    74.1
-channel write, ``u_chw_east`` to lane 2          215.1    225.3    530.1    95.3
-channel write, ``u_chw_east`` to lane 3          140.2    358.7    465.7    160.8
-channel write, ``u_chw_east`` to estimator       297.2    173.9    562.3    78.6
-free flags, lane 0 to ingress                    504.0    157.5    685.9    59.7
-free flags, lane 1 to ingress                    501.3    156.1    681.5    61.6
-free flags, lane 2 to ingress                    373.2    138.5    625.2    65.8
-free flags, lane 3 to ingress                    291.3    305.1    586.6    145.6
-free flags, estimator to ingress                 111.4    143.8    487.1    60.6
-free flags, estimator to lane 0                  115.7    500.4    487.1    229.6
-free flags, estimator to lane 1                  263.0    313.4    579.8    129.0
-free flags, estimator to lane 2                  272.4    356.6    579.2    146.4
-free flags, estimator to lane 3                  111.4    431.7    489.3    190.4
-configuration, to lane 0                         347.9    193.3    621.9    74.0
-configuration, to lane 1                         433.0    124.8    664.3    37.1
-configuration, to lane 2                         258.3    176.0    577.7    65.8
-configuration, to lane 3                         160.1    284.4    504.5    121.1
-status, from lane 0                              468.0    115.3    660.8    58.0
-status, from lane 1                              460.1    113.6    659.6    56.5
-status, from lane 2                              368.7    103.9    610.5    57.0
-status, from lane 3                              187.0    125.9    527.8    58.6
-status, from estimator                           454.2    138.6    666.4    54.1
-pass-through, west edge to ``u_rsb_west``        36.5     97.7     220.2    25.8
-pass-through, ``u_rsb_west`` to lane 0           295.9    110.1    581.4    41.5
-pass-through, lane 0 to lane 1                   459.4    145.9    650.2    70.0
-pass-through, lane 1 through estimator to lane 2 341.7    217.9    600.4    104.9
-pass-through, lane 2 to lane 3                   460.6    144.9    650.7    69.6
-pass-through, lane 3 to ``u_rsb_east``           525.9    77.2     684.0    28.6
-pass-through, ``u_rsb_east`` to east edge        14.8     80.5     178.0    32.2
-reset copy, to lane 0                            547.1    131.7    709.1    45.4
-reset copy, to lane 1                            532.3    142.2    701.9    51.2
-reset copy, to lane 2                            521.6    151.3    696.8    55.4
-reset copy, to lane 3                            371.5    282.1    623.3    122.1
-reset copy, to estimator                         266.2    119.6    511.1    62.1
-reset copy, to the top's own logic               76.2     112.4    451.7    49.0
+gather, lane 0 to ``u_gather0``                  378.8    154.7    627.0    63.5
+gather, ``u_gather0`` to estimator               312.4    140.3    565.4    84.5
+gather, lane 1 to ``u_gather1``                  436.4    98.2     658.0    33.8
+gather, ``u_gather1`` to estimator               388.1    106.0    604.2    67.8
+gather, lane 2 to ``u_gather2``                  421.4    59.0     657.8    8.0
+gather, ``u_gather2`` to estimator               429.3    113.4    623.1    71.7
+gather, lane 3 to ``u_gather3``                  415.9    151.2    649.7    64.1
+gather, ``u_gather3`` to estimator               340.8    163.6    582.4    95.3
+broadcast, estimator to ``u_bcast``              326.2    170.0    598.1    62.5
+broadcast, ``u_bcast`` to lane 0                 119.5    316.1    481.7    135.5
+broadcast, ``u_bcast`` to lane 1                 196.1    201.1    523.9    100.5
+broadcast, ``u_bcast`` to lane 2                 195.4    184.9    515.2    96.3
+broadcast, ``u_bcast`` to lane 3                 135.3    331.6    488.4    172.5
+channel write, ingress to ``u_chw_west``         615.3    63.2     744.4    22.1
+channel write, ``u_chw_west`` to ``u_chw_east``  270.0    104.5    579.7    38.9
+channel write, ``u_chw_west`` to lane 0          295.1    117.2    597.4    39.9
+channel write, ``u_chw_west`` to lane 1          178.2    232.8    536.5    88.5
+channel write, ``u_chw_east`` to lane 2          228.8    279.3    537.5    131.5
+channel write, ``u_chw_east`` to lane 3          156.5    386.0    489.0    192.4
+channel write, ``u_chw_east`` to estimator       282.8    190.7    550.8    95.9
+free flags, lane 0 to ingress                    474.4    148.1    665.3    65.6
+free flags, lane 1 to ingress                    497.5    143.0    672.9    64.7
+free flags, lane 2 to ingress                    296.8    281.1    591.0    128.9
+free flags, lane 3 to ingress                    151.5    371.5    521.2    178.1
+free flags, estimator to ingress                 111.2    167.3    485.3    65.2
+free flags, estimator to lane 0                  111.2    512.8    485.3    233.3
+free flags, estimator to lane 1                  255.4    379.5    565.1    162.8
+free flags, estimator to lane 2                  305.8    331.3    578.3    142.6
+free flags, estimator to lane 3                  137.3    461.3    509.4    217.5
+configuration, to lane 0                         313.1    218.9    594.8    96.2
+configuration, to lane 1                         389.9    157.5    635.1    66.1
+configuration, to lane 2                         174.2    266.3    525.5    120.9
+configuration, to lane 3                         161.6    334.6    487.7    147.7
+status, from lane 0                              433.0    136.3    652.9    63.4
+status, from lane 1                              441.6    148.9    656.5    63.6
+status, from lane 2                              355.3    155.7    611.5    63.6
+status, from lane 3                              147.0    148.8    508.1    63.3
+status, from estimator                           424.0    166.8    656.3    64.0
+pass-through, west edge to ``u_rsb_west``        40.7     71.5     221.2    14.2
+pass-through, ``u_rsb_west`` to lane 0           279.5    100.8    577.6    42.9
+pass-through, lane 0 to lane 1                   459.8    125.3    649.6    57.9
+pass-through, lane 1 through estimator to lane 2 341.6    195.7    588.7    93.1
+pass-through, lane 2 to lane 3                   470.5    111.5    656.7    49.3
+pass-through, lane 3 to ``u_rsb_east``           468.7    78.7     668.9    35.1
+pass-through, ``u_rsb_east`` to east edge        93.3     129.6    235.6    62.1
+reset copy, to lane 0                            477.1    161.4    684.0    53.6
+reset copy, to lane 1                            482.8    155.7    674.7    60.8
+reset copy, to lane 2                            473.5    164.8    665.1    69.9
+reset copy, to lane 3                            410.3    221.8    631.1    98.8
+reset copy, to estimator                         146.6    258.0    454.3    135.8
+reset copy, to the top's own logic               90.6     144.9    414.0    86.7
 ================================================ ======== ======== ======== ========
 
 Every hop meets setup and hold at both corners, and every hop has its worst
@@ -280,45 +280,39 @@ FF:
 ============= ======== ================================ ======= ================================
 Bus           Setup SS Hop                              Hold FF Hop
 ============= ======== ================================ ======= ================================
-gather        302.5    ``u_gather0`` to estimator       37.6    lane 2 to ``u_gather2``
-broadcast     129.5    ``u_bcast`` to lane 3            55.9    estimator to ``u_bcast``
-channel write 140.2    ``u_chw_east`` to lane 3         22.4    ingress to ``u_chw_west``
-free flags    111.4    estimator to ingress and lane 3  59.7    lane 0 to ingress
-configuration 160.1    to lane 3                        37.1    to lane 1
-status        187.0    from lane 3                      54.1    from estimator
-pass-through  14.8     ``u_rsb_east`` to east edge      25.8    west edge to ``u_rsb_west``
-reset copies  76.2     to the top's own logic           45.4    to lane 0
+gather        312.4    ``u_gather0`` to estimator       8.0     lane 2 to ``u_gather2``
+broadcast     119.5    ``u_bcast`` to lane 0            62.5    estimator to ``u_bcast``
+channel write 156.5    ``u_chw_east`` to lane 3         22.1    ingress to ``u_chw_west``
+free flags    111.2    estimator to ingress             64.7    lane 1 to ingress
+configuration 161.6    to lane 3                        66.1    to lane 1
+status        147.0    from lane 3                      63.3    from lane 3
+pass-through  40.7     west edge to ``u_rsb_west``      14.2    west edge to ``u_rsb_west``
+reset copies  90.6     to the top's own logic           53.6    to lane 0
 ============= ======== ================================ ======= ================================
 
-The pass-through hops at the edges have the least setup slack at SS, 14.8 ps
-from ``u_rsb_east`` to the east edge and 36.5 ps from the west edge into
-``u_rsb_west``, because each port leaves 485 ps of the period outside the
-die. The top's own timing reads the east hop at +31.5 ps. Flat timing takes
-the port budgets' reference among the partitions' registers as well, which
-arrive up to 5.7 ps after the top's own at SS (section Clock), and the ECO
-keeps 15 ps of setup to spare for such port paths (section Routing). The
-reset copy of the top's own logic follows with 76.2 ps, and then the
-estimator's free flags with 111.4 ps both to the ingress ``u_chs`` and to
-lane 3. The flags pass no station, so one period covers the estimator's
-output register, the wire along the channel and the input register of the
-ingress or of the lane. The broadcast hops to the outer lanes (145.9 and
-129.5 ps) and the status hop from lane 3 (187.0 ps) are the longest runs
-along the north channel. The channel write from ``u_chw_east`` to lane 3
-(140.2 ps) is long because the station sits over lane 1.
+The pass-through hops at the edges have the least setup slack at SS, 40.7 ps
+from the west edge into ``u_rsb_west`` and 93.3 ps from ``u_rsb_east`` to
+the east edge, because each port leaves 485 ps of the period outside the
+die. The reset copy of the top's own logic follows with 90.6 ps, and then
+the estimator's free flags to the ingress ``u_chs`` with 111.2 ps. The flags
+pass no station, so one period covers the estimator's output register, the
+wire along the channel and the input register of the ingress. The broadcast
+hop to lane 0 (119.5 ps) and the status hop from lane 3 (147.0 ps) are the
+longest runs along the north channel.
 
-At FF the channel write out of the ingress has the least hold slack
-(22.4 ps), followed by the hop from the west edge into ``u_rsb_west``
-(25.8 ps), the hop from lane 3 into ``u_rsb_east`` (28.6 ps) and the hop
-from ``u_rsb_east`` to the east edge (32.2 ps). The hold margin of the ECO
-is 5 ps, so every hop keeps more than the ECO asked for.
+At FF the gather hop from lane 2 into ``u_gather2`` has the least hold
+slack (8.0 ps), followed by the west edge into ``u_rsb_west`` (14.2 ps) and
+the channel write out of the ingress (22.1 ps). The hold margin of the ECO
+is 7 ps, and sign-off reads the gather hop at +0.4 ps (signoff-top-14), a
+few ps below flat timing on its own extraction.
 
-The hop through the estimator's feedthrough (lane 1 to lane 2) has 341.7 ps
-of setup slack at SS, against the 38 ps that the budgets leave for the two
-gaps.
+The hop through the estimator's feedthrough (lane 1 to lane 2) keeps over
+300 ps of setup slack at SS, against the 38 ps that the budgets leave for
+the two gaps.
 
-In ``shift`` every hop has over 7.6 ns of setup slack (7,610.9 ps at least,
-from ``u_rsb_east`` to the east edge), and the hold slack of each hop is
-the same as in ``func`` (flat-18).
+In ``shift`` every hop has over 6.7 ns of setup slack (6,788.3 ps at
+least), and the hold slack of each hop is the same as in ``func``
+(flat-22).
 
 
 Clock
@@ -341,40 +335,42 @@ partition trunk, where it costs no derate on a path between two partitions.
 
 The placement's estimate reads the trunk's long M6 wires slow, so the ECO
 stage measures each partition's registers again on the extracted wires and
-pads every branch that arrives early. In top-route-10 the clock stage put
-13 pads on the ``clk`` trunk, the common ones on the partition trunk, and
-11 on ``hclk``. The ECO then found the partitions' registers 18.3 to 29.6 ps
-ahead of the top's own (469.4 ps at SS), added two pads to the branch of
-each lane and one to the estimator's, and left them between 1.2 ps early
-(``u_est``) and 10.0 ps late (``u_lane0``).
+pads every branch that arrives early. In rec-24 the clock stage put 19
+pads on the ``clk`` trunk, the common ones on the partition trunk, and 15
+on ``hclk``. The ECO then found the partitions' registers 31.1 to 46.2 ps
+ahead of the top's own (512.1 ps at SS), added two or three pads to each
+branch, and left them between 5.3 ps early (``u_lane1``) and 8.5 ps late
+(``u_lane3``). The lanes of release 1.2 are clocked 25 ps sooner inside
+than release 1.1's, which the trunk makes up.
 
-Flat timing (flat-18) gives the mean arrival at the registers, midway
+Flat timing (flat-22) gives the mean arrival at the registers, midway
 between early and late, in ps:
 
 ============= ======== ================ ======== ================
 Registers     SS       Skew to the top  FF       Skew to the top
 ============= ======== ================ ======== ================
-top's own     470.6                     281.4
-``u_lane0``   476.3    +5.7             283.5    +2.2
-``u_lane1``   474.1    +3.5             282.3    +0.9
-``u_lane2``   473.0    +2.4             281.2    -0.2
-``u_lane3``   471.9    +1.2             280.4    -0.9
-``u_est``     466.0    -4.6             264.3    -17.0
+top's own     513.7                     309.3
+``u_lane0``   505.2    -8.5             300.9    -8.3
+``u_lane1``   503.6    -10.1            300.1    -9.2
+``u_lane2``   506.7    -7.0             299.7    -9.6
+``u_lane3``   517.3    +3.7             306.7    -2.6
+``u_est``     515.8    +2.2             293.2    -16.1
 ============= ======== ================ ======== ================
 
-At SS the partitions' registers arrive between 4.6 ps before and 5.7 ps
-after the top's own, and at FF between 17.0 ps before and 2.2 ps after
-them. In flat-12
+At SS the partitions' registers arrive between 10.1 ps before and 3.7 ps
+after the top's own, and at FF between 16.1 and 2.6 ps before them. In
+flat-12
 (eco-4), whose trunk was balanced to the middle of each view's earliest and
 latest clock-tree delay on the placement's estimate alone, they arrived 29.4
-to 47.5 ps early at SS. The trunk is balanced at SS only, and the clock
-stage of top-route-10 already expected the estimator 18.9 ps early at FF. The estimator's branch
+to 47.5 ps early at SS. The trunk is balanced at SS only, so the
+estimator is early at FF. A plan to balance its branch at FF was reviewed
+and not built (*Design review*, RR-1 to RR-4). The estimator's branch
 carries more of its delay in the top's trunk and pads than a lane's (286.6
 ps to its pin at SS, against 237.9 to 239.1 ps), and that delay falls by
 44% from SS to FF, against 40% for the lanes' branches.
 
 ``hclk`` gets its own tree, padded to the mean arrival of ``clk`` at FF
-(276.9 ps against 281.7 ps in top-route-10's clock stage). The ``hclk`` scan
+(in rec-24's clock stage). The ``hclk`` scan
 chains start and end at scan ports that ``shift`` times against ``clk``,
 and hold binds at the fast corner. The paths between ``clk`` and ``hclk``
 registers have no hold check in either mode. In ``func`` they are bounded
@@ -406,19 +402,21 @@ copies of the strip's mesh strap with all its vias, and the clock stage
 adds them after placement, because in the grid stage they changed the
 placement (run record *Closure*, section The drop on VSS).
 
-The top's static drop in top-route-10, measured from the bumps against the
-2.0% of the supply that the top may lose (signoff-top-12):
+The top's static drop in rec-24, measured from the bumps against the
+2.0% of the supply that the top may lose (signoff-top-14):
 
 ==== =============== ===== ====================================== ========
 Rail Drop            Limit Worst point                            Result
 ==== =============== ===== ====================================== ========
-VDD  1.27% (8.9 mV)  2.0%  ``_5570_`` in the west strip           met
-                           (10.6, 22.4 um)
-VSS  1.30% (9.1 mV)  2.0%  the supply pin of ``u_lane3``          met
-                           (442.2, 83.5 um)
+VDD  0.91% (6.4 mV)  2.0%  ``load_slew8882`` in the west strip  met
+                           (5.8, 22.4 um)
+VSS  0.88% (6.1 mV)  2.0%  ``output4566`` in the east strip      met
+                           (502.6, 103.7 um)
 ==== =============== ===== ====================================== ========
 
-Before the added straps, top-route-8 read 2.38% on VSS (16.7 mV) at the
+The drop fell from 1.30% on VSS in release 1.1 because the memories' clocks
+are gated and the block draws 157.3 mW against 236.3 mW. Before the added
+straps, top-route-8 read 2.38% on VSS (16.7 mV) at the
 clock buffer ``clkbuf_8_6_0_clk`` at the west end of a rail of the east
 strip (494.3, 103.1 um), while the rails beside it read 6 mV
 (signoff-top-10). The M7 straps stand 5.4 um apart for a pair since
@@ -432,77 +430,59 @@ after the sign-off run of eco-3 (signoff-top-5) read 2.39% on VDD and
 Results
 -------
 
-The top's own timing in top-route-10, with the partitions' timing views and
+The top's own timing in rec-24, with the partitions' timing views and
 extracted wires (``reports/final_func.txt`` and ``final_shift.txt``):
 
 ======= ====== ============= ========== ==========
 Mode    Corner Worst setup   TNS (ps)   Worst hold
                (ps)                     (ps)
 ======= ====== ============= ========== ==========
-func    SS     +31.5         0          +32.9
-func    FF     +191.5        0          +14.6
-shift   SS     +6,904.4      0          +32.9
-shift   FF     +7,350.8      0          +14.6
+func    SS     +41.0         0          +32.7
+func    FF     +211.4        0          +9.0
+shift   SS     +6,790.2      0          +32.7
+shift   FF     +7,292.1      0          +9.0
 ======= ====== ============= ========== ==========
 
-Flat timing (flat-18) of the same layout:
+Flat timing (flat-22) of the same layout, with the port budgets counted as
+sign-off counts them:
 
 ======= ====== ============= ========== ========== ==========
 Mode    Corner Worst setup   TNS (ps)   Failing    Worst hold
                (ps)                     endpoints  (ps)
 ======= ====== ============= ========== ========== ==========
-func    SS     +14.8         0          0          +32.2
-func    FF     +178.0        0          0          +8.3
-shift   SS     +6,899.2      0          0          +32.2
-shift   FF     +7,353.3      0          0          +8.3
+func    SS     +40.3         0          0          +30.1
+func    FF     +221.2        0          0          +8.0
+shift   SS     +6,788.3      0          0          +30.1
+shift   FF     +7,297.4      0          0          +8.0
 ======= ====== ============= ========== ========== ==========
 
-The worst setup path of the top's own timing at SS runs from the east edge
-stage to the output ``rsb_out[59]`` (+31.5 ps), followed by ``rsb_out[72]``
-(+33.1 ps) and ``rsb_out[71]`` (+36.1 ps). The port leaves 485 ps of the
-period outside the die (*Integration guide*, section Port budgets). Its
-worst hold at FF is a scan path inside the east edge stage,
-``u_rsb_east.rsb_out[157]`` to ``rsb_out[10]`` (+14.6 ps), and at SS a path
-from ``u_chs.chw_addr[6]`` into ``u_cdc.sts_snapshot[40]`` (+32.9 ps). The
-limit reports of both modes are empty, so no pin is over its slew, load or
-fanout limit.
+Flat timing's worst setup at SS lies inside the lanes, at
+``u_mmse_apply``'s product registers (+40.3 ps), and its worst at FF on
+``rsb_in`` into ``u_rsb_west`` (+221.2 ps). Its worst hold at FF is the
+gather hop into ``u_gather2`` (+8.0 ps), then scan paths inside the east
+edge stage (+9.2 ps), and at SS an input of the ingress (+30.1 ps).
 
-Flat timing meets setup in both modes. Its worst setup endpoints at SS are
-the same outputs, ``rsb_out[59]`` (+14.8 ps) and ``rsb_out[72]``
-(+16.3 ps), and then a register inside the estimator
-(``u_est/u_corr.product_imag[0][24]``, +21.4 ps). Its worst ``func`` setup
-at FF is the output port ``rsb_out[144]`` (+178.0 ps). Its worst hold at FF
-(+8.3 ps) is the scan input of ``u_tx.stage_data[4]`` in each lane, which is
-the lane's own worst hold, and then a scan input inside the estimator
-(+8.4 ps). At SS the worst hold (+32.2 ps) is a scan path inside the
-estimator. In ``shift`` the worst setup is the bound on ``rst_n`` into
-``u_rst.port_open[3]`` (+6,899.2 ps), which ``shift`` limits to one 10 ns
-period without clock latency and with no hold check.
-
-The top has 15,076 cells in top-route-10, 13.7% of them SLVT by its final
-report. Cells-7 counts 15,086 cells on the same layout, 3,810 of them
-(25.3%) hold buffers (run record *Closure*, section Final layouts).
+The top has 15,858 cells in rec-24, 14.6% of them SLVT by its final report.
+Cells-12 counts 15,868 cells on the same layout, 4,594 of them (29.0%) hold
+buffers (run record *Area and power recovery*).
 
 
 Not yet done
 ------------
 
 The final top does not pass sign-off only because of the lane. Its sign-off
-run (signoff-top-12) passes 28 checks, and the check of the partitions'
-own verdicts is held open by the lane, whose sign-off (signoff-lane-6)
-stays open on its mutant row, with 25 of 30 mutants caught against the 26
-needed (*Integration guide*, section What is open). The DRC deck ran on 184
-of the top's 918 windows and found no violation (signoff-top-12).
+run (signoff-top-14) passes 28 checks, and the check of the partitions'
+own verdicts is held open by the lane, which stays open on its mutant row
+(24 of 30 caught against the 26 needed) and on its setup floor
+(*Integration guide*, section What is open). The DRC deck ran on 184 of the
+top's 918 windows and found no violation (signoff-top-14).
 
 The broadcast and channel-write stations are not held to regions, so their
-hops depend on where the placer puts them, and ``u_chw_east`` sits over
-lane 1. The ``clk`` trunk is balanced at SS only, which leaves the
-estimator's registers 17.0 ps ahead of the top's own at FF (flat-18). Flat
-setup at SS is met by 14.8 ps on the pass-through hop out of ``u_rsb_east``
-and by 21.4 ps inside the estimator (flat-18). ``hclk`` is padded to the
-mean arrival of ``clk`` at FF for the scan ports of its chains alone, and
-whether fewer pads would serve was not examined. On the extracted wires the
-hand-off SDC puts the mean of the ``hclk`` registers at 282.4 ps at FF,
-1.2 ps after that of the ``clk`` registers (views-5). The pass-through bus
-has 6,134 um more wire than in top-route-3 (bus-report-1 and bus-report-4),
-and where it lies was not examined.
+hops depend on where the placer puts them. The ``clk`` trunk is balanced at
+SS only, which leaves the estimator's registers 16.1 ps ahead of the top's
+own at FF (flat-22). The top's hold at FF is met by 0.4 ps in sign-off, on
+the gather hop from ``u_lane2``. The ECO's reroutes take detours that miss
+setup by over 100 ps before it converges, so the top's result swings with
+any change before the ECO (stab-9). ``hclk`` is padded to the mean arrival
+of ``clk`` at FF for the scan ports of its chains alone, and whether fewer
+pads would serve was not examined.
