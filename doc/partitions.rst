@@ -181,43 +181,45 @@ placed lane, which has no tree, and shows that it fails there.
 Results
 -------
 
-Timing is at SS for setup and at SS and FF for hold, in the ``func`` mode
-for setup and in the ``layout`` mode for hold, with the constraints' derates
-and uncertainty. The lane's figures are from run block-route-4 and the
-estimator's from block-route-3, whose layout block-route-4 left unchanged.
+Timing is at SS for setup and at SS and FF for hold, in the ``func`` mode,
+with the constraints' derates and uncertainty, in the flow's own reading.
+The figures are those of run rec-21, the layouts of release 1.2.
 
 =================================== ============ ============
 Figure                              ``pnc_lane`` ``pnc_est``
 =================================== ============ ============
-Setup slack after the tree          -3.2 ps      +22.2 ps
-Setup slack on global routes        +12.1 ps     +16.4 ps
-Setup slack, routed and extracted   +25.2 ps     +31.2 ps
-Hold slack, routed, SS              +20.0 ps     +27.3 ps
-Hold slack, routed, FF              +6.6 ps      +9.2 ps
+Setup slack after the tree          -0.6 ps      +40.4 ps
+Setup slack on global routes        +19.5 ps     +41.5 ps
+Setup slack, routed and extracted   +29.0 ps     +46.8 ps
+Hold slack, routed, SS              +18.6 ps     +19.7 ps
+Hold slack, routed, FF              +11.1 ps     +11.2 ps
 Global route overflow               0            0
 Router violations                   0            0
-Cells (no taps, no fill)            29,656       25,705
-Cell area                           4,409.9 um2  4,028.8 um2
-Utilization                         64.4%        64.1%
-SLVT share                          8.0%         7.0%
-Insertion delay, mean, SS / FF      227.6 /      250.8 /
-                                    134.4 ps     139.1 ps
-Skew, SS / FF                       29.8 /       27.0 /
-                                    20.5 ps      15.9 ps
+Cells (no taps, no fill)            28,670       26,068
+Hold buffers                        1,713        1,044
+Cell area                           4,267.0 um2  4,124.5 um2
+Utilization                         62.3%        65.6%
+SLVT share                          8.1%         22.9%
+Insertion delay, mean, SS / FF      225.0 /      191.1 /
+                                    131.2 ps     109.7 ps
+Skew, SS / FF                       42.3 /       17.9 /
+                                    32.3 ps      15.4 ps
 =================================== ============ ============
 
-The lane's one miss after the tree, on a single end, was repaired on the
-global routes. The run record *Partition sign-off* gives the sign-off
-results.
+The lane's one miss after the tree was repaired on the global routes.
+Sign-off read the lane's setup at +46.0 ps and the estimator's at +51.9 ps
+(runs signoff-lane-11 and signoff-est-6).
 
 
 Not yet done
 ------------
 
-No ECO stage exists yet. Detailed routing takes some of the hold margin:
-the lane's hold slack at FF fell from +11.0 ps on the global routes to
-+6.6 ps once routed and extracted. The scan enable is timed at the functional
-period in no mode, so its paths in the ``layout`` mode stay unrepaired for
-setup. The memories' views are typical only, so every path through a memory rests
-on an estimate. No drop analysis of the flow's own has been run, and the
+The lane's tree builder spreads its results with the placement: on the
+netlist with the gated memories it built 454 buffers with 39 ps of skew,
+where release 1.1's placement got 258 buffers and 25 ps, and the lane's
+hold buffers rose with it. The lane's root buffer drives a 167.5 um net and
+was not changed. The scan enable is timed at the functional period in no
+mode, so its paths in the ``layout`` mode stay unrepaired for setup. The
+memories' views are typical only, so every path through a memory rests on
+an estimate. No drop analysis of the flow's own has been run, and the
 partitions' GDS holds no layout of the memories.

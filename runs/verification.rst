@@ -123,9 +123,11 @@ to 5 s each, and ``discard_tlast`` failed as above.
 Scan shift
 ----------
 
-``make scan-sim-LEVEL`` shifts through every chain of the placed netlist
-with ``scan_en`` and ``test_mode`` at 1 at 10 ns, and ``make
-scan-sim-bad-LEVEL`` does the same with one flop's scan input tied to 0.
+``make scan-sim-LEVEL`` shifts through every chain of the final netlist,
+the one that the hand-off views give, with ``scan_en`` and ``test_mode`` at
+1 at 10 ns, and ``make scan-sim-bad-LEVEL`` does the same with one flop's
+scan input tied to 0. Runs scan-1 and scan-2 below read the placed netlists,
+before the simulation moved to the final ones.
 Run scan-1 read the lane and estimator netlists of 16:54 and the top's of
 17:21. The expected lengths are those of the placement log.
 
@@ -151,8 +153,17 @@ the partition chains are checked too. A lane line reads::
 
     chain  5:  433 flops, walking one after  433 cycles, 1038 bits compared, pass
 
-The simulation has no delays. Shift timing, the capture cycle and the
-routed netlists were not simulated.
+The simulation has no delays. Shift timing and the capture cycle were not
+simulated.
+
+Run scan-3 shifted the chains of release 1.1's final netlists, with the hold
+buffers and the ECO's cells on the scan paths: all 12, 10 and 66 chains
+passed in 1.2 s, 1.3 s and 3.6 s, and each cut copy failed on exactly one
+chain (lane chain 5, estimator chain 5, top chain 58). On release 1.2's final
+netlists, whose chains the clock tree stage reorders, release-3 shifted all
+12, 10 and 66 chains again. A lane line of that run reads::
+
+    chain  5:  433 flops, walking one after  433 cycles, 1038 bits compared, pass
 
 
 Unknown values
