@@ -222,3 +222,6 @@ ci-9,2026-12-21,mullano_pnc,ci,,,,,,,,make ci through .ci/run in a clean clone o
 signoff-lane-11,2026-12-21,pnc_lane,signoff,46.0,0.0,10.4,,0,4267.0,28670,full with --record on rec-21: 26 pass; mutants open (24 of 30) and goals failed (setup +46.0 against +46.8) before their pending rows; 35.42 mW; drop 0.68% VDD
 signoff-est-6,2026-12-21,pnc_est,signoff,51.9,0.0,11.3,,0,,26068,full with --record on rec-21: PASS; 28 pass; 8.73 mW; drop 0.34%; mutants 29 of 30
 cells-12,2026-12-21,mullano_pnc,cell-classes,,,,,,,156616,make cell-classes on rec-21 and rec-24 (release 1.2): lane 28670 (1713 hold) est 26068 (1044 hold) top 15868 (4594 hold); 12490 hold buffers in all
+signoff-top-14,2026-12-21,mullano_pnc,signoff,47.6,0.0,0.4,,0,,15868,full with --record on rec-24: 28 pass; levels failed on the lane's run of the moment (its goals row came after); goals pass (157.33 mW, setup +47.6); drop 0.91% VDD 0.88% VSS; mutants 30 of 30 and 19 of 20
+views-6,2026-12-21,mullano_pnc,views,40.4,0.0,9.0,,,,,make views on rec-21 and rec-24: 48 files; all 21 pairs of project and written constraints agree; top func SS +40.4 and FF hold +9.0 with the hand-off SDC
+bus-report-5,2026-12-21,mullano_pnc,bus-report,,,,,,,,scripts/bus_report.py on rec-24's final DEF: wire of each bus by layer and station places

@@ -1,0 +1,364 @@
+Area and power recovery
+=======================
+
+Release 1.1 placed 156,602 cells for the 121,565 that synthesis wrote, and
+drew 236.3 mW on the workload (runs cells-7 and release-2). This record
+takes area and power back at their causes for release 1.2. Every figure is
+measured against release 1.1's layouts, which run ref-3 built again from
+commit 2b2ac6d in this machine's build folder. Its three final DEF files
+gave the same cell counts as cells-7, and sign-off read the same setup and
+hold at the top (run signoff-top-13: +40.4 ps and +9.7 ps).
+
+
+Results
+-------
+
+================================== =================== ========================== ======================
+Figure                             Target              Release 1.1                Release 1.2 (release-3)
+================================== =================== ========================== ======================
+Placed cells, whole block          at most 145,000     156,602 (cells-7)          156,616 (cells-12)
+Hold buffers, lane                 below 5%            1,910, 6.6%                1,713, 6.0%
+Hold buffers, estimator            below 5%            2,091, 7.9%                1,044, 4.0%
+Hold buffers, top                  below 5%            3,810, 25.3%               4,594, 29.0%
+Power on the workload, block       at most 224 mW      236.3 mW                   157.3 mW
+Setup at SS, lane                  no lower            +46.8 ps                   +46.0 ps
+Setup at SS, estimator             no lower            +29.1 ps                   +51.9 ps
+Setup at SS, top                   no lower            +40.4 ps                   +47.6 ps
+Setup at SS, flat                  no lower            +14.8 ps (+21.4 ps in      +40.3 ps (flat-22)
+                                                       sign-off's count, flat-19)
+Hold at FF, every level and flat   met                 met                        met (lane +10.4, est.
+                                                                                  +11.3, top +0.4, flat
+                                                                                  +8.0 ps)
+Timing moved by one setting        below 15 ps each    12.6 ps, 5.6 ps (stab-8)   20.8 ps, 0.4 ps (stab-9)
+Verdicts                           same or better      OPEN, PASS, OPEN           OPEN, PASS, OPEN
+================================== =================== ========================== ======================
+
+Hold buffers by path class and by master, before (cells-7, ref-3) and after
+(cells-12):
+
+======================== ================= ================= =================
+Path class               ``pnc_lane``      ``pnc_est``       ``mullano_pnc``
+======================== ================= ================= =================
+Scan                     863 → 421         1,145 → 292       555 → 231
+Pads (ports)             489 → 517         537 → 388         1,921 → 2,220
+Register to register     325 → 494         400 → 35          -
+Memories                 233 → 281         9 → 329           -
+Partition outputs        -                 -                 1,057 → 1,759
+Pass-through             -                 -                 211 → 335
+Other                    -                 -                 66 → 48
+All                      1,910 → 1,713     2,091 → 1,044     3,810 → 4,594
+``BUFx2`` / ``BUFx4``    1,430 / 480 →     1,712 / 379 →     2,605 / 1,205 →
+                         39 / 8            16 / 0            2,730 / 1,864
+``HB1xp67``              0 → 1,335         0 → 855           0
+``HB2xp67``              0 → 183           0 → 97            0
+``HB3xp67``              0 → 73            0 → 16            0
+``HB4xp67``              0 → 75            0 → 60            0
+======================== ================= ================= =================
+
+
+
+Delay cells for hold
+--------------------
+
+The flow's cell list barred every cell matching ``*xp*_ASAP7*``, and with
+them the kit's delay cells ``HB1xp67`` to ``HB4xp67``. Hold repair then
+built its pads from plain buffers. In ref-3 every hold buffer was a
+``BUFx2`` or a ``BUFx4``.
+
+================ ================ ================ ================
+Master           ``pnc_lane``     ``pnc_est``      ``mullano_pnc``
+================ ================ ================ ================
+``BUFx2_R``      1,430            1,712            2,605
+``BUFx4_R``      480              379              1,205
+================ ================ ================ ================
+
+The partitions now free the four RVT delay cells for hold repair alone and
+bar them again at once, so that no other repair picks them. Run rec-1 laid
+the lane out with them and nothing else changed. Detailed routing left no
+violation, and sign-off's DRC, electrical, slack and clocks checks passed on
+it (rec-1). It also showed the cost: hold repair had sized the
+``rsb_in`` port buffers into ``HB1xp67`` cells, whose slow edges added setup
+time at ``u_rsb``, and the lane's setup fell from +46.8 ps to +26.4 ps. Hold
+repair therefore keeps a set setup slack on the paths that it pads
+(``HOLD_SETUP_KEEP``, 42 ps in the lane and 30 ps in the estimator, the
+release's sign-off setup in the flow's reading).
+
+At the top the delay cells cost the pass-through inputs more than they
+saved. In run rec-11 they cut the top's hold buffers from 3,810 to 3,127,
+but sign-off read setup of +29.1 ps on ``rsb_in`` into ``u_rsb_west``
+(rec-11), and with only ``HB1xp67`` and ``HB2xp67`` the flow's own
+setup fell to +3.6 ps (rec-14). The top keeps plain buffers. Every other
+pattern stays barred: ``*x1p*`` and the remaining ``*xp*`` cells because no
+run has tried them (the netlists of synthesis are frozen with them barred),
+``SDF*`` and ``ICG*`` because scan flops and clock gates come only from the
+scan swap and the RTL, ``DFFHQx4*`` and ``DFFLQ*`` because they have no scan
+twin, and ``DHL*`` and ``DLL*`` because the design has no latch.
+
+
+Clock-tree order of the scan chains
+-----------------------------------
+
+The chains were stitched by location right after placement, before the
+clock tree existed, so neighbours in a chain often hung on different leaf
+buffers, and hold repair padded the skew between those leaves in the shift
+mode. ``flow/scan_order.tcl`` now reorders each chain after the tree is
+built. It keeps each chain's flops and its end flops, groups the inner flops
+by their leaf clock net, and takes the groups in the order of the location
+stitch. It stops on any connection that it cannot trace.
+
+======================================= ============ ============ ============
+Figure (runs scan-order-1 and -2,       ``pnc_lane`` ``pnc_est``  top (own
+release 1.1 flow otherwise)                                        chains)
+======================================= ============ ============ ============
+Links between different clock nets      2,339 → 509  3,579 → 751  1,194 → 591
+Scan hold buffers                       863 → 186    1,145 → 253  555 → 292
+Scan links, sum                         7,155 →      5,949 →      19,629 →
+                                        11,765 um    12,188 um    17,489 um
+======================================= ============ ============ ============
+
+The chains get longer in wire because each chain keeps its own flops, so one
+leaf's flops are no longer interleaved with other chains'. On release 1.2's
+lane, whose tree came out with 454 buffers, the scan hold buffers are 421
+(cells-12). The final netlists shift through every chain (section Scan shift
+below).
+
+
+Margins
+-------
+
+Each hold margin now comes from a measured drift: ``make slack-drift-LEVEL``
+writes every end within 60 ps of failing at a repair stage and on the
+extracted wires, and prints how far each end's slack moved. A margin must
+cover the largest drop of an end that the stage padded, so the measurement
+takes the ends under 20 ps at the stage.
+
+=========================== ================= ================= ============
+Stage to extracted wires     Worst drop, hold  1st percentile    Run
+                             at FF
+=========================== ================= ================= ============
+Lane, global routes          6.1 ps            3.8 ps            drift-1
+Lane, placement estimate     4.3 ps            1.9 ps            drift-1
+Estimator, global routes     4.8 ps            2.5 ps            drift-1
+Estimator, placement         3.5 ps            2.3 ps            drift-1
+Top, placement estimate      8.4 ps            4.1 ps            drift-2
+Top's extraction to sign-off 5.1 ps            -                 ports-1
+(pass-through inputs)
+=========================== ================= ================= ============
+
+======================================= ========= ======= =======================================
+Margin                                  Release   Now     Measurement
+                                        1.1
+======================================= ========= ======= =======================================
+Partition hold, clock tree stage        10 ps     0 ps    the global route stage repairs hold
+                                                          again, so this stage fixes misses only
+Partition hold, global route stage      10 ps     7 ps    6.1 ps worst drop (drift-1)
+Partition setup repair                  5 ps      30 ps   raised to hold the lane's sign-off
+                                                          setup (rec-9 and rec-12)
+Setup kept by hold repair               none      42, 30, the release's sign-off setup in the
+(lane, estimator, top)                            43 ps   flow's reading (rec-4 to rec-12)
+Top hold, route stage                   20 ps     10 ps   8.4 ps worst drop (drift-2)
+Top hold, ECO                           5 ps      7 ps    5.1 ps by which the flow reads the
+                                                          pass-through inputs better than
+                                                          sign-off (ports-1)
+ECO's setup stop                        15 ps     15 ps   unchanged, see below
+======================================= ========= ======= =======================================
+
+Flat timing showed the partitions' own hold unchanged inside the top: the
+worst lane end read +8.3 ps at FF alone and flat (flat-18), so no margin is
+kept for flat timing inside a partition. The ECO's stop at 15 ps of setup
+was kept for flat timing's reading of the east edge stage. Since flat
+timing now counts the port budgets as sign-off does (section below), it
+reads those outputs at +93.3 ps (flat-22), and the reserve could go in a
+later release.
+
+
+Edge stages and the trunk
+-------------------------
+
+The edge stages were taken to be clocked late (18.4 ps at FF on top-route-2)
+and to cause the hold buffers on ``rsb_in``. Run portreg-1 read the top's own
+registers by station against their mean on the final layouts, midway between
+early and late arrival:
+
+=================== ======================= =======================
+Station              Release 1.1 (ref-3),    rec-15
+                     mean / max at FF        mean / max at FF
+=================== ======================= =======================
+``u_rsb_west``       +3.2 / +14.4 ps         +0.3 / +12.2 ps
+``u_rsb_east``       -1.5 / +11.3 ps         +4.9 / +17.3 ps
+``u_chs``            -0.8 / +10.5 ps         -2.9 / +6.4 ps
+``u_cdc``            +0.1 / +9.8 ps          +1.6 / +9.1 ps
+=================== ======================= =======================
+
+The edge stages sit at the mean within a few ps, so a branch of their own
+would gain little. The pads come from the derate instead: a port's budget
+counts from the reference register's early arrival for hold and the capture
+register's late arrival, with no shared path credited, so 5% on each side of
+about 283 ps of latency at FF asks for some 28 ps of delay on every input
+with a minimum budget of 0. On ``rsb_in`` the route stage's hold repair on
+the placement's estimate added more than that. Sign-off read ``rsb_in``'s
+hold at FF as +25.8 ps in release 1.1 (signoff-top-13) and +42.6 ps in
+rec-16, so the pads also cost their setup. Leaving these inputs to the ECO,
+which repairs them on the extracted wires, gave +60.4 ps of setup in
+sign-off and 385 fewer hold buffers than rec-15 on the ungated partitions
+(rec-19). On the gated partitions the ECO's first round then changed 4,494
+nets, its reroutes missed setup by up to 218 ps, and after five rounds it
+stood at -118.3 ps (rec-22), so the route stage pads these inputs again in
+release 1.2 (rec-24: +47.6 ps in sign-off). No clock structure was changed
+for the edge stages.
+
+The trunk is balanced at SS, and at FF the estimator's registers run 17.0 ps
+ahead of the top's own (flat-18). A plan to balance the estimator's branch
+at FF went to an independent review (review-2), which found four faults:
+the padding loop of the clock stage would undo it, the ECO half would
+remove no buffer, and balancing at FF would break the estimator's 12 ps
+minimum input budget at SS (+1.9 to -3.3 ps left of it), since that budget
+assumes equal mean arrival at both corners. It proposed a midpoint with one
+pad and a restated budget instead. Neither was built in this release, so the
+estimator's outputs keep their hold buffers (354 and 193 on ``bc_taps`` and
+``sts_solved`` in rec-11).
+
+
+Output budgets in the flow and in sign-off
+------------------------------------------
+
+The top's flow and sign-off read the same budgets differently. Sign-off times
+one corner in a session and counts a budget's late side from the reference
+register's late arrival and its early side from its early arrival, with no
+credit for a shared clock path. The router's timer takes the reference's
+early arrival and the shared path's credit at output checks. Run ports-1
+compared the worst ten paths of each port group on release 1.1's top:
+inputs agreed within about 7 ps, while the outputs read 37 to 67 ps worse in
+the flow at SS (``rsb_out[59]`` +31.5 ps against sign-off's +74.0 ps) and 19
+to 40 ps worse at FF. Flat timing, run by the same timer with the reference
+among the partitions' registers, read them worse again, so that the ECO
+kept 15 ps of setup for it.
+
+``flow/port_budgets.tcl`` now reads the constraints a second time with every
+port delay counted from the clock's edge plus the reference register's
+arrival of the session's one corner, as sign-off counts them. Flat timing
+runs each corner in a session of its own with it, and ``make port-timing``
+writes the top's port paths the same way. On rec-19, the outputs then read
+within 7 ps of sign-off at both corners (run ports-2), most groups within 2
+to 6 ps. The agreement within 2 ps that was aimed at was not reached: the
+flow's and sign-off's extractions differ by a few ps on these paths, and the
+fabric clock's ports (``ahb_*``) read 10 to 40 ps apart, which was not
+examined. Release 1.1's layouts under the new count read a flat setup of
++21.4 ps at SS (flat-19), where the old count read +14.8 ps. The repair
+stages still time with the router's own count, since they hold both corners
+in one session.
+
+
+Repair cells
+------------
+
+Run analysis-1 sorted release 1.1's 22,123 repair cells by kind, net and
+the stage that added them (scripts of the analysis, outside the flow):
+
+* The lane's 2,150 setup rebuffers and the estimator's 834 were all in place
+  after placement. The placement stage repairs setup in the ``layout``
+  mode, which times ``scan_en`` at the functional period, and 452 and 261
+  of them build the scan enable's trees.
+* The top's 3,334 slew, load and wire buffers were added on the global
+  routes (2,852 of them), by the router's crosstalk cures on nets into and
+  over the partitions, not by the 250 ps slew limit. They stand 24 to 37 um
+  apart on the channel buses, where a ``BUFx4`` reaches 141 to 244 um on the
+  layers of the bus plan within that limit. The buses run on the planned
+  layers (80 to 92% of their wire on M2, M4 and M6).
+* Synthesis leaves few nets over the limits: 29 data nets in the lane have
+  33 to 56 loads, and layout put 26 repair cells on them.
+
+Two fixes at these causes were tried and taken back (rec-20). With the
+crosstalk cures off, the top's slew, load and wire buffers fell from 3,770
+to 318, but its hold buffers rose from 3,786 to 5,887, because the repeaters
+had been holding the hops' hold, and the top's cells stayed at 14,698
+against 14,725. With the placement's setup repair in ``func``, the lane's
+setup rebuffers fell from 2,150 to 1,762, but its tree came out with 394
+buffers against 258 and its hold buffers rose to 1,469, for 28,032 cells
+against 27,585. No repair setting was changed.
+
+
+Clock trees and power
+---------------------
+
+Sign-off's power run on release 1.1's lane (signoff-lane-8) gave 53.7 mW,
+of which 39.0 mW came from the six memories: 20.0 mW of the limits' fixed
+powers and 19.0 mW from their Liberty views, which charge 1.345 pJ on every
+clock edge whether the memory is used or not. Each memory's enable is high
+in 2.2% (channel memories) to 7.6% (symbol buffer) of the workload's
+cycles. Sign-off splits the lane's power by group:
+
+==================================== =================== ===================
+Group, lane (mW, TT, workload)       Release 1.1         Release 1.2
+                                     (signoff-lane-8)    (signoff-lane-11)
+==================================== =================== ===================
+Clock network                        2.05                2.00
+Registers                            5.57                5.52
+Logic, repair and hold cells         7.09                6.35
+Memories, Liberty views              18.97               1.55
+Memories, fixed powers of the limits 20.00               20.00
+Total (sign-off's ``power_mw``)      53.69               35.42
+==================================== =================== ===================
+
+In release 1.1, 2,446 of the lane's 5,186 registers (47.2%) sat behind a
+clock gate, 2,380 of them behind one that is off for part of the workload
+(analysis-1). Of the 2,740 ungated registers, 914 changed in under 5% of the
+cycles (u_pnc 297, u_chmem 201, u_mmse_w 181). These were left as they are,
+since together they draw 1.2 mW.
+
+The memories were the cause, so each SRAM wrapper now gates its memory's
+clock with the memory's enable (review-3 before it was built). The gate
+passes an edge only in a cycle that enables the memory, which the memory
+model ignores otherwise, so the function is unchanged: the locked benches,
+the equivalence proofs and the gate-level runs pass (signoff-lane-11,
+signoff-est-6). The lane fell from 53.7 to 35.4 mW and the estimator from
+14.4 to 8.7 mW.
+
+The lane's tree is 54 ps deeper than the estimator's in release 1.1
+(analysis-1): its root ``BUFx8`` drives a 167.5 um net from the middle of the
+lane, a leaf next to the clock pin is fed from 95 um away, and most lane
+registers sit one level deeper. On the final layout the lane's insertion is
+223 ps at SS against 250 ps (signoff-lane-11). The root was not changed.
+
+
+Scan shift on the final netlists
+--------------------------------
+
+``make scan-sim`` now shifts the chains of each level's final netlist, the
+one that the views hand off, with the hold buffers, the reordered chains and
+the ECO's cells on the scan paths. On release 1.1's final netlists (run
+scan-3) all 12, 10 and 66 chains passed, in 1.2 s, 1.3 s and 3.6 s, and each
+cut copy failed on exactly one chain. On release 1.2's final netlists, with
+the chains reordered and the memory gates in, all 12, 10 and 66 chains
+passed again (release-3).
+
+
+What stayed open
+----------------
+
+Of the targets of this job, release 1.2 meets the power, the estimator's
+hold share, the setup floors of the estimator, the top and flat timing, and
+hold everywhere. It misses five, each in ``signoff/pending`` with its figure
+and cause: the placed cells (156,616 against 145,000), the lane's and the
+top's hold shares (6.0% and 29.0% against 5%), the lane's setup
+(+46.0 ps against +46.8 ps), and the stability of the top's timing
+(stab-9: between densities 0.45 and 0.47 the final stage's setup moved
+20.8 ps and sign-off's 27.9 ps, against 15 ps).
+
+The gated memories' netlists placed the partitions anew, and the lane's
+tree came out with 454 buffers and 39 ps of skew, where release 1.1's had
+258 and 25 ps. That undid the lane's gains in hold buffers (1,071 on the
+ungated lane of rec-13, 1,713 now), and the top, balanced to lanes 27 ps
+shallower, placed 4,594 hold buffers. The top's ECO reroutes its repaired
+nets with detours that miss setup by 100 to 220 ps before it converges
+(rec-22, rec-24, stab-9), so the top's result swings with any change before
+it. These two, the tree builder's spread on the lane and the ECO's
+reroutes, are the first causes for the next release.
+
+Not done in this job: the estimator's branch balanced at a midpoint with
+its budget restated (review-2), a stronger root for the lane's tree, gating
+for the 914 idle ungated lane registers, the repair stages' own timing with
+sign-off's port budgets (they hold both corners in one session), and the
+crosstalk cures, which were tried off and taken back. Sign-off's power adds
+the memories' Liberty power to the limits' fixed power, so the memories'
+20 mW a lane stays whatever the gates save.
