@@ -1,7 +1,34 @@
 CI runs
 =======
 
-Run ci-8 is the last timed run of ``make ci``, on commit 8760c23, after the
+Run ci-9 is the last timed run of ``make ci``, on commit 3e36458, after the
+flow and RTL changes of release 1.2; the later commits change documents,
+records and the pending list. It ran ``.ci/run`` with an empty ``HOME`` and
+no other environment than the tools' paths, in a fresh clone with an empty
+``build`` folder. ``make ci`` took 5 min 1 s and closed with ``ci: 15
+passed, 0 failed``:
+
+========================== ======== =======
+Step                       Result   Seconds
+========================== ======== =======
+``mutants``                pass     160
+``place-pnc_lane``         pass     47
+``function-pnc_lane``      pass     19
+``place-pnc_est``          pass     61
+``function-pnc_est``       pass     44
+``function-mullano_pnc``   pass     40
+``model``                  pass     3
+``equiv-placed-pnc_lane``  pass     25
+``floorplan-pnc_lane``     pass     13
+``early-pnc_lane``         pass     122
+``early-pnc_est``          pass     161
+``early-mullano_pnc``      pass     54
+``coverage-pnc_lane``      pass     27
+``coverage-pnc_est``       pass     36
+``coverage-mullano_pnc``   pass     58
+========================== ======== =======
+
+Run ci-8 timed ``make ci`` on commit 8760c23, after the
 top's east strip got its added ground straps. It ran ``.ci/run`` with an
 empty ``HOME`` and ``CI=true`` in a fresh clone with no ``build`` link,
 while the release run release-2 shared the machine. ``make ci`` took
