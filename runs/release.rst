@@ -1,6 +1,85 @@
 Releases
 ========
 
+Each release is the commit that its ``make signoff`` run was made from, or
+one that differs from it only in documents and records. Check one out into a
+clean folder with an empty ``build`` link and run ``make signoff`` to build
+it again.
+
+=========== ========= =========== ======================================================
+Release     Commit    Run         Verdicts (lane, estimator, top)
+=========== ========= =========== ======================================================
+1.0         458c3df   release-1   OPEN (mutants), PASS, OPEN (ir, levels)
+1.1         7ae842e   release-2   OPEN (mutants), PASS, OPEN (levels)
+1.2         e5d62fb   release-3   OPEN (mutants, goals), PASS, OPEN (levels)
+=========== ========= =========== ======================================================
+
+Release 1.2
+-----------
+
+Run release-3 is ``make signoff`` in a fresh clone of commit b73e662, with
+its ``build`` link pointed at an empty folder and the locked limits beside
+it. Within its first two minutes, while the lane was still in synthesis, the
+two files that the next two commits changed were copied into the clone: the
+top's recorded figures in ``runs/signoff.csv`` and the stability row of the
+pending list. Release 1.2 is therefore commit e5d62fb, which holds the same
+files in everything that the run reads; the commits after it change only
+documents and records. The run synthesized and laid out the three levels
+from nothing, built the hand-off views, timed the block flat, ran the
+sign-off command on the two partitions side by side and then on the top,
+and ran the project's own checks. It took 3,154 s (52 min 34 s) of wall time
+and exited with 0 after ``signoff: 0 failed``.
+
+Its layouts are the same, byte for byte, as those of rec-21 (lane and
+estimator) and rec-24 (top) in the working build: the three final DEF files
+compared equal. The sign-off runs signoff-lane-11, signoff-est-6 and
+signoff-top-14, made on those layouts with ``--record``, wrote the figures
+of ``runs/signoff.csv``.
+
+=============== ============================================================
+Level           Verdict of release-3
+=============== ============================================================
+``pnc_lane``    SIGNOFF OPEN: 27 checks pass; mutants open on its pending
+                ``tool:`` row (24 of 30 against 26, 20 of 20 control), and
+                goals open on the setup floor of release 1.1 (+46.0 ps
+                against +46.8 ps), a missed target of the recovery
+``pnc_est``     SIGNOFF PASS: 29 checks pass
+``mullano_pnc`` SIGNOFF OPEN: 29 checks pass; ``levels`` open for the lane
+=============== ============================================================
+
+The last lines of the run::
+
+   SIGNOFF OPEN pnc_lane (not signed off): 27 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pnc_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN mullano_pnc (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+   signoff: 0 failed
+
+Each level's ``record`` check passed against the figures of the ``--record``
+runs (setup +46.0, +51.9 and +47.6 ps, hold +10.4, +11.3 and +0.4 ps, power
+35.4, 8.7 and 157.3 mW for the lane, the estimator and the top). The top's
+goals passed: 157.3 mW against at most 224 mW, and setup at SS of +47.6 ps
+against the +40.4 ps of release 1.1.
+
+The own checks that ``make signoff`` runs beside the top's sign-off:
+
+========================= ================================================================
+Check                     Result
+========================= ================================================================
+``flat-timing-met``       setup met in both modes at SS and FF, with the port budgets
+                          counted as sign-off counts them; hold +30.1 ps at SS and +8.0 ps
+                          at FF
+``scan-sim``              12, 10 and 66 chains of the final netlists shift a walking one
+                          and pass
+``xcheck``                no control output unknown after reset, 13,992 edges checked
+``slvt-share``            8.1%, 22.9%, 14.6%, whole 11.2%
+``kept-cells``            the reset bypass gate is in the final netlist as an AND2x2
+``check-floorplan-LEVEL`` all passed at every level
+``model/evm_check.py``    -36.1 dB of added error at worst, against -25 dB
+========================= ================================================================
+
+The views that it built are listed in the integration guide, section Views.
+
+
 Release 1.1
 -----------
 

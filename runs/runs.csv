@@ -225,3 +225,6 @@ cells-12,2026-12-21,mullano_pnc,cell-classes,,,,,,,156616,make cell-classes on r
 signoff-top-14,2026-12-21,mullano_pnc,signoff,47.6,0.0,0.4,,0,,15868,full with --record on rec-24: 28 pass; levels failed on the lane's run of the moment (its goals row came after); goals pass (157.33 mW, setup +47.6); drop 0.91% VDD 0.88% VSS; mutants 30 of 30 and 19 of 20
 views-6,2026-12-21,mullano_pnc,views,40.4,0.0,9.0,,,,,make views on rec-21 and rec-24: 48 files; all 21 pairs of project and written constraints agree; top func SS +40.4 and FF hold +9.0 with the hand-off SDC
 bus-report-5,2026-12-21,mullano_pnc,bus-report,,,,,,,,scripts/bus_report.py on rec-24's final DEF: wire of each bus by layer and station places
+release-3,2026-12-21,pnc_lane,signoff,46.0,0.0,10.4,,0,4267.0,28670,make signoff in a fresh clone of b73e662 with runs/signoff.csv and signoff/pending of e5d62fb: OPEN; 27 pass; mutants (tool: row) and goals (setup floor) open; layouts byte-identical to rec-21
+release-3,2026-12-21,pnc_est,signoff,51.9,0.0,11.3,,0,4124.5,26068,make signoff as above: PASS; 29 pass
+release-3,2026-12-21,mullano_pnc,signoff,47.6,0.0,0.4,,0,,15868,make signoff as above: OPEN; 29 pass; only levels open for the lane; 157.3 mW; own checks all pass; 3154 s of wall time
