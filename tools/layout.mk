@@ -25,6 +25,10 @@ CTS_MAX_SLEW := 45
 # The tree builder's own options: a timing-driven tree spread the lane's registers over 137 ps
 CTS_ARGS := -no_timing -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 SETUP_MARGIN := 30
+# The lane's repair aims higher: the router reads its worst inner paths (u_mmse_apply's products)
+# 6 ps worse than sign-off, and at 30 ps they stood at +46.3 ps in sign-off, under the release's
+# +46.8 ps; at 42 ps sign-off read +49.4 ps (runs hold-3 and hold-4)
+SETUP_MARGIN.pnc_lane := 42
 # Hold margins of the partitions' repair, in ps, from the largest drop of an end's hold slack
 # between the stage and the extracted wires (partition back end document)
 HOLD_MARGIN_CTS := 0
@@ -34,6 +38,14 @@ HOLD_MARGIN := 7
 HOLD_SETUP_KEEP.pnc_lane := 42
 HOLD_SETUP_KEEP.pnc_est := 30
 HOLD_SETUP_KEEP.mullano_pnc := 43
+# The router's hold repair also pads ends that already meet the margin, to keep slack in hand;
+# on the top's routed layout that took 4,069 buffers where the ends below the margin needed 619
+# (run hold-1). Hold repair pads only the ends that miss the margin, as OpenROAD's does.
+HOLD_REPAIR_ARGS := -hold_missed_only
+# Hold ECO of the partitions on their extracted wires (flow/route_eco.tcl): its margin in ps, over
+# the 0.8 ps by which sign-off read the lane's hold below the flow (run hold-5), and its most rounds
+ROUTE_ECO_HOLD_MARGIN := 3
+ROUTE_ECO_ROUNDS := 3
 
 # Largest setup miss on the global routes, in percent of the period, that detailed routing starts from
 ROUTE_MISS_PCT := 5
@@ -79,10 +91,13 @@ layout_env = LEVEL=$(1) \
 	OUT_LEF=$(call layout_dir,$(1))/$(1).lef \
 	CTS_ARGS="$(CTS_ARGS)" \
 	ROUTE_MISS_PCT=$(ROUTE_MISS_PCT) \
-	SETUP_MARGIN=$(SETUP_MARGIN) \
+	SETUP_MARGIN=$(or $(SETUP_MARGIN.$(1)),$(SETUP_MARGIN)) \
 	HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS) \
 	HOLD_MARGIN=$(HOLD_MARGIN) \
-	HOLD_SETUP_KEEP=$(HOLD_SETUP_KEEP.$(1))
+	HOLD_SETUP_KEEP=$(HOLD_SETUP_KEEP.$(1)) \
+	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
+	ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) \
+	ROUTE_ECO_ROUNDS=$(ROUTE_ECO_ROUNDS)
 
 # Run one stage script; $(2) script, $(3) input database, $(4) output file, $(5) stage name,
 # $(6) constraint mode, $(7) more of the environment
@@ -112,7 +127,7 @@ layout_inputs.picture = $(call layout_dir,$(1))/6_placed.def flow/picture.tcl $(
 layout_repair = flow/corners.tcl flow/libraries.tcl flow/constraints.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl
 layout_inputs.7_cts = $(call layout_dir,$(1))/6_placed.odb flow/clock_tree.tcl flow/scan_order.tcl $(layout_repair)
 layout_inputs.8_grt = $(call layout_dir,$(1))/7_cts.odb flow/global_route.tcl $(layout_repair)
-layout_inputs.9_route = $(call layout_dir,$(1))/8_grt.odb flow/detail_route.tcl $(layout_repair)
+layout_inputs.9_route = $(call layout_dir,$(1))/8_grt.odb flow/detail_route.tcl flow/route_eco.tcl $(layout_repair)
 layout_inputs.10_final = $(call layout_dir,$(1))/9_route.odb flow/finish.tcl $(layout_repair)
 layout_inputs.timing_cts = $(call layout_dir,$(1))/7_cts.odb flow/stage_timing.tcl $(layout_repair)
 layout_inputs.timing_grt = $(call layout_dir,$(1))/8_grt.odb flow/stage_timing.tcl $(layout_repair)
@@ -123,7 +138,7 @@ layout_inputs.view = $(call layout_dir,$(1))/final.odb $(call layout_dir,$(1))/f
 	flow/libraries.tcl flow/constraints.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl
 
 layout_settings = $(LAYOUT_VERSION) $(LAYOUT_THREADS) $(PLACE_DENSITY.$(1))
-layout_route_settings = $(layout_settings) $(CTS_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN_CTS) $(HOLD_MARGIN) $(HOLD_SETUP_KEEP.$(1)) $(ROUTE_MISS_PCT)
+layout_route_settings = $(layout_settings) $(CTS_ARGS) $(SETUP_MARGIN) $(SETUP_MARGIN.$(1)) $(HOLD_MARGIN_CTS) $(HOLD_MARGIN) $(HOLD_SETUP_KEEP.$(1)) $(HOLD_REPAIR_ARGS) $(ROUTE_ECO_HOLD_MARGIN) $(ROUTE_ECO_ROUNDS) $(ROUTE_MISS_PCT)
 
 # Every stage's recipe runs; the stamp's hash decides whether the tool does
 .PHONY: layout-always
@@ -218,19 +233,30 @@ TOP_BLOCK_GDS ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/fi
 
 top_dir := $(call layout_dir,mullano_pnc)
 # Hold margin of the top's route stage on the placement's estimate, and of the ECO on the
-# routed top, in ps, each from a measured difference (partition back end document)
+# routed top, in ps, each from a measured difference (partition back end document). Sign-off
+# read the top's own registers' clock 9.7 ps later at FF than the ECO's extraction does, 3% over
+# fourteen levels of the tree, and the partitions' hops into the stations 9.6 ps worse (run hold-6)
+# and 12.8 ps worse at density 0.47 (stab-11). Until the ECO padded only the ends under its margin,
+# its other pads hid this. The ECO stops once hold reaches ECO_HOLD_STOP, which covers the 12.8 ps,
+# and pads 2 ps further, since a reroute can take an end below its margin again.
 TOP_ROUTE_HOLD_MARGIN := 10
-ECO_HOLD_MARGIN := 7
+ECO_HOLD_MARGIN := 15
+ECO_HOLD_STOP := 13
 # Rounds of the ECO at most; each later round repairs on the wires that the one before routed
 ECO_ROUNDS := 4
+
+# The router's own settings of the top's repair, route and ECO stages
+TOP_ROUTER_SETTINGS := tools/top_router.tcl
 
 top_env = $(call layout_env,mullano_pnc,$(1),$(2),$(3)) \
 	TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_HOLD_STOP=$(ECO_HOLD_STOP) \
 	ECO_ROUNDS=$(ECO_ROUNDS) \
 	BLOCK_LIBS_SS="$(TOP_VIEWS_SS)" \
 	BLOCK_LIBS_FF="$(TOP_VIEWS_FF)" \
-	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS)
 
 # Run one top stage; $(1) script, $(2) input database, $(3) output file, $(4) stage name, $(5) mode
 top_run = mkdir -p $(top_dir)/logs && \
@@ -245,12 +271,12 @@ top_run = mkdir -p $(top_dir)/logs && \
 top_timed = flow/mullano_pnc/corners.tcl flow/mullano_pnc/latency.tcl constraints/mullano_pnc.sdc \
 	$(TOP_VIEWS_SS) $(TOP_VIEWS_FF) $(patsubst %.lib,%.latency,$(TOP_VIEWS_SS) $(TOP_VIEWS_FF))
 top_inputs.7_clock = $(top_dir)/6_placed.odb flow/mullano_pnc/clock.tcl flow/scan_order.tcl $(top_timed)
-top_inputs.8_repaired = $(top_dir)/7_clock.odb flow/mullano_pnc/repair.tcl $(top_timed)
-top_inputs.9_routed = $(top_dir)/8_repaired.odb flow/mullano_pnc/route.tcl $(top_timed)
-top_inputs.10_eco = $(top_dir)/9_routed.odb flow/mullano_pnc/eco.tcl $(top_timed)
-top_settings.8_repaired = $(HOLD_SETUP_KEEP.mullano_pnc)
-top_settings.9_routed = $(HOLD_SETUP_KEEP.mullano_pnc) $(TOP_ROUTE_HOLD_MARGIN)
-top_settings.10_eco = $(HOLD_SETUP_KEEP.mullano_pnc) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS)
+top_inputs.8_repaired = $(top_dir)/7_clock.odb flow/mullano_pnc/repair.tcl $(top_timed) $(TOP_ROUTER_SETTINGS)
+top_inputs.9_routed = $(top_dir)/8_repaired.odb flow/mullano_pnc/route.tcl $(top_timed) $(TOP_ROUTER_SETTINGS)
+top_inputs.10_eco = $(top_dir)/9_routed.odb flow/mullano_pnc/eco.tcl $(top_timed) $(TOP_ROUTER_SETTINGS)
+top_settings.8_repaired = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS)
+top_settings.9_routed = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS) $(TOP_ROUTE_HOLD_MARGIN)
+top_settings.10_eco = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_STOP) $(ECO_ROUNDS)
 top_inputs.final = $(top_dir)/10_eco.odb flow/mullano_pnc/final.tcl $(top_timed)
 top_inputs.final_func = $(top_dir)/final.odb $(top_dir)/final.spef flow/mullano_pnc/final_timing.tcl $(top_timed)
 top_inputs.final_shift = $(top_inputs.final_func)
