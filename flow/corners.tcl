@@ -23,7 +23,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 proc repair_hold {margin} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_KEEP)
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_KEEP) {*}$::env(HOLD_REPAIR_ARGS)
   set_dont_use $::hold_cells
 }
 

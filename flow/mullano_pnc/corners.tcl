@@ -30,7 +30,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 # paths that it pads. The kit's delay cells cost the pass-through inputs 11 ps of setup here,
 # since their slow edges add setup time at the edge stage's registers (top-route-11).
 proc repair_hold {margin} {
-  repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_KEEP) -max_buffer_percent 40
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_KEEP) -max_buffer_percent 40 \
+    {*}$::env(HOLD_REPAIR_ARGS)
 }
 
 # Return the clock tree delay inside a partition from its timing view (side min or max), for a
