@@ -14,6 +14,10 @@ file mkdir $reports
 set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 detailed_route -top_routing_layer $max_layer -output_drc $reports/route_drc.rpt -verbose 1
 
+# Pad the ends that miss hold on the extracted wires, and route their nets again
+source $::env(FLOW_DIR)/route_eco.tcl
+route_eco $block $max_layer
+
 # Count the violations that the router left
 set handle [open $reports/route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $handle]]

@@ -1,0 +1,94 @@
+# Hold ECO of a partition on its extracted wires
+#
+# Hold repair pads only the ends under its margin, and an end's hold slack at FF fell by up to
+# 8.7 ps from the global routes to the extracted wires in the lane (run drift-3), more than that
+# margin. Ends under the ECO's margin are padded here on the extracted wires, the cells that the
+# repair left alone keep their places, and the nets whose pins changed are routed again.
+
+# Each signal net's pins, with their cells' masters and places
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PIN [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+proc eco_signal_nets {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  return $nets
+}
+
+# Extract, read the wires at both corners and return the worst hold slack in the layout mode, in ps
+proc eco_extracted_hold {round} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/route_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/route_eco.spef
+  }
+  constrain_mode layout
+  set hold [worst_slack -min]
+  puts [format "route: ECO round %d, hold %.1f ps on the extracted wires" $round $hold]
+  return $hold
+}
+
+proc route_eco {block max_layer} {
+  for {set round 1} {[eco_extracted_hold $round] < $::env(ROUTE_ECO_HOLD_MARGIN)} {incr round} {
+    if {$round > $::env(ROUTE_ECO_ROUNDS)} {
+      error "route: hold still missed after $::env(ROUTE_ECO_ROUNDS) rounds of the ECO"
+    }
+    set before [eco_signal_nets $block]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+    global_route -start_incremental
+    repair_hold $::env(ROUTE_ECO_HOLD_MARGIN)
+
+    # Legalize the new and resized cells with the others held in place
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && \
+          [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+    global_connect
+
+    # Route again every net whose pins changed or moved
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $before $name] || [dict get $before $name] ne [eco_net_pins $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr changed
+      }
+    }
+    puts "route: ECO round $round, [llength $locked] cells held in place, $changed nets changed"
+    global_route -end_incremental
+    detailed_route -top_routing_layer $max_layer -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
+  }
+}
