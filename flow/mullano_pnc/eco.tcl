@@ -1,6 +1,8 @@
 # Top timing ECO on the routed layout
 
 read_db $::env(IN_DB)
+# The router's own settings for the top, which the build names
+source $::env(ROUTER_SETTINGS)
 source $::env(FLOW_DIR)/mullano_pnc/corners.tcl
 set ::clock_tree_built 1
 
@@ -212,7 +214,9 @@ for {set round 2} {1} {incr round} {
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
   set limit_misses [regexp -all {VIOLATED} $limits]
   puts "eco: round $round, $limit_misses pins over their slew or load limit"
-  if {$setup >= 15 && $hold >= 0 && $limit_misses == 0} {
+  # Stop only with hold at or over ECO_HOLD_STOP, the difference by which sign-off reads the
+  # top's hold worse than this extraction; a reroute can take an end below its margin again.
+  if {$setup >= 15 && $hold >= $::env(ECO_HOLD_STOP) && $limit_misses == 0} {
     break
   }
   if {$round > $::env(ECO_ROUNDS)} {

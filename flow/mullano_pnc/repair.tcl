@@ -1,6 +1,8 @@
 # Timing repair behind the clock trees
 
 read_db $::env(IN_DB)
+# The router's own settings for the top, which the build names
+source $::env(ROUTER_SETTINGS)
 source $::env(FLOW_DIR)/mullano_pnc/corners.tcl
 
 # Count port budgets from the trees' mean arrival
@@ -29,10 +31,16 @@ read_mode shift
 # Repair hold of the synchronous shift paths, then setup and the other hold at both corners.
 # The input ports and the crossings need more hold buffers than the default cap of a fifth of
 # the cells, at which the repair stopped with hold still missed.
+# The pass-through inputs are left to the ECO, which pads them on the extracted wires. This
+# estimate read their hold at FF 30 to 40 ps worse than the extracted wires do, and the pads that
+# it asked for stood 23 to 47 ps over the margin at the end (run hold-2). The exclusion holds for
+# this session's repair alone; the constraints, the later stages and sign-off time these paths.
+set_false_path -hold -from [get_ports rsb_in*]
 repair_hold 10
 read_mode func
 repair_timing -setup -setup_margin 10
 read_mode layout
+set_false_path -hold -from [get_ports rsb_in*]
 repair_hold 5
 read_mode func
 
