@@ -1,32 +1,34 @@
 CI runs
 =======
 
-Run ci-9 is the last timed run of ``make ci``, on commit 3e36458, after the
-flow and RTL changes of release 1.2; the later commits change documents,
-records and the pending list. It ran ``.ci/run`` with an empty ``HOME`` and
-no other environment than the tools' paths, in a fresh clone with an empty
-``build`` folder. ``make ci`` took 5 min 1 s and closed with ``ci: 15
-passed, 0 failed``:
+Run ci-10 is the last timed run of ``make ci``, on commit 33e584c, after the
+flow changes of release 1.2.1; the later commits change documents and
+records. It ran ``.ci/run`` with an empty ``HOME`` and no other environment
+than the tools' paths, in a fresh clone with an empty ``build`` folder.
+``make ci`` took 5 min 5 s and closed with ``ci: 15 passed, 0 failed``:
 
 ========================== ======== =======
 Step                       Result   Seconds
 ========================== ======== =======
-``mutants``                pass     160
-``place-pnc_lane``         pass     47
-``function-pnc_lane``      pass     19
-``place-pnc_est``          pass     61
-``function-pnc_est``       pass     44
-``function-mullano_pnc``   pass     40
-``model``                  pass     3
-``equiv-placed-pnc_lane``  pass     25
-``floorplan-pnc_lane``     pass     13
-``early-pnc_lane``         pass     122
-``early-pnc_est``          pass     161
-``early-mullano_pnc``      pass     54
-``coverage-pnc_lane``      pass     27
-``coverage-pnc_est``       pass     36
-``coverage-mullano_pnc``   pass     58
+``mutants``                pass     166
+``place-pnc_lane``         pass     43
+``function-pnc_lane``      pass     16
+``place-pnc_est``          pass     57
+``function-pnc_est``       pass     48
+``function-mullano_pnc``   pass     38
+``model``                  pass     2
+``equiv-placed-pnc_lane``  pass     20
+``floorplan-pnc_lane``     pass     10
+``early-pnc_lane``         pass     126
+``early-pnc_est``          pass     167
+``early-mullano_pnc``      pass     52
+``coverage-pnc_lane``      pass     26
+``coverage-pnc_est``       pass     39
+``coverage-mullano_pnc``   pass     61
 ========================== ======== =======
+
+Run ci-9, on commit 3e36458 after the flow and RTL changes of release 1.2,
+passed the same 15 steps in 5 min 1 s.
 
 Run ci-8 timed ``make ci`` on commit 8760c23, after the
 top's east strip got its added ground straps. It ran ``.ci/run`` with an

@@ -222,9 +222,40 @@ ci-9,2026-12-21,mullano_pnc,ci,,,,,,,,make ci through .ci/run in a clean clone o
 signoff-lane-11,2026-12-21,pnc_lane,signoff,46.0,0.0,10.4,,0,4267.0,28670,full with --record on rec-21: 26 pass; mutants open (24 of 30) and goals failed (setup +46.0 against +46.8) before their pending rows; 35.42 mW; drop 0.68% VDD
 signoff-est-6,2026-12-21,pnc_est,signoff,51.9,0.0,11.3,,0,,26068,full with --record on rec-21: PASS; 28 pass; 8.73 mW; drop 0.34%; mutants 29 of 30
 cells-12,2026-12-21,mullano_pnc,cell-classes,,,,,,,156616,make cell-classes on rec-21 and rec-24 (release 1.2): lane 28670 (1713 hold) est 26068 (1044 hold) top 15868 (4594 hold); 12490 hold buffers in all
-signoff-top-14,2026-12-21,mullano_pnc,signoff,47.6,0.0,0.4,,0,,15868,full with --record on rec-24: 28 pass; levels failed on the lane's run of the moment (its goals row came after); goals pass (157.33 mW, setup +47.6); drop 0.91% VDD 0.88% VSS; mutants 30 of 30 and 19 of 20
+signoff-top-14,2026-12-21,mullano_pnc,signoff,47.6,0.0,0.4,,0,,15868,full with --record on rec-24: 28 pass; levels failed on the lane's run of the moment (its goals row came after); goals pass (157.33 mW and setup +47.6); drop 0.91% VDD 0.88% VSS; mutants 30 of 30 and 19 of 20
 views-6,2026-12-21,mullano_pnc,views,40.4,0.0,9.0,,,,,make views on rec-21 and rec-24: 48 files; all 21 pairs of project and written constraints agree; top func SS +40.4 and FF hold +9.0 with the hand-off SDC
 bus-report-5,2026-12-21,mullano_pnc,bus-report,,,,,,,,scripts/bus_report.py on rec-24's final DEF: wire of each bus by layer and station places
 release-3,2026-12-21,pnc_lane,signoff,46.0,0.0,10.4,,0,4267.0,28670,make signoff in a fresh clone of b73e662 with runs/signoff.csv and signoff/pending of e5d62fb: OPEN; 27 pass; mutants (tool: row) and goals (setup floor) open; layouts byte-identical to rec-21
 release-3,2026-12-21,pnc_est,signoff,51.9,0.0,11.3,,0,4124.5,26068,make signoff as above: PASS; 29 pass
 release-3,2026-12-21,mullano_pnc,signoff,47.6,0.0,0.4,,0,,15868,make signoff as above: OPEN; 29 pass; only levels open for the lane; 157.3 mW; own checks all pass; 3154 s of wall time
+signoff-lane-12,2026-12-21,pnc_lane,signoff,,,,,,,,--only mutants on release 1.2's lane with sign-off 1.6d: the prover still stops on $mem_v2; 24 of 30 caught against 26
+tree-1,2026-12-21,pnc_lane,final,23.7,0.0,6.4,0,0,,28744,release 1.2 flow with -sink_clustering_size 24 -sink_clustering_max_diameter 40 (taken back): tree 371 buffers 25.6 ps skew but 271.7 to 297.3 ps of latency against 231.5 to 270.6; 1886 hold buffers
+tree-2,2026-12-21,pnc_lane,final,28.8,0.0,5.9,0,0,,28257,release 1.2 flow with -sink_clustering_size 32 -sink_clustering_max_diameter 60 (taken back): tree 427 buffers 23.7 ps skew; latency 290.3 to 314.0 ps and 83.5 ps of slew at a register; 1388 hold buffers
+tree-3,2026-12-21,pnc_lane,final,35.0,0.0,11.2,0,0,,28518,release 1.2 flow with the timing-driven placement's repairs left virtual (taken back): tree 384 buffers 26.2 ps; the placement stage's repair then added 3092 buffers; 1539 hold buffers
+eco-probe-1,2026-12-21,mullano_pnc,eco,,,,,,,,release 1.2's top ECO with probes around its first hold repair (margin 7 ps): u_bcast.out_taps[80] -4.2 to +70.1 ps; out_taps[6] +14.8 to +64.6 ps; u_cdc.sts_snapshot[195] +1.9 to +64.0 ps; rsb_in untouched at +23.5 to +33.3 ps
+hold-1,2026-12-21,mullano_pnc,eco,,,7.1,,,,,release 1.2's 9_routed with its extracted wires in shift: repair_timing -hold at a 7 ps margin added 4069 buffers (+7.7 ps after) and 619 when padding only the 377 ends under the margin (+7.1 ps after); the option that ends further aim changed nothing
+hold-3,2026-12-21,pnc_lane,final,29.1,0.0,4.8,0,0,4206.4,27578,hold repair of the ends under the margin at every level: 636 hold buffers (1713 before); sign-off --only slack: setup +46.3 ps hold +3.9 ps
+hold-3,2026-12-21,pnc_est,final,54.5,0.0,5.1,0,0,4091.8,25399,as above: 442 hold buffers (1044 before); sign-off --only slack: setup +62.2 ps hold +5.0 ps
+hold-3,2026-12-21,mullano_pnc,final,33.7,0.0,5.9,0,0,,13122,as above; the top read release 1.2's partition views (route-LEVEL writes no views); ECO 279 hold buffers and 515 nets changed; 2001 hold buffers in all; figures not used
+place-virt-1,2026-12-21,mullano_pnc,route,-15.8,-212.7,-68.0,0,798,,,hold-3 with the timing-driven placement's repairs left virtual in the partitions (taken back): lane +38.3 ps and 570 hold buffers; the top's detailed routing left 798 violations and its ECO stood at -438.6 ps in its second round
+hold-2,2026-12-21,mullano_pnc,final,34.2,0.0,6.9,0,0,,12720,hold-3 with the pass-through inputs left to the ECO: 766 hold buffers in its first round and 1180 nets changed; converged in round 2; 1339 hold buffers in all; release 1.2's partition views as in hold-3
+hold-4,2026-12-21,pnc_lane,final,27.1,0.0,4.5,0,0,4217.8,27682,hold-3 with the lane's setup repair at 42 ps: inner paths +46.4 ps and over in the flow; 661 hold buffers; sign-off --only slack: setup +49.4 ps hold +3.7 ps
+hold-5,2026-12-21,pnc_lane,signoff,49.4,0.0,3.7,,0,4217.8,27682,full sign-off with --record on commit 907728e (hold-4's lane): OPEN; 27 pass; only mutants open (tool: row); goals pass; 35.46 mW
+hold-5,2026-12-21,pnc_est,signoff,62.2,0.0,5.0,,0,4091.8,25399,full sign-off with --record on commit 907728e: PASS; 28 pass; 8.70 mW
+hold-5,2026-12-21,mullano_pnc,signoff,69.5,0.0,-3.0,,0,,12681,full sign-off on commit 907728e with the partitions' own views: FAIL on slack; hold at FF -3.0 ps on u_est/bc_taps into u_bcast (13 ends) where the flow read +6.6 ps; 27 pass
+hold-6,2026-12-21,mullano_pnc,final,,,6.6,,,,,hold-5's top: the flow's reading of u_est/bc_taps[57] into u_bcast.out_taps[57] at FF against sign-off's: data arrives 0.4 ps apart but sign-off clocks the top's register 9.7 ps later (337.2 against 327.5 ps); slack +6.6 against -3.0 ps
+stab-10,2026-12-21,mullano_pnc,final,31.8,0.0,7.2,0,0,,13617,hold-5's flow at top density 0.47: final stage setup +31.8 against +44.3 ps and hold +7.2 against +6.6 ps (12.5 and 0.6 ps apart)
+cures-1,2026-12-21,mullano_pnc,final,40.4,0.0,6.8,0,0,,9936,hold-5 with the router's crosstalk cures off at the top: slew load and wire buffers 329 against 3565; setup rebuffers 2413 against 1993; 1320 hold buffers; sign-off --only slack: setup +78.3 ps hold -0.5 ps on u_est/bc_taps[85]
+place-func-1,2026-12-21,pnc_lane,final,23.9,0.0,-1.8,0,0,4215.8,27125,cures-1 with the placement's setup repair and timing-driven placement in func (taken back): 1887 setup rebuffers against 2086; tree latency 259.3 to 292.3 ps; hold -1.8 ps at FF into u_symbuf's memories; slack drift 14.2 ps worst from global routes (drift-3)
+place-func-1,2026-12-21,mullano_pnc,final,22.7,0.0,7.2,0,0,,10346,as above: whole block 144485 cells; the top's ECO took four rounds; chs_tdest[2] into u_chs at +22.7 ps; 1799 hold buffers
+drift-3,2026-12-21,pnc_lane,slack-drift,,,,,,,,make slack-drift-pnc_lane: hold at FF from global routes to extracted wires worst -8.7 ps 1st percentile -4.7 on hold-4's lane and -14.2 ps / -7.3 on place-func-1's
+route-eco-1,2026-12-21,pnc_lane,final,23.9,0.0,3.6,0,0,4215.8,27134,place-func-1's lane with the partition hold ECO on the extracted wires (3 ps margin): 6 ends and 9 buffers; 14 nets routed again; hold -1.8 to +3.6 ps
+stab-11,2026-12-21,mullano_pnc,final,20.8,0.0,12.0,0,0,,11468,cures-1 with the ECO padding to 12 ps at top density 0.47: final stage setup +20.8 hold +12.0 ps; sign-off --only slack: setup +16.2 ps and hold -0.8 ps on u_lane3/sts_late[4] into u_cdc.sts_snapshot (12.8 ps under the flow)
+ports-3,2026-12-21,mullano_pnc,final,-264.1,,11.5,0,0,,15357,the top's repair stages with port budgets of one corner (slow before setup repair and fast before hold repair; taken back): the fast corner's budgets broke hold at SS and the stages added thousands of hold buffers
+rec-25,2026-12-21,pnc_lane,final,27.1,0.0,4.5,0,0,4217.8,27682,release 1.2.1 flow: hold repair of the ends under the margin; setup repair at 42 ps; the hold ECO on the extracted wires found nothing under 3 ps (4.5 ps); 661 hold buffers
+rec-25,2026-12-21,pnc_est,final,54.5,0.0,5.1,0,0,4091.8,25399,as above; the hold ECO found nothing under 3 ps (5.1 ps); 442 hold buffers
+rec-25,2026-12-21,mullano_pnc,final,34.9,0.0,14.3,0,0,,10330,as above with crosstalk cures off; the pass-through inputs padded by the ECO to 15 ps; converged in round 2 with 1776 nets changed in round 1; sign-off --only slack: setup +54.7 ps hold +7.5 ps
+stab-12,2026-12-21,mullano_pnc,final,20.2,0.0,14.9,0,0,,11599,rec-25's flow at top density 0.47: final stage setup +20.2 hold +14.9 ps (14.7 and 0.6 ps from rec-25); sign-off --only slack: setup +14.4 ps on chs_tvalid into u_chs.u_word_gate and hold +1.0 ps (40.3 and 6.5 ps from rec-25)
+cells-13,2026-12-21,mullano_pnc,cell-classes,,,,,,,146463,make cell-classes on rec-25: lane 27682 (661 hold) est 25399 (442 hold) top 10336 (1731 hold); 4817 hold buffers and 20455 repair cells in all
+flat-23,2026-12-21,mullano_pnc,flat,44.3,0.0,4.5,,,,,make flat-timing-met on rec-25: func setup +44.3 ps at SS and +223.2 at FF; hold +16.5 ps at SS and +4.5 ps at FF (into u_lane2's symbol memories); shift met with the same hold
+ci-10,2026-12-21,mullano_pnc,ci,,,,,,,,.ci/run in a fresh clone of 33e584c with an empty HOME: 15 passed and 0 failed in 5 min 5 s
