@@ -83,7 +83,7 @@ Repair
 Once the tree stands, the constraints are read again with
 ``at_mean_arrival``, so that the port budgets count from the mean clock
 arrival at the registers. Setup is repaired in the ``func`` mode with 30 ps
-to spare. The ``layout`` mode would also time ``scan_en`` at the functional
+to spare, 42 ps in the lane. The ``layout`` mode would also time ``scan_en`` at the functional
 period, which no sign-off mode does, and the repair, which goes by the worst
 end, then spent itself on those paths. Hold is repaired in the ``layout``
 mode, which adds the shift paths, with the kit's delay cells (``HB1xp67`` to
@@ -93,7 +93,9 @@ the pass-through inputs' setup down by 20 ps. After the tree, hold is
 repaired only where it fails on the placement's estimate. On the global
 routes it is repaired again with 7 ps to spare, and slew and load are
 mended once more afterwards, because hold repair sizes drivers down, the
-scan enable's tree among them.
+scan enable's tree among them. Hold repair pads only the ends under its
+margin: left to itself, the router's repair also pads ends that meet it, to
+keep slack in hand, which cost the lane 1,713 hold buffers where 661 serve.
 
 Each hold margin is the largest drop of an end's hold slack from the stage
 to the extracted wires, which ``make slack-drift-LEVEL`` measures. The run
@@ -104,8 +106,10 @@ Setting           Value        Where                   Measurement
 ================= ============ ======================= ===========================
 Skew bound        30 ps        ``CTS_MAX_SKEW``
 Slew aim          45 ps        ``CTS_MAX_SLEW``
-Setup margin      30 ps        ``SETUP_MARGIN``        the lane's sign-off setup
-                                                       of release 1.1 (+46.8 ps)
+Setup margin      30 ps est.,  ``SETUP_MARGIN``,       the lane's sign-off setup
+                  42 ps lane   ``SETUP_MARGIN.pnc_lane`` of release 1.1 (+46.8 ps):
+                                                       +46.3 ps at 30 ps, +49.4 ps
+                                                       at 42 ps (hold-3, hold-4)
 Hold margin,      0 ps         ``HOLD_MARGIN_CTS``     the global route stage
 clock tree                                             repairs hold again
 Hold margin,      7 ps         ``HOLD_MARGIN``         worst drop 6.1 ps (lane)
@@ -115,6 +119,10 @@ Setup kept by     42 ps lane,  ``HOLD_SETUP_KEEP``     sign-off setup of release
 hold repair       30 ps est.                           1.1 in the flow's reading
 Route start       -5% of the   ``ROUTE_MISS_PCT``
                   period
+Hold ECO margin   3 ps         ``ROUTE_ECO_HOLD_MARGIN`` sign-off read the lane's
+                                                       hold 0.8 ps below the flow
+                                                       (hold-5)
+Hold ECO rounds   3 at most    ``ROUTE_ECO_ROUNDS``
 ================= ============ ======================= ===========================
 
 The settings are made in the layout make include, so a change reruns the
@@ -125,7 +133,16 @@ Route, fill and files
 ---------------------
 
 Detailed routing runs on the global routes up to M6 and writes what it
-leaves unsolved to ``reports/route_drc.rpt``. Fill uses the plain
+leaves unsolved to ``reports/route_drc.rpt``. A hold ECO follows
+(``flow/route_eco.tcl``): it extracts the routed wires, reads hold in the
+``layout`` mode at both corners, and where an end stands under 3 ps it pads
+those ends, legalizes the new cells with the others held in place, and
+routes the changed nets again, for at most three rounds. An end's hold at FF
+fell by up to 8.7 ps in the lane from the global routes to the extracted
+wires (drift-3), more than the 7 ps margin, since the repair pads only to the
+margin. On release 1.2.1's partitions it found nothing to pad (4.5 ps in
+the lane, 5.1 ps in the estimator); on the lane of run place-func-1 it took
+hold at FF from -1.8 ps to +3.6 ps with 9 buffers (route-eco-1). Fill uses the plain
 ``FILLER`` cells of each threshold flavour. Decap cells could break spacing
 to wires that are already routed. The final stage writes the database and
 its DEF before the extraction, which drops the router's patches. The kit has
@@ -183,32 +200,35 @@ Results
 
 Timing is at SS for setup and at SS and FF for hold, in the ``func`` mode,
 with the constraints' derates and uncertainty, in the flow's own reading.
-The figures are those of run rec-21, the layouts of release 1.2.
+The figures are those of run rec-25, the layouts of release 1.2.1.
 
 =================================== ============ ============
 Figure                              ``pnc_lane`` ``pnc_est``
 =================================== ============ ============
-Setup slack after the tree          -0.6 ps      +40.4 ps
-Setup slack on global routes        +19.5 ps     +41.5 ps
-Setup slack, routed and extracted   +29.0 ps     +46.8 ps
-Hold slack, routed, SS              +18.6 ps     +19.7 ps
-Hold slack, routed, FF              +11.1 ps     +11.2 ps
+Setup slack after the tree          -3.9 ps      +40.4 ps
+Setup slack on global routes        +1.9 ps      +43.8 ps
+Setup slack, routed and extracted   +27.1 ps     +54.5 ps
+Hold slack, routed, SS              +16.4 ps     +7.7 ps
+Hold slack, routed, FF              +4.5 ps      +5.1 ps
 Global route overflow               0            0
 Router violations                   0            0
-Cells (no taps, no fill)            28,670       26,068
-Hold buffers                        1,713        1,044
-Cell area                           4,267.0 um2  4,124.5 um2
-Utilization                         62.3%        65.6%
-SLVT share                          8.1%         22.9%
-Insertion delay, mean, SS / FF      225.0 /      191.1 /
-                                    131.2 ps     109.7 ps
-Skew, SS / FF                       42.3 /       17.9 /
-                                    32.3 ps      15.4 ps
+Cells (no taps, no fill)            27,682       25,399
+Hold buffers                        661          442
+Cell area                           4,217.8 um2  4,091.8 um2
+Utilization                         61.6%        65.1%
+SLVT share                          8.1%         17.5%
+Insertion delay, mean, SS / FF      224.6 /      191.3 /
+                                    131.1 ps     109.8 ps
+Skew, SS / FF                       43.6 /       18.4 /
+                                    32.7 ps      16.2 ps
 =================================== ============ ============
 
-The lane's one miss after the tree was repaired on the global routes.
-Sign-off read the lane's setup at +46.0 ps and the estimator's at +51.9 ps
-(runs signoff-lane-11 and signoff-est-6).
+The lane's worst ends in the flow are its ``rsb_out`` outputs, which the
+router's own count of the port budgets reads worse than sign-off; its inner
+paths stood at +46.4 ps and over. The lane's miss after the tree was
+repaired on the global routes. Sign-off read the lane's setup at +49.4 ps
+and hold at +3.7 ps, and the estimator's at +62.2 ps and +5.0 ps (runs
+signoff-lane-13 and signoff-est-7).
 
 
 Not yet done
@@ -216,9 +236,10 @@ Not yet done
 
 The lane's tree builder spreads its results with the placement: on the
 netlist with the gated memories it built 454 buffers with 39 ps of skew,
-where release 1.1's placement got 258 buffers and 25 ps, and the lane's
-hold buffers rose with it. The lane's root buffer drives a 167.5 um net and
-was not changed. The scan enable is timed at the functional period in no
+where release 1.1's placement got 258 buffers and 25 ps. Sink clusters of
+24 or 32 sinks gave less skew but 26 to 59 ps more latency (runs tree-1 and
+tree-2), which the top would have to match, and were not kept. The lane's
+root buffer drives a 167.5 um net and was not changed. The scan enable is timed at the functional period in no
 mode, so its paths in the ``layout`` mode stay unrepaired for setup. The
 memories' views are typical only, so every path through a memory rests on
 an estimate. No drop analysis of the flow's own has been run, and the
