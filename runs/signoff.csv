@@ -2,48 +2,48 @@ name,figure,value
 mullano_pnc,bench_fold,4
 mullano_pnc,bench_rsb_latency,6
 mullano_pnc,bench_symbol_cycles,3168
-mullano_pnc,cell_area_um2,1872.98
+mullano_pnc,cell_area_um2,1436.68
 mullano_pnc,core_area_um2,86503.4
 mullano_pnc,die_area_um2,86503.4
 mullano_pnc,excepted_endpoints,1224
 mullano_pnc,exceptions,15
-mullano_pnc,hold_slack_ns,0.000376
+mullano_pnc,hold_slack_ns,0.007478
 mullano_pnc,max_delays_ns,12.6667
 mullano_pnc,period_ns,0.8889
-mullano_pnc,power_mw,157.327
-mullano_pnc,setup_slack_ns,0.047611
+mullano_pnc,power_mw,156.671
+mullano_pnc,setup_slack_ns,0.054732
 mullano_pnc,symbol_cycles_per_fold,792
 mullano_pnc,synth_cells,4472
 mullano_pnc,timed_endpoints,14665
-mullano_pnc,wire_length_um,312631
+mullano_pnc,wire_length_um,294989
 pnc_est,bench_fold,4
 pnc_est,bench_rsb_latency,6
 pnc_est,bench_symbol_cycles,3168
-pnc_est,cell_area_um2,4124.48
+pnc_est,cell_area_um2,4091.82
 pnc_est,core_area_um2,7976.78
 pnc_est,die_area_um2,7976.78
 pnc_est,excepted_endpoints,544
 pnc_est,exceptions,3
-pnc_est,hold_slack_ns,0.011301
+pnc_est,hold_slack_ns,0.005032
 pnc_est,max_delays_ns,0.3
 pnc_est,period_ns,0.8889
-pnc_est,power_mw,8.72516
-pnc_est,setup_slack_ns,0.051906
+pnc_est,power_mw,8.69973
+pnc_est,setup_slack_ns,0.062187
 pnc_est,synth_cells,23477
 pnc_est,timed_endpoints,20912
-pnc_est,wire_length_um,159329
+pnc_est,wire_length_um,158895
 pnc_lane,bench_fold,4
 pnc_lane,bench_symbol_cycles,3168
-pnc_lane,cell_area_um2,4266.95
+pnc_lane,cell_area_um2,4217.82
 pnc_lane,core_area_um2,15240.2
 pnc_lane,die_area_um2,15240.2
 pnc_lane,excepted_endpoints,0
 pnc_lane,exceptions,2
-pnc_lane,hold_slack_ns,0.010414
+pnc_lane,hold_slack_ns,0.003669
 pnc_lane,period_ns,0.8889
-pnc_lane,power_mw,35.4201
-pnc_lane,setup_slack_ns,0.046032
+pnc_lane,power_mw,35.4573
+pnc_lane,setup_slack_ns,0.049408
 pnc_lane,symbol_cycles_per_fold,792
 pnc_lane,synth_cells,23588
 pnc_lane,timed_endpoints,22904
-pnc_lane,wire_length_um,205501
+pnc_lane,wire_length_um,205146
