@@ -10,25 +10,27 @@ clock trunk and the rails of the top's own cells.
 
 The figures come from these runs:
 
-* rec-24, the top's back end of release 1.2 on the final partitions
-  (rec-21), made with ``make route-mullano_pnc``. The top is placed at a
-  density of 0.45 with the stations of section Stations held to regions, its
-  ``clk`` trunk is balanced to the partitions' mean register latency, hold
-  is repaired before routing on the placement's estimate with a 10 ps
-  margin, and the ECO stage (``10_eco``) trims the trunk and repairs timing
-  on the extracted wires until setup at SS has 15 ps to spare. Its M7 supply straps stand 5.4 um
-  apart, with two more ground straps over the east strip (section Supply
-  grid).
-* bus-report-5, ``scripts/bus_report.py`` on rec-24's final DEF, which
+* rec-25, the top's back end of release 1.2.1 on its final partitions,
+  made with ``make route-mullano_pnc``. The top is placed at a density of
+  0.45 with the stations of section Stations held to regions, its ``clk``
+  trunk is balanced to the partitions' mean register latency, hold is
+  repaired before routing on the placement's estimate with a 10 ps margin,
+  except on the pass-through inputs, and the ECO stage (``10_eco``) trims
+  the trunk and repairs timing on the extracted wires, hold to a 15 ps
+  margin, until setup at SS has 15 ps to spare and hold at FF 13 ps. The
+  router's crosstalk repeaters are off at the top. Its M7 supply straps
+  stand 5.4 um apart, with two more ground straps over the east strip
+  (section Supply grid).
+* bus-report-6, ``scripts/bus_report.py`` on rec-25's final DEF, which
   gives the station places and the wire of each bus by layer.
-* flat-22, flat timing of rec-24 with both partitions (``make
+* flat-23, flat timing of rec-25 with both partitions (``make
   flat-timing``). Its ``[hops]`` section gives the worst slack of every hop
   and its ``[clock]`` section the mean clock arrival of each partition's
   registers.
 * sim-unit-4, the bus-unit testbench ``top_bus_tb`` on the final RTL
   (``make sim-unit-top_bus_tb``, 689 checks passed), and the workload run of
   the top testbench in the sign-off run signoff-est-4.
-* signoff-top-14, the sign-off run of rec-24, which gives the static
+* signoff-top-15, the sign-off run of rec-25, which gives the static
   drop of each rail (section Supply grid).
 
 
@@ -86,28 +88,28 @@ regions, as are each carrier's port gates and its port-gate register
 ``u_rst.port_open[c]`` (*Floorplan*, section Running the flow). The
 broadcast and channel-write stations, the ingress, the register block and
 the clock-domain crossing are left to the placer. The table gives the
-region of each held station (the placement log of rec-24) and the x and y
-of 90% of each station's cells (bus-report-5), in um. The estimator
+region of each held station (the placement log of rec-25) and the x and y
+of 90% of each station's cells (bus-report-6), in um. The estimator
 spans x = 228.1 to 281.2 um, lane 1 ends at 223.8 um, lane 2 begins at
 285.6 um and lane 3 at 391.4 um.
 
 ============== ===== ============== ============== ===============================
 Station        Cells x              y              Region (x by y)
 ============== ===== ============== ============== ===============================
-``u_gather0``  54    155.7 to 167.2 5.4 to 8.6     144.4 to 168.4 by 5.3 to 9.5
+``u_gather0``  55    155.7 to 167.2 5.4 to 8.6     144.4 to 168.4 by 5.3 to 9.5
 ``u_gather1``  55    198.3 to 220.5 5.7 to 8.6     197.7 to 221.7 by 5.3 to 9.5
 ``u_gather2``  55    280.1 to 291.2 5.4 to 8.6     279.7 to 303.7 by 5.3 to 9.5
 ``u_gather3``  54    332.7 to 344.6 5.7 to 8.6     332.3 to 356.3 by 5.3 to 9.5
-``u_bcast``    103   237.9 to 256.6 161.2 to 170.6 placer
-``u_chs``      402   3.9 to 133.1   161.2 to 170.9 placer
+``u_bcast``    102   240.8 to 256.6 161.5 to 170.6 placer
+``u_chs``      403   3.9 to 133.1   161.2 to 170.9 placer
 ``u_chw_west`` 158   34.1 to 131.3  161.7 to 170.4 placer
-``u_chw_east`` 80    143.7 to 205.0 161.5 to 168.2 placer
-``u_rsb_west`` 272   1.9 to 13.8    44.3 to 80.7   0.5 to 15.9 by 22.9 to 103.0
+``u_chw_east`` 79    141.8 to 207.2 161.2 to 168.2 placer
+``u_rsb_west`` 272   1.8 to 13.4    44.3 to 80.7   0.5 to 15.9 by 22.9 to 103.0
 ``u_rsb_east`` 272   494.0 to 500.9 42.9 to 81.0   493.4 to 502.5 by 22.9 to 103.0
-``u_rst``      26    5.4 to 439.8   7.6 to 167.4   ``port_open`` registers in the
+``u_rst``      26    5.4 to 439.9   7.6 to 169.0   ``port_open`` registers in the
                                                    north port-gate regions
-``u_cdc``      1,248 113.2 to 350.4 162.0 to 170.9 placer
-``u_ahb``      183   139.9 to 215.6 166.6 to 171.2 placer
+``u_cdc``      1,248 112.8 to 352.1 162.0 to 170.9 placer
+``u_ahb``      182   139.9 to 215.6 166.6 to 171.2 placer
 ============== ===== ============== ============== ===============================
 
 Each gather region is 24 um wide and centred halfway between lane *c*'s
@@ -163,54 +165,54 @@ stub from the channel.
 The north channel carries the broadcast, channel-write, configuration and
 status buses side by side and is 11.822 um wide. The east strip, 10.044 um
 wide, holds the east bus stage between ``u_lane3``'s outputs and the ports.
-Rec-24 ended global routing without overflow, before and after the repair
+Rec-25 ended global routing without overflow, before and after the repair
 on its wires, and detailed routing with no violation.
 
 The ECO stage then works on the extracted wires. Its first round pads each
 partition's branch of the ``clk`` trunk that the extracted wires leave early
-(section Clock), repairs slew and load, hold with a 7 ps margin, and setup
-with 20 ps to spare for the reroute. Every later round starts from the
+(section Clock), repairs slew and load, hold with a 15 ps margin, and setup
+with 20 ps to spare for the reroute. The hold repair pads only the ends
+under its margin, the pass-through inputs among them, which the stages
+before it leave alone because the placement's estimate read their hold 30
+to 40 ps worse than the extracted wires. Every later round starts from the
 rerouted wires and stops the ECO once setup at SS has 15 ps to spare, hold
-at FF is met and no pin is over its slew or load limit. The 15 ps cover
-flat timing, which takes the port budgets' reference register among the
-partitions' registers as well. That register shares less of the clock path
-with the edge stages, and on top-route-4, which the ECO left at +3.2 ps,
-flat timing read ``rsb_out[181]`` at -15.6 ps (flat-14). Flat timing now
-counts the port budgets as sign-off does and reads these outputs at +93.3 ps
-(flat-22), so the 15 ps are kept for the top's own timing alone. In rec-24
-the ECO routed again the 3,911 nets that it had changed, with no violation
-left, but the reroutes took detours: the second round read setup at SS at
--135.1 ps and the third at -176.7 ps, and only the fifth met it, at
-+41.0 ps, with hold met at FF by 9.0 ps and no pin over its slew or load
-limit (run record *Area and power recovery*).
+at FF 13 ps and no pin is over its slew or load limit. The hold figures
+cover sign-off, which clocks the top's own registers 9.7 to 12.8 ps later at
+FF than this extraction (run record *Area and power recovery*). The 15 ps of
+setup were kept for flat timing, which on top-route-4 read ``rsb_out[181]``
+at -15.6 ps where the ECO read +3.2 ps (flat-14); flat timing now counts the
+port budgets as sign-off does. In rec-25 the ECO routed again the 1,776
+nets that its first round had changed, with no violation left, and its
+second round met setup at SS by 34.9 ps and hold at FF by 14.3 ps with no
+pin over its slew or load limit.
 
-Wire of each bus in rec-24, by layer (bus-report-5, um):
+Wire of each bus in rec-25, by layer (bus-report-6, um):
 
 ============= ===== ===== ===== ===== ===== ===== =====
 Bus           Nets  M2    M3    M4    M5    M6    M7
 ============= ===== ===== ===== ===== ===== ===== =====
-gather        432   3,892 523   6,944 836   2,300 126
-broadcast     493   2,642 1,017 5,413 1,622 7,350 730
-channel write 370   2,908 903   4,516 1,066 4,921 479
-free flags    24    298   72    344   97    123   20
-configuration 72    863   202   781   230   424   30
-status        320   4,637 985   3,206 1,302 699   102
-pass-through  1,632 291   2,516 2,462 2,493 7,139 2,658
-reset copies  5     5     6     10    2     70    1
+gather        432   3,571 383   9,143 855   5,034 218
+broadcast     493   5,974 1,371 7,906 1,868 4,752 301
+channel write 365   7,605 1,466 6,774 1,190 4,267 387
+free flags    24    379   70    472   98    168   18
+configuration 72    1,099 251   1,036 274   598   68
+status        320   3,830 628   4,784 1,527 1,809 219
+pass-through  1,632 687   787   2,955 1,675 6,572 1,827
+reset copies  5     2     5     103   8     55    2
 clock         5     0     0     3     18    0     0
 ============= ===== ===== ===== ===== ===== ===== =====
 
 The nets are those that reach the partitions' pins of each bus. The
 pass-through bus crosses the 4.32 um gaps on M6, at the height of its pins.
 The other buses leave the partitions on M5 and run along the channels on M2,
-M4 and M6, with 1,487 um on M7 beside the pass-through bus's 2,658 um. Where
+M4 and M6, with 1,213 um on M7 beside the pass-through bus's 1,827 um. Where
 on the die a bus's wire lies was not examined.
 
 
 Hop timing
 ----------
 
-Flat timing (flat-22) links the final netlists of the top and of both
+Flat timing (flat-23) links the final netlists of the top and of both
 partitions, reads the top's parasitics and one set for each partition
 instance, and times every path across the levels with the top's
 constraints, one corner a session, with the port budgets counted as
@@ -220,57 +222,57 @@ the ``func`` mode.
 ================================================ ======== ======== ======== ========
 Hop                                              Setup SS Hold SS  Setup FF Hold FF
 ================================================ ======== ======== ======== ========
-gather, lane 0 to ``u_gather0``                  378.8    154.7    627.0    63.5
-gather, ``u_gather0`` to estimator               312.4    140.3    565.4    84.5
-gather, lane 1 to ``u_gather1``                  436.4    98.2     658.0    33.8
-gather, ``u_gather1`` to estimator               388.1    106.0    604.2    67.8
-gather, lane 2 to ``u_gather2``                  421.4    59.0     657.8    8.0
-gather, ``u_gather2`` to estimator               429.3    113.4    623.1    71.7
-gather, lane 3 to ``u_gather3``                  415.9    151.2    649.7    64.1
-gather, ``u_gather3`` to estimator               340.8    163.6    582.4    95.3
-broadcast, estimator to ``u_bcast``              326.2    170.0    598.1    62.5
-broadcast, ``u_bcast`` to lane 0                 119.5    316.1    481.7    135.5
-broadcast, ``u_bcast`` to lane 1                 196.1    201.1    523.9    100.5
-broadcast, ``u_bcast`` to lane 2                 195.4    184.9    515.2    96.3
-broadcast, ``u_bcast`` to lane 3                 135.3    331.6    488.4    172.5
-channel write, ingress to ``u_chw_west``         615.3    63.2     744.4    22.1
-channel write, ``u_chw_west`` to ``u_chw_east``  270.0    104.5    579.7    38.9
-channel write, ``u_chw_west`` to lane 0          295.1    117.2    597.4    39.9
-channel write, ``u_chw_west`` to lane 1          178.2    232.8    536.5    88.5
-channel write, ``u_chw_east`` to lane 2          228.8    279.3    537.5    131.5
-channel write, ``u_chw_east`` to lane 3          156.5    386.0    489.0    192.4
-channel write, ``u_chw_east`` to estimator       282.8    190.7    550.8    95.9
-free flags, lane 0 to ingress                    474.4    148.1    665.3    65.6
-free flags, lane 1 to ingress                    497.5    143.0    672.9    64.7
-free flags, lane 2 to ingress                    296.8    281.1    591.0    128.9
-free flags, lane 3 to ingress                    151.5    371.5    521.2    178.1
-free flags, estimator to ingress                 111.2    167.3    485.3    65.2
-free flags, estimator to lane 0                  111.2    512.8    485.3    233.3
-free flags, estimator to lane 1                  255.4    379.5    565.1    162.8
-free flags, estimator to lane 2                  305.8    331.3    578.3    142.6
-free flags, estimator to lane 3                  137.3    461.3    509.4    217.5
-configuration, to lane 0                         313.1    218.9    594.8    96.2
-configuration, to lane 1                         389.9    157.5    635.1    66.1
-configuration, to lane 2                         174.2    266.3    525.5    120.9
-configuration, to lane 3                         161.6    334.6    487.7    147.7
-status, from lane 0                              433.0    136.3    652.9    63.4
-status, from lane 1                              441.6    148.9    656.5    63.6
-status, from lane 2                              355.3    155.7    611.5    63.6
-status, from lane 3                              147.0    148.8    508.1    63.3
-status, from estimator                           424.0    166.8    656.3    64.0
-pass-through, west edge to ``u_rsb_west``        40.7     71.5     221.2    14.2
-pass-through, ``u_rsb_west`` to lane 0           279.5    100.8    577.6    42.9
-pass-through, lane 0 to lane 1                   459.8    125.3    649.6    57.9
-pass-through, lane 1 through estimator to lane 2 341.6    195.7    588.7    93.1
-pass-through, lane 2 to lane 3                   470.5    111.5    656.7    49.3
-pass-through, lane 3 to ``u_rsb_east``           468.7    78.7     668.9    35.1
-pass-through, ``u_rsb_east`` to east edge        93.3     129.6    235.6    62.1
-reset copy, to lane 0                            477.1    161.4    684.0    53.6
-reset copy, to lane 1                            482.8    155.7    674.7    60.8
-reset copy, to lane 2                            473.5    164.8    665.1    69.9
-reset copy, to lane 3                            410.3    221.8    631.1    98.8
-reset copy, to estimator                         146.6    258.0    454.3    135.8
-reset copy, to the top's own logic               90.6     144.9    414.0    86.7
+gather, lane 0 to ``u_gather0``                  345.0    102.8    610.9    37.4
+gather, ``u_gather0`` to estimator               299.2    134.4    577.4    87.0
+gather, lane 1 to ``u_gather1``                  466.9    81.6     667.7    24.1
+gather, ``u_gather1`` to estimator               371.9    90.6     602.1    59.4
+gather, lane 2 to ``u_gather2``                  487.4    70.7     681.4    14.2
+gather, ``u_gather2`` to estimator               421.1    103.8    621.4    68.6
+gather, lane 3 to ``u_gather3``                  363.5    83.2     626.5    20.6
+gather, ``u_gather3`` to estimator               278.2    147.4    563.6    94.6
+broadcast, estimator to ``u_bcast``              394.4    68.5     616.8    14.2
+broadcast, ``u_bcast`` to lane 0                 163.3    216.6    477.3    102.9
+broadcast, ``u_bcast`` to lane 1                 238.0    175.0    512.9    73.8
+broadcast, ``u_bcast`` to lane 2                 248.4    200.3    539.7    97.8
+broadcast, ``u_bcast`` to lane 3                 179.6    271.2    503.9    150.5
+channel write, ingress to ``u_chw_west``         638.2    44.7     754.6    17.5
+channel write, ``u_chw_west`` to ``u_chw_east``  351.0    100.7    606.2    38.7
+channel write, ``u_chw_west`` to lane 0          295.5    105.6    591.5    33.4
+channel write, ``u_chw_west`` to lane 1          229.3    182.4    550.4    61.0
+channel write, ``u_chw_east`` to lane 2          253.0    238.5    534.7    111.1
+channel write, ``u_chw_east`` to lane 3          194.9    305.6    483.7    155.9
+channel write, ``u_chw_east`` to estimator       285.6    130.8    556.4    66.7
+free flags, lane 0 to ingress                    556.8    86.7     700.8    42.3
+free flags, lane 1 to ingress                    583.6    64.6     714.6    28.8
+free flags, lane 2 to ingress                    462.0    145.7    657.0    78.2
+free flags, lane 3 to ingress                    335.0    277.3    576.9    153.0
+free flags, estimator to ingress                 126.9    90.1     495.7    31.1
+free flags, estimator to lane 0                  138.4    432.4    501.6    205.0
+free flags, estimator to lane 1                  331.3    314.1    596.9    142.5
+free flags, estimator to lane 2                  296.3    356.2    582.0    159.3
+free flags, estimator to lane 3                  126.9    449.3    495.7    209.8
+configuration, to lane 0                         364.9    190.8    618.8    74.0
+configuration, to lane 1                         431.6    136.6    657.4    46.7
+configuration, to lane 2                         235.7    262.5    546.6    124.8
+configuration, to lane 3                         204.0    256.1    512.6    123.1
+status, from lane 0                              408.5    72.3     639.8    27.2
+status, from lane 1                              439.8    55.0     667.8    15.0
+status, from lane 2                              338.5    50.4     604.7    13.6
+status, from lane 3                              200.5    69.0     521.9    16.1
+status, from estimator                           531.1    68.1     699.3    13.7
+pass-through, west edge to ``u_rsb_west``        44.3     54.2     223.2    9.3
+pass-through, ``u_rsb_west`` to lane 0           350.6    93.5     623.2    37.6
+pass-through, lane 0 to lane 1                   465.9    126.1    655.0    59.5
+pass-through, lane 1 through estimator to lane 2 332.5    215.5    585.9    105.4
+pass-through, lane 2 to lane 3                   477.3    116.9    662.5    53.1
+pass-through, lane 3 to ``u_rsb_east``           498.7    49.3     685.4    19.0
+pass-through, ``u_rsb_east`` to east edge        90.9     134.5    230.9    64.7
+reset copy, to lane 0                            496.4    161.3    695.5    47.8
+reset copy, to lane 1                            506.2    149.4    689.3    52.0
+reset copy, to lane 2                            538.3    125.0    693.4    50.8
+reset copy, to lane 3                            423.9    222.8    640.0    96.6
+reset copy, to estimator                         181.7    202.9    474.9    117.7
+reset copy, to the top's own logic               247.8    130.1    499.6    74.2
 ================================================ ======== ======== ======== ========
 
 Every hop meets setup and hold at both corners, and every hop has its worst
@@ -280,39 +282,39 @@ FF:
 ============= ======== ================================ ======= ================================
 Bus           Setup SS Hop                              Hold FF Hop
 ============= ======== ================================ ======= ================================
-gather        312.4    ``u_gather0`` to estimator       8.0     lane 2 to ``u_gather2``
-broadcast     119.5    ``u_bcast`` to lane 0            62.5    estimator to ``u_bcast``
-channel write 156.5    ``u_chw_east`` to lane 3         22.1    ingress to ``u_chw_west``
-free flags    111.2    estimator to ingress             64.7    lane 1 to ingress
-configuration 161.6    to lane 3                        66.1    to lane 1
-status        147.0    from lane 3                      63.3    from lane 3
-pass-through  40.7     west edge to ``u_rsb_west``      14.2    west edge to ``u_rsb_west``
-reset copies  90.6     to the top's own logic           53.6    to lane 0
+gather        278.2    ``u_gather3`` to estimator       14.2    lane 2 to ``u_gather2``
+broadcast     163.3    ``u_bcast`` to lane 0            14.2    estimator to ``u_bcast``
+channel write 194.9    ``u_chw_east`` to lane 3         17.5    ingress to ``u_chw_west``
+free flags    126.9    estimator to ingress             28.8    lane 1 to ingress
+configuration 204.0    to lane 3                        46.7    to lane 1
+status        200.5    from lane 3                      13.6    from lane 2
+pass-through  44.3     west edge to ``u_rsb_west``      9.3     west edge to ``u_rsb_west``
+reset copies  181.7    to the estimator                 47.8    to lane 0
 ============= ======== ================================ ======= ================================
 
-The pass-through hops at the edges have the least setup slack at SS, 40.7 ps
-from the west edge into ``u_rsb_west`` and 93.3 ps from ``u_rsb_east`` to
+The pass-through hops at the edges have the least setup slack at SS, 44.3 ps
+from the west edge into ``u_rsb_west`` and 90.9 ps from ``u_rsb_east`` to
 the east edge, because each port leaves 485 ps of the period outside the
-die. The reset copy of the top's own logic follows with 90.6 ps, and then
-the estimator's free flags to the ingress ``u_chs`` with 111.2 ps. The flags
-pass no station, so one period covers the estimator's output register, the
-wire along the channel and the input register of the ingress. The broadcast
-hop to lane 0 (119.5 ps) and the status hop from lane 3 (147.0 ps) are the
-longest runs along the north channel.
+die. The estimator's free flags follow, 126.9 ps to the ingress ``u_chs``
+and to lane 3. The flags pass no station, so one period covers the
+estimator's output register, the wire along the channel and the input
+register of the ingress. The broadcast hop to lane 0 (163.3 ps) and the
+reset copy to the estimator (181.7 ps) come next.
 
-At FF the gather hop from lane 2 into ``u_gather2`` has the least hold
-slack (8.0 ps), followed by the west edge into ``u_rsb_west`` (14.2 ps) and
-the channel write out of the ingress (22.1 ps). The hold margin of the ECO
-is 7 ps, and sign-off reads the gather hop at +0.4 ps (signoff-top-14), a
-few ps below flat timing on its own extraction.
+At FF the west edge into ``u_rsb_west`` has the least hold slack (9.3 ps),
+followed by the status hops from the lanes and the estimator (13.6 to
+16.1 ps), the gather hop from lane 2 and the estimator into ``u_bcast``
+(14.2 ps each). These are the hops that the ECO pads only to its margin.
+Sign-off reads the top's hold at FF at +7.5 ps (signoff-top-15), with the
+partitions' timing views.
 
 The hop through the estimator's feedthrough (lane 1 to lane 2) keeps over
 300 ps of setup slack at SS, against the 38 ps that the budgets leave for
 the two gaps.
 
-In ``shift`` every hop has over 6.7 ns of setup slack (6,788.3 ps at
+In ``shift`` every hop has over 6.9 ns of setup slack (6,924.3 ps at
 least), and the hold slack of each hop is the same as in ``func``
-(flat-22).
+(flat-23).
 
 
 Clock
@@ -335,30 +337,30 @@ partition trunk, where it costs no derate on a path between two partitions.
 
 The placement's estimate reads the trunk's long M6 wires slow, so the ECO
 stage measures each partition's registers again on the extracted wires and
-pads every branch that arrives early. In rec-24 the clock stage put 19
+pads every branch that arrives early. In rec-25 the clock stage put 19
 pads on the ``clk`` trunk, the common ones on the partition trunk, and 15
-on ``hclk``. The ECO then found the partitions' registers 31.1 to 46.2 ps
-ahead of the top's own (512.1 ps at SS), added two or three pads to each
-branch, and left them between 5.3 ps early (``u_lane1``) and 8.5 ps late
-(``u_lane3``). The lanes of release 1.2 are clocked 25 ps sooner inside
-than release 1.1's, which the trunk makes up.
+on ``hclk``. The ECO then found the partitions' registers 14.6 to 29.9 ps
+ahead of the top's own (495.9 ps at SS), added one or two pads to each
+branch, and left them between 5.2 ps early (``u_lane2``) and 11.3 ps late
+(``u_lane1``).
 
-Flat timing (flat-22) gives the mean arrival at the registers, midway
+Flat timing (flat-23) gives the mean arrival at the registers, midway
 between early and late, in ps:
 
 ============= ======== ================ ======== ================
 Registers     SS       Skew to the top  FF       Skew to the top
 ============= ======== ================ ======== ================
-top's own     513.7                     309.3
-``u_lane0``   505.2    -8.5             300.9    -8.3
-``u_lane1``   503.6    -10.1            300.1    -9.2
-``u_lane2``   506.7    -7.0             299.7    -9.6
-``u_lane3``   517.3    +3.7             306.7    -2.6
-``u_est``     515.8    +2.2             293.2    -16.1
+top's own     497.1                     299.2
+``u_lane0``   503.3    +6.2             299.4    +0.1
+``u_lane1``   503.8    +6.7             299.4    +0.2
+``u_lane2``   487.4    -9.7             289.0    -10.2
+``u_lane3``   498.2    +1.1             296.1    -3.2
+``u_est``     498.7    +1.6             283.6    -15.6
 ============= ======== ================ ======== ================
 
-At SS the partitions' registers arrive between 10.1 ps before and 3.7 ps
-after the top's own, and at FF between 16.1 and 2.6 ps before them. In
+At SS the partitions' registers arrive between 9.7 ps before and 6.7 ps
+after the top's own, and at FF between 15.6 ps before and 0.2 ps after
+them. In
 flat-12
 (eco-4), whose trunk was balanced to the middle of each view's earliest and
 latest clock-tree delay on the placement's estimate alone, they arrived 29.4
@@ -370,7 +372,7 @@ ps to its pin at SS, against 237.9 to 239.1 ps), and that delay falls by
 44% from SS to FF, against 40% for the lanes' branches.
 
 ``hclk`` gets its own tree, padded to the mean arrival of ``clk`` at FF
-(in rec-24's clock stage). The ``hclk`` scan
+(in rec-25's clock stage). The ``hclk`` scan
 chains start and end at scan ports that ``shift`` times against ``clk``,
 and hold binds at the fast corner. The paths between ``clk`` and ``hclk``
 registers have no hold check in either mode. In ``func`` they are bounded
@@ -402,20 +404,21 @@ copies of the strip's mesh strap with all its vias, and the clock stage
 adds them after placement, because in the grid stage they changed the
 placement (run record *Closure*, section The drop on VSS).
 
-The top's static drop in rec-24, measured from the bumps against the
-2.0% of the supply that the top may lose (signoff-top-14):
+The top's static drop in rec-25, measured from the bumps against the
+2.0% of the supply that the top may lose (signoff-top-15):
 
 ==== =============== ===== ====================================== ========
 Rail Drop            Limit Worst point                            Result
 ==== =============== ===== ====================================== ========
-VDD  0.91% (6.4 mV)  2.0%  ``load_slew8882`` in the west strip  met
-                           (5.8, 22.4 um)
-VSS  0.88% (6.1 mV)  2.0%  ``output4566`` in the east strip      met
-                           (502.6, 103.7 um)
+VDD  0.96% (6.7 mV)  2.0%  ``clkbuf_leaf_52_clk`` in the east     met
+                           strip (496.9, 103.4 um)
+VSS  0.96% (6.7 mV)  2.0%  ``clkbuf_leaf_52_clk`` in the east     met
+                           strip (496.9, 103.7 um)
 ==== =============== ===== ====================================== ========
 
 The drop fell from 1.30% on VSS in release 1.1 because the memories' clocks
-are gated and the block draws 157.3 mW against 236.3 mW. Before the added
+are gated and the block draws 156.7 mW against 236.3 mW. Release 1.2 read
+0.88% on VSS and 0.91% on VDD (signoff-top-14). Before the added
 straps, top-route-8 read 2.38% on VSS (16.7 mV) at the
 clock buffer ``clkbuf_8_6_0_clk`` at the west end of a rail of the east
 strip (494.3, 103.1 um), while the rails beside it read 6 mV
@@ -430,40 +433,45 @@ after the sign-off run of eco-3 (signoff-top-5) read 2.39% on VDD and
 Results
 -------
 
-The top's own timing in rec-24, with the partitions' timing views and
+The top's own timing in rec-25, with the partitions' timing views and
 extracted wires (``reports/final_func.txt`` and ``final_shift.txt``):
 
 ======= ====== ============= ========== ==========
 Mode    Corner Worst setup   TNS (ps)   Worst hold
                (ps)                     (ps)
 ======= ====== ============= ========== ==========
-func    SS     +41.0         0          +32.7
-func    FF     +211.4        0          +9.0
-shift   SS     +6,790.2      0          +32.7
-shift   FF     +7,292.1      0          +9.0
+func    SS     +34.9         0          +27.4
+func    FF     +205.0        0          +14.3
+shift   SS     +6,931.6      0          +24.1
+shift   FF     +7,376.0      0          +14.3
 ======= ====== ============= ========== ==========
 
-Flat timing (flat-22) of the same layout, with the port budgets counted as
+Its worst setup at SS lies on the east edge stage's outputs, which the
+router's own count of the port budgets reads worse than sign-off; sign-off
+reads the top's setup at +54.7 ps, on ``rsb_in`` into ``u_rsb_west``
+(signoff-top-15).
+
+Flat timing (flat-23) of the same layout, with the port budgets counted as
 sign-off counts them:
 
 ======= ====== ============= ========== ========== ==========
 Mode    Corner Worst setup   TNS (ps)   Failing    Worst hold
                (ps)                     endpoints  (ps)
 ======= ====== ============= ========== ========== ==========
-func    SS     +40.3         0          0          +30.1
-func    FF     +221.2        0          0          +8.0
-shift   SS     +6,788.3      0          0          +30.1
-shift   FF     +7,297.4      0          0          +8.0
+func    SS     +44.3         0          0          +16.5
+func    FF     +223.2        0          0          +4.5
+shift   SS     +6,924.3      0          0          +16.5
+shift   FF     +7,378.4      0          0          +4.5
 ======= ====== ============= ========== ========== ==========
 
-Flat timing's worst setup at SS lies inside the lanes, at
-``u_mmse_apply``'s product registers (+40.3 ps), and its worst at FF on
-``rsb_in`` into ``u_rsb_west`` (+221.2 ps). Its worst hold at FF is the
-gather hop into ``u_gather2`` (+8.0 ps), then scan paths inside the east
-edge stage (+9.2 ps), and at SS an input of the ingress (+30.1 ps).
+Flat timing's worst setup at SS and at FF lies on ``rsb_in`` into
+``u_rsb_west`` (+44.3 ps and +223.2 ps), followed at SS by paths inside the
+estimator (+45.4 ps) and the lanes (+46.8 ps). Its worst hold at FF is on
+the write data of the lanes' symbol memories (+4.5 ps), inside the lanes,
+and at SS a scan path inside the lanes (+16.5 ps).
 
-The top has 15,858 cells in rec-24, 14.6% of them SLVT by its final report.
-Cells-12 counts 15,868 cells on the same layout, 4,594 of them (29.0%) hold
+The top has 10,330 cells in rec-25, 14.8% of them SLVT by its final report.
+Cells-13 counts 10,336 cells on the same layout, 1,731 of them (16.7%) hold
 buffers (run record *Area and power recovery*).
 
 
@@ -471,18 +479,20 @@ Not yet done
 ------------
 
 The final top does not pass sign-off only because of the lane. Its sign-off
-run (signoff-top-14) passes 28 checks, and the check of the partitions'
+run (signoff-top-15) passes 28 checks, and the check of the partitions'
 own verdicts is held open by the lane, which stays open on its mutant row
-(24 of 30 caught against the 26 needed) and on its setup floor
-(*Integration guide*, section What is open). The DRC deck ran on 184 of the
-top's 918 windows and found no violation (signoff-top-14).
+(24 of 30 caught against the 26 needed; *Integration guide*, section What
+is open). The DRC deck ran on 184 of the top's 918 windows and found no
+violation (signoff-top-15).
 
 The broadcast and channel-write stations are not held to regions, so their
 hops depend on where the placer puts them. The ``clk`` trunk is balanced at
-SS only, which leaves the estimator's registers 16.1 ps ahead of the top's
-own at FF (flat-22). The top's hold at FF is met by 0.4 ps in sign-off, on
-the gather hop from ``u_lane2``. The ECO's reroutes take detours that miss
-setup by over 100 ps before it converges, so the top's result swings with
-any change before the ECO (stab-9). ``hclk`` is padded to the mean arrival
+SS only, which leaves the estimator's registers 15.6 ps ahead of the top's
+own at FF (flat-23). The top's hold at FF is met by 7.5 ps in sign-off.
+Sign-off's setup moves by 40.3 ps between top densities 0.45 and 0.47, on
+the input ``chs_tvalid`` into the clock gate ``u_chs.u_word_gate``, whose
+clock the tree brings 168 to 223 ps ahead of the reference register
+(stab-12). The router's crosstalk repeaters are off at the top, and
+crosstalk has not been analysed. ``hclk`` is padded to the mean arrival
 of ``clk`` at FF for the scan ports of its chains alone, and whether fewer
 pads would serve was not examined.

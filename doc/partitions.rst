@@ -101,29 +101,31 @@ Each hold margin is the largest drop of an end's hold slack from the stage
 to the extracted wires, which ``make slack-drift-LEVEL`` measures. The run
 record *Area and power recovery* gives the figures.
 
-================= ============ ======================= ===========================
-Setting           Value        Where                   Measurement
-================= ============ ======================= ===========================
+================= ============ ============================ ===========================
+Setting           Value        Where                        Measurement
+================= ============ ============================ ===========================
 Skew bound        30 ps        ``CTS_MAX_SKEW``
 Slew aim          45 ps        ``CTS_MAX_SLEW``
-Setup margin      30 ps est.,  ``SETUP_MARGIN``,       the lane's sign-off setup
-                  42 ps lane   ``SETUP_MARGIN.pnc_lane`` of release 1.1 (+46.8 ps):
-                                                       +46.3 ps at 30 ps, +49.4 ps
-                                                       at 42 ps (hold-3, hold-4)
-Hold margin,      0 ps         ``HOLD_MARGIN_CTS``     the global route stage
-clock tree                                             repairs hold again
-Hold margin,      7 ps         ``HOLD_MARGIN``         worst drop 6.1 ps (lane)
-global routes                                          and 4.8 ps (estimator),
-                                                       run drift-1
-Setup kept by     42 ps lane,  ``HOLD_SETUP_KEEP``     sign-off setup of release
-hold repair       30 ps est.                           1.1 in the flow's reading
+Setup margin      30 ps est.,  ``SETUP_MARGIN``,            the lane's sign-off setup
+                  42 ps lane   ``SETUP_MARGIN.pnc_lane``    of release 1.1 (+46.8 ps):
+                                                            +46.3 ps at 30 ps, +49.4 ps
+                                                            at 42 ps (hold-3, hold-4)
+Hold margin,      0 ps         ``HOLD_MARGIN_CTS``          the global route stage
+clock tree                                                  repairs hold again
+Hold margin,      7 ps         ``HOLD_MARGIN``              worst drop 6.1 ps (lane)
+global routes                                               and 4.8 ps (estimator),
+                                                            run drift-1; 8.7 ps in
+                                                            drift-3, which the hold
+                                                            ECO covers
+Setup kept by     42 ps lane,  ``HOLD_SETUP_KEEP``          sign-off setup of release
+hold repair       30 ps est.                                1.1 in the flow's reading
 Route start       -5% of the   ``ROUTE_MISS_PCT``
                   period
-Hold ECO margin   3 ps         ``ROUTE_ECO_HOLD_MARGIN`` sign-off read the lane's
-                                                       hold 0.8 ps below the flow
-                                                       (hold-5)
+Hold ECO margin   3 ps         ``ROUTE_ECO_HOLD_MARGIN``    sign-off read the lane's
+                                                            hold 0.8 ps below the flow
+                                                            (hold-5)
 Hold ECO rounds   3 at most    ``ROUTE_ECO_ROUNDS``
-================= ============ ======================= ===========================
+================= ============ ============================ ===========================
 
 The settings are made in the layout make include, so a change reruns the
 stages that read them.

@@ -146,10 +146,10 @@ extracted wires, and prints how far each end's slack moved. A margin must
 cover the largest drop of an end that the stage padded, so the measurement
 takes the ends under 20 ps at the stage.
 
-=========================== ================= ================= ============
+============================ ================= ================= ============
 Stage to extracted wires     Worst drop, hold  1st percentile    Run
                              at FF
-=========================== ================= ================= ============
+============================ ================= ================= ============
 Lane, global routes          6.1 ps            3.8 ps            drift-1
 Lane, placement estimate     4.3 ps            1.9 ps            drift-1
 Estimator, global routes     4.8 ps            2.5 ps            drift-1
@@ -157,7 +157,7 @@ Estimator, placement         3.5 ps            2.3 ps            drift-1
 Top, placement estimate      8.4 ps            4.1 ps            drift-2
 Top's extraction to sign-off 5.1 ps            -                 ports-1
 (pass-through inputs)
-=========================== ================= ================= ============
+============================ ================= ================= ============
 
 ======================================= ========= ======= =======================================
 Margin                                  Release   Now     Measurement

@@ -12,7 +12,73 @@ Release     Commit    Run         Verdicts (lane, estimator, top)
 1.0         458c3df   release-1   OPEN (mutants), PASS, OPEN (ir, levels)
 1.1         7ae842e   release-2   OPEN (mutants), PASS, OPEN (levels)
 1.2         e5d62fb   release-3   OPEN (mutants, goals), PASS, OPEN (levels)
+1.2.1       5d8b474   release-4   OPEN (mutants), PASS, OPEN (levels)
 =========== ========= =========== ======================================================
+
+Release 1.2.1
+-------------
+
+Run release-4 is ``make signoff`` in a fresh clone of commit 52d1618, with
+its ``build`` link pointed at an empty folder and the locked limits beside
+it. Six minutes in, with its layouts built and before any sign-off run
+began, the partitions' recorded figures of ``runs/signoff.csv`` were copied
+into the clone, and twenty minutes in, before the top's sign-off run began
+at 29 minutes, the top's. Release 1.2.1 is therefore commit 5d8b474, which
+changes only that file from 52d1618 and holds the same files in
+everything that the run reads; the commits after it change only documents
+and records. The run synthesized and laid out the three levels from
+nothing, built the hand-off views, timed the block flat, ran the sign-off
+command on the two partitions side by side and then on the top, and ran the
+project's own checks. It took 2,834 s (47 min 14 s) of wall time and exited
+with 0 after ``signoff: 0 failed``.
+
+Its layouts are the same, byte for byte, as those of rec-25 in the working
+build: the three final DEF files compared equal. The sign-off runs
+signoff-lane-13, signoff-est-7 and signoff-top-15, made on those layouts
+with ``--record``, wrote the figures of ``runs/signoff.csv``.
+
+=============== ============================================================
+Level           Verdict of release-4
+=============== ============================================================
+``pnc_lane``    SIGNOFF OPEN: 28 checks pass; mutants open on its pending
+                ``tool:`` row (24 of 30 against 26, 20 of 20 control); the
+                goals pass, setup +49.4 ps against the +46.8 ps floor
+``pnc_est``     SIGNOFF PASS: 29 checks pass
+``mullano_pnc`` SIGNOFF OPEN: 29 checks pass; ``levels`` open for the lane
+=============== ============================================================
+
+The last lines of the run::
+
+   SIGNOFF OPEN pnc_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pnc_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN mullano_pnc (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+   signoff: 0 failed
+
+Each level's ``record`` check passed against the figures of the ``--record``
+runs (setup +49.4, +62.2 and +54.7 ps, hold +3.7, +5.0 and +7.5 ps, power
+35.5, 8.7 and 156.7 mW for the lane, the estimator and the top). The top's
+goals passed: 156.7 mW against at most 224 mW, and setup at SS of +54.7 ps
+against the +40.4 ps of release 1.1.
+
+The own checks that ``make signoff`` runs beside the top's sign-off:
+
+========================= ================================================================
+Check                     Result
+========================= ================================================================
+``flat-timing-met``       setup met in both modes at SS and FF, with the port budgets
+                          counted as sign-off counts them; hold +16.5 ps at SS and +4.5 ps
+                          at FF
+``scan-sim``              12, 10 and 66 chains of the final netlists shift a walking one
+                          and pass
+``xcheck``                no control output unknown after reset, 13,992 edges checked
+``slvt-share``            8.1%, 17.5%, 14.8%, whole 10.2%
+``kept-cells``            the reset bypass gate is in the final netlist
+``check-floorplan-LEVEL`` all passed at every level
+``model/evm_check.py``    -36.1 dB of added error at worst, against -25 dB
+========================= ================================================================
+
+The views that it built (views-7) are listed in the integration guide,
+section Views.
 
 Release 1.2
 -----------

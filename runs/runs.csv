@@ -259,3 +259,12 @@ stab-12,2026-12-21,mullano_pnc,final,20.2,0.0,14.9,0,0,,11599,rec-25's flow at t
 cells-13,2026-12-21,mullano_pnc,cell-classes,,,,,,,146463,make cell-classes on rec-25: lane 27682 (661 hold) est 25399 (442 hold) top 10336 (1731 hold); 4817 hold buffers and 20455 repair cells in all
 flat-23,2026-12-21,mullano_pnc,flat,44.3,0.0,4.5,,,,,make flat-timing-met on rec-25: func setup +44.3 ps at SS and +223.2 at FF; hold +16.5 ps at SS and +4.5 ps at FF (into u_lane2's symbol memories); shift met with the same hold
 ci-10,2026-12-21,mullano_pnc,ci,,,,,,,,.ci/run in a fresh clone of 33e584c with an empty HOME: 15 passed and 0 failed in 5 min 5 s
+signoff-lane-13,2026-12-21,pnc_lane,signoff,49.4,0.0,3.7,,0,4217.8,27682,full with --record on rec-25: OPEN; 27 pass; only mutants open (tool: row; 24 of 30 and 20 of 20); goals pass; 35.46 mW; drop 0.70% VDD 0.57% VSS; clock skew 44.3 ps
+signoff-est-7,2026-12-21,pnc_est,signoff,62.2,0.0,5.0,,0,4091.8,25399,full with --record on rec-25: PASS; 28 pass; 8.70 mW; drop 0.34% VDD 0.20% VSS; clock skew 17.2 ps
+signoff-top-15,2026-12-21,mullano_pnc,signoff,54.7,0.0,7.5,,0,1436.7,10336,full with --record on rec-25: OPEN; 28 pass; only levels open (the lane); goals pass (156.67 mW and setup +54.7); drop 0.96% VDD and VSS at clkbuf_leaf_52_clk; clock skew 45.9 ps; mutants 30 of 30 and 19 of 20
+bus-report-6,2026-12-21,mullano_pnc,bus-report,,,,,,,,scripts/bus_report.py on rec-25's final DEF: wire of each bus by layer and station places
+views-check-3,2026-12-21,mullano_pnc,views-check,,,,,,,,make views-check on release-4's views (views-7): pass; 682 inputs and 645 outputs with arcs but the 27 unread and 12 constant bits; 1329 LEF pins on the DEF's boxes
+views-7,2026-12-21,mullano_pnc,views,52.8,0.0,14.3,,,,,the make views step of release-4 on rec-25's layouts: 48 files; all 21 pairs of project and written constraints agree exactly; top func SS +52.8 and FF hold +14.3 with the hand-off SDC
+release-4,2026-12-21,pnc_lane,signoff,49.4,0.0,3.7,,0,4217.8,27682,make signoff in a fresh clone of 52d1618 with runs/signoff.csv of 5d8b474 copied in before any sign-off: OPEN; 28 pass; only mutants open (tool: row); layouts byte-identical to rec-25
+release-4,2026-12-21,pnc_est,signoff,62.2,0.0,5.0,,0,4091.8,25399,make signoff as above: PASS; 29 pass
+release-4,2026-12-21,mullano_pnc,signoff,54.7,0.0,7.5,,0,1436.7,10336,make signoff as above: OPEN; 29 pass; only levels open for the lane; 156.7 mW; own checks all pass; 2834 s of wall time

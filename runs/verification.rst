@@ -165,6 +165,10 @@ netlists, whose chains the clock tree stage reorders, release-3 shifted all
 
     chain  5:  433 flops, walking one after  433 cycles, 1038 bits compared, pass
 
+On release 1.2.1's final netlists, with hold padded only to the margins and
+the partitions' and the top's hold ECOs, release-4 shifted all 12, 10 and 66
+chains and passed.
+
 
 Unknown values
 --------------
