@@ -495,6 +495,8 @@ $(addprefix slack-drift-,$(LEVELS)): slack-drift-%:
 
 # The top's port paths at each corner with the budgets counted as sign-off does
 PORT_DIR := $(BUILD)/port_timing
+LAYOUT_HELP += "  port-timing      the top's port paths at SS and FF with the port budgets counted as sign-off does"
+
 .PHONY: port-timing
 port-timing: $(top_dir)/final.odb $(top_dir)/final.spef
 	@mkdir -p $(PORT_DIR) && for corner in ss ff; do \
