@@ -282,8 +282,11 @@ top_inputs.final_func = $(top_dir)/final.odb $(top_dir)/final.spef flow/mullano_
 top_inputs.final_shift = $(top_inputs.final_func)
 
 # $(1) stage, $(2) script, $(3) input database, $(4) output file, $(5) mode
+# The partitions' timing views are prerequisites too, so that the top never reads views older than
+# the partitions' final layouts: route-LEVEL writes no views, and a top made after it alone read
+# release 1.2's views in runs hold-2 and hold-3
 define top_stage_rule
-$(top_dir)/$(4): $(filter %.odb %.spef,$(top_inputs.$(1))) layout-always
+$(top_dir)/$(4): $(filter %.odb %.spef %.lib,$(top_inputs.$(1))) layout-always
 	@$$(call stage,$(top_dir)/stamps/$(1),$(top_inputs.$(1)) flow/kit.tcl,\
 	  $(call layout_settings,mullano_pnc) $(top_settings.$(1)),$$(call top_run,$(2),$(3),$(4),$(1),$(5)))
 endef
