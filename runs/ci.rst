@@ -1,7 +1,37 @@
 CI runs
 =======
 
-Run ci-10 is the last timed run of ``make ci``, on commit 33e584c, after the
+Run ci-12 is the last timed run of ``make ci``, on commit 8b3a2a8, the last
+change to the build after release 1.2.1; the later commits change documents
+and records. It ran ``.ci/run`` with an empty ``HOME`` and no other
+environment than the tools' paths, in a fresh clone with an empty ``build``
+folder, on a machine with nothing else running. ``make ci`` took 3 min 3 s
+and closed with ``ci: 15 passed, 0 failed``:
+
+========================== ======== =======
+Step                       Result   Seconds
+========================== ======== =======
+``mutants``                pass     90
+``place-pnc_lane``         pass     24
+``function-pnc_lane``      pass     14
+``place-pnc_est``          pass     30
+``function-pnc_est``       pass     25
+``function-mullano_pnc``   pass     22
+``model``                  pass     1
+``equiv-placed-pnc_lane``  pass     12
+``floorplan-pnc_lane``     pass     6
+``early-pnc_lane``         pass     79
+``early-pnc_est``          pass     101
+``early-mullano_pnc``      pass     37
+``coverage-pnc_lane``      pass     20
+``coverage-pnc_est``       pass     24
+``coverage-mullano_pnc``   pass     36
+========================== ======== =======
+
+Run ci-11, on commit e62be03 (release 1.2.1's record), passed the same 15
+steps in 3 min 44 s.
+
+Run ci-10 timed ``make ci`` on commit 33e584c, after the
 flow changes of release 1.2.1; the later commits change documents and
 records. It ran ``.ci/run`` with an empty ``HOME`` and no other environment
 than the tools' paths, in a fresh clone with an empty ``build`` folder.

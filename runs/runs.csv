@@ -268,3 +268,6 @@ views-7,2026-12-21,mullano_pnc,views,52.8,0.0,14.3,,,,,the make views step of re
 release-4,2026-12-21,pnc_lane,signoff,49.4,0.0,3.7,,0,4217.8,27682,make signoff in a fresh clone of 52d1618 with runs/signoff.csv of 5d8b474 copied in before any sign-off: OPEN; 28 pass; only mutants open (tool: row); layouts byte-identical to rec-25
 release-4,2026-12-21,pnc_est,signoff,62.2,0.0,5.0,,0,4091.8,25399,make signoff as above: PASS; 29 pass
 release-4,2026-12-21,mullano_pnc,signoff,54.7,0.0,7.5,,0,1436.7,10336,make signoff as above: OPEN; 29 pass; only levels open for the lane; 156.7 mW; own checks all pass; 2834 s of wall time
+ci-11,2026-12-21,mullano_pnc,ci,,,,,,,,.ci/run in a fresh clone of e62be03 with an empty HOME: 15 passed and 0 failed in 3 min 44 s
+ci-12,2026-12-21,mullano_pnc,ci,,,,,,,,.ci/run in a fresh clone of 8b3a2a8 with an empty HOME: 15 passed and 0 failed in 3 min 3 s
+spef-compare-1,2026-12-21,mullano_pnc,parasitics,,,,,,,,total capacitance of four of the top's clock nets in the flow's final.spef against sign-off's SS.spef on release-4's top: clknet_1_0_0_clk 27.26 against 27.77 fF; clknet_2_0_0_clk 15.25 against 16.01; clknet_3_1_0_clk 9.55 against 10.15; clknet_leaf_16_clk 4.08 against 3.34
