@@ -400,16 +400,19 @@ difference between a stage's reading and sign-off's shows:
   42 ps; sign-off then read +49.4 ps (hold-4), with 104 more cells.
 * The top: sign-off clocks the top's own registers later at FF than the
   ECO's extraction reads them: 327.5 ps against 337.2 ps at
-  ``u_bcast.out_taps[57]``, 3% over fourteen levels of the tree, on nets
-  whose capacitance sign-off's extraction reads a few per cent higher
-  (hold-6). On commit 907728e, with the ECO's 7 ps margin, sign-off failed
+  ``u_bcast.out_taps[57]``, 3% over fourteen levels of the tree (hold-6).
+  Both extract with the kit's rules; the two SPEF files of release 1.2.1's
+  top give the tree's nets total capacitances 2% to 6% apart on its trunk
+  levels and 18% apart on one leaf net (spef-compare-1), and the cause was
+  not found. On commit 907728e, with the ECO's 7 ps margin, sign-off failed
   the top's hold at FF by 3.0 ps on 13 ends from the estimator into the
   broadcast station (hold-5), and at density 0.47 with a 12 ps margin by
   0.8 ps, 12.8 ps under the ECO's own reading (stab-11). The ECO now pads to
   15 ps and stops only at 13 ps or more.
 * The pass-through inputs: the placement's estimate read ``rsb_in`` 30 to
   40 ps worse at FF than the extracted wires, and the pads that it asked for
-  stood 23 to 47 ps over the margin at the end (port-timing on release 1.2).
+  stood 23 to 47 ps over the margin at the end (``make port-timing`` on
+  release 1.2's top).
   The repair and route stages leave them to the ECO again; it now pads them
   on the extracted wires and converges in its second round (hold-2,
   rec-25).
