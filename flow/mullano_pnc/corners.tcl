@@ -26,12 +26,18 @@ foreach {corner variable} {ss BLOCK_LIBS_SS ff BLOCK_LIBS_FF} {
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
-# Repair hold with plain buffers, keeping the setup slack that the layout is held to on the
-# paths that it pads. The kit's delay cells cost the pass-through inputs 11 ps of setup here,
-# since their slow edges add setup time at the edge stage's registers (top-route-11).
+# Repair hold with the kit's delay cells freed for it alone, as in the partitions, keeping the
+# setup slack that the layout is held to on the paths that it pads. They cost the pass-through
+# inputs setup while the route stage padded those on the placement's estimate (top-route-11);
+# the ECO now pads them on the extracted wires, and a delay cell there replaced two or three
+# plain buffers: the top's hold buffers fell from 1,731 to 1,020, with sign-off setup +44.0 ps
+# (run hb-top-1).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_KEEP) -max_buffer_percent 40 \
     {*}$::env(HOLD_REPAIR_ARGS)
+  set_dont_use $::hold_cells
 }
 
 # Return the clock tree delay inside a partition from its timing view (side min or max), for a
