@@ -271,3 +271,6 @@ release-4,2026-12-21,mullano_pnc,signoff,54.7,0.0,7.5,,0,1436.7,10336,make signo
 ci-11,2026-12-21,mullano_pnc,ci,,,,,,,,.ci/run in a fresh clone of e62be03 with an empty HOME: 15 passed and 0 failed in 3 min 44 s
 ci-12,2026-12-21,mullano_pnc,ci,,,,,,,,.ci/run in a fresh clone of 8b3a2a8 with an empty HOME: 15 passed and 0 failed in 3 min 3 s
 spef-compare-1,2026-12-21,mullano_pnc,parasitics,,,,,,,,total capacitance of four of the top's clock nets in the flow's final.spef against sign-off's SS.spef on release-4's top: clknet_1_0_0_clk 27.26 against 27.77 fF; clknet_2_0_0_clk 15.25 against 16.01; clknet_3_1_0_clk 9.55 against 10.15; clknet_leaf_16_clk 4.08 against 3.34
+hb-top-1,2026-12-21,mullano_pnc,final,24.5,0.0,15.3,0,0,,9405,release 1.2.1's flow with the kit's delay cells freed for the top's hold repair: ECO in three rounds; 1020 hold buffers (HB1 316 HB2 200 HB3 269 HB4 148 BUFx2 71 BUFx4 16); rsb_in pads 304; whole block 145532 cells; sign-off --only slack: setup +44.0 ps hold +4.3 ps
+stab-13,2026-12-21,mullano_pnc,final,18.5,0.0,15.1,0,0,,10233,hb-top-1's flow at top density 0.47: final stage setup +18.5 hold +15.1 ps (6.0 and 0.2 ps from hb-top-1); sign-off --only slack: setup +13.3 ps on chs_tvalid into u_chs.u_word_gate and hold +1.4 ps (30.7 and 2.9 ps from hb-top-1)
+cells-14,2026-12-21,mullano_pnc,cell-classes,,,,,,,145532,make cell-classes on hb-top-1 with rec-25's partitions: lane 27682 (661 hold) est 25399 (442 hold) top 9405 (1020 hold); 4106 hold buffers and 20197 repair cells in all
