@@ -2,20 +2,20 @@ name,figure,value
 mullano_pnc,bench_fold,4
 mullano_pnc,bench_rsb_latency,6
 mullano_pnc,bench_symbol_cycles,3168
-mullano_pnc,cell_area_um2,1436.68
+mullano_pnc,cell_area_um2,1413.27
 mullano_pnc,core_area_um2,86503.4
 mullano_pnc,die_area_um2,86503.4
 mullano_pnc,excepted_endpoints,1224
 mullano_pnc,exceptions,15
-mullano_pnc,hold_slack_ns,0.007478
+mullano_pnc,hold_slack_ns,0.004293
 mullano_pnc,max_delays_ns,12.6667
 mullano_pnc,period_ns,0.8889
-mullano_pnc,power_mw,156.671
-mullano_pnc,setup_slack_ns,0.054732
+mullano_pnc,power_mw,156.295
+mullano_pnc,setup_slack_ns,0.043968
 mullano_pnc,symbol_cycles_per_fold,792
 mullano_pnc,synth_cells,4472
 mullano_pnc,timed_endpoints,14665
-mullano_pnc,wire_length_um,294989
+mullano_pnc,wire_length_um,296322
 pnc_est,bench_fold,4
 pnc_est,bench_rsb_latency,6
 pnc_est,bench_symbol_cycles,3168
