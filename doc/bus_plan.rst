@@ -10,28 +10,30 @@ clock trunk and the rails of the top's own cells.
 
 The figures come from these runs:
 
-* rec-25, the top's back end of release 1.2.1 on its final partitions,
-  made with ``make route-mullano_pnc``. The top is placed at a density of
-  0.45 with the stations of section Stations held to regions, its ``clk``
+* hb-top-1, the top's back end of release 1.2.2 on its final partitions
+  (rec-25), made with ``make route-mullano_pnc``. The top is placed at a
+  density of 0.45 with the stations of section Stations held to regions, its ``clk``
   trunk is balanced to the partitions' mean register latency, hold is
   repaired before routing on the placement's estimate with a 10 ps margin,
   except on the pass-through inputs, and the ECO stage (``10_eco``) trims
   the trunk and repairs timing on the extracted wires, hold to a 15 ps
-  margin, until setup at SS has 15 ps to spare and hold at FF 13 ps. The
-  router's crosstalk repeaters are off at the top. Its M7 supply straps
+  margin, until setup at SS has 15 ps to spare and hold at FF 13 ps. Hold
+  repair may use the kit's delay cells, and the router's crosstalk
+  repeaters are off at the top. Its M7 supply straps
   stand 5.4 um apart, with two more ground straps over the east strip
   (section Supply grid).
-* bus-report-6, ``scripts/bus_report.py`` on rec-25's final DEF, which
+* bus-report-7, ``scripts/bus_report.py`` on hb-top-1's final DEF, which
   gives the station places and the wire of each bus by layer.
-* flat-23, flat timing of rec-25 with both partitions (``make
+* flat-24, flat timing of hb-top-1 with both partitions (``make
   flat-timing``). Its ``[hops]`` section gives the worst slack of every hop
   and its ``[clock]`` section the mean clock arrival of each partition's
   registers.
 * sim-unit-4, the bus-unit testbench ``top_bus_tb`` on the final RTL
   (``make sim-unit-top_bus_tb``, 689 checks passed), and the workload run of
   the top testbench in the sign-off run signoff-est-4.
-* signoff-top-15, the sign-off run of rec-25, which gives the static
-  drop of each rail (section Supply grid).
+* signoff-top-16, the sign-off run of hb-top-1, which gives the static
+  drop of each rail (section Supply grid), and release-5, which judged the
+  same layout in full.
 
 
 Buses
@@ -88,28 +90,28 @@ regions, as are each carrier's port gates and its port-gate register
 ``u_rst.port_open[c]`` (*Floorplan*, section Running the flow). The
 broadcast and channel-write stations, the ingress, the register block and
 the clock-domain crossing are left to the placer. The table gives the
-region of each held station (the placement log of rec-25) and the x and y
-of 90% of each station's cells (bus-report-6), in um. The estimator
+region of each held station (the placement log of hb-top-1) and the x and y
+of 90% of each station's cells (bus-report-7), in um. The estimator
 spans x = 228.1 to 281.2 um, lane 1 ends at 223.8 um, lane 2 begins at
 285.6 um and lane 3 at 391.4 um.
 
 ============== ===== ============== ============== ===============================
 Station        Cells x              y              Region (x by y)
 ============== ===== ============== ============== ===============================
-``u_gather0``  55    155.7 to 167.2 5.4 to 8.6     144.4 to 168.4 by 5.3 to 9.5
+``u_gather0``  54    155.7 to 167.2 5.4 to 8.6     144.4 to 168.4 by 5.3 to 9.5
 ``u_gather1``  55    198.3 to 220.5 5.7 to 8.6     197.7 to 221.7 by 5.3 to 9.5
 ``u_gather2``  55    280.1 to 291.2 5.4 to 8.6     279.7 to 303.7 by 5.3 to 9.5
 ``u_gather3``  54    332.7 to 344.6 5.7 to 8.6     332.3 to 356.3 by 5.3 to 9.5
-``u_bcast``    102   240.8 to 256.6 161.5 to 170.6 placer
-``u_chs``      403   3.9 to 133.1   161.2 to 170.9 placer
+``u_bcast``    103   237.8 to 256.6 161.5 to 170.6 placer
+``u_chs``      403   3.7 to 133.1   161.2 to 170.9 placer
 ``u_chw_west`` 158   34.1 to 131.3  161.7 to 170.4 placer
-``u_chw_east`` 79    141.8 to 207.2 161.2 to 168.2 placer
+``u_chw_east`` 80    143.7 to 204.9 161.5 to 168.2 placer
 ``u_rsb_west`` 272   1.8 to 13.4    44.3 to 80.7   0.5 to 15.9 by 22.9 to 103.0
 ``u_rsb_east`` 272   494.0 to 500.9 42.9 to 81.0   493.4 to 502.5 by 22.9 to 103.0
-``u_rst``      26    5.4 to 439.9   7.6 to 169.0   ``port_open`` registers in the
+``u_rst``      25    5.4 to 439.9   7.8 to 167.4   ``port_open`` registers in the
                                                    north port-gate regions
-``u_cdc``      1,248 112.8 to 352.1 162.0 to 170.9 placer
-``u_ahb``      182   139.9 to 215.6 166.6 to 171.2 placer
+``u_cdc``      1,248 112.9 to 352.8 162.0 to 170.9 placer
+``u_ahb``      181   139.9 to 215.6 166.6 to 171.2 placer
 ============== ===== ============== ============== ===============================
 
 Each gather region is 24 um wide and centred halfway between lane *c*'s
@@ -165,7 +167,7 @@ stub from the channel.
 The north channel carries the broadcast, channel-write, configuration and
 status buses side by side and is 11.822 um wide. The east strip, 10.044 um
 wide, holds the east bus stage between ``u_lane3``'s outputs and the ports.
-Rec-25 ended global routing without overflow, before and after the repair
+Hb-top-1 ended global routing without overflow, before and after the repair
 on its wires, and detailed routing with no violation.
 
 The ECO stage then works on the extracted wires. Its first round pads each
@@ -181,38 +183,39 @@ cover sign-off, which clocks the top's own registers 9.7 to 12.8 ps later at
 FF than this extraction (run record *Area and power recovery*). The 15 ps of
 setup were kept for flat timing, which on top-route-4 read ``rsb_out[181]``
 at -15.6 ps where the ECO read +3.2 ps (flat-14); flat timing now counts the
-port budgets as sign-off does. In rec-25 the ECO routed again the 1,776
-nets that its first round had changed, with no violation left, and its
-second round met setup at SS by 34.9 ps and hold at FF by 14.3 ps with no
-pin over its slew or load limit.
+port budgets as sign-off does. In hb-top-1 the ECO routed again the 1,233
+nets that its first round had changed, with no violation left; its second
+round read hold at FF at 5.7 ps, under the 13 ps at which it stops, and its
+third, after 10 more nets, met setup at SS by 24.5 ps and hold at FF by
+15.3 ps with no pin over its slew or load limit.
 
-Wire of each bus in rec-25, by layer (bus-report-6, um):
+Wire of each bus in hb-top-1, by layer (bus-report-7, um):
 
 ============= ===== ===== ===== ===== ===== ===== =====
 Bus           Nets  M2    M3    M4    M5    M6    M7
 ============= ===== ===== ===== ===== ===== ===== =====
-gather        432   3,571 383   9,143 855   5,034 218
-broadcast     493   5,974 1,371 7,906 1,868 4,752 301
-channel write 365   7,605 1,466 6,774 1,190 4,267 387
-free flags    24    379   70    472   98    168   18
-configuration 72    1,099 251   1,036 274   598   68
-status        320   3,830 628   4,784 1,527 1,809 219
-pass-through  1,632 687   787   2,955 1,675 6,572 1,827
-reset copies  5     2     5     103   8     55    2
+gather        432   3,647 377   9,004 859   5,942 270
+broadcast     493   5,661 1,198 8,142 2,180 7,585 702
+channel write 344   6,740 1,373 6,588 1,387 5,286 529
+free flags    24    569   102   387   129   200   22
+configuration 72    1,122 197   1,035 277   569   46
+status        320   2,637 544   5,980 1,710 2,624 266
+pass-through  1,632 671   827   2,805 1,620 6,728 2,106
+reset copies  5     2     5     25    4     59    4
 clock         5     0     0     3     18    0     0
 ============= ===== ===== ===== ===== ===== ===== =====
 
 The nets are those that reach the partitions' pins of each bus. The
 pass-through bus crosses the 4.32 um gaps on M6, at the height of its pins.
 The other buses leave the partitions on M5 and run along the channels on M2,
-M4 and M6, with 1,213 um on M7 beside the pass-through bus's 1,827 um. Where
+M4 and M6, with 1,839 um on M7 beside the pass-through bus's 2,106 um. Where
 on the die a bus's wire lies was not examined.
 
 
 Hop timing
 ----------
 
-Flat timing (flat-23) links the final netlists of the top and of both
+Flat timing (flat-24) links the final netlists of the top and of both
 partitions, reads the top's parasitics and one set for each partition
 instance, and times every path across the levels with the top's
 constraints, one corner a session, with the port budgets counted as
@@ -222,57 +225,57 @@ the ``func`` mode.
 ================================================ ======== ======== ======== ========
 Hop                                              Setup SS Hold SS  Setup FF Hold FF
 ================================================ ======== ======== ======== ========
-gather, lane 0 to ``u_gather0``                  345.0    102.8    610.9    37.4
-gather, ``u_gather0`` to estimator               299.2    134.4    577.4    87.0
-gather, lane 1 to ``u_gather1``                  466.9    81.6     667.7    24.1
-gather, ``u_gather1`` to estimator               371.9    90.6     602.1    59.4
-gather, lane 2 to ``u_gather2``                  487.4    70.7     681.4    14.2
-gather, ``u_gather2`` to estimator               421.1    103.8    621.4    68.6
-gather, lane 3 to ``u_gather3``                  363.5    83.2     626.5    20.6
-gather, ``u_gather3`` to estimator               278.2    147.4    563.6    94.6
-broadcast, estimator to ``u_bcast``              394.4    68.5     616.8    14.2
-broadcast, ``u_bcast`` to lane 0                 163.3    216.6    477.3    102.9
-broadcast, ``u_bcast`` to lane 1                 238.0    175.0    512.9    73.8
-broadcast, ``u_bcast`` to lane 2                 248.4    200.3    539.7    97.8
-broadcast, ``u_bcast`` to lane 3                 179.6    271.2    503.9    150.5
-channel write, ingress to ``u_chw_west``         638.2    44.7     754.6    17.5
-channel write, ``u_chw_west`` to ``u_chw_east``  351.0    100.7    606.2    38.7
-channel write, ``u_chw_west`` to lane 0          295.5    105.6    591.5    33.4
-channel write, ``u_chw_west`` to lane 1          229.3    182.4    550.4    61.0
-channel write, ``u_chw_east`` to lane 2          253.0    238.5    534.7    111.1
-channel write, ``u_chw_east`` to lane 3          194.9    305.6    483.7    155.9
-channel write, ``u_chw_east`` to estimator       285.6    130.8    556.4    66.7
-free flags, lane 0 to ingress                    556.8    86.7     700.8    42.3
-free flags, lane 1 to ingress                    583.6    64.6     714.6    28.8
-free flags, lane 2 to ingress                    462.0    145.7    657.0    78.2
-free flags, lane 3 to ingress                    335.0    277.3    576.9    153.0
-free flags, estimator to ingress                 126.9    90.1     495.7    31.1
-free flags, estimator to lane 0                  138.4    432.4    501.6    205.0
-free flags, estimator to lane 1                  331.3    314.1    596.9    142.5
-free flags, estimator to lane 2                  296.3    356.2    582.0    159.3
-free flags, estimator to lane 3                  126.9    449.3    495.7    209.8
-configuration, to lane 0                         364.9    190.8    618.8    74.0
-configuration, to lane 1                         431.6    136.6    657.4    46.7
-configuration, to lane 2                         235.7    262.5    546.6    124.8
-configuration, to lane 3                         204.0    256.1    512.6    123.1
-status, from lane 0                              408.5    72.3     639.8    27.2
-status, from lane 1                              439.8    55.0     667.8    15.0
-status, from lane 2                              338.5    50.4     604.7    13.6
-status, from lane 3                              200.5    69.0     521.9    16.1
-status, from estimator                           531.1    68.1     699.3    13.7
-pass-through, west edge to ``u_rsb_west``        44.3     54.2     223.2    9.3
-pass-through, ``u_rsb_west`` to lane 0           350.6    93.5     623.2    37.6
-pass-through, lane 0 to lane 1                   465.9    126.1    655.0    59.5
-pass-through, lane 1 through estimator to lane 2 332.5    215.5    585.9    105.4
-pass-through, lane 2 to lane 3                   477.3    116.9    662.5    53.1
-pass-through, lane 3 to ``u_rsb_east``           498.7    49.3     685.4    19.0
-pass-through, ``u_rsb_east`` to east edge        90.9     134.5    230.9    64.7
-reset copy, to lane 0                            496.4    161.3    695.5    47.8
-reset copy, to lane 1                            506.2    149.4    689.3    52.0
-reset copy, to lane 2                            538.3    125.0    693.4    50.8
-reset copy, to lane 3                            423.9    222.8    640.0    96.6
-reset copy, to estimator                         181.7    202.9    474.9    117.7
-reset copy, to the top's own logic               247.8    130.1    499.6    74.2
+gather, lane 0 to ``u_gather0``                  344.9    87.6     610.0    24.9
+gather, ``u_gather0`` to estimator               311.0    143.9    580.6    92.3
+gather, lane 1 to ``u_gather1``                  486.1    69.4     677.9    16.8
+gather, ``u_gather1`` to estimator               361.7    94.1     596.2    62.3
+gather, lane 2 to ``u_gather2``                  481.0    71.1     677.7    14.4
+gather, ``u_gather2`` to estimator               403.7    126.6    614.0    78.8
+gather, lane 3 to ``u_gather3``                  349.2    78.7     614.6    17.8
+gather, ``u_gather3`` to estimator               264.0    160.1    556.7    99.9
+broadcast, estimator to ``u_bcast``              415.6    66.9     626.2    14.8
+broadcast, ``u_bcast`` to lane 0                 119.4    222.0    438.4    102.6
+broadcast, ``u_bcast`` to lane 1                 253.6    190.6    522.3    75.6
+broadcast, ``u_bcast`` to lane 2                 248.4    170.8    525.0    94.0
+broadcast, ``u_bcast`` to lane 3                 186.3    226.2    493.1    129.7
+channel write, ingress to ``u_chw_west``         627.8    43.3     749.0    16.0
+channel write, ``u_chw_west`` to ``u_chw_east``  392.2    105.9    623.6    41.7
+channel write, ``u_chw_west`` to lane 0          286.2    112.5    591.9    37.1
+channel write, ``u_chw_west`` to lane 1          237.3    190.5    555.6    66.4
+channel write, ``u_chw_east`` to lane 2          290.8    225.3    535.4    109.2
+channel write, ``u_chw_east`` to lane 3          178.3    281.0    482.0    146.1
+channel write, ``u_chw_east`` to estimator       320.1    179.9    557.8    90.4
+free flags, lane 0 to ingress                    524.6    76.9     683.5    38.0
+free flags, lane 1 to ingress                    600.1    45.8     725.2    19.5
+free flags, lane 2 to ingress                    451.0    142.3    649.2    82.3
+free flags, lane 3 to ingress                    341.9    262.7    576.5    144.7
+free flags, estimator to ingress                 170.1    71.4     521.6    17.9
+free flags, estimator to lane 0                  170.1    411.3    521.6    200.0
+free flags, estimator to lane 1                  307.2    330.6    577.9    153.6
+free flags, estimator to lane 2                  352.2    302.9    596.4    140.1
+free flags, estimator to lane 3                  179.9    428.7    524.8    196.0
+configuration, to lane 0                         342.2    212.2    612.1    86.9
+configuration, to lane 1                         416.7    144.7    647.3    51.7
+configuration, to lane 2                         226.5    244.7    546.1    105.1
+configuration, to lane 3                         218.6    279.7    505.9    146.4
+status, from lane 0                              462.9    58.2     651.3    18.3
+status, from lane 1                              469.6    49.7     674.8    14.8
+status, from lane 2                              346.0    52.5     605.2    15.0
+status, from lane 3                              207.5    61.0     507.1    15.0
+status, from estimator                           523.4    56.6     698.0    14.2
+pass-through, west edge to ``u_rsb_west``        46.8     40.6     228.6    6.2
+pass-through, ``u_rsb_west`` to lane 0           321.3    100.0    609.6    41.2
+pass-through, lane 0 to lane 1                   463.8    128.3    653.9    60.7
+pass-through, lane 1 through estimator to lane 2 352.1    193.7    597.2    93.0
+pass-through, lane 2 to lane 3                   459.8    131.8    652.8    61.5
+pass-through, lane 3 to ``u_rsb_east``           498.4    41.1     686.3    14.6
+pass-through, ``u_rsb_east`` to east edge        75.3     132.0    222.1    62.7
+reset copy, to lane 0                            478.8    178.0    686.5    56.4
+reset copy, to lane 1                            479.7    173.7    676.7    63.7
+reset copy, to lane 2                            540.2    119.3    694.0    48.0
+reset copy, to lane 3                            423.1    223.4    639.1    97.3
+reset copy, to estimator                         137.5    254.2    456.1    133.5
+reset copy, to the top's own logic               221.7    115.6    471.9    76.9
 ================================================ ======== ======== ======== ========
 
 Every hop meets setup and hold at both corners, and every hop has its worst
@@ -282,39 +285,38 @@ FF:
 ============= ======== ================================ ======= ================================
 Bus           Setup SS Hop                              Hold FF Hop
 ============= ======== ================================ ======= ================================
-gather        278.2    ``u_gather3`` to estimator       14.2    lane 2 to ``u_gather2``
-broadcast     163.3    ``u_bcast`` to lane 0            14.2    estimator to ``u_bcast``
-channel write 194.9    ``u_chw_east`` to lane 3         17.5    ingress to ``u_chw_west``
-free flags    126.9    estimator to ingress             28.8    lane 1 to ingress
-configuration 204.0    to lane 3                        46.7    to lane 1
-status        200.5    from lane 3                      13.6    from lane 2
-pass-through  44.3     west edge to ``u_rsb_west``      9.3     west edge to ``u_rsb_west``
-reset copies  181.7    to the estimator                 47.8    to lane 0
+gather        264.0    ``u_gather3`` to estimator       14.4    lane 2 to ``u_gather2``
+broadcast     119.4    ``u_bcast`` to lane 0            14.8    estimator to ``u_bcast``
+channel write 178.3    ``u_chw_east`` to lane 3         16.0    ingress to ``u_chw_west``
+free flags    170.1    estimator to ingress             17.9    estimator to ingress
+configuration 218.6    to lane 3                        51.7    to lane 1
+status        207.5    from lane 3                      14.2    from estimator
+pass-through  46.8     west edge to ``u_rsb_west``      6.2     west edge to ``u_rsb_west``
+reset copies  137.5    to the estimator                 48.0    to lane 2
 ============= ======== ================================ ======= ================================
 
-The pass-through hops at the edges have the least setup slack at SS, 44.3 ps
-from the west edge into ``u_rsb_west`` and 90.9 ps from ``u_rsb_east`` to
+The pass-through hops at the edges have the least setup slack at SS, 46.8 ps
+from the west edge into ``u_rsb_west`` and 75.3 ps from ``u_rsb_east`` to
 the east edge, because each port leaves 485 ps of the period outside the
-die. The estimator's free flags follow, 126.9 ps to the ingress ``u_chs``
-and to lane 3. The flags pass no station, so one period covers the
-estimator's output register, the wire along the channel and the input
-register of the ingress. The broadcast hop to lane 0 (163.3 ps) and the
-reset copy to the estimator (181.7 ps) come next.
+die. The broadcast hop to lane 0 (119.4 ps) and the reset copy to the
+estimator (137.5 ps) follow, then the estimator's free flags to the ingress
+``u_chs`` and to lane 0 (170.1 ps). The flags pass no station, so one period
+covers the estimator's output register, the wire along the channel and the
+input register of the ingress.
 
-At FF the west edge into ``u_rsb_west`` has the least hold slack (9.3 ps),
-followed by the status hops from the lanes and the estimator (13.6 to
-16.1 ps), the gather hop from lane 2 and the estimator into ``u_bcast``
-(14.2 ps each). These are the hops that the ECO pads only to its margin.
-Sign-off reads the top's hold at FF at +7.5 ps (signoff-top-15), with the
-partitions' timing views.
+At FF the west edge into ``u_rsb_west`` has the least hold slack (6.2 ps),
+followed by the status hop from the estimator (14.2 ps), the gather hop from
+lane 2 (14.4 ps) and the estimator into ``u_bcast`` (14.8 ps). These are the
+hops that the ECO pads only to its margin. Sign-off reads the top's hold at
+FF at +4.3 ps (signoff-top-16), with the partitions' timing views.
 
 The hop through the estimator's feedthrough (lane 1 to lane 2) keeps over
 300 ps of setup slack at SS, against the 38 ps that the budgets leave for
 the two gaps.
 
-In ``shift`` every hop has over 6.9 ns of setup slack (6,924.3 ps at
+In ``shift`` every hop has over 6.9 ns of setup slack (6,982.6 ps at
 least), and the hold slack of each hop is the same as in ``func``
-(flat-23).
+(flat-24).
 
 
 Clock
@@ -337,30 +339,29 @@ partition trunk, where it costs no derate on a path between two partitions.
 
 The placement's estimate reads the trunk's long M6 wires slow, so the ECO
 stage measures each partition's registers again on the extracted wires and
-pads every branch that arrives early. In rec-25 the clock stage put 19
+pads every branch that arrives early. In hb-top-1 the clock stage put 19
 pads on the ``clk`` trunk, the common ones on the partition trunk, and 15
-on ``hclk``. The ECO then found the partitions' registers 14.6 to 29.9 ps
-ahead of the top's own (495.9 ps at SS), added one or two pads to each
-branch, and left them between 5.2 ps early (``u_lane2``) and 11.3 ps late
-(``u_lane1``).
+on ``hclk``. The ECO then found the partitions' registers 25.9 to 39.2 ps
+ahead of the top's own (506.2 ps at SS), added one or two pads to each
+branch, and left them between 7.1 ps early (``u_est``) and 2.3 ps late
+(``u_lane2``).
 
-Flat timing (flat-23) gives the mean arrival at the registers, midway
+Flat timing (flat-24) gives the mean arrival at the registers, midway
 between early and late, in ps:
 
 ============= ======== ================ ======== ================
 Registers     SS       Skew to the top  FF       Skew to the top
 ============= ======== ================ ======== ================
-top's own     497.1                     299.2
-``u_lane0``   503.3    +6.2             299.4    +0.1
-``u_lane1``   503.8    +6.7             299.4    +0.2
-``u_lane2``   487.4    -9.7             289.0    -10.2
-``u_lane3``   498.2    +1.1             296.1    -3.2
-``u_est``     498.7    +1.6             283.6    -15.6
+top's own     506.7                     304.6
+``u_lane0``   502.5    -4.2             298.8    -5.9
+``u_lane1``   500.9    -5.8             297.8    -6.9
+``u_lane2``   505.2    -1.5             299.2    -5.4
+``u_lane3``   499.8    -6.9             297.2    -7.5
+``u_est``     498.0    -8.7             283.3    -21.3
 ============= ======== ================ ======== ================
 
-At SS the partitions' registers arrive between 9.7 ps before and 6.7 ps
-after the top's own, and at FF between 15.6 ps before and 0.2 ps after
-them. In
+At SS the partitions' registers arrive between 8.7 and 1.5 ps before the
+top's own, and at FF between 21.3 and 5.4 ps before them. In
 flat-12
 (eco-4), whose trunk was balanced to the middle of each view's earliest and
 latest clock-tree delay on the placement's estimate alone, they arrived 29.4
@@ -372,7 +373,7 @@ ps to its pin at SS, against 237.9 to 239.1 ps), and that delay falls by
 44% from SS to FF, against 40% for the lanes' branches.
 
 ``hclk`` gets its own tree, padded to the mean arrival of ``clk`` at FF
-(in rec-25's clock stage). The ``hclk`` scan
+(in hb-top-1's clock stage). The ``hclk`` scan
 chains start and end at scan ports that ``shift`` times against ``clk``,
 and hold binds at the fast corner. The paths between ``clk`` and ``hclk``
 registers have no hold check in either mode. In ``func`` they are bounded
@@ -404,20 +405,19 @@ copies of the strip's mesh strap with all its vias, and the clock stage
 adds them after placement, because in the grid stage they changed the
 placement (run record *Closure*, section The drop on VSS).
 
-The top's static drop in rec-25, measured from the bumps against the
-2.0% of the supply that the top may lose (signoff-top-15):
+The top's static drop in hb-top-1, measured from the bumps against the
+2.0% of the supply that the top may lose (signoff-top-16):
 
 ==== =============== ===== ====================================== ========
 Rail Drop            Limit Worst point                            Result
 ==== =============== ===== ====================================== ========
-VDD  0.96% (6.7 mV)  2.0%  ``clkbuf_leaf_52_clk`` in the east     met
-                           strip (496.9, 103.4 um)
-VSS  0.96% (6.7 mV)  2.0%  ``clkbuf_leaf_52_clk`` in the east     met
-                           strip (496.9, 103.7 um)
+VDD  0.91% (6.4 mV)  2.0%  ``clkbuf_7_4_0_clk`` in the east       met
+                           strip (497.1, 103.4 um)
+VSS  0.87% (6.1 mV)  2.0%  ``u_lane3`` (442.2, 83.5 um)           met
 ==== =============== ===== ====================================== ========
 
 The drop fell from 1.30% on VSS in release 1.1 because the memories' clocks
-are gated and the block draws 156.7 mW against 236.3 mW. Release 1.2 read
+are gated and the block draws 156.3 mW against 236.3 mW. Release 1.2 read
 0.88% on VSS and 0.91% on VDD (signoff-top-14). Before the added
 straps, top-route-8 read 2.38% on VSS (16.7 mV) at the
 clock buffer ``clkbuf_8_6_0_clk`` at the west end of a rail of the east
@@ -433,66 +433,67 @@ after the sign-off run of eco-3 (signoff-top-5) read 2.39% on VDD and
 Results
 -------
 
-The top's own timing in rec-25, with the partitions' timing views and
+The top's own timing in hb-top-1, with the partitions' timing views and
 extracted wires (``reports/final_func.txt`` and ``final_shift.txt``):
 
 ======= ====== ============= ========== ==========
 Mode    Corner Worst setup   TNS (ps)   Worst hold
                (ps)                     (ps)
 ======= ====== ============= ========== ==========
-func    SS     +34.9         0          +27.4
-func    FF     +205.0        0          +14.3
-shift   SS     +6,931.6      0          +24.1
-shift   FF     +7,376.0      0          +14.3
+func    SS     +24.5         0          +17.1
+func    FF     +199.8        0          +15.3
+shift   SS     +6,983.4      0          +17.1
+shift   FF     +7,363.8      0          +15.3
 ======= ====== ============= ========== ==========
 
 Its worst setup at SS lies on the east edge stage's outputs, which the
 router's own count of the port budgets reads worse than sign-off; sign-off
-reads the top's setup at +54.7 ps, on ``rsb_in`` into ``u_rsb_west``
-(signoff-top-15).
+reads the top's setup at +44.0 ps, on ``rsb_in`` into ``u_rsb_west``
+(signoff-top-16).
 
-Flat timing (flat-23) of the same layout, with the port budgets counted as
+Flat timing (flat-24) of the same layout, with the port budgets counted as
 sign-off counts them:
 
 ======= ====== ============= ========== ========== ==========
 Mode    Corner Worst setup   TNS (ps)   Failing    Worst hold
                (ps)                     endpoints  (ps)
 ======= ====== ============= ========== ========== ==========
-func    SS     +44.3         0          0          +16.5
-func    FF     +223.2        0          0          +4.5
-shift   SS     +6,924.3      0          0          +16.5
-shift   FF     +7,378.4      0          0          +4.5
+func    SS     +45.4         0          0          +7.4
+func    FF     +222.1        0          0          +4.5
+shift   SS     +6,982.6      0          0          +7.4
+shift   FF     +7,370.7      0          0          +4.5
 ======= ====== ============= ========== ========== ==========
 
-Flat timing's worst setup at SS and at FF lies on ``rsb_in`` into
-``u_rsb_west`` (+44.3 ps and +223.2 ps), followed at SS by paths inside the
-estimator (+45.4 ps) and the lanes (+46.8 ps). Its worst hold at FF is on
+Flat timing's worst setup at SS lies inside the estimator (+45.4 ps) and
+the lanes (+46.8 ps), with ``rsb_in`` into ``u_rsb_west`` at +46.8 ps, and
+its worst at FF on ``rsb_out[76]`` (+222.1 ps). Its worst hold at FF is on
 the write data of the lanes' symbol memories (+4.5 ps), inside the lanes,
-and at SS a scan path inside the lanes (+16.5 ps).
+and at SS on the ingress's ``chs_tdest`` flags (+7.4 ps).
 
-The top has 10,330 cells in rec-25, 14.8% of them SLVT by its final report.
-Cells-13 counts 10,336 cells on the same layout, 1,731 of them (16.7%) hold
-buffers (run record *Area and power recovery*).
+The top has 9,398 cells in hb-top-1, 15.7% of them SLVT by its final report.
+Cells-14 counts 9,405 cells on the same layout, 1,020 of them (10.8%) hold
+cells, 933 of them the kit's delay cells (run record *Area and power
+recovery*).
 
 
 Not yet done
 ------------
 
 The final top does not pass sign-off only because of the lane. Its sign-off
-run (signoff-top-15) passes 28 checks, and the check of the partitions'
+in release-5 passes 29 checks, and the check of the partitions'
 own verdicts is held open by the lane, which stays open on its mutant row
 (24 of 30 caught against the 26 needed; *Integration guide*, section What
 is open). The DRC deck ran on 184 of the top's 918 windows and found no
-violation (signoff-top-15).
+violation (release-5).
 
 The broadcast and channel-write stations are not held to regions, so their
 hops depend on where the placer puts them. The ``clk`` trunk is balanced at
-SS only, which leaves the estimator's registers 15.6 ps ahead of the top's
-own at FF (flat-23). The top's hold at FF is met by 7.5 ps in sign-off.
-Sign-off's setup moves by 40.3 ps between top densities 0.45 and 0.47, on
+SS only, which leaves the estimator's registers 21.3 ps ahead of the top's
+own at FF (flat-24). The top's hold at FF is met by 4.3 ps in sign-off.
+Sign-off's setup moves by 30.7 ps between top densities 0.45 and 0.47, on
 the input ``chs_tvalid`` into the clock gate ``u_chs.u_word_gate``, whose
 clock the tree brings 168 to 223 ps ahead of the reference register
-(stab-12). The router's crosstalk repeaters are off at the top, and
+(stab-12, stab-13). The router's crosstalk repeaters are off at the top, and
 crosstalk has not been analysed. ``hclk`` is padded to the mean arrival
 of ``clk`` at FF for the scan ports of its chains alone, and whether fewer
 pads would serve was not examined.

@@ -12,40 +12,44 @@ hold at the top (run signoff-top-13: +40.4 ps and +9.7 ps).
 Release 1.2 met the power and missed five targets. A second pass (section
 *Second pass: hold padded to the margin*) found that the router's hold repair
 had padded ends that already met its margin, and with the fixes that this
-exposed it became release 1.2.1.
+exposed it became release 1.2.1; with the kit's delay cells freed at the top
+as well (section *Delay cells at the top*) it became release 1.2.2.
 
 
 Results
 -------
 
 ==================================== ================ ================== ================== ==================
-Figure                               Target           Release 1.1        Release 1.2        Release 1.2.1
-                                                                         (release-3)        (rec-25)
+Figure                               Target           Release 1.1        Release 1.2        Release 1.2.2
+                                                                         (release-3)        (hb-top-1)
 ==================================== ================ ================== ================== ==================
-Placed cells, whole block            at most 145,000  156,602 (cells-7)  156,616 (cells-12) 146,463 (cells-13)
+Placed cells, whole block            at most 145,000  156,602 (cells-7)  156,616 (cells-12) 145,532 (cells-14)
 Hold buffers, lane                   below 5%         1,910, 6.6%        1,713, 6.0%        661, 2.4%
 Hold buffers, estimator              below 5%         2,091, 7.9%        1,044, 4.0%        442, 1.7%
-Hold buffers, top                    below 5%         3,810, 25.3%       4,594, 29.0%       1,731, 16.7%
-Power on the workload, block         at most 224 mW   236.3 mW           157.3 mW           POWER_TOP mW
+Hold buffers, top                    below 5%         3,810, 25.3%       4,594, 29.0%       1,020, 10.8%
+Power on the workload, block         at most 224 mW   236.3 mW           157.3 mW           156.3 mW
 Setup at SS, lane                    no lower         +46.8 ps           +46.0 ps           +49.4 ps
 Setup at SS, estimator               no lower         +29.1 ps           +51.9 ps           +62.2 ps
-Setup at SS, top                     no lower         +40.4 ps           +47.6 ps           +54.7 ps
-Setup at SS, flat                    no lower         +14.8 ps (+21.4 ps +40.3 ps (flat-22) +44.3 ps (flat-23)
+Setup at SS, top                     no lower         +40.4 ps           +47.6 ps           +44.0 ps
+Setup at SS, flat                    no lower         +14.8 ps (+21.4 ps +40.3 ps (flat-22) +45.4 ps (flat-24)
                                                       in sign-off's
                                                       count, flat-19)
-Hold at FF, lane, est., top, flat    met              met                +10.4, +11.3,      +3.7, +5.0, +7.5,
+Hold at FF, lane, est., top, flat    met              met                +10.4, +11.3,      +3.7, +5.0, +4.3,
                                                                          +0.4, +8.0 ps      +4.5 ps
-Timing moved by one setting, setup   below 15 ps each 12.6 ps, 5.6 ps    27.9 ps, 4.2 ps    40.3 ps, 6.5 ps
-and hold in sign-off's reading                        (stab-8)           (stab-9)           (stab-12)
-The same in the final stage's                                            20.8 ps, 0.4 ps    14.7 ps, 0.6 ps
+Timing moved by one setting, setup   below 15 ps each 12.6 ps, 5.6 ps    27.9 ps, 4.2 ps    30.7 ps, 2.9 ps
+and hold in sign-off's reading                        (stab-8)           (stab-9)           (stab-13)
+The same in the final stage's                                            20.8 ps, 0.4 ps    6.0 ps, 0.2 ps
 reading
 Verdicts                             same or better   OPEN, PASS, OPEN   OPEN, PASS, OPEN   OPEN, PASS, OPEN
 ==================================== ================ ================== ================== ==================
 
-The figures of release 1.2.1 are those of run rec-25 in the working build
-and of the sign-off runs on it (signoff-lane-13, signoff-est-7,
-signoff-top-15); the release run release-4 built the same layouts again
-(release record).
+The figures of release 1.2.2 are those of runs rec-25 (partitions) and
+hb-top-1 (top) in the working build and of the sign-off runs on them
+(signoff-lane-13, signoff-est-7, signoff-top-16); the release run release-5
+built the same layouts again (release record). Release 1.2.1 (rec-25,
+release-4) placed 146,463 cells, with 1,731 hold buffers (16.7%) at the top,
+top setup +54.7 ps and hold +7.5 ps in sign-off, 156.7 mW, and sign-off's
+setup moving 40.3 ps between the two densities (stab-12).
 
 Hold buffers by path class and by master, before (cells-7, ref-3) and after
 (cells-12):
@@ -101,7 +105,8 @@ At the top the delay cells cost the pass-through inputs more than they
 saved. In run rec-11 they cut the top's hold buffers from 3,810 to 3,127,
 but sign-off read setup of +29.1 ps on ``rsb_in`` into ``u_rsb_west``
 (rec-11), and with only ``HB1xp67`` and ``HB2xp67`` the flow's own
-setup fell to +3.6 ps (rec-14). The top keeps plain buffers. Every other
+setup fell to +3.6 ps (rec-14). Release 1.2 kept plain buffers at the top (release
+1.2.2 frees the delay cells there too, section Delay cells at the top). Every other
 pattern stays barred: ``*x1p*`` and the remaining ``*xp*`` cells because no
 run has tried them (the netlists of synthesis are frozen with them barred),
 ``SDF*`` and ``ICG*`` because scan flops and clock gates come only from the
@@ -477,28 +482,55 @@ path better than sign-off, which is why its own reading stays within 15 ps.
 No fix was tried.
 
 
+Delay cells at the top (release 1.2.2)
+--------------------------------------
+
+Release 1.2 kept plain buffers for the top's hold repair, because the delay
+cells had cost the pass-through inputs setup while the route stage padded
+them on the placement's estimate (rec-11, rec-14). In release 1.2.1 the ECO
+pads those inputs on the extracted wires and keeps 43 ps of setup on the
+paths that it pads, so run hb-top-1 freed the delay cells at the top as
+well, on release 1.2.1's partitions:
+
+=================================== ================== ==================
+Figure                              Release 1.2.1      Release 1.2.2
+                                    (rec-25, cells-13) (hb-top-1, cells-14)
+=================================== ================== ==================
+Top's placed cells                  10,336             9,405
+Top's hold buffers                  1,731, 16.7%       1,020, 10.8%
+``rsb_in`` pads into ``u_rsb_west`` 816                304
+Top's setup rebuffers               2,402              2,084
+Whole block                         146,463            145,532
+Sign-off setup, hold at the top     +54.7 ps, +7.5 ps  +44.0 ps, +4.3 ps
+Sign-off setup moved, density       40.3 ps, 6.5 ps    30.7 ps, 2.9 ps
+0.45 against 0.47, and hold         (stab-12)          (stab-13)
+=================================== ================== ==================
+
+Of the 1,020 hold cells, 933 are delay cells (``HB1xp67`` 316, ``HB2xp67``
+200, ``HB3xp67`` 269, ``HB4xp67`` 148). The top's setup in sign-off fell by
+10.7 ps, to ``rsb_in`` into ``u_rsb_west``, and stays over release 1.1's
++40.4 ps. The ECO converged in its third round (second in rec-25).
+
 What stayed open
 ----------------
 
-Release 1.2.1 meets the power, the hold shares of both partitions, every
+Release 1.2.2 meets the power, the hold shares of both partitions, every
 setup floor and hold at every level. It misses three targets, each in
-``signoff/pending`` with its figure and cause: the placed cells (146,463
-against 145,000; 156,616 in release 1.2), the top's hold share (16.7%
+``signoff/pending`` with its figure and cause: the placed cells (145,532
+against 145,000; 156,616 in release 1.2), the top's hold share (10.8%
 against below 5%; 29.0% in release 1.2), and the stability of the top's
-timing in sign-off's reading (setup moved 40.3 ps between densities 0.45 and
-0.47, against 15 ps). Of the top's hold buffers, 816 pad ``rsb_in`` into the
-west edge stage: with the specification's minimum input budget of 0 each
-input needs about 28 ps at FF for the derate on the latency, and the ECO
-pads to 15 ps because sign-off clocks the top's registers later than the
-flow's extraction does.
+timing in sign-off's reading (setup moved 30.7 ps between densities 0.45 and
+0.47, against 15 ps). With the specification's minimum input budget of 0,
+each pad input needs about 28 ps at FF for the derate on the latency, and
+the ECO pads to 15 ps because sign-off clocks the top's registers later than
+the flow's extraction does.
 
-Not done in release 1.2.1: the estimator's branch balanced at a midpoint
+Not done in release 1.2.2: the estimator's branch balanced at a midpoint
 with its budget restated (review-2), a stronger root for the lane's tree,
 gating for the 914 idle ungated lane registers, the repair stages' timing
 with sign-off's port budgets at both corners in one session (ports-3 shows
-why one corner's budgets cannot stand for both), the top's delay cells on
-the pass-through inputs, and any analysis of crosstalk now that the top's
-cures are off.
+why one corner's budgets cannot stand for both), and any analysis of
+crosstalk now that the top's cures are off.
 
 
 Release 1.2 at its end

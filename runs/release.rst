@@ -13,7 +13,73 @@ Release     Commit    Run         Verdicts (lane, estimator, top)
 1.1         7ae842e   release-2   OPEN (mutants), PASS, OPEN (levels)
 1.2         e5d62fb   release-3   OPEN (mutants, goals), PASS, OPEN (levels)
 1.2.1       5d8b474   release-4   OPEN (mutants), PASS, OPEN (levels)
+1.2.2       136e81b   release-5   OPEN (mutants), PASS, OPEN (levels)
 =========== ========= =========== ======================================================
+
+Release 1.2.2
+-------------
+
+Run release-5 is ``make signoff`` in a fresh clone of commit 136e81b, with
+its ``build`` link pointed at an empty folder and the locked limits beside
+it; nothing was copied into it. Release 1.2.2 is commit 136e81b; the commits
+after it change only documents and records. It differs from release 1.2.1
+in the top's hold repair, which may now use the kit's delay cells, in a help
+line and in the make prerequisites that tie the top's stages to the
+partitions' timing views. The run synthesized and laid out the three levels
+from nothing, built the hand-off views (views-8), timed the block flat, ran
+the sign-off command on the two partitions side by side and then on the
+top, and ran the project's own checks. It took 1,997 s (33 min 17 s) of wall
+time and exited with 0 after ``signoff: 0 failed``.
+
+Its layouts are the same, byte for byte, as those of rec-25 (partitions) and
+hb-top-1 (top) in the working build. The sign-off runs signoff-lane-13,
+signoff-est-7 and signoff-top-16, made on those layouts with ``--record``,
+wrote the figures of ``runs/signoff.csv``.
+
+=============== ============================================================
+Level           Verdict of release-5
+=============== ============================================================
+``pnc_lane``    SIGNOFF OPEN: 28 checks pass; mutants open on its pending
+                ``tool:`` row (24 of 30 against 26, 20 of 20 control); the
+                goals pass, setup +49.4 ps against the +46.8 ps floor
+``pnc_est``     SIGNOFF PASS: 29 checks pass
+``mullano_pnc`` SIGNOFF OPEN: 29 checks pass; ``levels`` open for the lane
+=============== ============================================================
+
+The last lines of the run::
+
+   SIGNOFF OPEN pnc_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pnc_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN mullano_pnc (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+   signoff: 0 failed
+
+Each level's ``record`` check passed against the figures of the ``--record``
+runs (setup +49.4, +62.2 and +44.0 ps, hold +3.7, +5.0 and +4.3 ps, power
+35.5, 8.7 and 156.3 mW for the lane, the estimator and the top). The top's
+goals passed: 156.3 mW against at most 224 mW, and setup at SS of +44.0 ps
+against the +40.4 ps of release 1.1. The top's DRC and LVS, which its
+``--record`` run signoff-top-16 had failed on a GDS of the earlier top, pass
+here on the GDS that the run built.
+
+The own checks that ``make signoff`` runs beside the top's sign-off:
+
+========================= ================================================================
+Check                     Result
+========================= ================================================================
+``flat-timing-met``       setup met in both modes at SS and FF, with the port budgets
+                          counted as sign-off counts them; hold +7.4 ps at SS and +4.5 ps
+                          at FF
+``scan-sim``              12, 10 and 66 chains of the final netlists shift a walking one
+                          and pass
+``xcheck``                no control output unknown after reset, 13,992 edges checked
+``slvt-share``            8.1%, 17.5%, 15.7%, whole 10.3%
+``kept-cells``            the reset bypass gate is in the final netlist as an AND2x2
+``check-floorplan-LEVEL`` all passed at every level
+``model/evm_check.py``    -36.1 dB of added error at worst, against -25 dB
+========================= ================================================================
+
+The views that it built (views-8) are listed in the integration guide,
+section Views.
 
 Release 1.2.1
 -------------

@@ -274,3 +274,11 @@ spef-compare-1,2026-12-21,mullano_pnc,parasitics,,,,,,,,total capacitance of fou
 hb-top-1,2026-12-21,mullano_pnc,final,24.5,0.0,15.3,0,0,,9405,release 1.2.1's flow with the kit's delay cells freed for the top's hold repair: ECO in three rounds; 1020 hold buffers (HB1 316 HB2 200 HB3 269 HB4 148 BUFx2 71 BUFx4 16); rsb_in pads 304; whole block 145532 cells; sign-off --only slack: setup +44.0 ps hold +4.3 ps
 stab-13,2026-12-21,mullano_pnc,final,18.5,0.0,15.1,0,0,,10233,hb-top-1's flow at top density 0.47: final stage setup +18.5 hold +15.1 ps (6.0 and 0.2 ps from hb-top-1); sign-off --only slack: setup +13.3 ps on chs_tvalid into u_chs.u_word_gate and hold +1.4 ps (30.7 and 2.9 ps from hb-top-1)
 cells-14,2026-12-21,mullano_pnc,cell-classes,,,,,,,145532,make cell-classes on hb-top-1 with rec-25's partitions: lane 27682 (661 hold) est 25399 (442 hold) top 9405 (1020 hold); 4106 hold buffers and 20197 repair cells in all
+signoff-top-16,2026-12-21,mullano_pnc,signoff,44.0,0.0,4.3,,,1413.3,9405,full with --record on hb-top-1: 26 pass; drc and lvs failed on the GDS of the earlier top (make gds-mullano_pnc had not been run on this layout); only levels open otherwise; goals pass (156.29 mW and setup +44.0); drop 0.91% VDD 0.87% VSS; clock skew 51.1 ps; mutants 30 of 30 and 19 of 20
+flat-24,2026-12-21,mullano_pnc,flat,45.4,0.0,4.5,,,,,make flat-timing-met on hb-top-1: func setup +45.4 ps at SS (inside the estimator) and +222.1 at FF; hold +7.4 ps at SS (chs_tdest flags of the ingress) and +4.5 ps at FF (into the lanes' symbol memories); shift met with the same hold
+bus-report-7,2026-12-21,mullano_pnc,bus-report,,,,,,,,scripts/bus_report.py on hb-top-1's final DEF: wire of each bus by layer and station places
+views-8,2026-12-21,mullano_pnc,views,23.8,0.0,14.6,,,,,the make views step of release-5 on rec-25 and hb-top-1: 48 files; all 21 pairs of project and written constraints agree exactly; top func SS +23.8 on rsb_out[76] and FF hold +14.6 with the hand-off SDC
+views-check-4,2026-12-21,mullano_pnc,views-check,,,,,,,,make views-check on release-5's views (views-8): pass; 682 inputs and 645 outputs with arcs but the 27 unread and 12 constant bits; 1329 LEF pins on the DEF's boxes
+release-5,2026-12-21,pnc_lane,signoff,49.4,0.0,3.7,,0,4217.8,27682,make signoff in a fresh clone of 136e81b: OPEN; 28 pass; only mutants open (tool: row); layouts byte-identical to rec-25
+release-5,2026-12-21,pnc_est,signoff,62.2,0.0,5.0,,0,4091.8,25399,make signoff as above: PASS; 29 pass
+release-5,2026-12-21,mullano_pnc,signoff,44.0,0.0,4.3,,0,1413.3,9405,make signoff as above: OPEN; 29 pass; only levels open for the lane; drc and lvs pass; 156.3 mW; own checks all pass; 1997 s of wall time; layout byte-identical to hb-top-1

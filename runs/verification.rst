@@ -167,7 +167,8 @@ netlists, whose chains the clock tree stage reorders, release-3 shifted all
 
 On release 1.2.1's final netlists, with hold padded only to the margins and
 the partitions' and the top's hold ECOs, release-4 shifted all 12, 10 and 66
-chains and passed.
+chains and passed, and release-5 did the same on release 1.2.2's, whose top
+pads hold with the kit's delay cells.
 
 
 Unknown values
