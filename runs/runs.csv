@@ -282,3 +282,4 @@ views-check-4,2026-12-21,mullano_pnc,views-check,,,,,,,,make views-check on rele
 release-5,2026-12-21,pnc_lane,signoff,49.4,0.0,3.7,,0,4217.8,27682,make signoff in a fresh clone of 136e81b: OPEN; 28 pass; only mutants open (tool: row); layouts byte-identical to rec-25
 release-5,2026-12-21,pnc_est,signoff,62.2,0.0,5.0,,0,4091.8,25399,make signoff as above: PASS; 29 pass
 release-5,2026-12-21,mullano_pnc,signoff,44.0,0.0,4.3,,0,1413.3,9405,make signoff as above: OPEN; 29 pass; only levels open for the lane; drc and lvs pass; 156.3 mW; own checks all pass; 1997 s of wall time; layout byte-identical to hb-top-1
+ci-13,2026-12-21,mullano_pnc,ci,,,,,,,,.ci/run in a fresh clone of 24449fb with an empty HOME: 15 passed and 0 failed in 2 min 53 s
