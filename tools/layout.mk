@@ -247,6 +247,10 @@ ECO_ROUNDS := 4
 
 # The router's own settings of the top's repair, route and ECO stages
 TOP_ROUTER_SETTINGS := tools/top_router.tcl
+# The tree builder's own options for the top's own tree: balanced for skew alone, as in the
+# partitions. Timing-driven, it skews port registers on purpose, and sign-off counts the port
+# budgets from their mean arrival (runs stab-13, tree-top-1, stab-14; recovery record)
+TOP_CTS_ARGS := -no_timing
 
 top_env = $(call layout_env,mullano_pnc,$(1),$(2),$(3)) \
 	TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
@@ -256,7 +260,8 @@ top_env = $(call layout_env,mullano_pnc,$(1),$(2),$(3)) \
 	BLOCK_LIBS_SS="$(TOP_VIEWS_SS)" \
 	BLOCK_LIBS_FF="$(TOP_VIEWS_FF)" \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS)
+	ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
+	TOP_CTS_ARGS="$(TOP_CTS_ARGS)"
 
 # Run one top stage; $(1) script, $(2) input database, $(3) output file, $(4) stage name, $(5) mode
 top_run = mkdir -p $(top_dir)/logs && \
@@ -274,6 +279,7 @@ top_inputs.7_clock = $(top_dir)/6_placed.odb flow/mullano_pnc/clock.tcl flow/sca
 top_inputs.8_repaired = $(top_dir)/7_clock.odb flow/mullano_pnc/repair.tcl $(top_timed) $(TOP_ROUTER_SETTINGS)
 top_inputs.9_routed = $(top_dir)/8_repaired.odb flow/mullano_pnc/route.tcl $(top_timed) $(TOP_ROUTER_SETTINGS)
 top_inputs.10_eco = $(top_dir)/9_routed.odb flow/mullano_pnc/eco.tcl $(top_timed) $(TOP_ROUTER_SETTINGS)
+top_settings.7_clock = $(TOP_CTS_ARGS)
 top_settings.8_repaired = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS)
 top_settings.9_routed = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS) $(TOP_ROUTE_HOLD_MARGIN)
 top_settings.10_eco = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_STOP) $(ECO_ROUNDS)
