@@ -110,13 +110,17 @@ if {[lsort [dict keys $partition_pins]] ne [lsort $partitions]} {
 }
 
 # Build the trees of the top's own registers on both clocks, gated branches balanced
-# against the rest
+# against the rest, and balanced for skew alone, without skew on purpose for the data paths
+# (the tree builder's options in TOP_CTS_ARGS). Sign-off counts every port budget from the
+# registers' mean arrival, so skew on purpose at a port register moves that port's slack, and
+# it follows the placement: a tree built for the data paths had 31 to 75 ps of skew, and
+# sign-off's setup moved 30.7 ps between densities 0.45 and 0.47 (runs hb-top-1 and stab-13).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set trunk_cell BUFx12f_ASAP7_75t_L
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $trunk_cell \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 20 -apply_ndr none
+  -max_skew 20 -apply_ndr none {*}$::env(TOP_CTS_ARGS)
 set_propagated_clock [all_clocks]
 set own_roots [lmap iterm [$port_net getITerms] {$iterm getInst}]
 
