@@ -40,6 +40,60 @@ proc repair_hold {margin} {
   set_dont_use $::hold_cells
 }
 
+# Put the buffers that repair adds between a port and a station's registers into the station's
+# group. Legalization keeps every cell outside a region unless it is in the region's group, and
+# repair adds a buffer to a group only where it drives a member: the west stage's port buffers
+# stood in a 0.5 um column at the die's edge, and 118 hold buffers between rsb_in and those port
+# buffers landed above or below the station, up to 38 um from their pins, where they read 47 ps
+# more hold at FF than the margin and cost the port paths up to 30 ps of setup (run stab-15).
+# Only such chains join: with every buffer next to a member joined, the repeaters of the buses
+# between stations moved into one station's box and missed setup by 396 ps (run groups-1).
+proc join_station_groups {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set chain {}
+    set group NULL
+    while {1} {
+      set ends {}
+      foreach iterm [$net getITerms] {
+        if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+          lappend ends $iterm
+        }
+      }
+      if {[llength $ends] != 1} {
+        break
+      }
+      set inst [[lindex $ends 0] getInst]
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL"} {
+        set group [$inst getGroup]
+        break
+      }
+      if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || ![regexp {^(BUF|HB)} [$master getName]]} {
+        break
+      }
+      lappend chain $inst
+      set next [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+      set net [[$inst findITerm $next] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+    if {$group ne "NULL"} {
+      foreach inst $chain {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "stations: $joined port buffers joined their station's group"
+}
+
 # Return the clock tree delay inside a partition from its timing view (side min or max), for a
 # rising edge with the given slew at its clock pin, in ps
 proc partition_insertion {view_file side slew} {

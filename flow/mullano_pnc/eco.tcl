@@ -73,6 +73,7 @@ proc route_changes {block before {cells {}}} {
       lappend locked $inst
     }
   }
+  join_station_groups
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

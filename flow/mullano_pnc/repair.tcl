@@ -45,6 +45,7 @@ repair_hold 5
 read_mode func
 
 # Legalize and join the new cells' supplies
+join_station_groups
 detailed_placement
 check_placement
 global_connect

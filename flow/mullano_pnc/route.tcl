@@ -59,6 +59,7 @@ read_mode layout
 set_false_path -hold -from [get_ports rsb_in*]
 repair_hold $::env(TOP_ROUTE_HOLD_MARGIN)
 read_mode func
+join_station_groups
 detailed_placement
 check_placement
 global_connect
