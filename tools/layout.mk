@@ -233,15 +233,14 @@ TOP_BLOCK_GDS ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/fi
 
 top_dir := $(call layout_dir,mullano_pnc)
 # Hold margin of the top's route stage on the placement's estimate, and of the ECO on the
-# routed top, in ps, each from a measured difference (partition back end document). Sign-off
-# read the top's own registers' clock 9.7 ps later at FF than the ECO's extraction does, 3% over
-# fourteen levels of the tree, and the partitions' hops into the stations 9.6 ps worse (run hold-6)
-# and 12.8 ps worse at density 0.47 (stab-11). Until the ECO padded only the ends under its margin,
-# its other pads hid this. The ECO stops once hold reaches ECO_HOLD_STOP, which covers the 12.8 ps,
-# and pads 2 ps further, since a reroute can take an end below its margin again.
+# routed top, in ps, each from a measured difference (partition back end document). The ECO times
+# the wires that OpenROAD extracts from the DEF, as sign-off does, so its reading is sign-off's: it
+# stops once hold reaches ECO_HOLD_STOP and pads 2 ps further, since a reroute can take an end
+# below its margin again. With the router's own extraction sign-off read the top's hold 9.7 to
+# 14 ps lower (runs hold-6, stab-11, ties-2), and the margins were 15 and 13 ps.
 TOP_ROUTE_HOLD_MARGIN := 10
-ECO_HOLD_MARGIN := 15
-ECO_HOLD_STOP := 13
+ECO_HOLD_MARGIN := 5
+ECO_HOLD_STOP := 3
 # Rounds of the ECO at most; each later round repairs on the wires that the one before routed
 ECO_ROUNDS := 4
 
@@ -261,7 +260,8 @@ top_env = $(call layout_env,mullano_pnc,$(1),$(2),$(3)) \
 	BLOCK_LIBS_FF="$(TOP_VIEWS_FF)" \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
-	TOP_CTS_ARGS="$(TOP_CTS_ARGS)"
+	TOP_CTS_ARGS="$(TOP_CTS_ARGS)" \
+	EXTRACT_COMMAND="openroad -no_splash -no_init -threads $(LAYOUT_THREADS) -exit flow/extract.tcl"
 
 # Run one top stage; $(1) script, $(2) input database, $(3) output file, $(4) stage name, $(5) mode
 top_run = mkdir -p $(top_dir)/logs && \
@@ -278,12 +278,12 @@ top_timed = flow/mullano_pnc/corners.tcl flow/mullano_pnc/latency.tcl constraint
 top_inputs.7_clock = $(top_dir)/6_placed.odb flow/mullano_pnc/clock.tcl flow/scan_order.tcl $(top_timed)
 top_inputs.8_repaired = $(top_dir)/7_clock.odb flow/mullano_pnc/repair.tcl $(top_timed) $(TOP_ROUTER_SETTINGS)
 top_inputs.9_routed = $(top_dir)/8_repaired.odb flow/mullano_pnc/route.tcl $(top_timed) $(TOP_ROUTER_SETTINGS)
-top_inputs.10_eco = $(top_dir)/9_routed.odb flow/mullano_pnc/eco.tcl $(top_timed) $(TOP_ROUTER_SETTINGS)
+top_inputs.10_eco = $(top_dir)/9_routed.odb flow/mullano_pnc/eco.tcl $(top_timed) $(TOP_ROUTER_SETTINGS) flow/extract.tcl
 top_settings.7_clock = $(TOP_CTS_ARGS)
 top_settings.8_repaired = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS)
 top_settings.9_routed = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS) $(TOP_ROUTE_HOLD_MARGIN)
 top_settings.10_eco = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_STOP) $(ECO_ROUNDS)
-top_inputs.final = $(top_dir)/10_eco.odb flow/mullano_pnc/final.tcl $(top_timed)
+top_inputs.final = $(top_dir)/10_eco.odb flow/mullano_pnc/final.tcl $(top_timed) flow/extract.tcl
 top_inputs.final_func = $(top_dir)/final.odb $(top_dir)/final.spef flow/mullano_pnc/final_timing.tcl $(top_timed)
 top_inputs.final_shift = $(top_inputs.final_func)
 
