@@ -40,10 +40,17 @@ proc signal_nets {block} {
   }
   return $nets
 }
-# Time on extracted wires, one read for each corner
+# Time on extracted wires, one read for each corner. OpenROAD extracts them from the DEF, as
+# sign-off does: the router's own extraction clocked the top's registers 9.7 to 14 ps earlier at
+# FF than sign-off (runs hold-6, stab-11, ties-2), and the same timer read sign-off's hold with
+# sign-off's parasitics (run rc-check-2).
 proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
-  write_spef $::env(RESULTS_DIR)/$name.spef
+  set def $::env(RESULTS_DIR)/$name.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
+  exec {*}$::env(EXTRACT_COMMAND) > $::env(RESULTS_DIR)/logs/extract_$name.log 2>@1
+  file delete $def
   foreach corner {ss ff} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }

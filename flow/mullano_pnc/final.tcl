@@ -40,8 +40,9 @@ foreach vt {R L SL} {
 }
 write_verilog -remove_cells $physical $results/final.v
 
-# Extract once; the kit has one set of rules, which serves both corners. Shorts that the
-# router left only warn here, so that flat timing can run; the route report counts them.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
-write_spef $results/final.spef
+# Extract once from the DEF with OpenROAD, as sign-off does; the kit has one set of rules,
+# which serves both corners
+set ::env(EXTRACT_DEF) $results/final.def
+set ::env(EXTRACT_SPEF) $results/final.spef
+exec {*}$::env(EXTRACT_COMMAND) > $results/logs/extract_final.log 2>@1
 puts "final: database, DEF, netlist and parasitics written"

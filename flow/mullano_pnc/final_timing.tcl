@@ -2,7 +2,10 @@
 
 read_db $::env(IN_DB)
 source $::env(FLOW_DIR)/mullano_pnc/corners.tcl
-read_spef $::env(RESULTS_DIR)/final.spef
+# Read the wires for each corner
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/final.spef
+}
 set ::clock_tree_built 1
 read_mode $::env(SIGNOFF_MODE)
 
