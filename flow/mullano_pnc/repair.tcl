@@ -31,16 +31,18 @@ read_mode shift
 # Repair hold of the synchronous shift paths, then setup and the other hold at both corners.
 # The input ports and the crossings need more hold buffers than the default cap of a fifth of
 # the cells, at which the repair stopped with hold still missed.
-# The pass-through inputs are left to the ECO, which pads them on the extracted wires. This
-# estimate read their hold at FF 30 to 40 ps worse than the extracted wires do, and the pads that
-# it asked for stood 23 to 47 ps over the margin at the end (run hold-2). The exclusion holds for
-# this session's repair alone; the constraints, the later stages and sign-off time these paths.
-set_false_path -hold -from [get_ports rsb_in*]
+# The input ports are left to the ECO, which pads them on the extracted wires. This estimate read
+# the pass-through inputs' hold at FF 30 to 40 ps worse than the extracted wires do, and the pads
+# that it asked for stood 23 to 47 ps over the margin at the end (run hold-2); three pads on
+# chs_tdest[1] stood 22 ps over it and left the input +24.3 ps of setup in sign-off (run stab-25).
+# The exclusion holds for this session's repair alone; the constraints, the later stages and
+# sign-off time these paths.
+set_false_path -hold -from [all_inputs -no_clocks]
 repair_hold 10
 read_mode func
 repair_timing -setup -setup_margin 10
 read_mode layout
-set_false_path -hold -from [get_ports rsb_in*]
+set_false_path -hold -from [all_inputs -no_clocks]
 repair_hold 5
 read_mode func
 

@@ -43,20 +43,20 @@ estimate_parasitics -global_routing
 # routes put the top's own clock 35 to 40 ps late, and most of the hold buffers that eco-4's
 # route stage added against them were not needed on the final wires. The margin covers the
 # largest drop of an end's hold slack from the placement's estimate to the extracted wires.
-# As in the repair stage, the pass-through inputs are left to the ECO (run hold-2).
+# As in the repair stage, the input ports are left to the ECO (runs hold-2 and stab-25).
 global_route -start_incremental
 free_test_controls
 repair_design
 estimate_parasitics -placement
 read_mode shift
-set_false_path -hold -from [get_ports rsb_in*]
+set_false_path -hold -from [all_inputs -no_clocks]
 repair_hold $::env(TOP_ROUTE_HOLD_MARGIN)
 estimate_parasitics -global_routing
 read_mode func
 repair_timing -setup -setup_margin 5
 estimate_parasitics -placement
 read_mode layout
-set_false_path -hold -from [get_ports rsb_in*]
+set_false_path -hold -from [all_inputs -no_clocks]
 repair_hold $::env(TOP_ROUTE_HOLD_MARGIN)
 read_mode func
 join_station_groups
