@@ -234,13 +234,16 @@ TOP_BLOCK_GDS ?= $(foreach block,$(LAYOUT_BLOCKS),$(call layout_dir,$(block))/fi
 top_dir := $(call layout_dir,mullano_pnc)
 # Hold margin of the top's route stage on the placement's estimate, and of the ECO on the
 # routed top, in ps, each from a measured difference (partition back end document). The ECO times
-# the wires that OpenROAD extracts from the DEF, as sign-off does, so its reading is sign-off's: it
-# stops once hold reaches ECO_HOLD_STOP and pads 2 ps further, since a reroute can take an end
-# below its margin again. With the router's own extraction sign-off read the top's hold 9.7 to
-# 14 ps lower (runs hold-6, stab-11, ties-2), and the margins were 15 and 13 ps.
+# the wires that OpenROAD extracts from the DEF, as sign-off does, so its reading of the top alone
+# is sign-off's (run ext-1). Flat timing counts the input ports' budgets from a reference register
+# that can sit in a partition, and read their hold up to 7.7 ps below the top alone when the ECO
+# stopped at 3 ps (chs_tuser[2] at -4.1 ps, run flat-25). The ECO stops once hold reaches
+# ECO_HOLD_STOP, which covers that, and pads 2 ps further, since a reroute can take an end below
+# its margin again. With the router's own extraction sign-off read the top's hold 9.7 to 14 ps
+# lower (runs hold-6, stab-11, ties-2), and the margins were 15 and 13 ps.
 TOP_ROUTE_HOLD_MARGIN := 10
-ECO_HOLD_MARGIN := 5
-ECO_HOLD_STOP := 3
+ECO_HOLD_MARGIN := 12
+ECO_HOLD_STOP := 10
 # Rounds of the ECO at most; each later round repairs on the wires that the one before routed
 ECO_ROUNDS := 4
 
