@@ -117,8 +117,8 @@ proc route_changes {block before {cells {}}} {
   }
 }
 
-# Round 1: mend slew and load, then hold on the extracted wires, with a margin for what
-# sign-off's extraction reads differently, then setup with 20 ps to spare for the detours of
+# Round 1: mend slew and load, then hold on the extracted wires, with a margin for the reference
+# that flat timing counts the input budgets from, then setup with 20 ps to spare for the detours of
 # the reroute that follows, and hold once more in the layout mode,
 # which times the scan paths as well. Shift goes first, since a later read keeps an earlier one's exceptions.
 # The route stage repairs no hold, because its global routes put the top's own clock 35 to 40 ps
@@ -222,8 +222,8 @@ for {set round 2} {1} {incr round} {
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
   set limit_misses [regexp -all {VIOLATED} $limits]
   puts "eco: round $round, $limit_misses pins over their slew or load limit"
-  # Stop only with hold at or over ECO_HOLD_STOP, the difference by which sign-off reads the
-  # top's hold worse than this extraction; a reroute can take an end below its margin again.
+  # Stop only with hold at or over ECO_HOLD_STOP, the difference by which flat timing reads the
+  # input ports' hold worse than the top alone; a reroute can take an end below its margin again.
   if {$setup >= 15 && $hold >= $::env(ECO_HOLD_STOP) && $limit_misses == 0} {
     break
   }
