@@ -2,20 +2,20 @@ name,figure,value
 mullano_pnc,bench_fold,4
 mullano_pnc,bench_rsb_latency,6
 mullano_pnc,bench_symbol_cycles,3168
-mullano_pnc,cell_area_um2,1413.27
+mullano_pnc,cell_area_um2,1372.77
 mullano_pnc,core_area_um2,86503.4
 mullano_pnc,die_area_um2,86503.4
 mullano_pnc,excepted_endpoints,1224
 mullano_pnc,exceptions,15
-mullano_pnc,hold_slack_ns,0.004293
+mullano_pnc,hold_slack_ns,0.012046
 mullano_pnc,max_delays_ns,12.6667
 mullano_pnc,period_ns,0.8889
-mullano_pnc,power_mw,156.295
-mullano_pnc,setup_slack_ns,0.043968
+mullano_pnc,power_mw,155.936
+mullano_pnc,setup_slack_ns,0.083266
 mullano_pnc,symbol_cycles_per_fold,792
 mullano_pnc,synth_cells,4472
 mullano_pnc,timed_endpoints,14665
-mullano_pnc,wire_length_um,296322
+mullano_pnc,wire_length_um,278544
 pnc_est,bench_fold,4
 pnc_est,bench_rsb_latency,6
 pnc_est,bench_symbol_cycles,3168
@@ -34,7 +34,7 @@ pnc_est,timed_endpoints,20912
 pnc_est,wire_length_um,158895
 pnc_lane,bench_fold,4
 pnc_lane,bench_symbol_cycles,3168
-pnc_lane,cell_area_um2,4217.82
+pnc_lane,cell_area_um2,4212.4
 pnc_lane,core_area_um2,15240.2
 pnc_lane,die_area_um2,15240.2
 pnc_lane,excepted_endpoints,0
@@ -42,8 +42,8 @@ pnc_lane,exceptions,2
 pnc_lane,hold_slack_ns,0.003669
 pnc_lane,period_ns,0.8889
 pnc_lane,power_mw,35.4573
-pnc_lane,setup_slack_ns,0.049408
+pnc_lane,setup_slack_ns,0.049399
 pnc_lane,symbol_cycles_per_fold,792
 pnc_lane,synth_cells,23588
 pnc_lane,timed_endpoints,22904
-pnc_lane,wire_length_um,205146
+pnc_lane,wire_length_um,204985
