@@ -10,30 +10,33 @@ clock trunk and the rails of the top's own cells.
 
 The figures come from these runs:
 
-* hb-top-1, the top's back end of release 1.2.2 on its final partitions
-  (rec-25), made with ``make route-mullano_pnc``. The top is placed at a
-  density of 0.45 with the stations of section Stations held to regions, its ``clk``
-  trunk is balanced to the partitions' mean register latency, hold is
+* ext-3, the top's back end of release 1.2.3 on its final partitions (the
+  lane of ties-2 and the estimator of rec-25), made with ``make
+  route-mullano_pnc``. The top is placed at a density of 0.45 with the
+  stations of section Stations held to regions. Its own clock tree is
+  balanced for skew alone, as the partitions' trees are, and its ``clk``
+  trunk is balanced to the partitions' mean register latency. Hold is
   repaired before routing on the placement's estimate with a 10 ps margin,
-  except on the pass-through inputs, and the ECO stage (``10_eco``) trims
-  the trunk and repairs timing on the extracted wires, hold to a 15 ps
-  margin, until setup at SS has 15 ps to spare and hold at FF 13 ps. Hold
-  repair may use the kit's delay cells, and the router's crosstalk
-  repeaters are off at the top. Its M7 supply straps
-  stand 5.4 um apart, with two more ground straps over the east strip
-  (section Supply grid).
-* bus-report-7, ``scripts/bus_report.py`` on hb-top-1's final DEF, which
+  except on the input ports, and the ECO stage (``10_eco``) trims the trunk
+  and repairs timing on the wires that OpenROAD extracts from the DEF, hold
+  to a 12 ps margin, until setup at SS has 15 ps to spare and hold at FF
+  10 ps. Hold repair may use the kit's delay cells, and the router's
+  crosstalk repeaters are off at the top. Its M7 supply straps stand 5.4 um
+  apart, with two more ground straps over the east strip (section Supply
+  grid).
+* bus-report-8, ``scripts/bus_report.py`` on ext-3's final DEF, which
   gives the station places and the wire of each bus by layer.
-* flat-24, flat timing of hb-top-1 with both partitions (``make
+* flat-26, flat timing of ext-3 with both partitions (``make
   flat-timing``). Its ``[hops]`` section gives the worst slack of every hop
   and its ``[clock]`` section the mean clock arrival of each partition's
   registers.
 * sim-unit-4, the bus-unit testbench ``top_bus_tb`` on the final RTL
   (``make sim-unit-top_bus_tb``, 689 checks passed), and the workload run of
   the top testbench in the sign-off run signoff-est-4.
-* signoff-top-16, the sign-off run of hb-top-1, which gives the static
-  drop of each rail (section Supply grid), and release-5, which judged the
-  same layout in full.
+* signoff-top-18, the sign-off run of ext-3 after the partitions' own runs
+  signoff-lane-16 and signoff-est-8, which gives the top's timing, clock
+  skew, power and static drop. The release run release-6 judges the same
+  layouts in full.
 
 
 Buses
@@ -73,7 +76,8 @@ clock            1     ``clk`` trunk in the south channel (section
 The bus-unit testbench measured 3 cycles of gather and broadcast latency for
 every lane, port register to port register, and 6 cycles of pass-through
 latency edge to edge (sim-unit-4). The workload run of the top testbench
-reads the same 6 cycles (``bench_rsb_latency`` in signoff-est-4). The
+reads the same 6 cycles (``bench_rsb_latency`` in signoff-est-4 and
+signoff-top-18). The
 latencies marked RTL are counted from the RTL and were not measured by a
 run. The channel-write latency counts the ingress register, the stations
 and the lane's or estimator's input register. It has no bound, because
@@ -90,28 +94,28 @@ regions, as are each carrier's port gates and its port-gate register
 ``u_rst.port_open[c]`` (*Floorplan*, section Running the flow). The
 broadcast and channel-write stations, the ingress, the register block and
 the clock-domain crossing are left to the placer. The table gives the
-region of each held station (the placement log of hb-top-1) and the x and y
-of 90% of each station's cells (bus-report-7), in um. The estimator
+region of each held station (the placement log of ext-3) and the x and y
+of 90% of each station's cells (bus-report-8), in um. The estimator
 spans x = 228.1 to 281.2 um, lane 1 ends at 223.8 um, lane 2 begins at
 285.6 um and lane 3 at 391.4 um.
 
 ============== ===== ============== ============== ===============================
 Station        Cells x              y              Region (x by y)
 ============== ===== ============== ============== ===============================
-``u_gather0``  54    155.7 to 167.2 5.4 to 8.6     144.4 to 168.4 by 5.3 to 9.5
-``u_gather1``  55    198.3 to 220.5 5.7 to 8.6     197.7 to 221.7 by 5.3 to 9.5
-``u_gather2``  55    280.1 to 291.2 5.4 to 8.6     279.7 to 303.7 by 5.3 to 9.5
-``u_gather3``  54    332.7 to 344.6 5.7 to 8.6     332.3 to 356.3 by 5.3 to 9.5
-``u_bcast``    103   237.8 to 256.6 161.5 to 170.6 placer
-``u_chs``      403   3.7 to 133.1   161.2 to 170.9 placer
+``u_gather0``  54    155.7 to 167.2 5.4 to 8.6     144.9 to 168.9 by 5.3 to 9.5
+``u_gather1``  55    198.3 to 220.5 5.7 to 8.6     198.0 to 222.0 by 5.3 to 9.5
+``u_gather2``  55    280.1 to 291.2 5.4 to 8.6     279.9 to 303.9 by 5.3 to 9.5
+``u_gather3``  54    332.7 to 344.6 5.7 to 8.6     332.7 to 356.7 by 5.3 to 9.5
+``u_bcast``    103   237.8 to 256.6 161.2 to 170.6 placer
+``u_chs``      402   3.6 to 133.1   161.2 to 170.9 placer
 ``u_chw_west`` 158   34.1 to 131.3  161.7 to 170.4 placer
 ``u_chw_east`` 80    143.7 to 204.9 161.5 to 168.2 placer
 ``u_rsb_west`` 272   1.8 to 13.4    44.3 to 80.7   0.5 to 15.9 by 22.9 to 103.0
 ``u_rsb_east`` 272   494.0 to 500.9 42.9 to 81.0   493.4 to 502.5 by 22.9 to 103.0
-``u_rst``      25    5.4 to 439.9   7.8 to 167.4   ``port_open`` registers in the
+``u_rst``      25    5.4 to 363.3   7.6 to 167.4   ``port_open`` registers in the
                                                    north port-gate regions
-``u_cdc``      1,248 112.9 to 352.8 162.0 to 170.9 placer
-``u_ahb``      181   139.9 to 215.6 166.6 to 171.2 placer
+``u_cdc``      1,247 113.3 to 352.7 162.0 to 170.9 placer
+``u_ahb``      182   139.5 to 215.6 166.3 to 171.2 placer
 ============== ===== ============== ============== ===============================
 
 Each gather region is 24 um wide and centred halfway between lane *c*'s
@@ -127,6 +131,15 @@ height, the boxes of ``u_gather0`` and carrier 1's port gates met in x, and
 its sign-off run (signoff-top-7, stopped) found three cells outside their
 regions.
 
+The buffers that repair puts between a port and a held station's registers
+join that station's placement group, so the port buffers and their hold
+cells are placed inside the station's region next to their pins. Without
+this, the ECO's two hold cells on ``rsb_in[151]`` stood 38 um from their
+port and register, outside the west stage's region (stab-15). Only such
+chains join, because with every buffer next to a station joined, the
+repeaters of the buses between stations moved into the stations' boxes and
+the repair stage missed setup by 396 ps (groups-1).
+
 The edge stages' regions fill the west and east strips in x and reach 20 um
 beyond the bus pins (y = 42.9 to 83.0 um) to the north and south. Held to
 the pins' span alone, in top-route-5, the east stage and its hold buffers
@@ -136,8 +149,9 @@ sign-off run of that layout (signoff-top-8, stopped) read a static drop of
 full height, in top-route-6, the stages' wires crowded the strips, and the
 run was stopped with 33,036 routing violations (run record *Closure*,
 section Final layouts). The east stage's region still lies wholly east of
-that column, and the drop there is still over its limit (section Supply
-grid).
+that column, and the top's worst drop on both rails lies at clock buffers
+in the east strip, within its limit for the top's own cells (section
+Supply grid).
 
 ``u_chw_east`` still sits over lane 1 rather than between lanes 2 and 3, and
 the register block and the crossing unit (``u_cdc``, ``u_ahb``) are placed
@@ -167,55 +181,61 @@ stub from the channel.
 The north channel carries the broadcast, channel-write, configuration and
 status buses side by side and is 11.822 um wide. The east strip, 10.044 um
 wide, holds the east bus stage between ``u_lane3``'s outputs and the ports.
-Hb-top-1 ended global routing without overflow, before and after the repair
+Ext-3 ended global routing without overflow, before and after the repair
 on its wires, and detailed routing with no violation.
 
-The ECO stage then works on the extracted wires. Its first round pads each
-partition's branch of the ``clk`` trunk that the extracted wires leave early
-(section Clock), repairs slew and load, hold with a 15 ps margin, and setup
-with 20 ps to spare for the reroute. The hold repair pads only the ends
-under its margin, the pass-through inputs among them, which the stages
-before it leave alone because the placement's estimate read their hold 30
-to 40 ps worse than the extracted wires. Every later round starts from the
-rerouted wires and stops the ECO once setup at SS has 15 ps to spare, hold
-at FF 13 ps and no pin is over its slew or load limit. The hold figures
-cover sign-off, which clocks the top's own registers 9.7 to 12.8 ps later at
-FF than this extraction (run record *Area and power recovery*). The 15 ps of
-setup were kept for flat timing, which on top-route-4 read ``rsb_out[181]``
-at -15.6 ps where the ECO read +3.2 ps (flat-14); flat timing now counts the
-port budgets as sign-off does. In hb-top-1 the ECO routed again the 1,233
-nets that its first round had changed, with no violation left; its second
-round read hold at FF at 5.7 ps, under the 13 ps at which it stops, and its
-third, after 10 more nets, met setup at SS by 24.5 ps and hold at FF by
-15.3 ps with no pin over its slew or load limit.
+The ECO stage then works on the wires that OpenROAD extracts from the DEF,
+exactly as sign-off extracts them, and the final stage reads the same
+extraction, so the final stage's hold is sign-off's. The ECO's first round
+pads each partition's branch of the ``clk`` trunk that the extracted wires
+leave early (section Clock), repairs slew and load, hold with a 12 ps
+margin, and setup with 20 ps to spare for the reroute. The hold of every
+input port is left to this round. The placement's estimate read the
+pass-through inputs' hold at FF 30 to 40 ps worse than the extracted wires
+(hold-2), and at density 0.43 three pads that the route stage put on
+``chs_tdest[1]`` stood 22 ps over the margin and left that input 24.3 ps of
+setup in sign-off (stab-25). Every later round starts from the rerouted
+wires and stops the ECO once setup at SS has 15 ps to spare, hold at FF
+10 ps and no pin is over its slew or load limit.
 
-Wire of each bus in hb-top-1, by layer (bus-report-7, um):
+The hold margins are kept for flat timing, which counts an input port's
+budget from a reference register that can sit in a partition. With the ECO
+stopping at 3 ps, flat timing read the input ports' hold up to 7.7 ps below
+the top alone, -4.1 ps on ``chs_tuser[2]`` (flat-25). The 15 ps of setup
+were kept for flat timing too, which on top-route-4 read ``rsb_out[181]`` at
+-15.6 ps where the ECO read +3.2 ps (flat-14). In ext-3 the ECO routed
+again the 1,190 nets that its first round had changed, with no violation
+left. Its second round read hold at FF at 7.8 ps, under the 10 ps at which
+it stops, and its third, after 12 more nets, met setup at SS by 42.4 ps and
+hold at FF by 12.1 ps with no pin over its slew or load limit.
+
+Wire of each bus in ext-3, by layer (bus-report-8, um):
 
 ============= ===== ===== ===== ===== ===== ===== =====
 Bus           Nets  M2    M3    M4    M5    M6    M7
 ============= ===== ===== ===== ===== ===== ===== =====
-gather        432   3,647 377   9,004 859   5,942 270
-broadcast     493   5,661 1,198 8,142 2,180 7,585 702
-channel write 344   6,740 1,373 6,588 1,387 5,286 529
-free flags    24    569   102   387   129   200   22
-configuration 72    1,122 197   1,035 277   569   46
-status        320   2,637 544   5,980 1,710 2,624 266
-pass-through  1,632 671   827   2,805 1,620 6,728 2,106
-reset copies  5     2     5     25    4     59    4
-clock         5     0     0     3     18    0     0
+gather        432   5,765 486   9,311 771   3,798 219
+broadcast     493   6,633 1,299 7,976 2,014 6,470 551
+channel write 342   6,396 1,278 7,273 1,226 4,489 449
+free flags    24    532   103   453   120   301   44
+configuration 72    849   183   1,048 274   873   102
+status        320   3,344 590   5,626 1,705 2,240 184
+pass-through  1,632 474   192   3,096 360   6,805 16
+reset copies  5     15    4     37    5     60    3
+clock         5     0     0     2     18    0     0
 ============= ===== ===== ===== ===== ===== ===== =====
 
 The nets are those that reach the partitions' pins of each bus. The
-pass-through bus crosses the 4.32 um gaps on M6, at the height of its pins.
-The other buses leave the partitions on M5 and run along the channels on M2,
-M4 and M6, with 1,839 um on M7 beside the pass-through bus's 2,106 um. Where
-on the die a bus's wire lies was not examined.
+pass-through bus crosses the 4.32 um gaps on M6, at the height of its pins,
+and all but 16 um of its wire stays off M7. The other buses leave the
+partitions on M5 and run along the channels on M2, M4 and M6, with 1,552 um
+on M7 in all. Where on the die a bus's wire lies was not examined.
 
 
 Hop timing
 ----------
 
-Flat timing (flat-24) links the final netlists of the top and of both
+Flat timing (flat-26) links the final netlists of the top and of both
 partitions, reads the top's parasitics and one set for each partition
 instance, and times every path across the levels with the top's
 constraints, one corner a session, with the port budgets counted as
@@ -225,57 +245,57 @@ the ``func`` mode.
 ================================================ ======== ======== ======== ========
 Hop                                              Setup SS Hold SS  Setup FF Hold FF
 ================================================ ======== ======== ======== ========
-gather, lane 0 to ``u_gather0``                  344.9    87.6     610.0    24.9
-gather, ``u_gather0`` to estimator               311.0    143.9    580.6    92.3
-gather, lane 1 to ``u_gather1``                  486.1    69.4     677.9    16.8
-gather, ``u_gather1`` to estimator               361.7    94.1     596.2    62.3
-gather, lane 2 to ``u_gather2``                  481.0    71.1     677.7    14.4
-gather, ``u_gather2`` to estimator               403.7    126.6    614.0    78.8
-gather, lane 3 to ``u_gather3``                  349.2    78.7     614.6    17.8
-gather, ``u_gather3`` to estimator               264.0    160.1    556.7    99.9
-broadcast, estimator to ``u_bcast``              415.6    66.9     626.2    14.8
-broadcast, ``u_bcast`` to lane 0                 119.4    222.0    438.4    102.6
-broadcast, ``u_bcast`` to lane 1                 253.6    190.6    522.3    75.6
-broadcast, ``u_bcast`` to lane 2                 248.4    170.8    525.0    94.0
-broadcast, ``u_bcast`` to lane 3                 186.3    226.2    493.1    129.7
-channel write, ingress to ``u_chw_west``         627.8    43.3     749.0    16.0
-channel write, ``u_chw_west`` to ``u_chw_east``  392.2    105.9    623.6    41.7
-channel write, ``u_chw_west`` to lane 0          286.2    112.5    591.9    37.1
-channel write, ``u_chw_west`` to lane 1          237.3    190.5    555.6    66.4
-channel write, ``u_chw_east`` to lane 2          290.8    225.3    535.4    109.2
-channel write, ``u_chw_east`` to lane 3          178.3    281.0    482.0    146.1
-channel write, ``u_chw_east`` to estimator       320.1    179.9    557.8    90.4
-free flags, lane 0 to ingress                    524.6    76.9     683.5    38.0
-free flags, lane 1 to ingress                    600.1    45.8     725.2    19.5
-free flags, lane 2 to ingress                    451.0    142.3    649.2    82.3
-free flags, lane 3 to ingress                    341.9    262.7    576.5    144.7
-free flags, estimator to ingress                 170.1    71.4     521.6    17.9
-free flags, estimator to lane 0                  170.1    411.3    521.6    200.0
-free flags, estimator to lane 1                  307.2    330.6    577.9    153.6
-free flags, estimator to lane 2                  352.2    302.9    596.4    140.1
-free flags, estimator to lane 3                  179.9    428.7    524.8    196.0
-configuration, to lane 0                         342.2    212.2    612.1    86.9
-configuration, to lane 1                         416.7    144.7    647.3    51.7
-configuration, to lane 2                         226.5    244.7    546.1    105.1
-configuration, to lane 3                         218.6    279.7    505.9    146.4
-status, from lane 0                              462.9    58.2     651.3    18.3
-status, from lane 1                              469.6    49.7     674.8    14.8
-status, from lane 2                              346.0    52.5     605.2    15.0
-status, from lane 3                              207.5    61.0     507.1    15.0
-status, from estimator                           523.4    56.6     698.0    14.2
-pass-through, west edge to ``u_rsb_west``        46.8     40.6     228.6    6.2
-pass-through, ``u_rsb_west`` to lane 0           321.3    100.0    609.6    41.2
-pass-through, lane 0 to lane 1                   463.8    128.3    653.9    60.7
-pass-through, lane 1 through estimator to lane 2 352.1    193.7    597.2    93.0
-pass-through, lane 2 to lane 3                   459.8    131.8    652.8    61.5
-pass-through, lane 3 to ``u_rsb_east``           498.4    41.1     686.3    14.6
-pass-through, ``u_rsb_east`` to east edge        75.3     132.0    222.1    62.7
-reset copy, to lane 0                            478.8    178.0    686.5    56.4
-reset copy, to lane 1                            479.7    173.7    676.7    63.7
-reset copy, to lane 2                            540.2    119.3    694.0    48.0
-reset copy, to lane 3                            423.1    223.4    639.1    97.3
-reset copy, to estimator                         137.5    254.2    456.1    133.5
-reset copy, to the top's own logic               221.7    115.6    471.9    76.9
+gather, lane 0 to ``u_gather0``                  338.4    110.5    599.5    50.4
+gather, ``u_gather0`` to estimator               343.5    123.0    604.1    77.3
+gather, lane 1 to ``u_gather1``                  501.3    80.6     680.7    28.0
+gather, ``u_gather1`` to estimator               407.2    77.3     623.9    48.2
+gather, lane 2 to ``u_gather2``                  481.8    96.3     672.1    30.4
+gather, ``u_gather2`` to estimator               443.5    107.2    637.5    66.3
+gather, lane 3 to ``u_gather3``                  364.1    104.3    623.5    35.2
+gather, ``u_gather3`` to estimator               299.3    139.7    573.9    85.1
+broadcast, estimator to ``u_bcast``              408.3    75.2     634.3    11.6
+broadcast, ``u_bcast`` to lane 0                 176.7    252.9    476.0    109.9
+broadcast, ``u_bcast`` to lane 1                 277.9    182.2    531.7    77.1
+broadcast, ``u_bcast`` to lane 2                 273.6    152.9    557.4    85.4
+broadcast, ``u_bcast`` to lane 3                 221.3    267.1    502.1    150.0
+channel write, ingress to ``u_chw_west``         651.6    40.3     765.1    12.1
+channel write, ``u_chw_west`` to ``u_chw_east``  365.4    86.4     634.3    24.8
+channel write, ``u_chw_west`` to lane 0          317.2    115.5    610.3    36.8
+channel write, ``u_chw_west`` to lane 1          235.3    181.3    571.2    73.5
+channel write, ``u_chw_east`` to lane 2          310.1    212.8    562.1    106.1
+channel write, ``u_chw_east`` to lane 3          211.1    283.9    514.0    151.0
+channel write, ``u_chw_east`` to estimator       293.0    131.0    563.1    73.2
+free flags, lane 0 to ingress                    533.8    81.5     693.7    35.6
+free flags, lane 1 to ingress                    566.7    65.9     713.7    24.4
+free flags, lane 2 to ingress                    475.2    145.6    662.4    79.5
+free flags, lane 3 to ingress                    370.7    269.5    591.8    146.4
+free flags, estimator to ingress                 209.6    103.7    523.6    26.7
+free flags, estimator to lane 0                  209.6    399.5    523.6    196.1
+free flags, estimator to lane 1                  334.7    326.8    595.4    150.1
+free flags, estimator to lane 2                  370.1    293.7    604.1    129.5
+free flags, estimator to lane 3                  227.2    420.3    528.3    193.7
+configuration, to lane 0                         358.8    199.4    620.9    82.4
+configuration, to lane 1                         441.2    124.0    652.5    44.8
+configuration, to lane 2                         260.0    240.5    565.6    111.6
+configuration, to lane 3                         257.9    268.0    535.2    133.2
+status, from lane 0                              456.9    68.4     643.6    29.3
+status, from lane 1                              476.7    50.9     671.0    12.0
+status, from lane 2                              365.4    53.3     623.7    11.3
+status, from lane 3                              279.8    70.4     559.5    23.0
+status, from estimator                           539.7    63.3     718.5    12.0
+pass-through, west edge to ``u_rsb_west``        78.4     42.5     250.6    4.6
+pass-through, ``u_rsb_west`` to lane 0           407.2    127.4    638.2    48.1
+pass-through, lane 0 to lane 1                   467.5    134.0    655.1    64.2
+pass-through, lane 1 through estimator to lane 2 364.6    189.0    604.3    90.0
+pass-through, lane 2 to lane 3                   468.2    129.2    656.5    60.7
+pass-through, lane 3 to ``u_rsb_east``           525.0    68.9     689.0    21.8
+pass-through, ``u_rsb_east`` to east edge        90.6     131.8    218.1    63.5
+reset copy, to lane 0                            514.5    153.2    693.5    57.1
+reset copy, to lane 1                            498.6    172.7    691.4    58.7
+reset copy, to lane 2                            562.3    112.9    709.0    41.7
+reset copy, to lane 3                            449.9    211.8    654.0    90.9
+reset copy, to estimator                         156.5    251.9    473.7    124.7
+reset copy, to the top's own logic               227.9    177.3    495.8    94.5
 ================================================ ======== ======== ======== ========
 
 Every hop meets setup and hold at both corners, and every hop has its worst
@@ -285,38 +305,44 @@ FF:
 ============= ======== ================================ ======= ================================
 Bus           Setup SS Hop                              Hold FF Hop
 ============= ======== ================================ ======= ================================
-gather        264.0    ``u_gather3`` to estimator       14.4    lane 2 to ``u_gather2``
-broadcast     119.4    ``u_bcast`` to lane 0            14.8    estimator to ``u_bcast``
-channel write 178.3    ``u_chw_east`` to lane 3         16.0    ingress to ``u_chw_west``
-free flags    170.1    estimator to ingress             17.9    estimator to ingress
-configuration 218.6    to lane 3                        51.7    to lane 1
-status        207.5    from lane 3                      14.2    from estimator
-pass-through  46.8     west edge to ``u_rsb_west``      6.2     west edge to ``u_rsb_west``
-reset copies  137.5    to the estimator                 48.0    to lane 2
+gather        299.3    ``u_gather3`` to estimator       28.0    lane 1 to ``u_gather1``
+broadcast     176.7    ``u_bcast`` to lane 0            11.6    estimator to ``u_bcast``
+channel write 211.1    ``u_chw_east`` to lane 3         12.1    ingress to ``u_chw_west``
+free flags    209.6    estimator to ingress and to      24.4    lane 1 to ingress
+                       lane 0
+configuration 257.9    to lane 3                        44.8    to lane 1
+status        279.8    from lane 3                      11.3    from lane 2
+pass-through  78.4     west edge to ``u_rsb_west``      4.6     west edge to ``u_rsb_west``
+reset copies  156.5    to the estimator                 41.7    to lane 2
 ============= ======== ================================ ======= ================================
 
-The pass-through hops at the edges have the least setup slack at SS, 46.8 ps
-from the west edge into ``u_rsb_west`` and 75.3 ps from ``u_rsb_east`` to
+The pass-through hops at the edges have the least setup slack at SS, 78.4 ps
+from the west edge into ``u_rsb_west`` and 90.6 ps from ``u_rsb_east`` to
 the east edge, because each port leaves 485 ps of the period outside the
-die. The broadcast hop to lane 0 (119.4 ps) and the reset copy to the
-estimator (137.5 ps) follow, then the estimator's free flags to the ingress
-``u_chs`` and to lane 0 (170.1 ps). The flags pass no station, so one period
+die. The reset copy to the estimator (156.5 ps) and the broadcast hop to
+lane 0 (176.7 ps) follow, then the estimator's free flags to the ingress
+``u_chs`` and to lane 0 (209.6 ps). The flags pass no station, so one period
 covers the estimator's output register, the wire along the channel and the
 input register of the ingress.
 
-At FF the west edge into ``u_rsb_west`` has the least hold slack (6.2 ps),
-followed by the status hop from the estimator (14.2 ps), the gather hop from
-lane 2 (14.4 ps) and the estimator into ``u_bcast`` (14.8 ps). These are the
-hops that the ECO pads only to its margin. Sign-off reads the top's hold at
-FF at +4.3 ps (signoff-top-16), with the partitions' timing views.
+At FF the west edge into ``u_rsb_west`` has the least hold slack (4.6 ps).
+Flat timing counts the ``rsb_in`` budgets from a reference register that
+shares less of the clock path with the west stage than the top's own does,
+and reads this hop below the ECO's margin. The status hops from lane 2
+(11.3 ps), lane 1 and the estimator (12.0 ps), the estimator into
+``u_bcast`` (11.6 ps) and the ingress into ``u_chw_west`` (12.1 ps) follow.
+These are the hops that the ECO pads only to about its 12 ps margin.
+Sign-off reads the top's hold at FF at +12.0 ps (signoff-top-18), with the
+partitions' timing views, on the scan connection from ``u_chs.chw_data[1]``
+into ``u_chw_west``.
 
 The hop through the estimator's feedthrough (lane 1 to lane 2) keeps over
 300 ps of setup slack at SS, against the 38 ps that the budgets leave for
 the two gaps.
 
-In ``shift`` every hop has over 6.9 ns of setup slack (6,982.6 ps at
-least), and the hold slack of each hop is the same as in ``func``
-(flat-24).
+In ``shift`` every hop has over 7.6 ns of setup slack (7,674.5 ps at
+least, from the west edge into ``u_rsb_west``), and the hold slack of each
+hop is the same as in ``func`` (flat-26).
 
 
 Clock
@@ -330,56 +356,60 @@ Every partition branch has the same number of buffers.
 
 The top's own registers and clock gates get their tree from the tree builder
 first, with the partitions taken off the clock net, and the trunk is put in
-front of it afterwards. The clock stage pads the trunk until each
-partition's registers and the top's own arrive together at SS on the
-placement's estimate. For a partition the arrival is the trunk's arrival at
-its pin plus the mean register latency that its own back end writes beside
-its timing views. Delay that every partition needs goes on the common
-partition trunk, where it costs no derate on a path between two partitions.
+front of it afterwards. The tree is balanced for skew alone, as in the
+partitions, and puts no skew into the data paths on purpose. Built for
+timing, it skewed port registers on purpose, while sign-off counts the port
+budgets from their mean arrival (stab-13, tree-top-1). The clock stage pads
+the trunk until each partition's registers and the top's own arrive
+together at SS on the placement's estimate. For a partition the arrival is
+the trunk's arrival at its pin plus the mean register latency that its own
+back end writes beside its timing views. Delay that every partition needs
+goes on the common partition trunk, where it costs no derate on a path
+between two partitions.
 
 The placement's estimate reads the trunk's long M6 wires slow, so the ECO
 stage measures each partition's registers again on the extracted wires and
-pads every branch that arrives early. In hb-top-1 the clock stage put 19
-pads on the ``clk`` trunk, the common ones on the partition trunk, and 15
-on ``hclk``. The ECO then found the partitions' registers 25.9 to 39.2 ps
-ahead of the top's own (506.2 ps at SS), added one or two pads to each
-branch, and left them between 7.1 ps early (``u_est``) and 2.3 ps late
-(``u_lane2``).
+pads every branch that arrives early. In ext-3 the clock stage put 7 pads
+on the ``clk`` trunk, the common ones on the partition trunk, and 11 on
+``hclk``. The ECO then found the partitions' registers 31.1 to 47.3 ps
+ahead of the top's own (436.5 ps at SS), added two or three pads of 17.7 ps
+to each branch, and left them between 1.2 ps early (``u_lane1``) and
+11.9 ps late (``u_lane3``).
 
-Flat timing (flat-24) gives the mean arrival at the registers, midway
+Flat timing (flat-26) gives the mean arrival at the registers, midway
 between early and late, in ps:
 
 ============= ======== ================ ======== ================
 Registers     SS       Skew to the top  FF       Skew to the top
 ============= ======== ================ ======== ================
-top's own     506.7                     304.6
-``u_lane0``   502.5    -4.2             298.8    -5.9
-``u_lane1``   500.9    -5.8             297.8    -6.9
-``u_lane2``   505.2    -1.5             299.2    -5.4
-``u_lane3``   499.8    -6.9             297.2    -7.5
-``u_est``     498.0    -8.7             283.3    -21.3
+top's own     438.0                     268.7
+``u_lane0``   434.5    -3.5             262.1    -6.6
+``u_lane1``   431.9    -6.1             260.0    -8.8
+``u_lane2``   444.7    +6.7             266.5    -2.3
+``u_lane3``   444.9    +6.9             266.8    -2.0
+``u_est``     440.2    +2.2             252.0    -16.8
 ============= ======== ================ ======== ================
 
-At SS the partitions' registers arrive between 8.7 and 1.5 ps before the
-top's own, and at FF between 21.3 and 5.4 ps before them. In
-flat-12
-(eco-4), whose trunk was balanced to the middle of each view's earliest and
-latest clock-tree delay on the placement's estimate alone, they arrived 29.4
-to 47.5 ps early at SS. The trunk is balanced at SS only, so the
-estimator is early at FF. A plan to balance its branch at FF was reviewed
-and not built (*Design review*, RR-1 to RR-4). The estimator's branch
-carries more of its delay in the top's trunk and pads than a lane's (286.6
-ps to its pin at SS, against 237.9 to 239.1 ps), and that delay falls by
-44% from SS to FF, against 40% for the lanes' branches.
+At SS the partitions' registers arrive between 6.1 ps before and 6.9 ps
+after the top's own, and at FF between 16.8 and 2.0 ps before them. In
+flat-12 (eco-4), whose trunk was balanced to the middle of each view's
+earliest and latest clock-tree delay on the placement's estimate alone,
+they arrived 29.4 to 47.5 ps early at SS. The trunk is balanced at SS only,
+so the estimator is early at FF. A plan to balance its branch at FF was
+reviewed and not built (*Design review*, RR-1 to RR-4). The estimator's
+branch carries more of its delay in the top's trunk than a lane's (244.6 ps
+to its pin at SS in ext-3's clock stage, against 214.5 to 216.1 ps), and
+that delay falls by 44% from SS to FF, against 39% for the lanes'
+branches.
 
 ``hclk`` gets its own tree, padded to the mean arrival of ``clk`` at FF
-(in hb-top-1's clock stage). The ``hclk`` scan
-chains start and end at scan ports that ``shift`` times against ``clk``,
-and hold binds at the fast corner. The paths between ``clk`` and ``hclk``
-registers have no hold check in either mode. In ``func`` they are bounded
-without clock latency, and in ``shift`` they end at D pins, which a scan
-flop ignores while ``scan_en`` is 1, because each scan chain holds registers
-of one clock.
+(259.5 ps for ``clk`` and 256.8 ps for ``hclk`` in ext-3's clock stage).
+The ``hclk`` scan chains start and end at scan ports that ``shift`` times
+against ``clk``, and hold binds at the fast corner. The paths between
+``clk`` and ``hclk`` registers have no hold check in either mode. In
+``func`` they are bounded without clock latency, and in ``shift`` they end
+at D pins, which a scan flop ignores while ``scan_en`` is 1, because each
+scan chain holds registers of one clock.
 
 
 Supply grid
@@ -405,95 +435,105 @@ copies of the strip's mesh strap with all its vias, and the clock stage
 adds them after placement, because in the grid stage they changed the
 placement (run record *Closure*, section The drop on VSS).
 
-The top's static drop in hb-top-1, measured from the bumps against the
-2.0% of the supply that the top may lose (signoff-top-16):
+The top's static drop in ext-3, measured from the bumps against the
+2.0% of the supply that the top may lose (signoff-top-18):
 
 ==== =============== ===== ====================================== ========
 Rail Drop            Limit Worst point                            Result
 ==== =============== ===== ====================================== ========
-VDD  0.91% (6.4 mV)  2.0%  ``clkbuf_7_4_0_clk`` in the east       met
-                           strip (497.1, 103.4 um)
-VSS  0.87% (6.1 mV)  2.0%  ``u_lane3`` (442.2, 83.5 um)           met
+VDD  0.80% (5.6 mV)  2.0%  ``clkbuf_leaf_25_clk`` in the west     met
+                           strip (10.9, 22.4 um)
+VSS  0.88% (6.2 mV)  2.0%  ``clkbuf_leaf_6_clk`` in the east      met
+                           strip (497.6, 103.7 um)
 ==== =============== ===== ====================================== ========
 
-The drop fell from 1.30% on VSS in release 1.1 because the memories' clocks
-are gated and the block draws 156.3 mW against 236.3 mW. Release 1.2 read
-0.88% on VSS and 0.91% on VDD (signoff-top-14). Before the added
-straps, top-route-8 read 2.38% on VSS (16.7 mV) at the
-clock buffer ``clkbuf_8_6_0_clk`` at the west end of a rail of the east
-strip (494.3, 103.1 um), while the rails beside it read 6 mV
-(signoff-top-10). The M7 straps stand 5.4 um apart for a pair since
-top-route-8, half the 10.8 um of top-route-7, whose sign-off run
+The block drew 155.9 mW on the workload, with each lane counted at the
+35.46 mW of its own run and the estimator at 8.70 mW (signoff-top-18).
+Signoff-top-16 read 0.91% on VDD and 0.87% on VSS at 156.3 mW on release
+1.2.2's layouts, and release 1.2 read 0.88% on VSS and 0.91% on VDD
+(signoff-top-14). The drop had fallen from 1.30% on VSS in release 1.1
+because the memories' clocks are gated, and the block drew 156.3 mW in
+release 1.2.2 against 236.3 mW. Before the added straps, top-route-8 read
+2.38% on VSS (16.7 mV) at the clock buffer ``clkbuf_8_6_0_clk`` at the west
+end of a rail of the east strip (494.3, 103.1 um), while the rails beside it
+read 6 mV (signoff-top-10). The M7 straps stand 5.4 um apart for a pair
+since top-route-8, half the 10.8 um of top-route-7, whose sign-off run
 (signoff-top-9, stopped) read 2.13% on VDD and 2.57% on VSS at a clock
 buffer of the same strip. The denser M8 and M9 straps came in with eco-4,
-after the sign-off run of eco-3 (signoff-top-5) read 2.39% on VDD and
-3.19% on VSS.
+after the sign-off run of eco-3 (signoff-top-5) read 2.39% on VDD and 3.19%
+on VSS.
 
 
 Results
 -------
 
-The top's own timing in hb-top-1, with the partitions' timing views and
-extracted wires (``reports/final_func.txt`` and ``final_shift.txt``):
+The top's own timing in ext-3, with the partitions' timing views and
+the extracted wires (``reports/final_func.txt`` and ``final_shift.txt``):
 
 ======= ====== ============= ========== ==========
 Mode    Corner Worst setup   TNS (ps)   Worst hold
                (ps)                     (ps)
 ======= ====== ============= ========== ==========
-func    SS     +24.5         0          +17.1
-func    FF     +199.8        0          +15.3
-shift   SS     +6,983.4      0          +17.1
-shift   FF     +7,363.8      0          +15.3
+func    SS     +42.4         0          +22.1
+func    FF     +200.1        0          +12.1
+shift   SS     +7,011.4      0          +18.0
+shift   FF     +7,400.6      0          +12.1
 ======= ====== ============= ========== ==========
 
-Its worst setup at SS lies on the east edge stage's outputs, which the
-router's own count of the port budgets reads worse than sign-off; sign-off
-reads the top's setup at +44.0 ps, on ``rsb_in`` into ``u_rsb_west``
-(signoff-top-16).
+Its worst setup at SS lies on the east edge stage's outputs
+(``rsb_out[195]``), which the router's own count of the port budgets reads
+worse than sign-off. Sign-off reads the top's setup at +83.3 ps, on
+``chs_tvalid`` into the clock gate ``u_chs.u_word_gate``, the outputs at
++85.1 ps on ``rsb_out[195]``, and hold at FF at +12.0 ps on the same path
+as the final stage (signoff-top-18).
 
-Flat timing (flat-24) of the same layout, with the port budgets counted as
+Flat timing (flat-26) of the same layout, with the port budgets counted as
 sign-off counts them:
 
 ======= ====== ============= ========== ========== ==========
 Mode    Corner Worst setup   TNS (ps)   Failing    Worst hold
                (ps)                     endpoints  (ps)
 ======= ====== ============= ========== ========== ==========
-func    SS     +45.4         0          0          +7.4
-func    FF     +222.1        0          0          +4.5
-shift   SS     +6,982.6      0          0          +7.4
-shift   FF     +7,370.7      0          0          +4.5
+func    SS     +45.4         0          0          +16.5
+func    FF     +218.1        0          0          +4.5
+shift   SS     +7,005.5      0          0          +14.0
+shift   FF     +7,408.0      0          0          +4.5
 ======= ====== ============= ========== ========== ==========
 
 Flat timing's worst setup at SS lies inside the estimator (+45.4 ps) and
-the lanes (+46.8 ps), with ``rsb_in`` into ``u_rsb_west`` at +46.8 ps, and
-its worst at FF on ``rsb_out[76]`` (+222.1 ps). Its worst hold at FF is on
-the write data of the lanes' symbol memories (+4.5 ps), inside the lanes,
-and at SS on the ingress's ``chs_tdest`` flags (+7.4 ps).
+the lanes (+46.8 ps), and its worst at FF on ``rsb_out[48]`` (+218.1 ps).
+Its worst hold at FF is on the write data of the lanes' symbol memories
+(+4.5 ps), inside the lanes, and at SS on a scan input inside the lanes
+(+16.5 ps), followed by the ingress's ``chs_tdest`` flags (+18.1 ps). In
+``shift`` the worst setup at SS lies on the port-gate registers
+``u_rst.port_open`` and the worst hold at SS on a scan input of the
+register block (+14.0 ps).
 
-The top has 9,398 cells in hb-top-1, 15.7% of them SLVT by its final report.
-Cells-14 counts 9,405 cells on the same layout, 1,020 of them (10.8%) hold
-cells, 933 of them the kit's delay cells (run record *Area and power
-recovery*).
+The top has 9,301 cells in ext-3, 13.5% of them SLVT by its final report.
+Cells-18 counts 9,303 cells on the same layout, 942 of them (10.1%) hold
+cells, 894 of them the kit's delay cells, and 144,934 cells in the whole
+block.
 
 
 Not yet done
 ------------
 
-The final top does not pass sign-off only because of the lane. Its sign-off
-in release-5 passes 29 checks, and the check of the partitions'
-own verdicts is held open by the lane, which stays open on its mutant row
-(24 of 30 caught against the 26 needed; *Integration guide*, section What
-is open). The DRC deck ran on 184 of the top's 918 windows and found no
-violation (release-5).
+The final top is not signed off. Signoff-top-18 passes 28 checks and
+leaves open the one that takes the partitions' verdicts, because the lane
+is open on its mutant row (24 of 30 caught against the 26 needed,
+signoff-lane-16; *Integration guide*, section What is open). The DRC deck
+ran on 184 of the top's 918 windows and found no violation
+(signoff-top-18).
 
 The broadcast and channel-write stations are not held to regions, so their
 hops depend on where the placer puts them. The ``clk`` trunk is balanced at
-SS only, which leaves the estimator's registers 21.3 ps ahead of the top's
-own at FF (flat-24). The top's hold at FF is met by 4.3 ps in sign-off.
-Sign-off's setup moves by 30.7 ps between top densities 0.45 and 0.47, on
-the input ``chs_tvalid`` into the clock gate ``u_chs.u_word_gate``, whose
-clock the tree brings 168 to 223 ps ahead of the reference register
-(stab-12, stab-13). The router's crosstalk repeaters are off at the top, and
-crosstalk has not been analysed. ``hclk`` is padded to the mean arrival
-of ``clk`` at FF for the scan ports of its chains alone, and whether fewer
-pads would serve was not examined.
+SS only, which leaves the estimator's registers 16.8 ps ahead of the top's
+own at FF (flat-26). Flat timing reads the hold of the west edge into
+``u_rsb_west`` at FF at 4.6 ps, below the ECO's margin (flat-26). Sign-off's
+setup moves with the top's density. With ext-3's flow its slack check reads
++40.1 ps at 0.43 (stab-32), +83.3 ps at 0.45 (ext-3) and +64.9 ps at 0.47
+(stab-31), on ``chs_tdest`` into ``u_chs.word_flag`` at 0.43 and 0.47, with
+hold between +11.2 and +12.0 ps. The router's crosstalk repeaters are off
+at the top, and crosstalk has not been analysed. ``hclk`` is padded to the
+mean arrival of ``clk`` at FF for the scan ports of its chains alone, and
+whether fewer pads would serve was not examined.

@@ -138,7 +138,7 @@ Detailed routing runs on the global routes up to M6 and writes what it
 leaves unsolved to ``reports/route_drc.rpt``. The tied inputs of each
 memory then share one tie cell, up to the fanout limit of 32, and their nets
 are routed again: repair gives every tied pin a tie cell of its own, and the
-unused write-data bits of the lane's four symbol memories took 127 of them,
+unused write-data bits of the lane's four symbol memories took 128 of them,
 where four serve (run ties-2). Sharing them before placement repair moved
 the lane's whole placement instead (ties-1). A hold ECO follows
 (``flow/route_eco.tcl``): it extracts the routed wires, reads hold in the

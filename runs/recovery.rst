@@ -511,6 +511,130 @@ Of the 1,020 hold cells, 933 are delay cells (``HB1xp67`` 316, ``HB2xp67``
 10.7 ps, to ``rsb_in`` into ``u_rsb_west``, and stays over release 1.1's
 +40.4 ps. The ECO converged in its third round (second in rec-25).
 
+The top's timing between placements (release 1.2.3)
+---------------------------------------------------
+
+Release 1.2.2 left the stability of the top's timing without a fix. This
+pass read sign-off's worst paths at other densities, took three causes in
+turn, and measured every step with ``signoff run --only slack`` on the top
+at densities 0.43 to 0.49 (0.45 is the release's). Each cell gives setup
+and hold in ps and the run.
+
+=========================== ============= ============= ============= ============= =============
+Flow                        0.43          0.45          0.47          0.48          0.49
+=========================== ============= ============= ============= ============= =============
+Release 1.2.2               +36.2, +2.0   +44.0, +4.3   +13.3, +1.4   not run       +39.1, +0.1
+                            (stab-17)     (hb-top-1)    (stab-13)                   (stab-18)
+SLVT clock gates            not run       +21.9, +8.5   +32.2, -2.0   not run       not run
+                                          (gates-1)     (gates-2)
+Tree balanced for skew      +27.5, +8.3   +59.3, +5.6   +49.5, +6.3   not run       +30.3, +10.8
+alone                       (stab-16)     (tree-top-1)  (stab-14)                   (stab-15)
+Port buffers in their       +47.5, +9.5   +64.7, +3.0   +57.8, +7.1   +37.6, +10.6  route failed
+station's group             (stab-21)     (tree-top-2)  (stab-19)     (stab-20)     (stab-22)
+Sign-off's extraction in    +24.3, +5.2   +77.5, +5.3   +57.6, +5.3   +69.7, +5.8   +62.3, +5.4
+the ECO, margins 5 and 3    (stab-25)     (ext-1)       (stab-23)     (stab-24)     (stab-26)
+Inputs' hold left to the    +29.9, +5.1   +82.5, +3.2   +64.6, +5.4   +83.7, +5.3   +64.1, +7.0
+ECO                         (stab-28)     (ext-2)       (stab-27)     (stab-29)     (stab-30)
+ECO margins 12 and 10       +40.1, +12.0  +83.3, +12.0  +64.9, +11.2  +75.2, +11.8  +64.1, +12.3
+(release 1.2.3)             (stab-32)     (ext-3)       (stab-31)     (stab-33)     (stab-34)
+=========================== ============= ============= ============= ============= =============
+
+The rows from the tree balanced for skew alone down also share the lane's
+memory tie cells from ext-1 on (ties-2); the estimator is rec-25's
+throughout.
+
+**The word gate's enable.** At 0.47 release 1.2.2's worst path ran from
+``chs_tvalid`` into the clock gate ``u_chs.u_word_gate``, whose clock pin
+the tree brings ahead of its registers by the gated branch. The kit's SLVT
+gate needs 34 to 50 ps of setup on its enable at SS against 57 to 76 ps for
+the RVT one that the RTL names, so gates-1 and gates-2 gave the top's five
+gates the SLVT flavour in the clock stage. That path left the worst list,
+but the whole tree came out anew: the ingress registers behind the gate
+captured ``chs_tdest`` 59 ps ahead of the reference register at 0.45, and
+hold failed at 0.47. Taken back. The tree builder's own option to copy clock
+gates copied none at the top (clone-1).
+
+**Skew on purpose at the port registers.** The top's tree was built for the
+data paths, with 31 to 75 ps of skew, where the partitions' trees are
+balanced for skew alone. Sign-off counts every port budget from the port
+registers' mean arrival, so skew on purpose at a port register moves that
+port's slack, and moves it again with the next placement. The top's tree is
+now balanced for skew alone (``TOP_CTS_ARGS`` in the tools' make include).
+Its skew at SS came out at 51 to 55 ps, and the pair 0.45 and 0.47 moved
+9.8 ps, but 0.43 and 0.49 read +27.5 and +30.3 ps.
+
+**Port buffers outside their stations.** At 0.49 two hold cells on
+``rsb_in[151]`` stood 38 um from their port and register and read 47 ps
+more hold at FF than the ECO's margin. Legalization keeps every cell out of
+a region unless it is in the region's group, and repair adds a buffer to a
+group only where the buffer drives a member: the west stage's port buffers
+stood in the 0.5 um column between the die's edge and the station's
+region, and the hold cells between them and the ports went above or below
+it. The repair, route and ECO stages now put each chain of buffers between
+a port and a station's register into the station's group before
+legalizing (294 port buffers in tree-top-2's repair stage). A first rule
+that joined every buffer next to a member pulled the buses' repeaters into
+the stations' boxes and missed setup by 396 ps (groups-1). At 0.49 the
+ECO's second round then left seven routing violations and the flow stopped
+(stab-22).
+
+**The flow's extraction.** Sign-off read the top's hold at FF up to 14 ps
+below the final stage (ties-2: +0.04 ps against +14.1 ps). The router's
+timer gave sign-off's figure to within 0.03 ps from sign-off's own SPEF
+(rc-check-2), and sign-off's capture clock came out 10.6 ps later in it.
+Sign-off extracts with OpenROAD from the DEF, and the router's own
+extraction is another program: with the kit's rules and via resistances in
+both (rc-check-1) it lumps and couples the wires otherwise. The top's ECO and
+final stage now extract with OpenROAD from the DEF (``flow/extract.tcl``),
+whose SPEF equals sign-off's but for its date line, and the final stage
+reads +5.3 ps of hold where sign-off does (ext-1). Hold then stays within
+1.1 ps over the five densities.
+
+**Input ports padded on the placement's estimate.** At 0.43 three hold
+buffers on ``chs_tdest[1]`` from the route stage stood 22 ps over the
+margin on the final wires and left the input +24.3 ps of setup (stab-25).
+As for the pass-through inputs before (hold-2), the repair and route stages
+now leave the hold of every input port to the ECO.
+
+**The ECO's margins.** With sign-off's extraction the ECO stopped at 3 ps
+and padded to 5 ps (ext-1, ext-2), and the top placed 811 hold buffers.
+Flat timing then read hold at FF at -4.1 ps on ``chs_tuser[2]``
+(flat-25): it counts the input budgets from a reference register that can
+sit in a partition, 7.7 ps earlier than the top's own. The ECO stops at
+10 ps and pads to 12 ps (ext-3), and flat hold at FF is +4.5 ps (flat-26).
+
+What is left of the target: the pair 0.45 and 0.47 moves 18.4 ps in setup
+and 0.8 ps in hold, and over the five densities setup reads +40.1 to
++83.3 ps. The worst paths are now the ingress inputs ``chs_tdest`` and
+``chs_tuser`` into ``u_chs.word_flag``. Their registers capture about 40 ps
+ahead of the reference register's late arrival, which is the 5% derate on
+the clock paths that they do not share with it (gate-lat-1: the gated
+branches' mean arrival lies within 9.3 ps of the top's), and their delay
+follows where repair puts their decode logic and hold cells.
+
+=================================== ==================== ====================
+Figure                              Release 1.2.2        Release 1.2.3
+                                    (hb-top-1, cells-14) (ext-3, cells-18)
+=================================== ==================== ====================
+Lane's placed cells                 27,682               27,558 (ties-2)
+Top's placed cells                  9,405                9,303
+Top's hold buffers                  1,020, 10.8%         942, 10.1%
+Input-port pads at the top          304 on ``rsb_in``    525, 425 on
+                                                         ``rsb_in``
+Whole block                         145,532              144,934
+Sign-off setup, hold at the top     +44.0 ps, +4.3 ps    +83.3 ps, +12.0 ps
+Final stage's hold at FF            +15.3 ps             +12.1 ps
+Flat setup at SS, hold at FF        +45.4 ps, +4.5 ps    +45.4 ps, +4.5 ps
+=================================== ==================== ====================
+
+The lane shares one tie cell among the 32 tied write-data inputs of each
+symbol memory on the routed layout (``flow/detail_route.tcl``), 128 tie
+cells before and four after. Shared before placement repair, the same
+change moved the lane's whole placement and added 1,065 setup rebuffers
+(ties-1). The lane's sign-off on ties-2 read setup +49.4 ps and hold
++3.7 ps, as before (signoff-lane-15).
+
+
 What stayed open
 ----------------
 
