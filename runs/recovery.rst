@@ -13,36 +13,42 @@ Release 1.2 met the power and missed five targets. A second pass (section
 *Second pass: hold padded to the margin*) found that the router's hold repair
 had padded ends that already met its margin, and with the fixes that this
 exposed it became release 1.2.1; with the kit's delay cells freed at the top
-as well (section *Delay cells at the top*) it became release 1.2.2.
+as well (section *Delay cells at the top*) it became release 1.2.2. A pass
+on the top's timing between placements, with the fixes that it found in the
+top's tree, its port buffers and its extraction, became release 1.2.3
+(section *The top's timing between placements*).
 
 
 Results
 -------
 
-==================================== ================ ================== ================== ==================
-Figure                               Target           Release 1.1        Release 1.2        Release 1.2.2
-                                                                         (release-3)        (hb-top-1)
-==================================== ================ ================== ================== ==================
-Placed cells, whole block            at most 145,000  156,602 (cells-7)  156,616 (cells-12) 145,532 (cells-14)
-Hold buffers, lane                   below 5%         1,910, 6.6%        1,713, 6.0%        661, 2.4%
-Hold buffers, estimator              below 5%         2,091, 7.9%        1,044, 4.0%        442, 1.7%
-Hold buffers, top                    below 5%         3,810, 25.3%       4,594, 29.0%       1,020, 10.8%
-Power on the workload, block         at most 224 mW   236.3 mW           157.3 mW           156.3 mW
-Setup at SS, lane                    no lower         +46.8 ps           +46.0 ps           +49.4 ps
-Setup at SS, estimator               no lower         +29.1 ps           +51.9 ps           +62.2 ps
-Setup at SS, top                     no lower         +40.4 ps           +47.6 ps           +44.0 ps
-Setup at SS, flat                    no lower         +14.8 ps (+21.4 ps +40.3 ps (flat-22) +45.4 ps (flat-24)
-                                                      in sign-off's
-                                                      count, flat-19)
-Hold at FF, lane, est., top, flat    met              met                +10.4, +11.3,      +3.7, +5.0, +4.3,
-                                                                         +0.4, +8.0 ps      +4.5 ps
-Timing moved by one setting, setup   below 15 ps each 12.6 ps, 5.6 ps    27.9 ps, 4.2 ps    30.7 ps, 2.9 ps
-and hold in sign-off's reading                        (stab-8)           (stab-9)           (stab-13)
-The same in the final stage's                                            20.8 ps, 0.4 ps    6.0 ps, 0.2 ps
+=================================== ================ ================== ================== ================== ==================
+Figure                              Target           Release 1.1        Release 1.2        Release 1.2.2      Release 1.2.3
+                                                                        (release-3)        (hb-top-1)         (release-6)
+=================================== ================ ================== ================== ================== ==================
+Placed cells, whole block           at most 145,000  156,602 (cells-7)  156,616 (cells-12) 145,532 (cells-14) 144,934 (cells-18)
+Hold buffers, lane                  below 5%         1,910, 6.6%        1,713, 6.0%        661, 2.4%          661, 2.4%
+Hold buffers, estimator             below 5%         2,091, 7.9%        1,044, 4.0%        442, 1.7%          442, 1.7%
+Hold buffers, top                   below 5%         3,810, 25.3%       4,594, 29.0%       1,020, 10.8%       942, 10.1%
+Power on the workload, block        at most 224 mW   236.3 mW           157.3 mW           156.3 mW           155.9 mW
+Setup at SS, lane                   no lower         +46.8 ps           +46.0 ps           +49.4 ps           +49.4 ps
+Setup at SS, estimator              no lower         +29.1 ps           +51.9 ps           +62.2 ps           +62.2 ps
+Setup at SS, top                    no lower         +40.4 ps           +47.6 ps           +44.0 ps           +83.3 ps
+Setup at SS, flat                   no lower         +14.8 ps (+21.4 ps +40.3 ps (flat-22) +45.4 ps (flat-24) +45.4 ps (flat-26)
+                                                     in sign-off's
+                                                     count, flat-19)
+Hold at FF, lane, est., top, flat   met              met                +10.4, +11.3,      +3.7, +5.0, +4.3,  +3.7, +5.0, +12.0,
+                                                                        +0.4, +8.0 ps      +4.5 ps            +4.5 ps
+Timing moved by one setting, setup  below 15 ps each 12.6 ps, 5.6 ps    27.9 ps, 4.2 ps    30.7 ps, 2.9 ps    18.4 ps, 0.8 ps
+and hold in sign-off's reading                       (stab-8)           (stab-9)           (stab-13)          (stab-31)
+The same in the final stage's                                           20.8 ps, 0.4 ps    6.0 ps, 0.2 ps     23.2 ps, 0.6 ps
 reading
-Verdicts                             same or better   OPEN, PASS, OPEN   OPEN, PASS, OPEN   OPEN, PASS, OPEN
-==================================== ================ ================== ================== ==================
+Verdicts                            same or better   OPEN, PASS, OPEN   OPEN, PASS, OPEN   OPEN, PASS, OPEN   OPEN, PASS, OPEN
+=================================== ================ ================== ================== ================== ==================
 
+The figures of release 1.2.3 are those of run release-6, whose layouts are
+byte for byte those of ties-2 (lane), rec-25 (estimator) and ext-3 (top) in
+the working build, and of the cell classes of those layouts (cells-18).
 The figures of release 1.2.2 are those of runs rec-25 (partitions) and
 hb-top-1 (top) in the working build and of the sign-off runs on them
 (signoff-lane-13, signoff-est-7, signoff-top-16); the release run release-5
@@ -638,23 +644,28 @@ change moved the lane's whole placement and added 1,065 setup rebuffers
 What stayed open
 ----------------
 
-Release 1.2.2 meets the power, the hold shares of both partitions, every
-setup floor and hold at every level. It misses three targets, each in
-``signoff/pending`` with its figure and cause: the placed cells (145,532
-against 145,000; 156,616 in release 1.2), the top's hold share (10.8%
-against below 5%; 29.0% in release 1.2), and the stability of the top's
-timing in sign-off's reading (setup moved 30.7 ps between densities 0.45 and
-0.47, against 15 ps). With the specification's minimum input budget of 0,
-each pad input needs about 28 ps at FF for the derate on the latency, and
-the ECO pads to 15 ps because sign-off clocks the top's registers later than
-the flow's extraction does.
+Release 1.2.3 meets the placed cells (144,934 against 145,000), the power,
+the hold shares of both partitions, every setup floor and hold at every
+level and flat. It misses two targets, each in ``signoff/pending`` with its
+figure and cause. The top's hold share is 10.1% against below 5%: with the
+specification's minimum input budget of 0, each pad input needs about 28 ps
+at FF for the derate on the latency, so the input ports alone take 525 hold
+cells (5.6% of the top), and the ECO pads to 12 ps because flat timing
+counts the input budgets from a reference register that can sit in a
+partition. The stability of the top's timing misses in setup: 18.4 ps
+between densities 0.45 and 0.47 against 15 ps, with +40.1 to +83.3 ps over
+0.43 to 0.49, while hold stays within 1.1 ps. Each of the two has had three
+or more different fixes, recorded above and in the earlier sections.
 
-Not done in release 1.2.2: the estimator's branch balanced at a midpoint
+Not done in release 1.2.3: the estimator's branch balanced at a midpoint
 with its budget restated (review-2), a stronger root for the lane's tree,
 gating for the 914 idle ungated lane registers, the repair stages' timing
 with sign-off's port budgets at both corners in one session (ports-3 shows
-why one corner's budgets cannot stand for both), and any analysis of
-crosstalk now that the top's cures are off.
+why one corner's budgets cannot stand for both), OpenROAD's extraction in
+the partitions' hold ECO and views, the decode of ``chs_tdest`` and
+``chs_tuser`` ahead of the ingress registers, and any analysis of crosstalk
+now that the top's cures are off. Release 1.2.2 missed the placed cells as
+well (145,532).
 
 
 Release 1.2 at its end

@@ -14,7 +14,73 @@ Release     Commit    Run         Verdicts (lane, estimator, top)
 1.2         e5d62fb   release-3   OPEN (mutants, goals), PASS, OPEN (levels)
 1.2.1       5d8b474   release-4   OPEN (mutants), PASS, OPEN (levels)
 1.2.2       136e81b   release-5   OPEN (mutants), PASS, OPEN (levels)
+1.2.3       e913704   release-6   OPEN (mutants), PASS, OPEN (levels)
 =========== ========= =========== ======================================================
+
+Release 1.2.3
+-------------
+
+Run release-6 is ``make signoff`` in a fresh clone of commit e913704, with
+its ``build`` link pointed at an empty folder and the locked limits beside
+it; nothing was copied into it. Release 1.2.3 is commit e913704; the commits
+after it change only documents and records. It differs from release 1.2.2
+in the top's back end (its own tree balanced for skew alone, port buffers
+kept in their stations, every input port padded on the extracted wires, the
+ECO and final stage timed on OpenROAD's extraction of the DEF with hold
+margins of 12 and 10 ps) and in the partitions' route stage, which shares
+the memories' tie cells (run record *Area and power recovery*, section The
+top's timing between placements). The run synthesized and laid out the three
+levels from nothing, built the hand-off views, timed the block flat, ran the
+sign-off command on the two partitions side by side and then on the top,
+and ran the project's own checks. It took 2,143 s (35 min 43 s) of wall
+time and exited with 0 after ``signoff: 0 failed``.
+
+Its layouts are the same, byte for byte, as those of ties-2 (lane), rec-25
+(estimator) and ext-3 (top) in the working build. The sign-off runs
+signoff-lane-16 and signoff-top-18, made on those layouts with ``--record``,
+wrote the lane's and the top's figures of ``runs/signoff.csv``; the
+estimator's are those of signoff-est-7, on the same estimator layout.
+
+=============== ============================================================
+Level           Verdict of release-6
+=============== ============================================================
+``pnc_lane``    SIGNOFF OPEN: 28 checks pass; mutants open on its pending
+                ``tool:`` row (24 of 30 against 26, 20 of 20 control); the
+                goals pass, setup +49.4 ps against the +46.8 ps floor
+``pnc_est``     SIGNOFF PASS: 29 checks pass
+``mullano_pnc`` SIGNOFF OPEN: 29 checks pass; ``levels`` open for the lane
+=============== ============================================================
+
+The last lines of the run::
+
+   SIGNOFF OPEN pnc_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pnc_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN mullano_pnc (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+   signoff: 0 failed
+
+Each level's ``record`` check passed against the figures of the ``--record``
+runs (setup +49.4, +62.2 and +83.3 ps, hold +3.7, +5.0 and +12.0 ps, power
+35.5, 8.7 and 155.9 mW for the lane, the estimator and the top). The top's
+goals passed: 155.9 mW against at most 224 mW, and setup at SS of +83.3 ps
+against the +40.4 ps of release 1.1. The top's drop was 0.80% on VDD and
+0.88% on VSS, and DRC and LVS passed on the GDS that the run built.
+
+The own checks that ``make signoff`` runs beside the top's sign-off:
+
+========================= ================================================================
+Check                     Result
+========================= ================================================================
+``flat-timing-met``       setup met in both modes at SS and FF, with the port budgets
+                          counted as sign-off counts them; hold +14.0 ps at SS and +4.5 ps
+                          at FF
+``scan-sim``              12, 10 and 66 chains of the final netlists shift a walking one
+                          and pass
+``xcheck``                no control output unknown after reset, 13,992 edges checked
+``slvt-share``            8.2%, 17.5%, 13.5%, whole 10.1%
+``kept-cells``            the reset bypass gate is in the final netlist as an AND2x2
+``check-floorplan-LEVEL`` all passed at every level
+``model/evm_check.py``    -36.1 dB of added error at worst, against -25 dB
+========================= ================================================================
 
 Release 1.2.2
 -------------
