@@ -1,32 +1,35 @@
 CI runs
 =======
 
-Run ci-13 is the last timed run of ``make ci``, on commit 24449fb, the
-record of release 1.2.2, whose build files are those of release 1.2.2's
-commit 136e81b. It ran ``.ci/run`` with an empty ``HOME`` and no other
+Run ci-14 is the last timed run of ``make ci``, on commit 5314259, the
+record of release 1.2.3, whose build files are those of release 1.2.3's
+commit e913704. It ran ``.ci/run`` with an empty ``HOME`` and no other
 environment than the tools' paths, in a fresh clone with an empty ``build``
-folder, on a machine with nothing else running. ``make ci`` took 2 min 53 s
-and closed with ``ci: 15 passed, 0 failed``:
+folder. ``make ci`` took 3 min 6 s and closed with ``ci: 15 passed, 0
+failed``:
 
 ========================== ======== =======
 Step                       Result   Seconds
 ========================== ======== =======
-``mutants``                pass     85
+``mutants``                pass     88
 ``place-pnc_lane``         pass     21
 ``function-pnc_lane``      pass     12
-``place-pnc_est``          pass     25
-``function-pnc_est``       pass     20
-``function-mullano_pnc``   pass     20
-``model``                  pass     2
-``equiv-placed-pnc_lane``  pass     11
+``place-pnc_est``          pass     24
+``function-pnc_est``       pass     19
+``function-mullano_pnc``   pass     22
+``model``                  pass     1
+``equiv-placed-pnc_lane``  pass     13
 ``floorplan-pnc_lane``     pass     6
-``early-pnc_lane``         pass     66
-``early-pnc_est``          pass     92
-``early-mullano_pnc``      pass     31
-``coverage-pnc_lane``      pass     17
-``coverage-pnc_est``       pass     27
-``coverage-mullano_pnc``   pass     40
+``early-pnc_lane``         pass     70
+``early-pnc_est``          pass     99
+``early-mullano_pnc``      pass     32
+``coverage-pnc_lane``      pass     20
+``coverage-pnc_est``       pass     30
+``coverage-mullano_pnc``   pass     45
 ========================== ======== =======
+
+Run ci-13, on commit 24449fb (release 1.2.2's record), passed the same 15
+steps in 2 min 53 s.
 
 Run ci-12 timed ``make ci`` on commit 8b3a2a8, the last change to the build
 before the top's delay cells, in the same way. It took 3 min 3 s and closed
