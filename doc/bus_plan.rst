@@ -35,7 +35,7 @@ The figures come from these runs:
   the top testbench in the sign-off run signoff-est-4.
 * signoff-top-18, the sign-off run of ext-3 after the partitions' own runs
   signoff-lane-16 and signoff-est-8, which gives the top's timing, clock
-  skew, power and static drop. The release run release-6 judges the same
+  skew, power and static drop. The release run release-6 judged the same
   layouts in full.
 
 
@@ -149,9 +149,8 @@ sign-off run of that layout (signoff-top-8, stopped) read a static drop of
 full height, in top-route-6, the stages' wires crowded the strips, and the
 run was stopped with 33,036 routing violations (run record *Closure*,
 section Final layouts). The east stage's region still lies wholly east of
-that column, and the top's worst drop on both rails lies at clock buffers
-in the east strip, within its limit for the top's own cells (section
-Supply grid).
+that column, and the top's worst drop on VSS lies at a clock buffer in the
+east strip, within its limit (section Supply grid).
 
 ``u_chw_east`` still sits over lane 1 rather than between lanes 2 and 3, and
 the register block and the crossing unit (``u_cdc``, ``u_ahb``) are placed
