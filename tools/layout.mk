@@ -97,7 +97,13 @@ layout_env = LEVEL=$(1) \
 	HOLD_SETUP_KEEP=$(HOLD_SETUP_KEEP.$(1)) \
 	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 	ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) \
-	ROUTE_ECO_ROUNDS=$(ROUTE_ECO_ROUNDS)
+	ROUTE_ECO_ROUNDS=$(ROUTE_ECO_ROUNDS) \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	EXTRACT_COMMAND="$(EXTRACT_COMMAND)"
+
+# Every level's ECO and final parasitics come from OpenROAD's extraction of the routed DEF, as
+# sign-off's do; the router's own extraction differs (runs rc-check-2, views-extract-1)
+EXTRACT_COMMAND = openroad -no_splash -no_init -threads $(LAYOUT_THREADS) -exit flow/extract.tcl
 
 # Run one stage script; $(2) script, $(3) input database, $(4) output file, $(5) stage name,
 # $(6) constraint mode, $(7) more of the environment
@@ -127,8 +133,9 @@ layout_inputs.picture = $(call layout_dir,$(1))/6_placed.def flow/picture.tcl $(
 layout_repair = flow/corners.tcl flow/libraries.tcl flow/constraints.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl
 layout_inputs.7_cts = $(call layout_dir,$(1))/6_placed.odb flow/clock_tree.tcl flow/scan_order.tcl $(layout_repair)
 layout_inputs.8_grt = $(call layout_dir,$(1))/7_cts.odb flow/global_route.tcl $(layout_repair)
-layout_inputs.9_route = $(call layout_dir,$(1))/8_grt.odb flow/detail_route.tcl flow/route_eco.tcl $(layout_repair)
-layout_inputs.10_final = $(call layout_dir,$(1))/9_route.odb flow/finish.tcl $(layout_repair)
+layout_inputs.9_route = $(call layout_dir,$(1))/8_grt.odb flow/detail_route.tcl flow/route_eco.tcl flow/extract.tcl \
+	$(layout_repair)
+layout_inputs.10_final = $(call layout_dir,$(1))/9_route.odb flow/finish.tcl flow/extract.tcl $(layout_repair)
 layout_inputs.timing_cts = $(call layout_dir,$(1))/7_cts.odb flow/stage_timing.tcl $(layout_repair)
 layout_inputs.timing_grt = $(call layout_dir,$(1))/8_grt.odb flow/stage_timing.tcl $(layout_repair)
 layout_inputs.timing_final = $(call layout_dir,$(1))/final.odb $(call layout_dir,$(1))/final_SS.spef \
@@ -244,6 +251,11 @@ top_dir := $(call layout_dir,mullano_pnc)
 TOP_ROUTE_HOLD_MARGIN := 10
 ECO_HOLD_MARGIN := 12
 ECO_HOLD_STOP := 10
+# Setup margin and stop of the ECO, in ps, at SS with the outputs counted as sign-off does: the
+# top's sign-off floor of +40.4 ps, 3.6 ps by which the count read the worst output under sign-off
+# (runs ports-4 and xr-2) and 2 ps for the reroute
+ECO_SETUP_STOP := 44
+ECO_SETUP_MARGIN := 46
 # Rounds of the ECO at most; each later round repairs on the wires that the one before routed
 ECO_ROUNDS := 4
 
@@ -258,13 +270,13 @@ top_env = $(call layout_env,mullano_pnc,$(1),$(2),$(3)) \
 	TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_HOLD_STOP=$(ECO_HOLD_STOP) \
+	ECO_SETUP_STOP=$(ECO_SETUP_STOP) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_ROUNDS=$(ECO_ROUNDS) \
 	BLOCK_LIBS_SS="$(TOP_VIEWS_SS)" \
 	BLOCK_LIBS_FF="$(TOP_VIEWS_FF)" \
-	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) \
-	TOP_CTS_ARGS="$(TOP_CTS_ARGS)" \
-	EXTRACT_COMMAND="openroad -no_splash -no_init -threads $(LAYOUT_THREADS) -exit flow/extract.tcl"
+	TOP_CTS_ARGS="$(TOP_CTS_ARGS)"
 
 # Run one top stage; $(1) script, $(2) input database, $(3) output file, $(4) stage name, $(5) mode
 top_run = mkdir -p $(top_dir)/logs && \
@@ -281,13 +293,16 @@ top_timed = flow/mullano_pnc/corners.tcl flow/mullano_pnc/latency.tcl constraint
 top_inputs.7_clock = $(top_dir)/6_placed.odb flow/mullano_pnc/clock.tcl flow/scan_order.tcl $(top_timed)
 top_inputs.8_repaired = $(top_dir)/7_clock.odb flow/mullano_pnc/repair.tcl $(top_timed) $(TOP_ROUTER_SETTINGS)
 top_inputs.9_routed = $(top_dir)/8_repaired.odb flow/mullano_pnc/route.tcl $(top_timed) $(TOP_ROUTER_SETTINGS)
-top_inputs.10_eco = $(top_dir)/9_routed.odb flow/mullano_pnc/eco.tcl $(top_timed) $(TOP_ROUTER_SETTINGS) flow/extract.tcl
+top_inputs.10_eco = $(top_dir)/9_routed.odb flow/mullano_pnc/eco.tcl flow/port_budgets.tcl $(top_timed) $(TOP_ROUTER_SETTINGS) \
+	flow/extract.tcl
 top_settings.7_clock = $(TOP_CTS_ARGS)
 top_settings.8_repaired = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS)
 top_settings.9_routed = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS) $(TOP_ROUTE_HOLD_MARGIN)
-top_settings.10_eco = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_STOP) $(ECO_ROUNDS)
+top_settings.10_eco = $(HOLD_SETUP_KEEP.mullano_pnc) $(HOLD_REPAIR_ARGS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_STOP) $(ECO_ROUNDS) \
+	$(ECO_SETUP_STOP) $(ECO_SETUP_MARGIN)
 top_inputs.final = $(top_dir)/10_eco.odb flow/mullano_pnc/final.tcl $(top_timed) flow/extract.tcl
-top_inputs.final_func = $(top_dir)/final.odb $(top_dir)/final.spef flow/mullano_pnc/final_timing.tcl $(top_timed)
+top_inputs.final_func = $(top_dir)/final.odb $(top_dir)/final.spef flow/mullano_pnc/final_timing.tcl flow/port_budgets.tcl \
+	$(top_timed)
 top_inputs.final_shift = $(top_inputs.final_func)
 
 # $(1) stage, $(2) script, $(3) input database, $(4) output file, $(5) mode

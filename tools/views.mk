@@ -1,4 +1,4 @@
-# Hand-off views of every level, with laypnr for timing, abstracts and parasitics
+# Hand-off views of every level, with laypnr for timing and abstracts; parasitics come from each level's final stage
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
@@ -15,7 +15,9 @@ VIEWS_HELP := "  views            GDS, LEF, Liberty, netlists, SPEF and SDC of e
 view_dir = $(VIEWS_DIR)/$(1)
 view_odb = $(call layout_dir,$(1))/final.odb
 
-# Parasitics of a corner: the partitions' own, and the top's as extracted here
+# Parasitics of a corner: each level's final SPEF, which OpenROAD extracted from its DEF as
+# sign-off does. The top's was extracted here by laypnr before, and the hand-off SDC then read
+# the top's hold at FF 7.1 ps below sign-off (run views-9).
 view_spef = $(if $(filter mullano_pnc,$(1)),$(call view_dir,$(1))/$(1)_$(2).spef,$(call layout_dir,$(1))/final_$(2).spef)
 
 # Views of the partitions that the top is timed with at a corner
@@ -68,17 +70,14 @@ $(call view_dir,$(1))/$(1)_$(2)_$(3).sdc: $(VIEWS_WORK)/$(1)_$(2)_$(3).sdc
 	@$$(call view_copy,$$<,$$@)
 endef
 
-# Netlist with supply pins, and the top's parasitics of every corner from one extraction
+# Netlist with supply pins
 define view_physical_rule
-$(call view_dir,$(1))/$(1)_pg.v $(if $(filter mullano_pnc,$(1)),$(foreach corner,$(VIEW_CORNERS),$(call view_dir,$(1))/$(1)_$(corner).spef)) &: \
-  $(call view_odb,$(1)) flow/handoff_physical.tcl layout-always
+$(call view_dir,$(1))/$(1)_pg.v: $(call view_odb,$(1)) flow/handoff_physical.tcl layout-always
 	@$$(call view_stage,$(VIEWS_WORK)/stamps/physical_$(1),$(call view_dir,$(1))/$(1)_pg.v,\
 	  $(call view_odb,$(1)) flow/handoff_physical.tcl tools/views.mk,$(LAYOUT_VERSION),\
-	  echo "views-$(1): netlist with supplies$(if $(filter mullano_pnc,$(1)), and parasitics)" && \
+	  echo "views-$(1): netlist with supplies" && \
 	  $(call view_run,flow/handoff_physical.tcl,$(VIEWS_WORK)/logs/physical_$(1).log,\
-	    IN_DB=$(call view_odb,$(1)) OUT_NETLIST=$(call view_dir,$(1))/$(1)_pg.v VIEW_CORNERS="$(VIEW_CORNERS)" \
-	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	    OUT_SPEF=$(if $(filter mullano_pnc,$(1)),$(call view_dir,$(1))/$(1)_CORNER.spef)) && \
+	    IN_DB=$(call view_odb,$(1)) OUT_NETLIST=$(call view_dir,$(1))/$(1)_pg.v) && \
 	  grep '^physical:' $(VIEWS_WORK)/logs/physical_$(1).log | sed 's/^/views-$(1): /')
 
 $(call view_dir,$(1))/$(1).gds: $(call layout_dir,$(1))/final.gds
@@ -131,6 +130,10 @@ $(top_views)/mullano_pnc_$(1).lib: $(top_dir)/final.odb $(top_views)/mullano_pnc
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_top_lib_rule,$(corner))))
+
+# The top's parasitics: one extraction, which serves every corner
+$(foreach corner,$(VIEW_CORNERS),$(top_views)/mullano_pnc_$(corner).spef): $(top_views)/mullano_pnc_%.spef: $(top_dir)/final.spef
+	@$(call view_copy,$<,$@)
 
 check_views = openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -python -exit scripts/check_views.py \
 	--def $(top_dir)/final.def --tech-lef $(TECH_LEF)
