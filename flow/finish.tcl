@@ -37,8 +37,15 @@ write_def $results/final.def
 # Write the netlist without taps and fill
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL} $results/final.v
 
-# Extract once; the kit has one set of rules, so every corner gets the same parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner {SS TT FF} {
-  write_spef $results/final_$corner.spef
+# Extract once from the DEF with OpenROAD, as sign-off does, so that the timing views, the
+# reports and flat timing read sign-off's wires. The router's own extraction read the top's
+# clock 9.7 to 14 ps early at FF (rc-check-2), and views written from it put the top's hold
+# 2.4 ps above sign-off's own extraction of the partitions (views-extract-1). The kit has one
+# set of rules, so every corner gets the same parasitics.
+set ::env(EXTRACT_DEF) $results/final.def
+set ::env(EXTRACT_SPEF) $results/final_SS.spef
+exec {*}$::env(EXTRACT_COMMAND) > $results/logs/extract_final.log 2>@1
+foreach corner {TT FF} {
+  file copy -force $results/final_SS.spef $results/final_$corner.spef
 }
+puts "finish: database, DEF, netlist and parasitics written"

@@ -27,10 +27,15 @@ proc eco_signal_nets {block} {
   return $nets
 }
 
-# Extract, read the wires at both corners and return the worst hold slack in the layout mode, in ps
+# Extract with OpenROAD from the routed DEF, as sign-off does, read the wires at both corners
+# and return the worst hold slack in the layout mode, in ps
 proc eco_extracted_hold {round} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(RESULTS_DIR)/route_eco.spef
+  set def $::env(RESULTS_DIR)/route_eco.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/route_eco.spef
+  exec {*}$::env(EXTRACT_COMMAND) > $::env(RESULTS_DIR)/logs/extract_route_eco_$round.log 2>@1
+  file delete $def
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/route_eco.spef
   }

@@ -4,6 +4,7 @@ read_db $::env(IN_DB)
 # The router's own settings for the top, which the build names
 source $::env(ROUTER_SETTINGS)
 source $::env(FLOW_DIR)/mullano_pnc/corners.tcl
+source $::env(FLOW_DIR)/port_budgets.tcl
 set ::clock_tree_built 1
 
 set block [ord::get_db_block]
@@ -117,9 +118,22 @@ proc route_changes {block before {cells {}}} {
   }
 }
 
+# Setup is repaired and judged at SS with the outputs' late budgets counted as sign-off counts
+# them. With the constraints' own reference register the timer read the top's outputs 37 to 67 ps
+# worse than sign-off (run ports-1), and the ECO put 191 buffers on three outputs that sign-off
+# read over +100 ps (run xr-1). Counted so, the worst ten outputs read 3.1 ps under the port
+# report, which counts as sign-off does, by the reference register that each picks (run ports-4),
+# and the worst output 3.6 ps under sign-off (run xr-2). Inputs read alike in both counts.
+# ECO_SETUP_MARGIN and ECO_SETUP_STOP keep the top over the +40.4 ps that sign-off holds its setup
+# to, with that 3.6 ps and 2 ps for the reroute's detours.
+proc read_setup_budgets {} {
+  read_mode func
+  signoff_output_budgets ss
+}
+
 # Round 1: mend slew and load, then hold on the extracted wires, with a margin for the reference
-# that flat timing counts the input budgets from, then setup with 20 ps to spare for the detours of
-# the reroute that follows, and hold once more in the layout mode,
+# that flat timing counts the input budgets from, then setup to ECO_SETUP_MARGIN, and hold once
+# more in the layout mode,
 # which times the scan paths as well. Shift goes first, since a later read keeps an earlier one's exceptions.
 # The route stage repairs no hold, because its global routes put the top's own clock 35 to 40 ps
 # late, so most of the hold buffers go in here.
@@ -199,8 +213,8 @@ repair_design
 read_mode shift
 eco_report routed
 repair_hold $::env(ECO_HOLD_MARGIN)
-read_mode func
-repair_timing -setup -setup_margin 20
+read_setup_budgets
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 read_mode layout
 repair_hold $::env(ECO_HOLD_MARGIN)
 read_mode func
@@ -214,17 +228,20 @@ for {set round 2} {1} {incr round} {
   read_extracted eco_round$round
   read_mode func
   eco_report "round $round"
-  # Stop with 15 ps of setup to spare. Flat timing takes the port budgets' reference register
-  # among the partitions' too, which shares less of the clock path with the top's edge stages,
-  # and read rsb_out[181] 18.8 ps worse than the top alone (flat-14).
+  # Stop with ECO_SETUP_STOP of setup in sign-off's count. Flat timing takes the port budgets'
+  # reference register among the partitions' too, which shares less of the clock path with the
+  # top's edge stages, and read rsb_out[181] 18.8 ps worse than the top alone (flat-14), which
+  # leaves flat timing over its floor of +14.8 ps.
+  read_setup_budgets
   set setup [dict get [corner_timing ss] setup]
+  puts [format "eco: round %d, ss setup %.1f ps with the outputs counted as sign-off does" $round $setup]
   set hold [dict get [corner_timing ff] hold]
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
   set limit_misses [regexp -all {VIOLATED} $limits]
   puts "eco: round $round, $limit_misses pins over their slew or load limit"
   # Stop only with hold at or over ECO_HOLD_STOP, the difference by which flat timing reads the
   # input ports' hold worse than the top alone; a reroute can take an end below its margin again.
-  if {$setup >= 15 && $hold >= $::env(ECO_HOLD_STOP) && $limit_misses == 0} {
+  if {$setup >= $::env(ECO_SETUP_STOP) && $hold >= $::env(ECO_HOLD_STOP) && $limit_misses == 0} {
     break
   }
   if {$round > $::env(ECO_ROUNDS)} {
@@ -236,8 +253,8 @@ for {set round 2} {1} {incr round} {
   global_route -start_incremental
   free_test_controls
   repair_design
-  read_mode func
-  repair_timing -setup -setup_margin 20
+  read_setup_budgets
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   read_mode layout
   repair_hold $::env(ECO_HOLD_MARGIN)
   read_mode func

@@ -43,6 +43,13 @@ foreach corner {ss ff} {
   puts $summary [format "%s tns_ps %.1f" $corner [dict get $figures tns]]
   puts $summary [format "%s hold_ps %.1f" $corner [dict get $figures hold]]
 }
+# In func, setup at SS once more with the outputs' late budgets counted as sign-off counts them,
+# which is how the ECO judges setup (flow/port_budgets.tcl)
+if {$mode eq "func"} {
+  source $::env(FLOW_DIR)/port_budgets.tcl
+  signoff_output_budgets ss
+  puts $summary [format "ss signoff_count_setup_ps %.1f" [dict get [corner_timing ss] setup]]
+}
 puts $summary "cells $cells"
 puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * [dict get $counts SL] / $cells}]]
 close $summary
