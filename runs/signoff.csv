@@ -2,20 +2,20 @@ name,figure,value
 mullano_pnc,bench_fold,4
 mullano_pnc,bench_rsb_latency,6
 mullano_pnc,bench_symbol_cycles,3168
-mullano_pnc,cell_area_um2,1372.77
+mullano_pnc,cell_area_um2,1366.36
 mullano_pnc,core_area_um2,86503.4
 mullano_pnc,die_area_um2,86503.4
 mullano_pnc,excepted_endpoints,1224
 mullano_pnc,exceptions,15
-mullano_pnc,hold_slack_ns,0.012046
+mullano_pnc,hold_slack_ns,0.010104
 mullano_pnc,max_delays_ns,12.6667
 mullano_pnc,period_ns,0.8889
-mullano_pnc,power_mw,155.936
-mullano_pnc,setup_slack_ns,0.083266
+mullano_pnc,power_mw,155.912
+mullano_pnc,setup_slack_ns,0.052104
 mullano_pnc,symbol_cycles_per_fold,792
 mullano_pnc,synth_cells,4472
 mullano_pnc,timed_endpoints,14665
-mullano_pnc,wire_length_um,278544
+mullano_pnc,wire_length_um,279540
 pnc_est,bench_fold,4
 pnc_est,bench_rsb_latency,6
 pnc_est,bench_symbol_cycles,3168
