@@ -141,20 +141,27 @@ are routed again: repair gives every tied pin a tie cell of its own, and the
 unused write-data bits of the lane's four symbol memories took 128 of them,
 where four serve (run ties-2). Sharing them before placement repair moved
 the lane's whole placement instead (ties-1). A hold ECO follows
-(``flow/route_eco.tcl``): it extracts the routed wires, reads hold in the
+(``flow/route_eco.tcl``): OpenROAD extracts the routed DEF, as sign-off
+does (``flow/extract.tcl``), and the ECO reads hold in the
 ``layout`` mode at both corners, and where an end stands under 3 ps it pads
 those ends, legalizes the new cells with the others held in place, and
 routes the changed nets again, for at most three rounds. An end's hold at FF
 fell by up to 8.7 ps in the lane from the global routes to the extracted
 wires (drift-3), more than the 7 ps margin, since the repair pads only to the
 margin. On release 1.2.1's partitions it found nothing to pad (4.5 ps in
-the lane, 5.1 ps in the estimator); on the lane of run place-func-1 it took
-hold at FF from -1.8 ps to +3.6 ps with 9 buffers (route-eco-1). Fill uses the plain
+the lane, 5.1 ps in the estimator, in the router's own extraction); on the
+lane of run place-func-1 it took hold at FF from -1.8 ps to +3.6 ps with 9
+buffers (route-eco-1). With OpenROAD's extraction it reads 3.7 ps and
+5.1 ps on the same layouts, sign-off's figures, and again pads nothing
+(xr-4). Fill uses the plain
 ``FILLER`` cells of each threshold flavour. Decap cells could break spacing
 to wires that are already routed. The final stage writes the database and
-its DEF before the extraction, which drops the router's patches. The kit has
-one set of extraction rules, so the three SPEF files hold the same
-parasitics.
+its DEF, and OpenROAD extracts the DEF as sign-off does; its SPEF equals
+sign-off's line for line. The router's own extraction, used up to release
+1.2.3, is another program: timing views written from it put the top's hold
+2.4 ps above what sign-off's extraction of the partitions gives
+(views-extract-1). The kit has one set of extraction rules, so the three
+SPEF files hold the same parasitics.
 
 ``flow/stream.py`` streams the GDS with KLayout from the final DEF and the
 kit's cell layouts, with every LEF named by its full path. The platform
@@ -232,7 +239,9 @@ Skew, SS / FF                       43.6 /       18.4 /
 
 The lane's worst ends in the flow are its ``rsb_out`` outputs, which the
 router's own count of the port budgets reads worse than sign-off; its inner
-paths stood at +46.4 ps and over. The lane's miss after the tree was
+paths stood at +46.4 ps and over. On OpenROAD's extraction (xr-4) the final
+stage reads the lane at +26.4 ps and +3.7 ps and the estimator at +62.1 ps
+and +5.1 ps of setup and hold. The lane's miss after the tree was
 repaired on the global routes. Sign-off read the lane's setup at +49.4 ps
 and hold at +3.7 ps, and the estimator's at +62.2 ps and +5.0 ps (runs
 signoff-lane-13 and signoff-est-7).

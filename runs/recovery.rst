@@ -16,35 +16,44 @@ exposed it became release 1.2.1; with the kit's delay cells freed at the top
 as well (section *Delay cells at the top*) it became release 1.2.2. A pass
 on the top's timing between placements, with the fixes that it found in the
 top's tree, its port buffers and its extraction, became release 1.2.3
-(section *The top's timing between placements*).
+(section *The top's timing between placements*). Release 1.2.4 gives the
+partitions' views and the top's ECO the wires and the output budgets that
+sign-off reads (section *Sign-off's wires and output budgets in the flow*).
 
 
 Results
 -------
 
-=================================== ================ ================== ================== ================== ==================
-Figure                              Target           Release 1.1        Release 1.2        Release 1.2.2      Release 1.2.3
-                                                                        (release-3)        (hb-top-1)         (release-6)
-=================================== ================ ================== ================== ================== ==================
-Placed cells, whole block           at most 145,000  156,602 (cells-7)  156,616 (cells-12) 145,532 (cells-14) 144,934 (cells-18)
-Hold buffers, lane                  below 5%         1,910, 6.6%        1,713, 6.0%        661, 2.4%          661, 2.4%
-Hold buffers, estimator             below 5%         2,091, 7.9%        1,044, 4.0%        442, 1.7%          442, 1.7%
-Hold buffers, top                   below 5%         3,810, 25.3%       4,594, 29.0%       1,020, 10.8%       942, 10.1%
-Power on the workload, block        at most 224 mW   236.3 mW           157.3 mW           156.3 mW           155.9 mW
-Setup at SS, lane                   no lower         +46.8 ps           +46.0 ps           +49.4 ps           +49.4 ps
-Setup at SS, estimator              no lower         +29.1 ps           +51.9 ps           +62.2 ps           +62.2 ps
-Setup at SS, top                    no lower         +40.4 ps           +47.6 ps           +44.0 ps           +83.3 ps
-Setup at SS, flat                   no lower         +14.8 ps (+21.4 ps +40.3 ps (flat-22) +45.4 ps (flat-24) +45.4 ps (flat-26)
+=================================== ================ ================== ================== ================== ================== ====================
+Figure                              Target           Release 1.1        Release 1.2        Release 1.2.2      Release 1.2.3      Release 1.2.4
+                                                                        (release-3)        (hb-top-1)         (release-6)        (release-7)
+=================================== ================ ================== ================== ================== ================== ====================
+Placed cells, whole block           at most 145,000  156,602 (cells-7)  156,616 (cells-12) 145,532 (cells-14) 144,934 (cells-18) 144,920 (cells-20)
+Hold buffers, lane                  below 5%         1,910, 6.6%        1,713, 6.0%        661, 2.4%          661, 2.4%          661, 2.4%
+Hold buffers, estimator             below 5%         2,091, 7.9%        1,044, 4.0%        442, 1.7%          442, 1.7%          442, 1.7%
+Hold buffers, top                   below 5%         3,810, 25.3%       4,594, 29.0%       1,020, 10.8%       942, 10.1%         924, 9.9%
+Power on the workload, block        at most 224 mW   236.3 mW           157.3 mW           156.3 mW           155.9 mW           155.9 mW
+Setup at SS, lane                   no lower         +46.8 ps           +46.0 ps           +49.4 ps           +49.4 ps           +49.4 ps
+Setup at SS, estimator              no lower         +29.1 ps           +51.9 ps           +62.2 ps           +62.2 ps           +62.2 ps
+Setup at SS, top                    no lower         +40.4 ps           +47.6 ps           +44.0 ps           +83.3 ps           +52.1 ps
+Setup at SS, flat                   no lower         +14.8 ps (+21.4 ps +40.3 ps (flat-22) +45.4 ps (flat-24) +45.4 ps (flat-26) +54.7 ps (flat-27)
                                                      in sign-off's
                                                      count, flat-19)
-Hold at FF, lane, est., top, flat   met              met                +10.4, +11.3,      +3.7, +5.0, +4.3,  +3.7, +5.0, +12.0,
-                                                                        +0.4, +8.0 ps      +4.5 ps            +4.5 ps
-Timing moved by one setting, setup  below 15 ps each 12.6 ps, 5.6 ps    27.9 ps, 4.2 ps    30.7 ps, 2.9 ps    18.4 ps, 0.8 ps
-and hold in sign-off's reading                       (stab-8)           (stab-9)           (stab-13)          (stab-31)
-The same in the final stage's                                           20.8 ps, 0.4 ps    6.0 ps, 0.2 ps     23.2 ps, 0.6 ps
+Hold at FF, lane, est., top, flat   met              met                +10.4, +11.3,      +3.7, +5.0, +4.3,  +3.7, +5.0, +12.0, +3.7, +5.0, +10.1,
+                                                                        +0.4, +8.0 ps      +4.5 ps            +4.5 ps            +3.7 ps
+Timing moved by one setting, setup  below 15 ps each 12.6 ps, 5.6 ps    27.9 ps, 4.2 ps    30.7 ps, 2.9 ps    18.4 ps, 0.8 ps    2.1 ps, 2.0 ps
+and hold in sign-off's reading                       (stab-8)           (stab-9)           (stab-13)          (stab-31)          (stab-36)
+The same in the final stage's                                           20.8 ps, 0.4 ps    6.0 ps, 0.2 ps     23.2 ps, 0.6 ps    2.1 ps, 0.3 ps
 reading
-Verdicts                            same or better   OPEN, PASS, OPEN   OPEN, PASS, OPEN   OPEN, PASS, OPEN   OPEN, PASS, OPEN
-=================================== ================ ================== ================== ================== ==================
+Verdicts                            same or better   OPEN, PASS, OPEN   OPEN, PASS, OPEN   OPEN, PASS, OPEN   OPEN, PASS, OPEN   OPEN, PASS, OPEN
+=================================== ================ ================== ================== ================== ================== ====================
+
+The figures of release 1.2.4 are those of run release-7, whose layouts are
+byte for byte those of ties-2 (lane), rec-25 (estimator) and xr-4 (top) in
+the working build, of the cell classes of those layouts (cells-20) and of
+flat timing on them (flat-27). Its final stage's figure counts the outputs'
+budgets as sign-off does (stab-36 against xr-2); in the timer's own count
+the final stage reads +9.8 ps and -0.5 ps, all on outputs.
 
 The figures of release 1.2.3 are those of run release-6, whose layouts are
 byte for byte those of ties-2 (lane), rec-25 (estimator) and ext-3 (top) in
@@ -185,7 +194,10 @@ Top hold, route stage                   20 ps     10 ps   8.4 ps worst drop (dri
 Top hold, ECO                           5 ps      7 ps    5.1 ps by which the flow reads the
                                                           pass-through inputs better than
                                                           sign-off (ports-1)
-ECO's setup stop                        15 ps     15 ps   unchanged, see below
+ECO's setup stop and margin             15 ps,    44 ps,  the top's sign-off floor of +40.4 ps,
+                                        20 ps     46 ps   3.6 ps for the count and 2 ps for the
+                                                          reroute, with the outputs counted as
+                                                          sign-off does (ports-4, xr-2)
 ======================================= ========= ======= =======================================
 
 Flat timing showed the partitions' own hold unchanged inside the top: the
@@ -193,8 +205,9 @@ worst lane end read +8.3 ps at FF alone and flat (flat-18), so no margin is
 kept for flat timing inside a partition. The ECO's stop at 15 ps of setup
 was kept for flat timing's reading of the east edge stage. Since flat
 timing now counts the port budgets as sign-off does (section below), it
-reads those outputs at +93.3 ps (flat-22), and the reserve could go in a
-later release.
+reads those outputs at +93.3 ps (flat-22). Release 1.2.4 replaced the stop
+with one in sign-off's count (section Sign-off's wires and output budgets
+in the flow).
 
 
 Edge stages and the trunk
@@ -641,31 +654,116 @@ change moved the lane's whole placement and added 1,065 setup rebuffers
 +3.7 ps, as before (signoff-lane-15).
 
 
+Sign-off's wires and output budgets in the flow (release 1.2.4)
+----------------------------------------------------------------
+
+The top's sign-off times the partitions through their Liberty views, and
+those were written from the router's own extraction of each partition. Run
+views-extract-1 wrote the views again, one corner a session, from
+OpenROAD's extraction of the same DEF files, which equals sign-off's SPEF
+line for line. The lane's FF view then asked up to 4.6 ps more hold at its
+inputs (2.0 ps on average), and sign-off read the top's hold at +9.7 ps on
+``u_est/bc_taps[76]`` where the flow's views had given +12.0 ps. The
+partitions' hold ECO and final stage now take OpenROAD's extraction of the
+routed DEF, as the top's did since release 1.2.3. Their layouts came out
+byte for byte as before: the ECO read 3.7 ps in the lane and 5.1 ps in the
+estimator, sign-off's own figures, and padded nothing. The views, flat
+timing and the hand-off SPEF changed with the parasitics. The hand-off SDC
+had read the top's hold at FF 7.1 ps below sign-off (views-9), because the
+views step extracted the top once more with the router. It now copies the
+top's final SPEF and reads +10.1 ps, as sign-off does (views-10).
+
+Placed against the new views, the top came out with 9,480 cells and the
+block with 145,111 (xr-1, cells-19). Its ECO had put 191 buffers on three
+outputs that it read at +9.3 ps, ``rsb_out[76]`` the worst, where sign-off
+read every output above +100 ps. The router's timer counts an output budget
+from the reference register's early arrival, with credit for the clock path
+that the reference shares with the launching register (section Output
+budgets in the flow and in sign-off). The repair stages kept that count
+because they hold both corners in one session, and one corner's reference
+arrival cannot stand for the other's (ports-3).
+
+Setup, though, binds at SS alone. Before it repairs or judges setup, the
+ECO now reads the outputs' late budgets again from the SS reference
+register's late arrival (``signoff_output_budgets`` in
+``flow/port_budgets.tcl``). The early budgets and the inputs keep the
+constraints' reference, since the two counts read the inputs alike. The
+worst ten outputs then read 3.1 ps under the port report, by the reference
+register that each count picks (ports-4), and the worst output 3.6 ps under
+sign-off (xr-2). The ECO repairs setup to 46 ps and stops at 44 ps in this
+count, the top's sign-off floor of +40.4 ps with 3.6 ps for the count and
+2 ps for the reroute (``ECO_SETUP_MARGIN`` and ``ECO_SETUP_STOP``). Before,
+it repaired to 20 ps and stopped at 15 ps in the timer's count. That held
+the outputs 37 to 67 ps above sign-off's need, and would have let an input
+or an inner path end 25 ps under the floor.
+
+=========================== ============= ============= ============= ============= =============
+Flow                        0.43          0.45          0.47          0.48          0.49
+=========================== ============= ============= ============= ============= =============
+Release 1.2.3               +40.1, +12.0  +83.3, +12.0  +64.9, +11.2  +75.2, +11.8  +64.1, +12.3
+                            (stab-32)     (ext-3)       (stab-31)     (stab-33)     (stab-34)
+Outputs counted as sign-off +54.7, +12.0  +52.1, +10.1  +50.0, +12.2  +68.1, +10.7  +51.9, +12.2
+does (release 1.2.4)        (stab-35)     (xr-2)        (stab-36)     (stab-37)     (stab-38)
+=========================== ============= ============= ============= ============= =============
+
+Each cell gives sign-off's setup and hold of the top in ps (``signoff run
+--only slack``) and the run. The worst paths are now the pass-through
+outputs ``rsb_out`` from ``u_rsb_east`` at 0.45 to 0.49 and ``chs_tuser``
+into ``u_chs.word_flag`` at 0.43. The ECO holds setup at its floor, so the
+pair 0.45 and 0.47 moves 2.1 ps in setup and 2.0 ps in hold. A layout whose
+worst path comes out above the floor without repair reads higher: at 0.48
+the worst output stood at +68.1 ps, 16.0 ps over 0.45's and 18.1 ps over
+0.47's.
+
+=================================== ==================== ====================
+Figure                              Release 1.2.3        Release 1.2.4
+                                    (ext-3, cells-18)    (xr-4, cells-20)
+=================================== ==================== ====================
+Top's placed cells                  9,303                9,289
+Top's setup rebuffering             2,084                2,046
+Top's hold buffers                  942, 10.1%           924, 9.9%
+Input-port pads at the top          525, 425 on          576, 476 on
+                                    ``rsb_in``           ``rsb_in``
+Whole block                         144,934              144,920
+Sign-off setup, hold at the top     +83.3 ps, +12.0 ps   +52.1 ps, +10.1 ps
+Flat setup at SS, hold at FF        +45.4 ps, +4.5 ps    +54.7 ps, +3.7 ps
+=================================== ==================== ====================
+
+Flat timing's worst hold at FF is now the lane's own worst end, +3.7 ps,
+which sign-off reads too (flat-27, signoff-lane-18); the router's
+extraction had read it at +4.5 ps. The final stage's own count still reads
+the top's outputs the timer's way, +9.8 ps at SS, and writes the setup in
+sign-off's count beside it (+48.5 ps in xr-4). The repair and route stages
+before the ECO keep the timer's count.
+
+
 What stayed open
 ----------------
 
-Release 1.2.3 meets the placed cells (144,934 against 145,000), the power,
+Release 1.2.4 meets the placed cells (144,920 against 145,000), the power,
 the hold shares of both partitions, every setup floor and hold at every
-level and flat. It misses two targets, each in ``signoff/pending`` with its
-figure and cause. The top's hold share is 10.1% against below 5%: with the
-specification's minimum input budget of 0, each pad input needs about 28 ps
-at FF for the derate on the latency, so the input ports alone take 525 hold
-cells (5.6% of the top), and the ECO pads to 12 ps because flat timing
-counts the input budgets from a reference register that can sit in a
-partition. The stability of the top's timing misses in setup: 18.4 ps
-between densities 0.45 and 0.47 against 15 ps, with +40.1 to +83.3 ps over
-0.43 to 0.49, while hold stays within 1.1 ps. Each of the two has had three
-or more different fixes, recorded above and in the earlier sections.
+level and flat, and the stability on the pair that it has been measured on
+since release 1.1 (2.1 ps and 2.0 ps between densities 0.45 and 0.47). Two
+items stay in ``signoff/pending`` with their figures and causes. The top's
+hold share is 9.9% against below 5%: with the specification's minimum input
+budget of 0, each pad input needs about 28 ps at FF for the derate on the
+latency, so the input ports alone take 576 hold cells (6.2% of the top),
+and the ECO pads to 12 ps because flat timing counts the input budgets from
+a reference register that can sit in a partition. The stability is met on
+its pair but not over every pair of densities tried: setup reads +50.0 to
++68.1 ps over 0.43 to 0.49, since the ECO holds a floor and a layout whose
+worst output needs no repair reads higher, while hold stays within 2.1 ps.
+Each of the two has had three or more different fixes, recorded above and
+in the earlier sections.
 
-Not done in release 1.2.3: the estimator's branch balanced at a midpoint
+Not done in release 1.2.4: the estimator's branch balanced at a midpoint
 with its budget restated (review-2), a stronger root for the lane's tree,
-gating for the 914 idle ungated lane registers, the repair stages' timing
-with sign-off's port budgets at both corners in one session (ports-3 shows
-why one corner's budgets cannot stand for both), OpenROAD's extraction in
-the partitions' hold ECO and views, the decode of ``chs_tdest`` and
-``chs_tuser`` ahead of the ingress registers, and any analysis of crosstalk
-now that the top's cures are off. Release 1.2.2 missed the placed cells as
-well (145,532).
+gating for the 914 idle ungated lane registers, sign-off's count of the
+output budgets in the repair and route stages before the ECO, the decode of
+``chs_tdest`` and ``chs_tuser`` ahead of the ingress registers, and any
+analysis of crosstalk now that the top's cures are off. Release 1.2.3
+placed 144,934 cells, with the stability missed at 18.4 ps, and release
+1.2.2 missed the placed cells (145,532).
 
 
 Release 1.2 at its end

@@ -15,7 +15,74 @@ Release     Commit    Run         Verdicts (lane, estimator, top)
 1.2.1       5d8b474   release-4   OPEN (mutants), PASS, OPEN (levels)
 1.2.2       136e81b   release-5   OPEN (mutants), PASS, OPEN (levels)
 1.2.3       e913704   release-6   OPEN (mutants), PASS, OPEN (levels)
+1.2.4       97918f6   release-7   OPEN (mutants), PASS, OPEN (levels)
 =========== ========= =========== ======================================================
+
+Release 1.2.4
+-------------
+
+Run release-7 is ``make signoff`` in a fresh clone of commit 97918f6, with
+its ``build`` link pointed at an empty folder and the locked limits beside
+it; nothing was copied into it. Release 1.2.4 is commit 97918f6; the commits
+after it change only documents and records. It differs from release 1.2.3
+in the parasitics of the partitions, whose hold ECO and final stage now take
+OpenROAD's extraction of the routed DEF, as sign-off does, so that their
+timing views, flat timing and the hand-off SPEF read sign-off's wires; in
+the top's hand-off SPEF, which is now the top's final SPEF; and in the top's
+ECO, which repairs and judges setup with the outputs' late budgets counted
+as sign-off counts them, to 46 and 44 ps (run record *Area and power
+recovery*, section Sign-off's wires and output budgets in the flow). The
+run synthesized and laid out the three levels from nothing, built the
+hand-off views, timed the block flat, ran the sign-off command on the two
+partitions side by side and then on the top, and ran the project's own
+checks. It took 2,224 s (37 min 4 s) of wall time and exited with 0 after ``signoff: 0
+failed``.
+
+Its final DEF files are the same, byte for byte, as those of ties-2 (lane),
+rec-25 (estimator) and xr-4 (top) in the working build. The sign-off runs
+signoff-lane-18, signoff-est-9 and signoff-top-19, made on those layouts
+with ``--record``, wrote the figures of ``runs/signoff.csv``.
+
+=============== ============================================================
+Level           Verdict of release-7
+=============== ============================================================
+``pnc_lane``    SIGNOFF OPEN: 28 checks pass; mutants open on its pending
+                ``tool:`` row (24 of 30 against 26, 20 of 20 control); the
+                goals pass, setup +49.4 ps against the +46.8 ps floor
+``pnc_est``     SIGNOFF PASS: 29 checks pass
+``mullano_pnc`` SIGNOFF OPEN: 29 checks pass; ``levels`` open for the lane
+=============== ============================================================
+
+The last lines of the run::
+
+   SIGNOFF OPEN pnc_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pnc_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN mullano_pnc (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+   signoff: 0 failed
+
+Each level's ``record`` check passed against the figures of the ``--record``
+runs (setup +49.4, +62.2 and +52.1 ps, hold +3.7, +5.0 and +10.1 ps, power
+35.5, 8.7 and 155.9 mW for the lane, the estimator and the top). The top's
+goals passed: 155.9 mW against at most 224 mW, and setup at SS of +52.1 ps
+against the +40.4 ps of release 1.1. The top's drop was 0.80% on VDD and
+0.94% on VSS, and DRC and LVS passed on the GDS that the run built.
+
+The own checks that ``make signoff`` runs beside the top's sign-off:
+
+========================= ================================================================
+Check                     Result
+========================= ================================================================
+``flat-timing-met``       setup met in both modes at SS and FF, with the port budgets
+                          counted as sign-off counts them; hold +12.2 ps at SS (shift) and
+                          +3.7 ps at FF
+``scan-sim``              12, 10 and 66 chains of the final netlists shift a walking one
+                          and pass
+``xcheck``                no control output unknown after reset, 13,992 edges checked
+``slvt-share``            8.2%, 17.5%, 14.1%, whole 10.2%
+``kept-cells``            the reset bypass gate is in the final netlist as an AND2x2
+``check-floorplan-LEVEL`` all passed at every level
+``model/evm_check.py``    -36.1 dB of added error at worst, against -25 dB
+========================= ================================================================
 
 Release 1.2.3
 -------------

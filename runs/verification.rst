@@ -169,7 +169,8 @@ On release 1.2.1's final netlists, with hold padded only to the margins and
 the partitions' and the top's hold ECOs, release-4 shifted all 12, 10 and 66
 chains and passed, and release-5 did the same on release 1.2.2's, whose top
 pads hold with the kit's delay cells. Release-6 shifted all 12, 10 and 66
-chains of release 1.2.3's final netlists and passed.
+chains of release 1.2.3's final netlists and passed, and release-7 those of
+release 1.2.4.
 
 
 Unknown values
