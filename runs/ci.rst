@@ -1,35 +1,36 @@
 CI runs
 =======
 
-Run ci-14 is the last timed run of ``make ci``, on commit 5314259, the
-record of release 1.2.3, whose build files are those of release 1.2.3's
-commit e913704. It ran ``.ci/run`` with an empty ``HOME`` and no other
+Run ci-15 is the last timed run of ``make ci``, on commit 6c173cd, the
+record of release 1.2.4, whose build files are those of release 1.2.4's
+commit 97918f6. It ran ``.ci/run`` with an empty ``HOME`` and no other
 environment than the tools' paths, in a fresh clone with an empty ``build``
-folder. ``make ci`` took 3 min 6 s and closed with ``ci: 15 passed, 0
+folder. ``make ci`` took 3 min 22 s and closed with ``ci: 15 passed, 0
 failed``:
 
 ========================== ======== =======
 Step                       Result   Seconds
 ========================== ======== =======
-``mutants``                pass     88
-``place-pnc_lane``         pass     21
-``function-pnc_lane``      pass     12
-``place-pnc_est``          pass     24
-``function-pnc_est``       pass     19
-``function-mullano_pnc``   pass     22
-``model``                  pass     1
+``mutants``                pass     105
+``place-pnc_lane``         pass     25
+``function-pnc_lane``      pass     14
+``place-pnc_est``          pass     29
+``function-pnc_est``       pass     32
+``function-mullano_pnc``   pass     29
+``model``                  pass     2
 ``equiv-placed-pnc_lane``  pass     13
-``floorplan-pnc_lane``     pass     6
-``early-pnc_lane``         pass     70
-``early-pnc_est``          pass     99
-``early-mullano_pnc``      pass     32
-``coverage-pnc_lane``      pass     20
-``coverage-pnc_est``       pass     30
-``coverage-mullano_pnc``   pass     45
+``floorplan-pnc_lane``     pass     7
+``early-pnc_lane``         pass     73
+``early-pnc_est``          pass     98
+``early-mullano_pnc``      pass     33
+``coverage-pnc_lane``      pass     18
+``coverage-pnc_est``       pass     28
+``coverage-mullano_pnc``   pass     46
 ========================== ======== =======
 
-Run ci-13, on commit 24449fb (release 1.2.2's record), passed the same 15
-steps in 2 min 53 s.
+Run ci-14, on commit 5314259 (release 1.2.3's record), passed the same 15
+steps in 3 min 6 s, and run ci-13, on commit 24449fb (release 1.2.2's
+record), in 2 min 53 s.
 
 Run ci-12 timed ``make ci`` on commit 8b3a2a8, the last change to the build
 before the top's delay cells, in the same way. It took 3 min 3 s and closed
