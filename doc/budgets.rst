@@ -44,7 +44,8 @@ Top level
 ---------
 
 These budgets are the specification's, except for the scan and test ports,
-which it leaves open in ``func``.
+which it leaves open in ``func``. They carry no function there, so the
+outside world keeps only 50 ps of the period.
 
 =============================== ========= ======= ============================
 Ports                           Clock     func    shift
@@ -54,18 +55,23 @@ Ports                           Clock     func    shift
 ``chs_*``                       ``clk``   445 ps  2000 ps
 ``rsb_*``                       ``clk``   485 ps  2000 ps
 ``ahb_*``                       ``hclk``  1000 ps 2000 ps
-``scan_*``, ``test_mode``       ``clk``   300 ps  2000 ps
+``scan_*``, ``test_mode``       ``clk``   50 ps   2000 ps
 ``rst_n``                       ``clk``   0 ps    2000 ps
 =============================== ========= ======= ============================
 
 In ``func``, ``rst_n`` is asynchronous. Its path to the first synchronizer
-stage is bounded to one ``clk`` period by ``set_max_delay
--ignore_clock_latency`` and has no hold check. The crossings between ``clk``
-and ``hclk`` are bounded to 888.9 ps in both directions in the same way, so
-that the configuration and status words settle before the request that goes
-with them has passed its two synchronizer stages. In ``shift`` both clocks
-run at 10 ns from the tester, and every path between them is timed as
-synchronous.
+stage is bounded to one ``clk`` period by
+``set_max_delay -ignore_clock_latency`` and has no hold check. The crossings
+between ``clk`` and ``hclk`` are bounded to 888.9 ps in both directions in
+the same way, so that the configuration and status words settle before the
+request that goes with them has passed its two synchronizer stages. The
+paths from ``scan_in`` to the ``hclk`` registers are bounded to two ``clk``
+periods instead, because with ``scan_en`` at 0 they reach only scan inputs
+that the registers ignore. In ``shift`` both clocks run at 10 ns from the
+tester, and every path between them is timed as synchronous for setup. Paths
+between ``clk`` and ``hclk`` registers have no hold check, because each
+chain holds registers of one clock. Such a path ends at a D pin, which a
+scan flop ignores while ``scan_en`` is 1.
 
 
 Lane partition
@@ -109,8 +115,8 @@ Ports                          Dir   Other end and top's share               Bud
 ``rst_n``                      in    reset register of the top               300 ps 561.9 ps
 ``rsb_in``, ``rsb_out``        in,   neighbouring lane, edge stage, or the   600 ps 261.9 ps
                                out   estimator's feedthrough
-``scan_*``                     in,   top scan port at 300 ps, plus 250 ps    550 ps 311.9 ps
-                               out
+``scan_*``                     in,   top scan port at 50 ps, plus 250 ps,    550 ps 311.9 ps
+                               out   and 250 ps unused
 ============================== ===== ======================================= ====== ==========
 
 The pass-through bus sets the tightest rule. From ``u_lane1`` to ``u_lane2``
@@ -141,8 +147,8 @@ Ports                          Dir   Other end and top's share               Bud
                                out   ingress in the west strip
 ``sts_solved``                 out   status snapshot registers               500 ps 361.9 ps
 ``rst_n``                      in    reset register of the top               300 ps 561.9 ps
-``scan_*``                     in,   top scan port at 300 ps, plus 250 ps    550 ps 311.9 ps
-                               out
+``scan_*``                     in,   top scan port at 50 ps, plus 250 ps,    550 ps 311.9 ps
+                               out   and 250 ps unused
 ``rsb_in`` to ``rsb_out``      feed  ``u_lane1`` to ``u_lane2``              300 ps port to port
 ============================== ===== ======================================= ====== ==========
 

@@ -127,10 +127,11 @@ four carriers that end a symbol together, because each solve ahead of it
 adds 40 cycles (design specification, section "Latencies"). The register
 still accepts any value from 0 to 2,047.
 
-``STATUS`` reads 0x3 after either reset until the main domain is out of
-reset and the register file has arrived, then 0x0. The counters count in the
-main domain, wrap at 2^16 and are cleared by the main-domain reset. The
-status registers show a snapshot that is refreshed continuously and is never more than about 40 ``hclk`` cycles old.
+``STATUS`` reads 0x3 after ``rst_n`` and 0x2 after ``ahb_hresetn`` alone,
+until the main domain is out of reset and the register file has arrived,
+then 0x0. The counters count in the main domain, wrap at 2^16 and are
+cleared by the main-domain reset. They are read from a snapshot that is
+refreshed continuously and is at most 40 ``hclk`` cycles old.
 
 A write takes effect in the register at the end of its data phase, and a
 read in the next cycle returns it. Every write to a ``CARRIER_CFG`` or
@@ -149,16 +150,21 @@ AHB write while a transfer is in flight The register takes the value at once.
                                         value, and the next transfer the new
                                         one. The main domain ends with the last
                                         value written.
-AHB read of a status register during    Reads 0, from at most 3 ``clk`` plus 3
-``rst_n``                               ``hclk`` cycles after ``rst_n`` falls
+AHB read of ``CARRIER_SYMS`` to         Reads 0, from at most 3 ``clk`` plus 3
+``CARRIER_SOLVED`` during ``rst_n``     ``hclk`` cycles after ``rst_n`` falls
                                         until the first snapshot after release.
 AHB write of a configuration register   Accepted and transferred once the main
 during ``rst_n``                        domain has left reset.
 AHB access during ``ahb_hresetn``       Ignored; ``hreadyout`` is 1 and
                                         ``hrdata`` is 0.
-Configuration write in mid-slot         Density, offset and enable apply at the
-                                        next slot's first beat; bypass and wait
-                                        at the next subcarrier 0.
+Configuration write in mid-slot         Density, offset and enable apply once
+                                        the slot has closed, bypass and wait
+                                        when the next subcarrier 0 leaves the
+                                        input register.
+Configuration write while a slot's      The slot opens only when the beat
+first beat is held for its channel      leaves the input register, and every
+                                        setting applies to it. A disable
+                                        discards the beat.
 Channel-stream write meets an SRAM read The read goes first; the write waits
                                         in the holding register for at most 8
                                         cycles and is never lost.

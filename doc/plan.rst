@@ -115,18 +115,23 @@ a slot. ``tuser`` is examined only at subcarrier 0.
 * A missing ``tlast`` at subcarrier 791 is a framing error. The symbol still
   ends at subcarrier 791.
 * A slot holds 14 symbols. A ``tuser`` at another symbol of a slot is a
-  framing error, closes the open slot early and starts a new slot.
+  framing error, closes the open slot early and starts a new slot. When a
+  disable applies at that beat, the error still counts and the beat is
+  discarded.
 * After reset, after enable, and after the 14th symbol of a slot, beats are
-  discarded until a beat with ``tuser`` at subcarrier 0. A discarded symbol
-  that follows a full slot counts one framing error.
+  discarded until a beat with ``tuser`` at subcarrier 0. The first discarded
+  symbol after a full slot counts one framing error at its subcarrier 0.
 
 The subcarrier counter runs on every accepted beat, discarded or not, and
-follows the same ``tlast`` rules. It starts at 0 with the first beat after
-reset or enable. A ``tlast`` error in a discarded symbol counts while the
-carrier is enabled. Of the symbols discarded after a full slot only the
-first counts an error, and discarding after reset or enable counts none.
-When ``tuser`` ends a slot early, the symbols already received are still
-detected, and the ``tuser`` beat becomes symbol 0 of the new slot.
+starts at 0 with the first beat after reset or enable. A discarded symbol is
+not padded, and the beat after its early ``tlast`` is subcarrier 0. A
+``tlast`` error in a discarded symbol counts while the carrier is enabled.
+The first discarded symbol after a full slot counts its ``tlast`` error as
+well, except an early ``tlast`` at its subcarrier 0, which counts once with
+the slot's error. Symbols discarded after reset or enable count only their
+``tlast`` errors. When ``tuser`` ends a slot early, the symbols already
+received are still detected, and the ``tuser`` beat becomes symbol 0 of the
+new slot.
 
 Slot parities alternate, starting with parity 0 at the first slot after
 reset or after the lane is enabled. The parity selects the channel-memory
@@ -170,9 +175,11 @@ with ``y(a, -1) = y(a, 792) = 0``. ``acc`` needs 31 bits. Unity taps are
 ``w(0) = 8192``, ``w(+-1) = 0``, which give ``z = y``.
 
 The tap set of a symbol is the one that the broadcast returned for its
-buffer half. Unity taps are used instead when the carrier is in bypass, or
+buffer half. Unity taps are used instead when the symbol is in bypass, or
 when no taps have arrived ``wait`` cycles after the symbol's subcarrier 791
-was accepted. In the second case the timeout counter is incremented.
+was accepted. In the second case the timeout counter is incremented. A
+symbol in bypass counts no timeout. For a padded symbol the wait counts from
+its padded subcarrier 791.
 
 Taps that arrive for a half whose symbol has already started readout, or
 whose half holds no symbol that waits for taps, are dropped and counted as
@@ -473,9 +480,9 @@ at an edge where any reset copy is asserted, and all port outputs change
 only after a ``clk`` edge.
 
 While the main domain is in reset, the register block keeps its values and
-keeps answering, and status registers read 0. When the main domain leaves
-reset it requests the whole register file, and the carrier and channel
-ports open once it has arrived.
+keeps answering, and ``CARRIER_SYMS`` to ``CARRIER_SOLVED`` read 0. When the
+main domain leaves reset it requests the whole register file, and the
+carrier and channel ports open once it has arrived.
 
 Fabric-domain reset
 ~~~~~~~~~~~~~~~~~~~
@@ -492,13 +499,16 @@ Configuration timing
 
 A lane applies enable, PT-RS density and PT-RS offset at the first beat of a
 slot, or at once while no slot is open (including the cycle in which the
-14th symbol ends). Bypass and the wait limit are taken at each accepted
-subcarrier 0 of the input and stay with that symbol, so a write during the
-input of symbol n applies from symbol n+1. Symbols in bypass still send
-their gather words and are solved, and their unity taps pass through the
-same filter arithmetic. Padded subcarriers are zero in the buffer, in the
-gather words and in the filter. The buffer half alternates with every
-received symbol and is not reset by a slot start or an enable.
+14th symbol ends). Bypass and the wait limit are taken when a symbol's
+subcarrier 0 leaves the input register and stay with that symbol, so a write
+during the input of symbol n applies from symbol n+1. A slot's first beat
+held for its channel opens the slot only when it leaves the input register,
+and until then every setting applies at once. A disable in that time
+discards the beat. Symbols in bypass still send their gather words and are
+solved, and their unity taps pass through the same filter arithmetic. Padded
+subcarriers are zero in the buffer, in the gather words and in the filter.
+The buffer half alternates with every received symbol and is not reset by a
+slot start or an enable.
 
 
 Latencies
@@ -535,9 +545,10 @@ flops. The chains are ports of each level's RTL (12 in a lane, 10 in the
 estimator, 8 of the top's own) and the top exposes all 66. Clock gates are
 ``ICGx1`` cells behind the ``clock_gate`` wrapper, with the test enable on
 ``scan_en``. The exception is the gate in each SRAM wrapper, which clocks the
-memory only in the cycles that enable it. No scan flop sits behind it, so its
-test enable is tied low and the memories take no clock while the chains
-shift.
+memory only in the cycles that enable it. No scan flop sits behind it, and
+its test enable is tied low. Its enable is the memory's ``ce``, which comes
+from scan flops, so the memories can be read and written while the chains
+shift, and their contents are undefined after a scan load.
 
 
 Cell counts
