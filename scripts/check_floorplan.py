@@ -6,7 +6,8 @@ import sys
 
 import odb
 
-PARTITION_UTILIZATION_MAX = 60.0
+PARTITION_UTILIZATION = 52.0
+UTILIZATION_TOLERANCE = 1.0
 HALO_PIN_EDGE = 2.0
 HALO_OTHER_EDGE = 1.0
 MAX_CHAIN_LENGTH = 800
@@ -138,8 +139,8 @@ def check_utilization(level, layout_dir, block_lefs):
     if level == "mullano_pnc":
         report("utilization", True, text + " (the top's own cells; no target)")
     else:
-        report("utilization", utilization <= PARTITION_UTILIZATION_MAX,
-               text + f", at most {PARTITION_UTILIZATION_MAX:.0f}% in the frozen outline")
+        report("utilization", abs(utilization - PARTITION_UTILIZATION) <= UTILIZATION_TOLERANCE,
+               text + f", target {PARTITION_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
 
 
 def check_halos(level, block):
