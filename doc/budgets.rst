@@ -71,7 +71,10 @@ that the registers ignore. In ``shift`` both clocks run at 10 ns from the
 tester, and every path between them is timed as synchronous for setup. Paths
 between ``clk`` and ``hclk`` registers have no hold check, because each
 chain holds registers of one clock. Such a path ends at a D pin, which a
-scan flop ignores while ``scan_en`` is 1.
+scan flop ignores while ``scan_en`` is 1. ``rst_n`` is bounded to one 10 ns
+period without clock latency and has no hold check, because the tester holds
+it inactive while the chains shift and ``test_mode`` lets it drive the reset
+directly.
 
 
 Lane partition

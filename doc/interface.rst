@@ -178,9 +178,9 @@ Carrier word in the first cycle after   Not accepted (``cin_tready`` is 0)
 ``rst_n`` is released                   until the register file has arrived;
                                         the first accepted beat is handled as
                                         after reset.
-Carrier word in the first cycle after   Accepted at the usual rate; the lane
-``ahb_hresetn`` is released             keeps its configuration until the reset
-                                        values arrive at the next slot.
+Carrier word in the first cycle after   Accepted at the usual rate. The reset
+``ahb_hresetn`` is released             values are transferred and apply as a
+                                        configuration write in mid-slot does.
 Four carriers end a symbol together     Solved in carrier order; the last
                                         carrier's taps arrive within any wait
                                         limit of 170 or more.
