@@ -538,9 +538,127 @@ SHORT_END = (400, 1, 790, 611)
 ONE_BEAT_CARRIER = 0
 
 
+def case_early_close():
+    case = Case("early_close", 1212,
+                "Slots closed early by a slot that starts at once, on four carriers.")
+    rounds = len(EARLY_OFFSETS)
+    for c in range(4):
+        case.setup(c, offset=EARLY_OFFSETS[0][c])
+    opening = {c: case.channel(c) for c in range(4)}
+    following = {c: case.channel(c) for c in range(4)}
+    case.offer(0, opening)
+    case.offer(1, following)
+    case.mark("loaded")
+    for index in range(rounds):
+        offsets = EARLY_OFFSETS[index]
+
+        # slot A, with the round's offsets written once it has started
+        for c in range(4):
+            if index > 0:
+                case.configure(c, line=len(case.cin[c]) + 3, offset=offsets[c])
+            case.symbols(c, opening[c], EARLY_SYMBOLS[index])
+
+        # slot B, one symbol
+        for c in range(4):
+            case.symbols(c, following[c], 1)
+
+        # loads of slot C and of the next round's slot B
+        closing = {c: case.channel(c, offset=offsets[c]) for c in range(4)}
+        case.offer(0, closing)
+        if index + 1 < rounds:
+            ahead = EARLY_OFFSETS[index + 1]
+            following = {c: case.channel(c, offset=ahead[c]) for c in range(4)}
+            case.offer(1, following)
+        opening = closing
+    for c in range(4):
+        case.symbols(c, opening[c], 1)
+
+    case.step("Program CARRIER_CFG<c> with density 0 and the offsets of round 1. The "
+              "case has %d rounds of three slots, A (parity 0), B (parity 1) and C (parity "
+              "0), and slot C of a round is slot A of the next. Slot A has %s symbols in "
+              "rounds 1 to %d, slot B one, and the last slot C one."
+              % (rounds, ", ".join(str(n) for n in EARLY_SYMBOLS), rounds))
+    case.step("Offer the loads of round 1's slots A and B (chs lines 0 to %s) before any "
+              "carrier beat, and queue slot C's lane loads behind them. Then offer every "
+              "carrier at full rate from its start delay. B's first beat follows A's last "
+              "symbol at once, so A closes early while B's channel is loaded, and C's "
+              "first beat follows B's symbol at once." % fmt(case.marks["loaded"]["chs"] - 1))
+    case.step("Hold back slot C's PT-RS loads until every carrier has offered C's first "
+              "two beats and C's lane loads have been accepted. The lane must hold C's "
+              "first beat until its PT-RS load has ended with chs_tlast, and the estimator "
+              "takes that load only once A's close word has freed parity 0.")
+    case.step("From round 2 on, end carrier c's PT-RS load of slot A (slot C of the round "
+              "before) in a cycle whose number modulo the fold (4) is the carrier's start "
+              "delay modulo the fold, then offer slot B's loads. Offer the rest of slot A "
+              "from the third beat at the start delays, and when every carrier has accepted "
+              "that beat, write CARRIER_CFG<c> with the round's offsets, which apply from "
+              "slot B.")
+    rows = []
+    for index in range(rounds):
+        rows.append("round %d offsets %s, delays %s" % (
+            index + 1, " ".join(str(o) for o in EARLY_OFFSETS[index]),
+            " ".join(str(d) for d in EARLY_DELAYS[index])))
+    case.step("Offsets of slots B and C and start delays in cycles, for carriers 0 to 3: "
+              "%s." % "; ".join(rows))
+    case.step("Compare every output beat and check that every channel word has been "
+              "accepted by the end of the run. Every carrier counts two framing errors a "
+              "round.")
+    return case
+
+
+def case_preload():
+    case = Case("preload", 1313,
+                "A preload one slot after the disable stays for the slot after enable.")
+    for c in (1, 2, 3):
+        case.setup(c, enable=0, offset=0)
+    zero = {0: case.channel(0)}
+    one = {0: case.channel(0)}
+    case.offer(0, zero)
+    case.offer(1, one)
+    case.symbols(0, zero[0], pm.SYMBOLS_PER_SLOT)
+    second = len(case.cin[0])
+    case.configure(0, line=second + PRELOAD_WRITE_LINE + 1, enable=0)
+    case.symbols(0, one[0], pm.SYMBOLS_PER_SLOT)
+    case.mark("disabled")
+    preload = {0: case.channel(0)}
+    case.offer(0, preload)
+    case.configure(0, enable=1)
+    case.symbols(0, preload[0], 2)
+    disabled = case.marks["disabled"]
+    case.step("Start carrier 0 with the default configuration. Carriers 1 to 3 stay "
+              "disabled and get no traffic.")
+    case.step("Offer chs lines 0 to %s (parity 0 and parity 1) and cin0 up to line %s, "
+              "slots 0 and 1 at full rate." % (fmt(disabled["chs"] - 1),
+                                                fmt(disabled["cin"][0] - 1)))
+    case.step("When cin0 has accepted line %s (the third beat of slot 1), write "
+              "CARRIER_CFG0 = 0x30 (disable). It takes effect when slot 1 closes after "
+              "its 14th symbol." % fmt(second + PRELOAD_WRITE_LINE))
+    case.step("One slot (44,352 clk cycles) plus %d cycles after that write, offer the "
+              "parity 0 preload for lane 0 and the estimator (chs lines %s on)."
+              % (PRELOAD_MARGIN, fmt(disabled["chs"])))
+    case.step("Once dout0 has delivered slot 1 and the preload has been accepted, write "
+              "CARRIER_CFG0 = 0x31 and offer cin0 from line %s. The new slot must run with "
+              "the preload." % fmt(disabled["cin"][0]))
+    case.step("Compare every output beat and check that every channel word has been "
+              "accepted by the end of the run.")
+    return case
+
+
+# Early-close rounds: symbols of slot A, offsets of slots B and C, and the
+# testbench's start delays in cycles, each for carriers 0 to 3
+EARLY_SYMBOLS = (2, 1, 3, 1, 2)
+EARLY_OFFSETS = ((0, 1, 2, 3), (2, 3, 0, 1), (2, 0, 1, 3), (1, 2, 3, 0), (2, 0, 3, 1))
+EARLY_DELAYS = ((4, 0, 4, 8), (0, 5, 1, 2), (11, 7, 12, 0), (6, 3, 0, 12), (13, 9, 0, 13))
+
+# Line of slot 1 after which the preload case writes the disable, and the
+# cycles that it waits beyond one slot before the preload
+PRELOAD_WRITE_LINE = 2
+PRELOAD_MARGIN = 16
+
+
 CASES = [case_workload, case_stalls, case_rst_main, case_rst_ahb, case_cfg_midslot,
          case_late_taps, case_rst_phase, case_disable, case_chs_collide,
-         case_late_channel, case_corners]
+         case_late_channel, case_corners, case_early_close, case_preload]
 
 
 # Output

@@ -170,6 +170,20 @@ files = ["tb/tb_stream_source.sv", "tb/tb_stream_sink.sv", "tb/tb_stream_monitor
 inc = ["rtl"]
 plusargs = ["+test=discard_tlast"]
 
+# Early slot closes on four carriers, whose close words the estimator must not lose
+[[extra_bench]]
+top = "mullano_pnc_tb"
+files = ["tb/tb_stream_source.sv", "tb/tb_stream_sink.sv", "tb/tb_stream_monitor.sv", "tb/mullano_pnc_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+test=early_close"]
+
+# A preload one slot after the disable, which the slot after enable must run on
+[[extra_bench]]
+top = "mullano_pnc_tb"
+files = ["tb/tb_stream_source.sv", "tb/tb_stream_sink.sv", "tb/tb_stream_monitor.sv", "tb/mullano_pnc_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+test=preload"]
+
 # Ends of the scan chains
 [[crossing]]
 scheme = "other"
