@@ -203,8 +203,9 @@ module est_chmem (
             end else begin
                 unload[2*index +: 2] = unload[2*index +: 2] | close_pending[2*index +: 2];
             end
+            // A disable word clears only what was loaded before it, so a load that ends later stays
             if (close_valid && close_carrier == index[1:0]) begin
-                next_close_pending[2*index +: 2] = next_close_pending[2*index +: 2] | close_mask;
+                next_close_pending[2*index +: 2] = next_close_pending[2*index +: 2] | (close_mask & ~chw_free[2*index +: 2]);
             end
         end
     end

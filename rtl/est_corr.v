@@ -5,6 +5,7 @@ module est_corr (
     input  wire         scan_en,
 
     input  wire [3:0]   word_valid,
+    input  wire [3:0]   word_first,
     input  wire [7:0]   word_pos,
     input  wire [3:0]   word_parity,
     input  wire [3:0]   word_half,
@@ -141,11 +142,11 @@ module est_corr (
     wire [67:0]         scaled_coupling;
     wire [101:0]        scaled_target;
 
-    // Take the lowest lane with a word
+    // Take the oldest word, the lowest lane first among words of one cycle
     always @(*) begin
         select_carrier = 2'd0;
-        for (index = 3; index >= 0; index = index - 1) begin
-            if (word_valid[index]) begin
+        for (index = 0; index < 4; index = index + 1) begin
+            if (word_first[index]) begin
                 select_carrier = index[1:0];
             end
         end

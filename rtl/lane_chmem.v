@@ -245,7 +245,8 @@ module lane_chmem (
 
                 symbols[k] <= symbols[k] + {3'd0, symbol_start & (beat_parity == k[0])} - {3'd0, done_valid & (done_parity == k[0])};
 
-                if (retire[k] | disable_valid) begin
+                // A disable clears the parities that no slot uses, and a load that ends later stays
+                if (retire[k] | (disable_valid & ~busy[k])) begin
                     loaded[k] <= 1'b0;
                 end else if (last_written[k]) begin
                     loaded[k] <= 1'b1;

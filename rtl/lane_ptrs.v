@@ -30,6 +30,8 @@ module lane_ptrs (
     output reg  [47:0] gth_data
 );
 
+`include "pnc_params.vh"
+
     // Element state of the symbol in progress
     reg [5:0] element;
     reg [9:0] element_index;
@@ -63,53 +65,103 @@ module lane_ptrs (
         end
     end
 
+    // Form the gather word of this cycle
+    wire        word_new = hit | end_word | close_only | disable_valid;
+    reg  [1:0]  new_pos;
+    reg         new_parity;
+    reg         new_half;
+    reg         new_final;
+    reg  [47:0] new_data;
+
+    always @(*) begin
+        new_pos = 2'd3;
+        new_parity = word_parity;
+        new_half = word_half;
+        new_final = 1'b0;
+        new_data = {45'd0, 3'b100};
+        if (hit) begin
+            new_pos = distance[1:0];
+            new_parity = beat_parity;
+            new_half = beat_half;
+            new_final = (element_now == last_element);
+            new_data = beat_data;
+        end else if (end_word) begin
+            new_parity = beat_parity;
+            new_half = beat_half;
+            new_data = {47'd0, beat_slot_last};
+        end else if (close_only) begin
+            new_parity = close_parity;
+            new_data = {46'd0, 2'b10};
+        end
+    end
+
+    wire [52:0] new_word = {new_pos, new_parity, new_half, new_final, new_data};
+
+    // Send at most one word every FOLD cycles, as the estimator's correlator needs.
+    // A close word, a held slot start or a disable can bring words closer, so they
+    // wait in a two-entry queue.
+    localparam [2:0] SPACING = FOLD - 1;
+
+    reg  [2:0]  space;
+    reg  [1:0]  queued;
+    reg  [52:0] queue_head;
+    reg  [52:0] queue_next;
+
+    wire        send_ok = (space == 3'd0);
+    wire        from_queue = send_ok & (queued != 2'd0);
+    wire        direct = send_ok & (queued == 2'd0) & word_new;
+    wire        send = from_queue | direct;
+    wire        push = word_new & ~direct;
+    wire [1:0]  kept = queued - {1'b0, from_queue};
+    wire [52:0] send_word = from_queue ? queue_head : new_word;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            queued <= 2'd0;
+            space <= 3'd0;
+        end else begin
+            queued <= kept + {1'b0, push};
+            if (send) begin
+                space <= SPACING;
+            end else if (space != 3'd0) begin
+                space <= space - 3'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (from_queue) begin
+            queue_head <= (queued == 2'd2) ? queue_next : new_word;
+        end else if (push & (queued == 2'd0)) begin
+            queue_head <= new_word;
+        end
+        if (push & (kept == 2'd1)) begin
+            queue_next <= new_word;
+        end
+    end
+
     // Drive the gather port register
     always @(posedge clk) begin
         if (!rst_n) begin
             gth_valid <= 1'b0;
-        end else begin
-            gth_valid <= hit | end_word | close_only | disable_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
             gth_pos <= 2'd0;
             gth_parity <= 1'b0;
             gth_half <= 1'b0;
             gth_final <= 1'b0;
-        end else if (hit) begin
-            gth_pos <= distance[1:0];
-            gth_parity <= beat_parity;
-            gth_half <= beat_half;
-            gth_final <= (element_now == last_element);
-        end else if (end_word) begin
-            gth_pos <= 2'd3;
-            gth_parity <= beat_parity;
-            gth_half <= beat_half;
-            gth_final <= 1'b0;
-        end else if (close_only) begin
-            gth_pos <= 2'd3;
-            gth_parity <= close_parity;
-            gth_half <= word_half;
-            gth_final <= 1'b0;
-        end else if (disable_valid) begin
-            gth_pos <= 2'd3;
-            gth_parity <= word_parity;
-            gth_half <= word_half;
-            gth_final <= 1'b0;
+        end else begin
+            gth_valid <= send;
+            if (send) begin
+                gth_pos <= send_word[52:51];
+                gth_parity <= send_word[50];
+                gth_half <= send_word[49];
+                gth_final <= send_word[48];
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (hit) begin
-            gth_data <= beat_data;
-        end else if (end_word) begin
-            gth_data <= {47'd0, beat_slot_last};
-        end else if (close_only) begin
-            gth_data <= {46'd0, 2'b10};
-        end else if (disable_valid) begin
-            gth_data <= {45'd0, 3'b100};
+        if (send) begin
+            gth_data <= send_word[47:0];
         end
     end
 
@@ -136,11 +188,13 @@ module lane_ptrs (
         end
     end
 
-    // One gather word per cycle
+    // One gather word per cycle, and room for it in the queue
     always @(posedge clk) begin
         if (rst_n && checks_armed) begin
             assert ((hit + end_word + close_only + disable_valid) <= 1)
                 else $error("lane_ptrs: two gather words in one cycle");
+            assert (!(push && kept == 2'd2))
+                else $error("lane_ptrs: gather queue overrun");
         end
     end
 `endif

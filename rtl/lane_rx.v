@@ -91,6 +91,7 @@ module lane_rx (
 
     // Apply enable at once while no slot is open
     wire enable_now = slot_open ? enabled : enable_request;
+    wire disable_now = enabled & ~enable_now;
 
     // Classify the beat in the input register
     wire at_boundary = (index == 10'd0);
@@ -226,7 +227,7 @@ module lane_rx (
                 error_armed <= 1'b0;
             end
 
-            if (enabled & ~enable_now) begin
+            if (disable_now) begin
                 disable_pending <= 1'b1;
             end else if (pipe_empty) begin
                 disable_pending <= 1'b0;
@@ -278,7 +279,7 @@ module lane_rx (
         end
     end
 
-    // Report slot closes and the end of a disable
+    // Report slot closes and the disable, which applies once no slot is open
     always @(posedge clk) begin
         if (!rst_n) begin
             close_valid <= 1'b0;
@@ -289,7 +290,7 @@ module lane_rx (
             close_valid <= early_close | full_close;
             close_word <= early_close;
             close_parity <= parity;
-            disable_valid <= disable_pending & pipe_empty;
+            disable_valid <= disable_now;
         end
     end
 

@@ -50,6 +50,7 @@ module pnc_est (
     integer index;
 
     wire [3:0]   word_valid;
+    wire [3:0]   word_first;
     wire [7:0]   word_pos;
     wire [3:0]   word_parity;
     wire [3:0]   word_half;
@@ -103,6 +104,7 @@ module pnc_est (
         .gth_data    ({gth3_data, gth2_data, gth1_data, gth0_data}),
         .word_taken  (word_taken),
         .word_valid  (word_valid),
+        .word_first  (word_first),
         .word_pos    (word_pos),
         .word_parity (word_parity),
         .word_half   (word_half),
@@ -139,6 +141,7 @@ module pnc_est (
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .word_valid      (word_valid),
+        .word_first      (word_first),
         .word_pos        (word_pos),
         .word_parity     (word_parity),
         .word_half       (word_half),
