@@ -274,5 +274,6 @@ Port              Width Dir  Edge Meaning
 ================= ===== ==== ==== ==================================================
 
 The estimator takes every gather word in the cycle it arrives, with no
-backpressure. It needs no configuration, because the gather words carry
+backpressure. Each lane sends at most one gather word every ``FOLD``
+cycles, so a carrier's word is always taken before its next one arrives. It needs no configuration, because the gather words carry
 everything it uses.

@@ -39,7 +39,9 @@ that a subcarrier shares. The correction filter computes the four parts of
 four terms of a beat through one set of multipliers, and the weight unit's
 42-cycle schedule for an RB must fit in ``11 FOLD`` cycles. The estimator's
 correlator also takes one gather word per cycle from four carriers, each of
-which sends at most one word every ``FOLD`` cycles. The upper bound is set
+which sends at most one word every ``FOLD`` cycles. It takes the words it
+holds oldest first, so each is taken within three cycles, before its
+carrier's next word arrives. The upper bound is set
 by the readout's gap counter, which holds ``FOLD - 1`` in 3 bits. The slot
 would allow up to 12, because 14 symbols of ``792 FOLD`` cycles at 888.9 ps
 must fit in the 125 us slot. Each lane unit that depends on ``FOLD`` stops
@@ -162,6 +164,12 @@ whether the word only closes a slot (sent when ``tuser`` ends a slot early,
 with no symbol), and whether the lane has been disabled. The gather word
 layout is in the interface specification.
 
+A word that would leave less than ``FOLD`` cycles after the previous one
+waits in a two-entry queue in front of the gather port. That happens to a
+close word and the next slot's first word, to a close word and a disable
+word, and to a slot's first beat held for its channel and the subcarrier
+after it. A word that finds the queue empty and the rate kept leaves at once.
+
 
 Phase correction
 ----------------
@@ -250,16 +258,18 @@ and parity in the estimator). A parity is free while its flag is 0.
 3. A slot is closed after its 14th symbol, or when ``tuser`` starts a new
    slot. The lane clears ``loaded`` once the slot is closed and the detector
    has finished every symbol of it. The estimator clears its flag once it
-   has broadcast the taps of the slot's last symbol, or on a close word.
-4. When a carrier is disabled, the lane waits until its pipeline is empty,
-   clears both of its ``loaded`` flags once, and sends an end-of-symbol word
-   with the disable flag, on which the estimator clears both of that
-   carrier's flags once. A channel loaded later, while the carrier is still
-   disabled, stays loaded for the first slot after enable, which uses parity
-   0. The one-time clear can come as late as the end of the open slot, so
-   software must wait one slot (44,352 ``clk`` cycles) after clearing
-   enable before it preloads that carrier's channel, or the clear wipes the
-   preload and the carrier waits for its channel after enable.
+   has broadcast the taps of the slot's last symbol, or on a close word
+   once the carrier's pending solve is done.
+4. A disable applies at the end of the open slot, or at once while no slot
+   is open. The lane then clears the ``loaded`` flag of each parity that no
+   slot uses and sends an end-of-symbol word with the disable flag. A parity
+   in use is cleared as in item 3. On that word the estimator clears each of
+   the carrier's flags that is set, once the carrier's pending solve is
+   done. A channel whose load ends later stays loaded for the first slot
+   after enable, which uses parity 0. The lane starts no slot until its
+   pipeline is empty. Software that preloads a disabled carrier's channel
+   starts the load once the open slot has ended, which at full rate is one
+   slot (44,352 ``clk`` cycles) after it cleared enable.
 
 ``top_chs`` accepts at most one channel-stream word every 8 cycles. Both
 memories put a read ahead of a write that meets it. A write waits in a
