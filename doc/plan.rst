@@ -165,10 +165,12 @@ with no symbol), and whether the lane has been disabled. The gather word
 layout is in the interface specification.
 
 A word that would leave less than ``FOLD`` cycles after the previous one
-waits in a two-entry queue in front of the gather port. That happens to a
-close word and the next slot's first word, to a close word and a disable
-word, and to a slot's first beat held for its channel and the subcarrier
-after it. A word that finds the queue empty and the rate kept leaves at once.
+waits in a queue in front of the gather port. That happens to a close word
+and the next slot's first word, to a close word and a disable word, and to
+a slot's first beat held for its channel and the subcarrier after it, which
+follows it by three cycles. After a close word the next slot's first two
+words follow one and four cycles later, so the queue has one entry at a
+fold of 4 and two above. A word that finds the queue empty and the rate kept leaves at once.
 
 
 Phase correction

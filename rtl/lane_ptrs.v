@@ -99,13 +99,15 @@ module lane_ptrs (
 
     // Send at most one word every FOLD cycles, as the estimator's correlator needs.
     // A close word, a held slot start or a disable can bring words closer, so they
-    // wait in a two-entry queue.
+    // wait in a queue. After a close word the next slot's first two words follow
+    // one and four cycles later, which needs one entry at a fold of 4 and two above.
     localparam [2:0] SPACING = FOLD - 1;
+    localparam [1:0] QUEUE_DEPTH = (FOLD > FOLD_MIN) ? 2'd2 : 2'd1;
 
     reg  [2:0]  space;
     reg  [1:0]  queued;
     reg  [52:0] queue_head;
-    reg  [52:0] queue_next;
+    wire [52:0] queue_next;
 
     wire        send_ok = (space == 3'd0);
     wire        from_queue = send_ok & (queued != 2'd0);
@@ -135,10 +137,23 @@ module lane_ptrs (
         end else if (push & (queued == 2'd0)) begin
             queue_head <= new_word;
         end
-        if (push & (kept == 2'd1)) begin
-            queue_next <= new_word;
-        end
     end
+
+    generate
+        if (QUEUE_DEPTH == 2'd2) begin : g_second
+            reg [52:0] word;
+
+            always @(posedge clk) begin
+                if (push & (kept == 2'd1)) begin
+                    word <= new_word;
+                end
+            end
+
+            assign queue_next = word;
+        end else begin : g_single
+            assign queue_next = new_word;
+        end
+    endgenerate
 
     // Drive the gather port register
     always @(posedge clk) begin
@@ -193,7 +208,7 @@ module lane_ptrs (
         if (rst_n && checks_armed) begin
             assert ((hit + end_word + close_only + disable_valid) <= 1)
                 else $error("lane_ptrs: two gather words in one cycle");
-            assert (!(push && kept == 2'd2))
+            assert (!(push && kept == QUEUE_DEPTH))
                 else $error("lane_ptrs: gather queue overrun");
         end
     end
