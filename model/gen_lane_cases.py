@@ -331,7 +331,10 @@ def case_late_taps():
 
 def case_disable():
     case = LaneCase("disable", 1206, "Disable in mid-slot with the detector stalled, "
-                    "a preload while disabled, and enable again.")
+                    "a preload while disabled, and enable again. Then a disable at the "
+                    "end of a parity 1 slot, a parity 0 load that ends while that slot "
+                    "is still detected and opens the slot after enable, and a disable "
+                    "that clears an unused parity 1 preload.")
     zero = case.channel()
     case.load(0, zero)
     case.symbols(zero, 2)
@@ -343,6 +346,32 @@ def case_disable():
     case.constant(((0, 0), (0, 0)), first=False)
     case.configure(enable=1)
     case.symbols(again, 1)
+
+    # disable in a parity 1 slot, which tuser closes while dout is held
+    case.new_segment()
+    first = case.channel()
+    second = case.channel()
+    case.load(0, first)
+    case.load(1, second)
+    case.symbols(first, 1)
+    case.symbols(second, 2)
+    case.configure(enable=0)
+    case.symbols(second, 1, first=False)
+    case.event("hold", 4000)
+    value = ((-350, 700), (450, -150))
+    case.constant(value, first=True, length=1)
+
+    # load parity 0 once the disable has applied, and enable before the detector is empty
+    kept = case.channel()
+    case.load(0, kept)
+    case.constant(value, first=False, start=1)
+    case.configure(enable=1)
+
+    # preload parity 1, which the disable at the end of this slot clears
+    case.load(1, case.channel())
+    case.symbols(kept, 1)
+    case.configure(enable=0)
+    case.constant(value, first=True)
     return case
 
 
