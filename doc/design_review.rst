@@ -73,10 +73,11 @@ SR-2  serious  The estimator learned the slot parity only   Every gather word ca
 SR-3  serious  Several read-aheads in a row fill the        ``top_chs`` accepts at most one word every   bench ``chs_collide``
                estimator's one-word holding register, and   8 cycles, and the lane's channel memory has
                the next channel word is lost.               the same holding register.
-SR-4  serious  A disabled carrier never frees its parity,   When a disabled carrier's pipeline is        bench ``disable``
-               so a preloaded channel word for it blocks    empty, the lane and the estimator free both
-               the channel stream of every carrier.         its parities once. The first slot after
-                                                            enable or reset uses parity 0.
+SR-4  serious  A disabled carrier never frees its parity,   When the disable applies, the lane frees the bench ``disable``
+               so a preloaded channel word for it blocks    parities that no slot uses and the estimator
+               the channel stream of every carrier.         the flags set when the lane's disable word
+                                                            arrives (LR-2). The first slot after enable
+                                                            or reset uses parity 0.
 SR-5  serious  A slot starts before its channel is loaded   A parity is loaded by its ``chs_tlast``      bench ``late_channel``
                and silently uses the old channel.           word, which also ends its free state. The
                                                             lane holds the slot's first beat until its
@@ -275,6 +276,36 @@ XR-12 low      The memories' input margins are proxies, not The method and the t
                measurements.                                so.
 XR-13 low      The coupling share table picked clock nets   Clock nets are the ones that the timer       xt-fin-1
                by name and missed the gated clocks' roots.  marks.
+===== ======== ============================================ ============================================ =================================
+
+
+Slot life cycle findings
+------------------------
+
+Two cases worked through the slot life cycle after release 1.3 lost or wiped
+a carrier's channel state, and a third found the partitions' start
+utilization checked against an eased target. The run record *Slot life
+cycle* describes the runs.
+
+===== ======== ============================================ ============================================ =================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ =================================
+LR-1  serious  After a slot closed early, the close word    Each lane sends at most one gather word      bench ``early_close``; lane bench
+               and the next slot's first gather word left   every ``FOLD`` cycles through a queue of one gather spacing check in every run
+               the lane one cycle apart, and the            entry at a fold of 4 and two above, and the
+               estimator's one-word register lost the close correlator takes held words oldest first.
+               word. The estimator kept the old slot's
+               flag, so the next slot of that parity ran
+               with the old PT-RS channel and its load
+               blocked the channel stream.
+LR-2  serious  A channel preloaded one slot after enable    The disable applies at the end of the open   bench ``preload``; lane bench
+               was cleared was wiped by the disable's       slot. The lane then frees the parities that  ``disable``, segment 1
+               one-time clear, which waited for the         no slot uses and sends its disable word, and
+               detector to empty, so the carrier waited for the estimator clears only the flags set when
+               its channel for good after enable.           that word arrives.
+LR-3  minor    The floorplan check allowed a partition's    The check holds each partition to 52% within floorplan check (``make
+               start utilization up to 60% of its frozen    one point again. The estimator's start       check-floorplan-pnc_est``) and
+               outline, against the 52% target.             utilization stands in ``signoff/pending``.   ``signoff/pending``
 ===== ======== ============================================ ============================================ =================================
 
 
