@@ -403,8 +403,7 @@ def case_disable():
               "closes." % fmt(12 * SYMBOL + 100))
     case.step("Hold the channel stream at chs line %s until cin3 has accepted line %s "
               "and the dout3 stall has ended. The lane must not take the preload before "
-              "it has detected the last symbol of slot 0, and the disable clears its "
-              "flags only then." % (fmt(disabled["chs"]), fmt(last)))
+              "it has detected the last symbol of slot 0, which frees parity 0." % (fmt(disabled["chs"]), fmt(last)))
     case.step("Once chs line %s has been accepted, write CARRIER_CFG3 = 0x31 and "
               "offer cin3 from line %s." % (fmt(preloaded["chs"] - 1),
                                              fmt(disabled["cin"][3])))
