@@ -58,16 +58,16 @@ proc read_extracted {name} {
 }
 
 # Read the wires with crosstalk counted and repair setup at SS on them, with the outputs' budgets
-# counted as sign-off does. In the top's ECO this took the worst setup with crosstalk from -84.0
-# to -60.6 ps in the repair's own reading (run xt-layout-2); the paths left are those whose launch
-# and capture clocks both cross the top's tree.
+# counted as sign-off does. Sizing alone: with buffering as well, the repair put 1,472 buffers
+# into the full channels, whose reroute of 2,897 nets detoured a broadcast net through the south
+# channel and left it over its slew limit after the last round (run lay9-2).
 proc crosstalk_setup {round} {
   source $::env(FLOW_DIR)/crosstalk.tcl
   read_mode func
   read_crosstalk_wires eco_round${round} {ss ff}
   read_setup_budgets
   puts [format "eco: round %d, ss setup %.1f ps with crosstalk" $round [dict get [corner_timing ss] setup]]
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
   puts [format "eco: round %d, ss setup %.1f ps with crosstalk after sizing" $round [dict get [corner_timing ss] setup]]
 }
 
