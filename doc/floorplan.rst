@@ -72,20 +72,28 @@ the area that the macros and their halos leave free::
 
    width = (cell area / 0.52 + sum of (macro + halo) areas) / height
 
-rounded up to the next 0.432 um. The script now stops when the synthesized
-cells would need more than 60% of that area at the start. The estimator's
-least-squares tap fit raised its synthesized cell area from 3,246.3 to
-3,471.6 um2, and it starts at 55.6% of 6,241.8 um2 (run est-route-2). The cell area is that of the synthesized netlist, before the
-scan swap. The scan flops add 11% (0.073 um2 a flop) and placement and its
-repairs about 7% more, so the placed lane fills 62% of its free area (table
-below).
+rounded up to the next 0.432 um. The floorplan stage keeps the frozen
+outline and stops the build when the synthesized cells would need more than
+60% of that area. The floorplan check (``make check-floorplan-pnc_lane``,
+``make check-floorplan-pnc_est``) holds each partition's start utilization to
+52% within one point. The lane meets it. The estimator's least-squares tap
+fit, added after the freeze, raised its synthesized cell area from 3,246.3 to
+3,473.7 um2, so it starts at 55.7% and fails the check, which stands in
+``signoff/pending``. The cell area is that of the synthesized netlist, before
+the scan swap. The scan flops and placement with its repairs add about 22%,
+so the routed lane fills 64% of its free area. The table gives release 1.4
+(run release-9) and, for the planned sizes, the synthesis of the frozen RTL.
 
 =========== =========== ============= ============ ============== ==============
-Partition   Cells       Cell area     Free area    Start          Placed
+Partition   Cells       Cell area     Free area    Start          Final
                         (um2)         (um2)        utilization    cell area
 =========== =========== ============= ============ ============== ==============
-pnc_lane    23,731      3,494.2       6,722.2      52.0%          4,136.0 um2
-pnc_est     21,287      3,246.3       6,306.6      51.5%          3,745.2 um2
+pnc_lane    23,912      3,531.7       6,722.2      52.5%          4,304.3 um2
+pnc_est     22,710      3,473.7       6,241.8      55.7%          4,077.5 um2
+pnc_lane,   23,731      3,494.2       6,722.2      52.0%
+frozen RTL
+pnc_est,    21,287      3,246.3       6,306.6      51.5%
+frozen RTL
 =========== =========== ============= ============ ============== ==============
 
 The free area is the core less each macro's box grown by its halo. The

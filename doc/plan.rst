@@ -693,11 +693,13 @@ the test ports are on the west edge.
 Region              Size (um)               Derivation
 =================== ======================= ===================================
 Lane                101.520 x 150.120       52% of the area left by the six
-                                            SRAMs and halos; the height holds
-                                            the SRAM band, a row strip and the
-                                            channel memories
-Estimator           53.136 x 150.120        52% of the free area, the lane's
-                                            height
+                                            SRAMs and halos (52.5% in release
+                                            1.4); the height holds the SRAM
+                                            band, a row strip and the channel
+                                            memories
+Estimator           53.136 x 150.120        52% of the free area (55.7% in
+                                            release 1.4, after the tap fit
+                                            grew the cells), the lane's height
 Gaps                4.320                   pass-through bus, power and halo
 West, east strip    16.416, 10.044          the east strip holds the east bus
                                             stage
