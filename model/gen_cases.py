@@ -369,7 +369,7 @@ def case_rst_phase():
 
 
 def case_disable():
-    case = Case("disable", 808, "Carrier 3 disabled after slot 0 and enabled again.")
+    case = Case("disable", 808, "Carriers 0 and 3 disabled after slot 0 and enabled again.")
     case.setup(1, enable=0, offset=0)
     case.setup(2, enable=0, offset=0)
     zero = {c: case.channel(c) for c in (0, 3)}
@@ -378,6 +378,7 @@ def case_disable():
     case.offer(1, one)
     for c in (0, 3):
         case.symbols(c, zero[c], 14)
+    case.configure(0, enable=0)
     case.configure(3, enable=0)
     case.mark("disabled")
     preload = case.channel(3)
@@ -389,28 +390,44 @@ def case_disable():
     case.symbols(3, preload, 2)
     later = case.channel(0)
     case.offer(0, {0: later})
-    case.symbols(0, one[0], 1)
+    case.configure(0, enable=1)
+    case.symbols(0, later, 2)
     disabled = case.marks["disabled"]
     preloaded = case.marks["preloaded"]
+    last = disabled["cin"][3] - 1
+    held = 12 * SYMBOL + 100
     case.step("Start carriers 0 and 3 with the default configuration. Carriers 1 and "
               "2 stay disabled and get no traffic.")
-    last = disabled["cin"][3] - 1
-    case.step("Offer cin3 up to line %s (slot 0) and stop. When cin3 has accepted "
-              "line %s (symbol 13), write CARRIER_CFG3 = 0x30 (disable), which takes "
-              "effect when slot 0 closes." % (fmt(last), fmt(13 * SYMBOL)))
+    case.step("Offer cin0 and cin3 up to line %s (slot 0) and stop. When a carrier's "
+              "cin has accepted line %s (symbol 13), write its CARRIER_CFG = 0x30 "
+              "(disable), which takes effect when slot 0 closes."
+              % (fmt(last), fmt(13 * SYMBOL)))
     case.step("Hold dout3_tready at 0 for 5,000 cycles once dout3 has delivered line "
               "%s, so that the detector still holds symbols 12 and 13 when slot 0 "
-              "closes." % fmt(12 * SYMBOL + 100))
-    case.step("Hold the channel stream at chs line %s until cin3 has accepted line %s "
-              "and the dout3 stall has ended. The lane must not take the preload before "
-              "it has detected the last symbol of slot 0, which frees parity 0." % (fmt(disabled["chs"]), fmt(last)))
+              "closes." % fmt(held))
+    case.step("Hold dout0_tready at 0 once dout0 has delivered line %s, and release "
+              "it %s cycles after chs line %s, the first word of carrier 0's preload, "
+              "is offered. Lane 0 then holds symbols 12 and 13 of slot 0 while the "
+              "preload waits." % (fmt(held), fmt(DISABLE_PRELOAD_HOLD),
+                                  fmt(preloaded["chs"])))
+    case.step("Hold the channel stream at chs line %s until cin0 and cin3 have "
+              "accepted line %s and the dout3 stall has ended. The stream then offers "
+              "lane 3's preload, and lane 0's from chs line %s. A lane must not take "
+              "its preload before it has detected the last symbol of slot 0, which "
+              "frees parity 0. The port holds the first word of a load until the lane "
+              "takes it, so when the second word is accepted, at most %d beats of "
+              "slot 0 (the output FIFO) may still wait for dout."
+              % (fmt(disabled["chs"]), fmt(last), fmt(preloaded["chs"]),
+                 OUTPUT_FIFO))
     case.step("Once chs line %s has been accepted, write CARRIER_CFG3 = 0x31 and "
-              "offer cin3 from line %s." % (fmt(preloaded["chs"] - 1),
-                                             fmt(disabled["cin"][3])))
+              "offer cin3 from line %s. Once chs line %s has been accepted, do the "
+              "same for carrier 0." % (fmt(preloaded["chs"] - 1),
+                                       fmt(disabled["cin"][3]),
+                                       fmt(len(case.chs) - 1)))
     case.step("Compare every output beat and check that every channel word has been "
-              "accepted by the end of the run. Carrier 3's slot 1 words offered "
-              "before the disable are discarded by it, and its second parity 1 load "
-              "must not block carrier 0's words behind it.")
+              "accepted by the end of the run. The slot 1 words that either carrier "
+              "had loaded before the disable are discarded, and carrier 3's second "
+              "parity 1 load must not block carrier 0's preload behind it.")
     return case
 
 
@@ -653,6 +670,11 @@ EARLY_DELAYS = ((4, 0, 4, 8), (0, 5, 1, 2), (11, 7, 12, 0), (6, 3, 0, 12), (13, 
 # cycles that it waits beyond one slot before the preload
 PRELOAD_WRITE_LINE = 2
 PRELOAD_MARGIN = 16
+
+# Cycles that the disable case holds dout0 after carrier 0's preload is
+# offered, and the output FIFO depth of a lane
+DISABLE_PRELOAD_HOLD = 2000
+OUTPUT_FIFO = 16
 
 
 CASES = [case_workload, case_stalls, case_rst_main, case_rst_ahb, case_cfg_midslot,
