@@ -95,19 +95,11 @@ reads reaches the layout's check alone.
 Time
 ----
 
-Run ci-1 (run record *CI runs*) ran ``.ci/run`` from an empty build folder,
-on the 15-core machine while it was in use by other work at a load of about
-4. ``make ci`` took 8 min 24 s. The two placements, the placed proof and the
-floorplan check were done after 3 min, and the early runs of the partitions
-took most of the rest (231 s and 324 s).
-
-Four steps failed in ci-1, and two of them stopped early: ``mutants`` after
-136 s, because the testbench fails on the RTL as Yosys reads it, and
-``function-pnc_est`` after 30 s, because its testbench does not build.
-A run in which the mutants are drawn and simulated takes longer, and that
-time has not been measured. If it overruns the aim of 20 minutes, ``mutants``
-will be the step that sets the time, since it starts first and runs alone on
-its 4 threads.
+Run ci-19 (run record *CI runs*) ran ``.ci/run`` from an empty build folder
+on release 1.4's commit, while a release run shared the 15-core machine.
+``make ci`` took 3 min 44 s. The longest step was ``mutants`` at 133 s, then
+the estimator's early run at 92 s. The top's mutation and coverage steps run
+the testbench's extra runs as well as its twelve listed runs.
 
 
 Not run in CI

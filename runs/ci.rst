@@ -1,31 +1,39 @@
 CI runs
 =======
 
-Run ci-16 is the last timed run of ``make ci``, on commit 7d033bb, the
-release commit of release 1.3. It ran ``.ci/run`` with an empty ``HOME``
+Run ci-19 is the last timed run of ``make ci``, on commit a0b5d00, the
+release commit of release 1.4. It ran ``.ci/run`` with an empty ``HOME``
 and no other environment than the tools' paths, in a fresh clone with an
-empty ``build`` folder. ``make ci`` took 3 min 3 s and closed with ``ci: 15
-passed, 0 failed``:
+empty ``build`` folder, while the release run release-10 shared the
+machine. ``make ci`` took 3 min 44 s and closed with ``ci: 15 passed, 0
+failed``:
 
 ========================== ======== =======
 Step                       Result   Seconds
 ========================== ======== =======
-``mutants``                pass     83
-``place-pnc_lane``         pass     24
-``function-pnc_lane``      pass     14
-``place-pnc_est``          pass     26
-``function-pnc_est``       pass     24
-``function-mullano_pnc``   pass     22
+``mutants``                pass     133
+``place-pnc_lane``         pass     23
+``function-pnc_lane``      pass     13
+``place-pnc_est``          pass     25
+``function-pnc_est``       pass     27
+``function-mullano_pnc``   pass     25
 ``model``                  pass     2
 ``equiv-placed-pnc_lane``  pass     12
-``floorplan-pnc_lane``     pass     6
-``early-pnc_lane``         pass     76
-``early-pnc_est``          pass     102
-``early-mullano_pnc``      pass     35
-``coverage-pnc_lane``      pass     23
-``coverage-pnc_est``       pass     27
-``coverage-mullano_pnc``   pass     42
+``floorplan-pnc_lane``     pass     7
+``early-pnc_lane``         pass     68
+``early-pnc_est``          pass     92
+``early-mullano_pnc``      pass     33
+``coverage-pnc_lane``      pass     20
+``coverage-pnc_est``       pass     26
+``coverage-mullano_pnc``   pass     62
 ========================== ======== =======
+
+The top's mutation and coverage steps run the testbench's extra runs
+``early_close``, ``preload`` and ``discard_tlast`` as well as its twelve
+listed runs. Run ci-18, on commit 96d0ea0 (before the disable run was
+extended), passed the same 15 steps in 3 min 24 s. Run ci-16, on commit
+7d033bb (release 1.3), passed them in 3 min 3 s, and run ci-17, on its
+record commit 64e715f, in 6 min 17 s.
 
 Run ci-14, on commit 5314259 (release 1.2.3's record), passed the same 15
 steps in 3 min 6 s, and run ci-13, on commit 24449fb (release 1.2.2's
