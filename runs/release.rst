@@ -17,7 +17,78 @@ Release     Commit    Run         Verdicts (lane, estimator, top)
 1.2.3       e913704   release-6   OPEN (mutants), PASS, OPEN (levels)
 1.2.4       97918f6   release-7   OPEN (mutants), PASS, OPEN (levels)
 1.3         7d033bb   release-8   OPEN (mutants), PASS, OPEN (levels)
+1.4         a0b5d00   release-10  OPEN (mutants), PASS, OPEN (levels)
 =========== ========= =========== ======================================================
+
+Release 1.4
+-----------
+
+Run release-10 is ``make signoff`` in a fresh clone of commit a0b5d00, with
+its ``build`` link pointed at an empty folder and the locked limits beside
+it; nothing was copied into it. Release 1.4 is commit a0b5d00; the commits
+after it change only documents, records and one comment of the top's ECO
+script. It mends the slot life cycle
+in the RTL (a paced gather port, the estimator's oldest-first order and a
+disable that spares later loads), adds the testbench runs early_close and
+preload, extends the disable run to carrier 0, holds the partitions' start
+utilization to 52% within one point again, and has the top's ECO repair
+setup with crosstalk counted with buffering skipped (run record *Slot life
+cycle*). Every level was laid out again. The run took 2,408 s (40 min 8 s) of wall time
+and exited with 2 after ``signoff: 2 failed``: the failed checks are the
+crosstalk check and the estimator's floorplan check, both listed in
+``signoff/pending``. The crosstalk check printed the same figures as in
+release-9 (xt-fin-2), table for table, and the top's mutants are caught 29
+of 30 and 19 of 20.
+
+Run release-9 was the same on commit 96d0ea0, before the disable run was
+extended. It took 2,414 s, ended the same way, and its three final DEF files
+are the same, byte for byte, as release-10's and as those of the working
+build (work-1). In both runs each level's ``lock`` check passed, since the
+clones stood beside the locked limits, and each level's ``record`` check passed against the figures of
+the ``--record`` runs signoff-lane-20, signoff-est-11 and signoff-top-22
+(setup +47.9, +52.1 and +79.2 ps, hold +3.9, +5.5 and +11.5 ps, power 35.7,
+8.8 and 157.0 mW for the lane, the estimator and the top).
+
+=============== ============================================================
+Level           Verdict of release-10
+=============== ============================================================
+``pnc_lane``    SIGNOFF OPEN: 28 checks pass; mutants open on its pending
+                ``tool:`` row (23 of 30 against 26, 20 of 20 control; the
+                prover again stops on the lane's register arrays); the goals
+                pass
+``pnc_est``     SIGNOFF PASS: 29 checks pass
+``mullano_pnc`` SIGNOFF OPEN: 29 checks pass; ``levels`` open for the lane
+=============== ============================================================
+
+The last lines of the run::
+
+   SIGNOFF OPEN pnc_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pnc_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN mullano_pnc (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+   signoff: 2 failed
+
+The own checks that ``make signoff`` runs beside the top's sign-off:
+
+========================= ================================================================
+Check                     Result
+========================= ================================================================
+``flat-timing-met``       setup met in both modes at SS and FF, with the port budgets
+                          counted as sign-off counts them; hold +12.3 ps at SS and
+                          +6.3 ps at FF
+``scan-sim``              12, 10 and 66 chains of the final netlists shift a walking one
+                          and pass
+``xcheck``                no control output unknown after reset, 13,992 edges checked
+``slvt-share``            9.0%, 18.6%, 15.1%, whole 11.0% of 148,756 cells
+``kept-cells``            the reset bypass gate is in the final netlist as an AND2x2
+``check-floorplan-LEVEL`` FAIL on the estimator's start utilization, 55.7% against 52%
+                          within one point; all else passed at every level
+``model/evm_check.py``    -36.1 dB of added error at worst, against -25 dB
+``crosstalk``             FAIL: setup at SS with crosstalk counted -95.6, +14.8 and
+                          -47.1 ps and flat -104.8 ps; hold at FF -29.0, -3.3 and
+                          -77.5 ps and flat -77.5 ps; glitch peaks over the receivers'
+                          margins at every level (in func at SS on 75, 11 and 142 nets)
+========================= ================================================================
+
 
 Release 1.3
 -----------

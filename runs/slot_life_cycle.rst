@@ -142,8 +142,9 @@ The ECO's crosstalk round had repaired setup with crosstalk counted by
 inserting 1,472 buffers, whose reroute of 2,897 nets left an overflow of
 465 in the channels. The router then took the 26 um net from
 ``load_slew8990`` to ``rebuffer6218`` in the north channel down to the south
-channel and back, about 350 um. The round now sizes cells alone. It reached
-0 ps with crosstalk counted, the ECO met in its fifth round with no slew or
+channel and back, about 350 um. The round now skips buffering. It resized
+1,377 cells and still inserted 23 buffers in one phase of the repair,
+reached 0 ps with crosstalk counted, the ECO met in its fifth round with no slew or
 load miss, and the top places 9,956 cells against 11,398 (work-1).
 
 =============================== ============ ============ ============

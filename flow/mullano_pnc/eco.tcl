@@ -58,7 +58,7 @@ proc read_extracted {name} {
 }
 
 # Read the wires with crosstalk counted and repair setup at SS on them, with the outputs' budgets
-# counted as sign-off does. Sizing alone: with buffering as well, the repair put 1,472 buffers
+# counted as sign-off does. Buffering is skipped: with it, the repair put 1,472 buffers
 # into the full channels, whose reroute of 2,897 nets detoured a broadcast net through the south
 # channel and left it over its slew limit after the last round (run lay9-2).
 proc crosstalk_setup {round} {
