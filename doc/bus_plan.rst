@@ -13,11 +13,13 @@ The figures come from these runs:
 * lay10-10, release 1.5's layouts of all three levels, made with ``make
   route-pnc_lane``, ``make route-pnc_est`` and ``make route-mullano_pnc``.
   Its partitions are identical to lay10-1's (*Partition back end*). Every
-  clock net carries a non-default rule at twice each layer's spacing, and
-  the partitions' parasitics and timing views come from OpenROAD's
-  extraction of their routed DEF, the extraction that sign-off runs. The
-  top is placed against the partitions' views at a density of 0.45, for
-  wire length and routability without timing weights, with the stations of
+  clock net carries a non-default rule at twice each layer's spacing, which
+  the router keeps on all its wire but the taper that it writes at the
+  default spacing, most of the wire of four top clock nets among it (section
+  Routing). The partitions' parasitics and timing views come from OpenROAD's
+  extraction of their routed DEF, the extraction that sign-off runs. The top
+  is placed against the partitions' views at a density of 0.45, for wire
+  length and routability without timing weights, with the stations of
   section Stations held to regions. Every top cell that global placement
   leaves over a partition is then moved to the channel on the side of its
   pins (``flow/mullano_pnc/place_spread.tcl``). The top's own clock tree is
@@ -33,6 +35,9 @@ The figures come from these runs:
   grid).
 * bus-report-12, ``scripts/bus_report.py`` on lay10-10's final DEF, which
   gives the station places and the wire of each bus by layer.
+* rule-wire-1, ``scripts/rule_wire.py`` on lay10-10's three final DEFs,
+  which gives the wire of the spaced clock nets that keeps the rule and the
+  wire that the router wrote as taper at the default spacing.
 * flat-31, flat timing of lay10-10 with both partitions, the commands of
   ``make flat-timing`` run directly. Its ``[hops]`` section gives the worst
   slack of every hop and its ``[clock]`` section the mean clock arrival of
@@ -192,12 +197,30 @@ wide, holds the east bus stage between ``u_lane3``'s outputs and the ports.
 Lay10-10 ended global routing without overflow, before and after the
 repair on its global routes, and detailed routing with no violation. The
 clock stage gives 278 clock nets of the top twice each layer's spacing
-(``flow/clock_spacing.tcl``), as the partitions' are. When the ECO routed
-every net again, the global router dropped the rule on three clock nets to
-ease congestion (``clknet_4_0__f_clk``, ``clknet_3_1_0_hclk`` and a gated
-net of ``u_cdc``), and the detailed router wrote up to 178 um of the wire
-of 25 spaced nets as taper near pins (the ECO log of lay10-10). Whether
-those nets meet their crosstalk limits was not examined.
+(``flow/clock_spacing.tcl``), as the partitions' are, and the final DEF
+still gives the rule to all 278. When the ECO routed every net again, the
+global router gave up the rule on eight clock nets to ease congestion (the
+ECO log of lay10-10). The detailed router wrote 443.1 um of the spaced
+nets' 9,869.1 um of wire at the default spacing, as taper (rule-wire-1,
+``scripts/rule_wire.py`` on the final DEF). Four clock nets of the top are
+mostly at the default spacing:
+
+================================ ========== ===============
+Net                              Taper (um) Wire (um)
+================================ ========== ===============
+``clknet_3_3__f_u_cdc__0408_``   69.1       88.0
+``clknet_leaf_55_clk``           46.1       46.1
+``clknet_4_0__f_u_cdc__0409_``   28.8       44.7
+``clknet_leaf_9_u_cdc__0408_``   27.5       27.5
+================================ ========== ===============
+
+The third and fourth are among the eight nets of the global router; the
+other six of the eight keep the rule on most of their wire. Another 23 nets
+have more taper than spaced wire, none of them longer than 2.5 um. In the
+partitions the router wrote 6.4% of the lane's clock wire and 5.4% of the
+estimator's as taper, and no net longer than 1.5 um is mostly taper
+(rule-wire-1). Whether the four nets meet their crosstalk limits was not
+examined.
 
 The ECO stage then works on the wires that OpenROAD extracts from the DEF,
 exactly as sign-off extracts them, and the final stage reads the same

@@ -13,12 +13,15 @@ This guide describes the hand-off of release 1.5 (commit 05a673e), and every
 figure below names the run that made it. Run lay10-10 made the final layouts
 of all three levels from commit 0448be2, and the commits after it change
 only records and documents. Every clock net of every level carries a
-non-default rule at twice each layer's spacing, and the partitions' route
-ECO pads the hold of their own register and memory paths to its 3 ps margin
-with crosstalk counted as well as on sign-off's extraction (*Partition back
-end*, sections Clock tree and Repair). Every level's parasitics, and so the
-partitions' timing views, come from OpenROAD's extraction of the routed DEF,
-the same extraction that sign-off runs.
+non-default rule at twice each layer's spacing, but the router wrote 4.5 to
+6.4% of each level's clock wire, and most of the wire of four top clock
+nets, at the default spacing (rule-wire-1, *Top-level bus plan*, section
+Routing). The partitions' route ECO pads the hold of their own register and
+memory paths to its 3 ps margin with crosstalk counted as well as on
+sign-off's extraction (*Partition back end*, sections Clock tree and
+Repair). Every level's parasitics, and so the partitions' timing views, come
+from OpenROAD's extraction of the routed DEF, the same extraction that
+sign-off runs.
 
 The top's flow changed in release 1.5 (*Slot life cycle*, section Top layout
 of release 1.5). The top is placed for wire length and routability without

@@ -88,8 +88,11 @@ beside it moved the launch and capture clocks apart in the crosstalk bound
 nets' share of the coupling capacitance fell from 30.8 to 28.3% in the lane
 and from 34.8 to 28.6% in the estimator, at 35 cells fewer in the lane and
 109 more in the estimator (run xt-a1-1, run record *Crosstalk*, section
-Fixes). In lay10-10 the rule covers 417 clock nets of the lane and 410 of
-the estimator, as the clock tree stage's log reports them.
+Fixes). In lay10-10 the clock tree stage's log reports the rule on 417
+clock nets of the lane and 410 of the estimator. Their final DEFs give it to
+423 and 412 nets, and the router wrote 6.4% and 5.4% of those nets' wire at
+the default spacing, as taper (rule-wire-1, ``scripts/rule_wire.py``); no
+net longer than 1.5 um is mostly taper.
 
 
 Repair

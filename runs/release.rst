@@ -123,6 +123,10 @@ crosstalk check and the estimator's floorplan check, both listed in
 release-9 (xt-fin-2), table for table, and the top's mutants are caught 29
 of 30 and 19 of 20.
 
+The block placed 148,756 cells (cells-23). On release 1.4's RTL the lane
+smoke testbench ``pnc_lane_smoke_tb`` failed its framing count, 10 errors
+against the 9 that its copy expected, as on release 1.3's RTL (sim-unit-1).
+
 Run release-9 was the same on commit 96d0ea0, before the disable run was
 extended. It took 2,414 s, ended the same way, and its three final DEF files
 are the same, byte for byte, as release-10's and as those of the working
@@ -180,8 +184,8 @@ Run release-8 is ``make signoff`` in a fresh clone of commit 7d033bb, with
 its ``build`` link pointed at an empty folder; nothing was copied into it.
 Release 1.3 is commit 7d033bb; the commits after it change only documents
 and records. It differs from release 1.2.4 in the layout alone, the RTL and
-the testbench being unchanged: every clock net is routed at twice each
-layer's spacing, the partitions' route ECO pads their own paths' hold with
+the testbench being unchanged: every clock net is given a non-default rule
+at twice each layer's spacing, the partitions' route ECO pads their own paths' hold with
 crosstalk counted, the top's ECO runs one setup round on the wires with
 crosstalk counted, and ``make signoff`` runs the crosstalk check (run
 record *Crosstalk*). The run synthesized and laid out the three levels from
@@ -190,6 +194,10 @@ command on the two partitions side by side and then on the top, and ran the
 project's own checks. It took 6,083 s (1 h 41 min 23 s) of wall time and
 exited with 2 after ``signoff: 1 failed``: the failed check is the
 crosstalk check, whose misses are listed in ``signoff/pending``.
+
+The crosstalk check's glitch misses included three clock-gate enables of
+the estimator (xt-fin-1). The fixes of release 1.3 placed 2,034 cells over
+release 1.2.4, so the block placed 146,954.
 
 The clone stood where the sign-off command finds no source of the locked
 limits, so each level's ``lock`` check did not apply in this run, where it
@@ -261,6 +269,12 @@ hand-off views, timed the block flat, ran the sign-off command on the two
 partitions side by side and then on the top, and ran the project's own
 checks. It took 2,224 s (37 min 4 s) of wall time and exited with 0 after ``signoff: 0
 failed``.
+
+The block placed 144,920 cells, within the target, and sign-off's setup and
+hold of the top moved 2.1 ps and 2.0 ps between densities 0.45 and 0.47.
+Two items of the recovery were left in ``signoff/pending`` with their
+figures and causes: the top's hold buffers and the stability of the top's
+timing over other pairs of densities.
 
 Its final DEF files are the same, byte for byte, as those of ties-2 (lane),
 rec-25 (estimator) and xr-4 (top) in the working build. The sign-off runs
@@ -388,6 +402,9 @@ the sign-off command on the two partitions side by side and then on the
 top, and ran the project's own checks. It took 1,997 s (33 min 17 s) of wall
 time and exited with 0 after ``signoff: 0 failed``.
 
+With the delay cells free for the top's hold repair, the block placed
+145,532 cells.
+
 Its layouts are the same, byte for byte, as those of rec-25 (partitions) and
 hb-top-1 (top) in the working build. The sign-off runs signoff-lane-13,
 signoff-est-7 and signoff-top-16, made on those layouts with ``--record``,
@@ -455,6 +472,12 @@ command on the two partitions side by side and then on the top, and ran the
 project's own checks. It took 2,834 s (47 min 14 s) of wall time and exited
 with 0 after ``signoff: 0 failed``.
 
+Release 1.2.1 found that the router's hold repair had also padded ends that
+met their margin. With hold padded only to the margin, hold ECOs that cover
+the measured differences to sign-off, the pass-through inputs padded on the
+extracted wires and the router's crosstalk repeaters off at the top, the
+block placed 146,463 cells against release 1.2's 156,616.
+
 Its layouts are the same, byte for byte, as those of rec-25 in the working
 build: the three final DEF files compared equal. The sign-off runs
 signoff-lane-13, signoff-est-7 and signoff-top-15, made on those layouts
@@ -518,6 +541,10 @@ from nothing, built the hand-off views, timed the block flat, ran the
 sign-off command on the two partitions side by side and then on the top,
 and ran the project's own checks. It took 3,154 s (52 min 34 s) of wall time
 and exited with 0 after ``signoff: 0 failed``.
+
+Release 1.2 took area and power back at their causes (run record *Area and
+power recovery*). Its memories' clocks are gated with their enables, which
+cut the block's power from 236.3 mW to 157.3 mW.
 
 Its layouts are the same, byte for byte, as those of rec-21 (lane and
 estimator) and rec-24 (top) in the working build: the three final DEF files
