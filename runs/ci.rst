@@ -29,7 +29,7 @@ Step                       Result   Seconds
 ``coverage-mullano_pnc``   pass     106
 ========================== ======== =======
 
-Run ci-23 ran the same on commit e2a4022, after the records of release 1.5 and the new noise margins, and passed 15 of 15 in 4 min 26 s. Run ci-21 ran the same on commit bf1b880, with release 1.5's RTL before its
+Run ci-24 ran the same on commit f2d318a, whose documents state the clock spacing rule with its exceptions, and passed 15 of 15 in 4 min 17 s. Run ci-23 ran the same on commit e2a4022, after the records of release 1.5 and the new noise margins, and passed 15 of 15 in 4 min 26 s. Run ci-21 ran the same on commit bf1b880, with release 1.5's RTL before its
 layout, and passed 15 of 15 in 3 min 20 s. Run ci-19, on commit a0b5d00 of
 release 1.4, passed 15 of 15 in 3 min 44 s:
 
